@@ -1,0 +1,252 @@
+Integration notes
+=================
+
+amphibole-trig is a hard block with two supplies. Eight port tiles on VDD_PORT take the
+receive streams of the chip's eight 100GbE MACs, and a top on VDD merges their events
+into a trigger for the capture controller. VDD_PORT is switched off at its regulator by
+the chip's power controller while the analyzer idles, through a handshake with the
+block. This note gives what the chip needs to connect, power, clock, configure and test
+it. The behaviour at every port is specified in *Ports and registers*.
+
+Supplies
+--------
+
+=============  ==========  ===========================================================
+Supply         Domain      Holds
+=============  ==========  ===========================================================
+VDD            PD_TOP      management interface, router, event path, sequencer, power
+                           controller, clamps, tile clock gates, MAC port buffers and
+                           in-frame flags
+VDD_PORT       PD_PORT     the eight port tiles
+VSS            both        common ground
+=============  ==========  ===========================================================
+
+VDD and VDD_PORT are at the same voltage, so there are no level shifters. VDD must be on
+whenever the block is used. Every tile output passes an AND clamp on VDD in the top, so
+nothing from an unpowered tile reaches the top. The UPF describes both domains, their
+power states (both on, and VDD_PORT off) and the isolation on every tile output, placed
+in the top and implemented by the clamp instances.
+
+Power sequencing
+----------------
+
+This section is for the owner of the chip's power controller. The block's side of the
+handshake is three signals.
+
+=================  =====  ===============================================================
+Signal             Dir    Use
+=================  =====  ===============================================================
+``pwr_off_req``    in     Asynchronous. High asks to switch VDD_PORT off, and low asks
+                          for it back.
+``pwr_rail_good``  in     Asynchronous. High while VDD_PORT is within its limits.
+``pwr_off_ack``    out    From a ``clk_core`` register, so synchronize it on your side.
+                          High when VDD_PORT may be switched off.
+=================  =====  ===============================================================
+
+To switch VDD_PORT off:
+
+#. Raise ``pwr_off_req``.
+#. Wait for ``pwr_off_ack`` to go high. Meanwhile the block stops sending configuration
+   to the tiles, lets an outstanding tile access finish or time out (at most 32
+   ``clk_core`` cycles), stops the tile clocks, turns the clamps on and resets the
+   tiles.
+#. Switch VDD_PORT off. ``pwr_rail_good`` may then fall, and the block ignores it.
+
+To switch it on again:
+
+#. Switch VDD_PORT on, and raise ``pwr_rail_good`` once the rail is within its limits.
+#. Lower ``pwr_off_req``, before or after the first step. ``pwr_off_ack`` falls a few
+   cycles after the block sees the request low.
+#. When ``pwr_rail_good`` has been high for 64 consecutive ``clk_core`` cycles, the block
+   runs the tile clocks for 16 cycles in reset, then releases reset, clamps and clocks.
+   The tiles run about 90 ``clk_core`` cycles after both inputs are settled, which
+   software sees as ``STATUS.RUNNING``.
+
+The owner must follow these rules.
+
+* Keep VDD_PORT on until ``pwr_off_ack`` is high.
+* Do not raise ``pwr_off_req`` again until ``pwr_off_ack`` is low.
+* Keep ``clk_core`` running for the whole sequence, because the handshake is clocked by
+  it.
+* Raise ``pwr_rail_good`` only for a rail that is within its limits. A glitch low
+  restarts the count of 64 cycles, or powers the tiles down if they are running.
+
+A request that falls before ``pwr_off_ack`` has risen does not abort the stop. The block
+completes it, keeps ``pwr_off_ack`` low and brings the tiles back by the full power-up
+path, so VDD_PORT must simply stay on. A fall of ``pwr_rail_good`` while the tiles are up
+turns the clamps on at once and stops the tiles, and they come back by themselves once
+the rail has been good for 64 cycles again, as long as the request is low. After a reset
+of ``clk_core`` the block starts with the tiles off, clamped and in reset, and brings them
+up by the same path when the request is low and the rail is good.
+
+After every power-up the tiles are unconfigured. Their registers, counters and flow
+tracker are back at reset values, ``STATUS.UNCONFIGURED`` (top register 0x00, bits 7:0)
+has a bit set for each tile, and every response from a tile carries the ``UNCONFIGURED``
+bit. Software must wait for ``STATUS.RUNNING``, since a request to a tile before then gets
+status 2 (tile off). It then rewrites each tile's conditions, patterns and thresholds with
+their enable bits last, and sets ``CTRL.ENABLE``, which clears the tile's bit in
+``STATUS.UNCONFIGURED``. The top's own registers are on VDD and keep their values. The
+sequencer also keeps its state across a power-down, so software that wants a clean start
+clears and sets ``SEQ_CTRL.ENABLE``.
+
+Clocks and resets
+-----------------
+
+================  ==============================  ==========================================
+Input             Requirement                     Note
+================  ==============================  ==========================================
+``clk_core``      1.0625 GHz (941 ps)             tiles, event path, sequencer, power
+                                                  controller
+``clk_mgmt``      312.5 MHz (3.2 ns)              management interface, asynchronous to
+                                                  ``clk_core``
+``rst_core_n``    low for at least 64 ns          asynchronous, active low
+``rst_mgmt_n``    low for at least 64 ns          asynchronous, active low
+================  ==============================  ==========================================
+
+The two clocks are asynchronous and may have any phase relation. Both must run while
+either reset is asserted. 64 ns spans at least 68 ``clk_core`` and 20 ``clk_mgmt`` edges.
+The two resets may be asserted alone or together, in any order and at any time. What each
+one clears is in *Ports and registers*, section Clocks and resets. In short, a reset of
+``clk_core`` alone also takes the tiles through their off state and the power-up path, so
+they need reconfiguring,
+and a reset of ``clk_mgmt`` alone loses only the management requests in flight.
+
+The block's port budgets count from the mean ``clk_core`` or ``clk_mgmt`` arrival at its
+own port registers, whose insertion delay the Liberty views give. The chip's clock trees
+must balance the MACs' launching registers and the capture controller's registers
+against that arrival.
+
+=========================  ==========  =================================================
+Ports                      Clock       Budget outside the block
+=========================  ==========  =================================================
+``mac<p>_*``               clk_core    the MAC's path to the pin may take 376 ps
+``trig_*``                 clk_core    the path from the pin to the capture controller,
+                                       setup included, may take 470 ps
+``mgmt_req_*``,            clk_mgmt    1.6 ns each way
+``mgmt_rsp_*``
+``pwr_*``, ``rst_*``       none        synchronized inside the block
+=========================  ==========  =================================================
+
+The block's timing assumes a BUFx4_ASAP7_75t_R driving each input, 10 fF on each trigger
+output (the first wire segment towards the capture controller, which the chip must
+repeat) and 4 fF on the management outputs.
+
+MAC streams and timestamps
+--------------------------
+
+Each MAC drives an AXI4-Stream without ``tready`` (128-bit ``tdata``, ``tkeep``,
+``tlast``, 48-bit ``tuser``), at most one beat per ``clk_core`` cycle. The block cannot
+stall it. The stream rules, such as ``tkeep`` on the last beat and no FCS in the stream,
+are in *Ports and registers*, section MAC receive stream.
+
+The block merges events from the eight ports in timestamp order, with equal timestamps
+going to the lowest port. It can do that only if the MACs' timestamps meet these
+requirements.
+
+* All eight MACs stamp from one timebase of 40 bits or more, in ``tuser[39:0]``.
+* The timebase advances at most once per ``clk_core`` cycle and at least once every two
+  cycles. A 1 ns count meets this.
+* The MACs' delays from their stamping point to the block's MAC pins differ by at most
+  one ``clk_core`` cycle.
+
+These hold with ``HOLD`` at its default of 2. For a timebase that advances at least once
+every m cycles, and delays that differ by up to s cycles, ``HOLD`` must be at least
+m + s - 1, and each cycle above 2 adds one cycle of trigger latency. With the default,
+``trig_valid`` rises at most 16 ``clk_core`` cycles after the edge that samples a frame's
+last beat, when the event meets no other.
+
+Management interface
+--------------------
+
+The management processor uses a 64-bit AXI4-Stream pair on ``clk_mgmt``. Every request
+is a single beat, and ``mgmt_req_tlast`` is ignored, so a packet of several beats is a run
+of requests. Every request gets exactly one response beat, in request order, with
+``mgmt_rsp_tlast`` set. ``mgmt_rsp_tvalid`` stays high with the same data until
+``mgmt_rsp_tready`` is seen. The beat formats, the status codes and the registers are in
+*Ports and registers*, sections Management requests and responses, Tile registers and
+Top registers.
+
+For example, a read of tile 3's ``INFO`` register with tag 5 is the request beat
+0x0530_0001_0000_0000. While tile 3 is unconfigured and ``PATTERNS`` is 8, the response
+is 0x0530_0101_0000_1208, with status 0, the ``UNCONFIGURED`` bit (40) set, and
+``EV_BITS`` = 18 and ``PATTERNS`` = 8 in the read data.
+
+``mgmt_req_tready`` is low during either reset and until both domains are out of it, and a
+request in flight when a reset starts gets no response. Software should therefore time
+out on its own side after a reset and resend.
+
+Scan
+----
+
+================  ======  ================================================================
+Port              Width   Use
+================  ======  ================================================================
+``scan_en``       1       shift enable
+``scan_mode``     1       test mode, which turns the clamps off, opens the tile clocks and
+                          releases the tile resets
+``scan_in``       36      chain inputs
+``scan_out``      36      chain outputs
+================  ======  ================================================================
+
+Bit 4t + c is chain c of tile t (t from 0 to 7, c from 0 to 3), bits 32 to 34 are the
+top's ``clk_core`` chains and bit 35 its ``clk_mgmt`` chain. Every chain stays in one
+clock domain. Shift runs at up to 100 MHz on both clocks with ``scan_en`` and
+``scan_mode`` at 1. Capture runs with ``scan_mode`` at 1 and ``scan_en`` at 0. Functional
+use holds both at 0. Because ``scan_mode`` overrides the power controller, VDD_PORT must
+be on during test. The ASAP7 scan flop has only an inverted output, so data inverts at
+every flop, and the chain order and lengths come with the scan-inserted netlist.
+
+Pins and bumps
+--------------
+
+The die is about 430 x 160 um at the first estimate, with two stacks of four tiles beside
+a central spine. Ports 0 to 3 are the left stack and 4 to 7 the right, each numbered from
+the bottom.
+
+=====================================  ======================================================
+Edge                                   Pins
+=====================================  ======================================================
+left, beside tiles 0 to 3              ``mac0_*`` to ``mac3_*``, each beside its tile, on M4
+                                       and M6
+right, beside tiles 4 to 7             ``mac4_*`` to ``mac7_*``, likewise
+top, at the spine                      ``trig_valid``, ``trig_vector``, ``trig_timestamp``
+bottom, at the spine                   ``mgmt_*``, ``pwr_*``, ``clk_core``, ``clk_mgmt``,
+                                       ``rst_*``, ``scan_*``, on M5 and M7
+=====================================  ======================================================
+
+The block routes signals up to M7 and uses M8 and M9 for power over its whole area, so no
+chip route crosses it. Its power pins are M9 straps under the chip's 50 um bump grid. The
+block must be placed with a bump 25 um in from its lower left corner in both directions,
+which puts three bump rows over the stacks and one bump column on the spine. VDD_PORT and
+VSS alternate in a checkerboard over the stacks, and the spine column carries VDD, VSS,
+VDD from the bottom.
+
+=========  =====
+Net        Bumps
+=========  =====
+VDD_PORT   12
+VSS        13
+VDD        2
+=========  =====
+
+These counts are for the first-estimate die and change with it.
+
+Hand-off views
+--------------
+
+The Makefile builds the following views for chip integration. None of them exists yet. The
+flow reaches placement first, and the views are written from the routed database once it
+has passed sign-off.
+
+=========================  ==========================================================  ==========
+View                       Content                                                     Status
+=========================  ==========================================================  ==========
+GDS                        the block with its eight tiles                              not built
+LEF                        abstract with pins in their order, M9 power pins and        not built
+                           routing obstructions
+Liberty                    timing view at SS (0.63 V, 100 C) and at FF                 not built
+netlist                    Verilog of the top and the tile, scan inserted              not built
+SPEF                       parasitics of the top and the tile, at each corner          not built
+SDC                        one per mode: ``func``, ``port_off``, ``scan_shift``        not built
+UPF                        both domains, power states and isolation                    not built
+=========================  ==========================================================  ==========

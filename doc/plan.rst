@@ -1,0 +1,499 @@
+amphibole-trig plan
+===================
+
+amphibole-trig is the cross-port trigger of an eight-port 100GbE analyzer. Each
+MAC's receive stream enters a port tile, which parses every frame, checks it against
+programmed key conditions, payload patterns and a TCP flow tracker, and gives one
+event record for each frame that hits. The top merges the eight event streams in
+timestamp order, up to two events a cycle, into an eight-step sequencer and drives a
+trigger to the capture controller. The tiles sit on VDD_PORT, a rail that the chip's
+power controller switches off while the analyzer idles, and the top stays on VDD at
+the same voltage. We build it in ASAP7 for 1.0625 GHz at SS (0.63 V, 100 C).
+
+The behaviour at every port and register is specified in *Ports and registers*, which
+wins wherever it and this plan differ. The pipelines are described stage by stage in
+*Port tile design* and *Top design*.
+
+Levels
+------
+
+The design has two levels. The tile is hardened once and placed eight times as a
+block, and everything else is the top.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 8 16 50 12
+
+   * - Level
+     - Copies
+     - Domain
+     - Contents
+     - Placed cells (estimate)
+   * - ``port_tile``
+     - 8
+     - PD_PORT on VDD_PORT and VSS
+     - input stage (``rx_input``), header extractor (``header_extract``), 8 key
+       conditions (``key_match``), PATTERNS payload patterns (``pattern_match``),
+       16-entry flow tracker (``flow_tracker``), counters and thresholds
+       (``cond_counters``), event former (``event_out``), registers (``tile_regs``)
+     - 27,000 each
+   * - ``amphibole_trig``
+     - 1
+     - PD_TOP on VDD and VSS
+     - management interface (``mgmt_if``) and its crossing (``cdc_fifo``),
+       configuration router (``cfg_router``), MAC port buffers and in-frame flags,
+       clamps (``iso_clamp``), tile clock gates, event buffers (``event_buffer``),
+       merger (``event_merge``), sequencer (``trigger_seq``), trigger output
+       (``trigger_out``), power controller (``power_ctrl``)
+     - 18,000
+
+That is about 234,000 placed cells. VSS is common to both domains. The two rails are at
+the same voltage, so there are no level shifters. The clamps are ordinary AND gates on
+VDD, one on every tile output, so a clamped tile shows 0 on every output. The tile
+therefore reports its state as ``cfg_configured`` (active high, reset to 0), and a
+clamped or powered-off tile reads as unconfigured.
+
+The payload pattern matcher is about half of a tile and sets its length. The flow
+tracker is the unit with the most hazards, because minimum frames bring a new lookup
+every four cycles while the previous update is still in flight. The merger and the
+sequencer form the loop that sets the top's clock.
+
+Clocks and modes
+----------------
+
+=============  ===========  ==========  ==================  =================
+Clock          Frequency    Period      Setup uncertainty   Hold uncertainty
+=============  ===========  ==========  ==================  =================
+``clk_core``   1.0625 GHz   941 ps      28.2 ps (3%)        8 ps
+``clk_mgmt``   312.5 MHz    3,200 ps    96 ps (3%)          8 ps
+scan shift     100 MHz      10,000 ps   300 ps              8 ps
+=============  ===========  ==========  ==================  =================
+
+``clk_core`` runs the tiles, the event path, the sequencer, the router, the top's
+registers and the power controller. ``clk_mgmt`` runs only the management interface.
+The two are asynchronous and meet in the two Gray-pointer FIFOs of ``cdc_fifo`` and in
+two-flop synchronizers. The SDC bounds those paths with ``set_max_delay
+-ignore_clock_latency`` of one ``clk_core`` period and cuts them for hold, and does the
+same for the asynchronous inputs (``rst_core_n``, ``rst_mgmt_n``, ``pwr_off_req``,
+``pwr_rail_good``).
+
+Each tile gets ``clk_core`` through its own clock gate in the top, at the tile's inner
+edge, enabled by the power controller and forced on by ``scan_mode``. Inside the tile,
+configuration and per-frame registers are gated by their write enable or beat valid.
+Every such gate is also enabled by the reset, since the tile is reset synchronously and
+a register that gets no edge during reset would keep its power-on contents.
+
+The ``clk_core`` tree starts at the bottom edge of the spine. The top's tree takes each
+tile's clock pin as a sink with the insertion delay of the tile's timing view, so the
+tile's registers and the top's registers at the inner edge see the same arrival. As a
+planning figure, this kit gave about 300 ps of insertion in LVT for a 52,000-cell block
+with a BUFx12 tree on M5 (the sign-off tool's ASAP7 notes), so a tile will be somewhat
+below that and the top's branch to a tile gate is shorter by the tile's own insertion.
+Port budgets count from the mean clock arrival at the port registers, which are the
+tiles' MAC input registers and the in-frame flags for the MAC streams, so those two
+sets must be balanced against each other.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 12 30 44
+
+   * - Mode
+     - Levels
+     - Meaning
+     - How the SDC sets it
+   * - ``func``
+     - top, tile
+     - every domain on
+     - clocks at speed, ``scan_en`` and ``scan_mode`` held at 0 by case analysis
+   * - ``port_off``
+     - top
+     - VDD_PORT off, the top running
+     - as ``func``, and the enable input of every clamp gate held at its clamping value
+       by case analysis, so no path from a tile output is timed
+   * - ``scan_shift``
+     - top, tile
+     - chains shifting
+     - every clock at 10 ns, ``scan_en`` and ``scan_mode`` held at 1
+
+The SDC is in ps and fF, as the ASAP7 libraries are. Every mode derates cells and nets
+by 5% early and late. Port drivers are BUFx4_ASAP7_75t_R, with 10 fF on the trigger
+outputs and 4 fF on the management outputs. The flow's own SDC leaves ``scan_en`` and
+``scan_mode`` free, so that placement and repair see functional and shift paths
+together.
+
+Stage budget
+------------
+
+Every flop becomes a scan flop (SDFH), so the register figures below are the SDFH's at
+SS. The clock tree's derate counts only where launch and capture branches part, after
+common path pessimism removal. We allow about 100 ps of unshared tree at each end.
+
+=====================================================  ==============
+Item                                                   ps
+=====================================================  ==============
+clock period                                           941
+setup uncertainty (3%)                                 -28.2
+setup of the capturing flop                            -26
+clock-to-output of the launching flop                  -86
+left for logic and wire, before derate                 800.8
+late derate on clock-to-output and logic, 5% of 836    -41.8
+derate on the unshared clock tree, 2 x 5% of 100       -10
+**logic and wire**                                     **about 750**
+=====================================================  ==============
+
+At SS an LVT gate with its wire takes about 34 ps on average (typical cells run from 24
+to 66 ps), so a stage holds about 22 LVT levels. The RTL is pipelined to that count.
+SLVT cannot rescue a deeper stage, since a 30-level path misses even in SLVT.
+
+Hold is checked at FF with 8 ps of uncertainty. The tile keeps 10 ps of extra hold
+margin at FF, because flat timing across the hierarchy reads hold inside a block a few
+ps worse than the block alone.
+
+Tile boundary
+-------------
+
+Every tile output comes from a register in the tile and is captured by a register in
+the top at the tile's inner edge. The MAC inputs are registered at the tile's pins, and
+the other inputs come from registers in the top. The tile's budgets are derived from the
+top's and kept in the tile's own constraints.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 50 20
+
+   * - Tile ports
+     - Outside the tile
+     - Tile budget
+   * - ``mac_*``
+     - the top's pin budget of 376 ps, one BUFx2 in the outer column and up to 20 um of
+       wire (42 ps), 30 ps of register balance
+     - input 450 ps
+   * - ``cfg_req_*``, ``mac_in_frame``
+     - SDFH in the top at the tile edge (86 ps), one buffer and wire (36 ps), balance
+     - input 160 ps
+   * - ``rst_n``
+     - from the power controller in the spine
+     - input 250 ps
+   * - ``ev_*``, ``cfg_rsp_*``, ``cfg_configured``
+     - clamp gate (25 ps), wire and a buffer (40 ps), SDFH setup (26 ps), balance and
+       margin
+     - output 150 ps
+
+Every minimum delay is 0.
+
+Latency
+-------
+
+From the ``clk_core`` edge that samples a frame's last beat at the tile's MAC pins to the
+edge that sets ``trig_valid`` is at most 16 cycles without contention, with ``HOLD`` at
+its default of 2.
+
+===============================================================  ======
+Part                                                             Cycles
+===============================================================  ======
+tile, last beat at the MAC pins to the event at the inner pins   7
+top, event capture to ``trig_valid`` at the pins, HOLD included  7
+spare                                                            2
+**total**                                                        **16**
+===============================================================  ======
+
+The tile gives every event the same number of cycles after the frame's last beat, the
+same in every tile, since the merge order depends on it (see `Timestamps and HOLD`_).
+The count per stage is in the latency tables of *Port tile design* and *Top design*. A
+larger ``HOLD`` adds to the latency cycle for cycle.
+
+Resets
+------
+
+Both external resets are asynchronous and reach only reset synchronizers. Every
+register is reset synchronously. Each raw reset is also synchronized into the other
+domain, so that the crossing can be closed from either side.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 82
+
+   * - Reset
+     - Effect when asserted alone
+   * - ``rst_core_n``
+     - The top's registers, event buffers, merger, sequencer and trigger outputs are
+       cleared. The power controller goes to its off state (tile clocks stopped,
+       clamps on, tile resets asserted) and brings the tiles back only by the power-up
+       path, so they return unconfigured. The request path is closed in ``clk_mgmt``
+       before the core side of the crossing is reset, and a response already presented
+       stays presented until it is accepted.
+   * - ``rst_mgmt_n``
+     - ``mgmt_req_tready`` and ``mgmt_rsp_tvalid`` drop at once, and both FIFOs and the
+       router's outstanding request are reset. Tiles, top registers, event path and
+       power controller keep running.
+
+In either case a request in flight gets no response, and ``mgmt_req_tready`` stays low
+until both domains are out of reset. The in-frame flags are top registers and are cleared
+by ``rst_core_n`` too, so a frame that the reset cuts and whose next beat comes only after
+the tiles are back is parsed from its middle. The exact behaviour, cycle by cycle, is in *Ports
+and registers*, section Clocks and resets.
+
+The minimum length comes from a reset of ``clk_core`` alone, which has the longest
+chain. We add its parts in series as the worst case.
+
+==============================================================  ==========  ==========
+Part                                                            clk_core    clk_mgmt
+==============================================================  ==========  ==========
+reset synchronizers, two edges each way                         2           2
+closing ``mgmt_req_tready`` and the return path                 4           5
+deepest pipeline (the event path)                               16
+one more edge per domain for an asynchronous start              1           1
+**edges**                                                       **23**      **8**
+**time** (941 ps and 3.2 ns per edge)                           21.6 ns     25.6 ns
+==============================================================  ==========  ==========
+
+That is 47.2 ns. We round it up to 64 ns, which is exactly 20 ``clk_mgmt`` periods and
+spans at least 68 ``clk_core`` edges, and leaves about 17 ns for a change in a pipeline
+depth without a change of the specification. Both resets have this minimum, alone or
+together, with both clocks running. A reset of ``clk_mgmt`` alone needs far less, but
+one rule is easier to test and to integrate.
+
+The tile's ``rst_n`` needs 8 cycles of the tile clock (its pipeline and one cycle of
+clock-gate latency). The power controller holds it for 16.
+
+Power sequence
+--------------
+
+The power controller keeps the order of the requirements. At power-down it stops
+forwarding configuration, waits for an outstanding tile response or its timeout, stops
+the tile clocks, turns the clamps on and asserts the tile resets, in that order. It
+raises ``pwr_off_ack`` only in its off state and only while the synchronized
+``pwr_off_req`` is high.
+
+Power-up starts when the request is low and the synchronized ``pwr_rail_good`` has been
+high for 64 consecutive cycles. Because the tile resets are synchronous, the controller
+first runs the tile clocks for 16 cycles with ``rst_n`` low and the clamps on, then stops
+them. It then releases the tiles in the reverse order of power-down: reset, then
+clamps, then clocks, with 2 cycles between steps. The tiles return with
+``cfg_configured`` at 0, which the top shows in ``STATUS.UNCONFIGURED`` and in every
+response from a tile.
+
+A fall of ``pwr_rail_good`` turns the clamps on in the cycle it is seen, in every state in
+which they are off, because a collapsing rail leaves the tile outputs undefined. There is
+no short cut back to running. A request that falls during stopping, and a fall of
+``pwr_rail_good`` in any state but off and waiting, lead through stopping to the off
+state, and the tiles come back only by the full power-up path with its rail-good count
+and the clock burst under reset. ``pwr_off_ack`` stays low on that path. The controller's
+own reset state is the off state, so a reset of ``clk_core`` alone never opens the clamps
+onto an unpowered tile. The states and their exits are listed in *Ports and registers*,
+section Power sequence, and the rules for the power controller's owner in *Integration
+notes*.
+
+Timestamps and HOLD
+-------------------
+
+Every event carries ``tuser[39:0]`` of its frame's last beat. The MACs stamp from one
+timebase, and with a 1 ns count 40 bits wrap every 2^40 ns, about 18.3 minutes. All
+compares are therefore modulo 2^40. Timestamp a is older than b when bit 39 of
+``(a - b) mod 2^40`` is set, and an event lies inside a step's window when ``(event -
+match) mod 2^40`` is at most the window. For example, a step matched at 2^40 - 100 with a
+window of 1,000 accepts an event stamped 2^40 - 50 and also one stamped 900, just after
+the wrap, whose difference is exactly 1,000.
+
+This works only while the two timestamps compared are less than 2^39 counts apart (about
+9.2 minutes at 1 ns). Windows are 32-bit registers, so they are always below 2^39. The
+sequencer's quiet timeout (``SEQ_TIMEOUT``) is a 32-bit count of ``clk_core`` cycles, at
+most about 4 s, so a step's match is never older than half the wrap period when it is
+compared. Events are compared only with events that are a few cycles apart.
+
+The merger lets the oldest head leave only after it has waited ``HOLD`` cycles in its
+buffer (default 2). Two effects make a later arrival carry an older or equal stamp.
+First, a 1 ns count lasts longer than the 941 ps cycle, so one count can be sampled at two
+consecutive edges, and two ports can stamp the same count one cycle apart. Second, the
+MACs' paths from their stamping points to the tile pins can differ by up to one cycle.
+HOLD = 2 covers one cycle of each. It relies on every tile having the same latency, so
+that the order at the tile pins is the order at the buffers, and on a record taking part
+in the compare from the cycle it enters its buffer, before it has waited.
+
+Take ports 1 and 3 stamping the same count, port 3's frame ending one cycle before port
+1's. Port 3's record is ready to leave first, but port 1's record is already at its head
+and counts as older (equal stamps go to the lower port), so nothing leaves until port
+1's record has waited too. Both then leave in one cycle, port 1 first. The cost is a
+cycle without a departure. At the line rate of minimum frames, about 1.12 events a cycle
+for eight ports, the buffers make it up within a few cycles. At the tile's peak of one
+beat a cycle, exactly 2 events a cycle, it is never made up, so a throughput measurement
+at that rate must use a timebase that advances once per cycle.
+
+The integration requirements follow from this. All MACs stamp from one timebase that
+advances at most once per ``clk_core`` cycle and at least once every two, and their paths
+from stamping point to tile pin differ by at most one cycle. The exact rule is in *Ports
+and registers*, section MAC receive stream, and the integrator's version, with the
+``HOLD`` needed for other timebases, in *Integration notes*.
+
+Floorplan
+---------
+
+Tile
+~~~~
+
+The tile is a 5:1 strip with its rows along the length. The MAC pins are on the outer
+short edge and everything else on the inner one. Units are placed in pipeline order from
+the MAC edge inwards: input stage and header extractor, pattern matcher, key conditions
+and flow tracker, then counters, event former and registers next to the inner pins.
+Signals use M2 to M6. The key, the beat and the payload window run along the strip on M4
+and M6, so the grid's M5 and M6 straps are kept sparse.
+
+The first estimate is 27,000 cells of about 0.16 um2 on average, 4,300 um2 of cells. At
+57% starting utilization the core is 7,544 um2, and at 5:1 its height h gives 5h^2 =
+7,544, so h = 38.8 um and the length is 194 um. Rounded to whole rows of 0.27 um this is
+144 rows.
+
+=====================  =============  ==========  =============  =============
+Tile outline           Cell area      Core        Utilization    Source
+=====================  =============  ==========  =============  =============
+first estimate         4,300 um2      39 x 195    57%            planning estimate
+first synthesis        not yet run    not yet     not yet        synthesis
+=====================  =============  ==========  =============  =============
+
+The first synthesis sets the real outline, and the die below follows it. The tile's core
+margins add about 2 um to its length and 1 um to its height.
+
+Die
+~~~
+
+The top places the tiles in two stacks of four beside a central spine. The left stack is
+placed as drawn (R0) and the right stack mirrored (MY), so that every tile's inner edge
+faces the spine. Ports 0 to 3 are the left stack and 4 to 7 the right, each numbered from
+the bottom. A column of top rows along each outer die edge holds the MAC port buffers and
+the in-frame flags, and the spine holds everything else. Clamps, tile clock gates and the
+event input registers sit at each tile's inner edge, and the merger and sequencer in the
+middle of the spine.
+
+Tiles in a stack touch only at their long edges, where no signal pins are, so the
+channels between them need only a few rows. The spine's width comes from the top's
+cells. About 1,600 of the 18,000 are port buffers in the outer columns, and the rest,
+about 2,600 um2, need about 4,600 um2 at 57%, or about 29 um over the stack's height.
+
+==========================================  ==============  ==============
+Part                                        Width (um)      Height (um)
+==========================================  ==============  ==============
+MAC buffer columns, 2 x 3                   6
+tiles, 2 x 194.4 across, 4 x 38.9 up        388.8           155.5
+channels, 2 x 2 beside the spine            4
+channels, 3 x 1.08 between tiles                            3.2
+spine                                       31
+die edge, top and bottom                                    1.3
+**die (first estimate)**                    **about 430**   **about 160**
+==========================================  ==============  ==============
+
+Every channel stays well within the 10 um allowed. The top owns M1 to M7 outside the tiles
+and M8 and M9 everywhere.
+
+Pins
+~~~~
+
+=====================================  ==================================================
+Edge                                   Pins
+=====================================  ==================================================
+left and right, beside each tile       ``mac<p>_*`` of that tile's port, on M4 and M6
+top, at the spine                      ``trig_valid``, ``trig_vector``, ``trig_timestamp``
+bottom, at the spine                   ``mgmt_*``, ``pwr_*``, clocks, resets, ``scan_*``
+=====================================  ==================================================
+
+A MAC port has 194 pins over a tile's 39 um, one in every four M4 tracks. The bottom edge
+carries about 215 pins over the spine's 31 um, on M5 and M7. A tile's inner edge has 151
+pins at PATTERNS = 8.
+
+Power grid and IR drop
+----------------------
+
+The tile grid has M1 and M2 rails, sparse M5 straps across the strip, M6 straps along it,
+and M7 straps across it, which are the tile's VDD_PORT and VSS pins. The top's M8 straps
+run across each stack and land on the tiles' M7 pins, and its M9 straps run the height of
+the die from the bumps. Two M8 VDD straps over each tile also cross the stack to feed the
+outer buffer column (see `Bumps`_). The spine has its own VDD and VSS grid up to M9.
+
+The requirement is a static drop within 3% on each net at 1.25 times the workload power.
+Static drop is linear in current, so at the workload power itself the drops may add to
+3% / 1.25 = 2.4%. A tile's cells see the top's drop at the tile's M7 pins plus the tile's
+own drop below them, so the two levels share the 2.4%.
+
+==========================  ===================  =============
+Net                         Tile                 Top
+==========================  ===================  =============
+VDD_PORT                    0.6%                 1.8%
+VSS                         0.6%                 1.8%
+VDD                         (none)               1.8%
+==========================  ===================  =============
+
+All figures are at the workload power, which is eight ports at line rate with minimum
+frames and every condition hitting. The top gets three quarters because the long,
+resistive part of the path is its own. M9 is thin in this kit (about 0.4 ohm per square in
+sign-off), and on a grid up to M9 with each rail's bumps 50 um apart the sign-off tool's
+ASAP7 notes show about 1.3% at 1.6 W/mm2. Our bumps of one net are sparser than that. A
+tile's own path is short, since its M7 straps are a few um apart along the whole strip,
+and 0.6% leaves room for the sparse M5 and M6 straps. Sign-off's feed points are the M9 strap
+crossings under each bump.
+
+Bumps
+~~~~~
+
+Bumps are on a 50 um grid. VDD_PORT and VSS alternate over the stacks in a checkerboard,
+and VDD and VSS alternate over the spine. For the first-estimate die we assume the grid is
+placed with its first bump 25 um in from the die's lower left corner, which gives rows at
+y = 25, 75 and 125 um and columns at x = 25 to 425 um. The column at x = 225 falls on the
+spine.
+
+=========  =================  ==========  ======
+Net        Over the stacks    Spine       Total
+=========  =================  ==========  ======
+VDD_PORT   12                             12
+VSS        12                 1           13
+VDD                           2           2
+=========  =================  ==========  ======
+
+The spine column carries VDD, VSS, VDD from the bottom, because VSS already has twelve
+bumps over the stacks. With three bump rows over four tiles of 39 um, the rows fall at
+different heights on each tile. In each stack the bottom tile has a row across its
+middle, the second and fourth tiles have one about 5 um inside an edge, and the third has
+none. That tile sits between bump rows and gets its current only sideways, through M9
+from the neighbouring rows and then down through M8, which is why the top's grid and its
+share of the drop matter most there.
+
+No VDD bump sits over the outer buffer columns either, so their current crosses a whole
+stack on M8. At the workload we expect about 0.5 mA per column (780 buffers, planning
+estimate). One M8 strap of 1.6 um across the 197 um from the spine is about 50 ohm at
+0.4 ohm per square, so two straps would drop about 12 mV, 1.9% of 0.63 V and more than
+the top's whole share. We therefore run two M8 VDD straps over every tile, eight per stack, which brings this
+part to about 3 mV.
+
+Scan
+----
+
+Scan is inserted by the flow. Flops are swapped to SDFH by an odb script after the
+floorplan and stitched by location after global placement, with one clock domain per chain
+and no chain ending on a synchronizer's first stage. A tile has 4 chains, declared as ports
+in its RTL (``scan_in[3:0]``, ``scan_out[3:0]``, ``scan_en``). The top carries each tile's
+chains to its own ports, through the clamps on the way out, and adds its own: three on
+``clk_core`` and one on ``clk_mgmt``. Port bit 4t + c is chain c of tile t, bits 32 to 34
+are the top's ``clk_core`` chains and bit 35 its ``clk_mgmt`` chain.
+
+``scan_en`` is the clock-gate test enable inside a tile, and ``scan_mode`` the test enable
+of the tile clock gates in the top. In ``scan_mode`` the top also turns the clamps off and
+releases the tile resets, overriding the power controller, so that chains run through the
+tiles. The ASAP7 scan flop has only an inverted output, so data inverts at every flop of a
+chain.
+
+Vt and size
+-----------
+
+LVT is the default at both levels. SLVT is used only by timing repair and is at most 35%
+of the cells at each level. RVT is not used.
+
+The tile's size is set by ``PATTERNS``, the number of payload patterns, which the
+requirements accept from 4 to 10 (planned 8). ``EV_BITS`` is ``10 + PATTERNS``. With the
+pattern matcher about half of the tile, each pattern is about 1,700 cells, so the range
+spans roughly 20,000 to 30,000 cells a tile. After the first synthesis, ``PATTERNS`` is set
+to the value whose tile comes nearest 27,000 placed cells.
+
+==========  ========================  =============
+PATTERNS    Placed cells per tile     Source
+==========  ========================  =============
+8           27,000                    planning estimate
+chosen      not yet run               synthesis
+==========  ========================  =============
