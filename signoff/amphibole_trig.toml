@@ -21,6 +21,44 @@ sdc = ["constraints/amphibole_trig/scan_shift.sdc"]
 
 [[macro]]
 name = "port_tile"
-lef = "build/port_tile/port_tile.lef"
+lef = "build/port_tile/views/port_tile.lef"
 gds = "build/port_tile/6_final.gds"
-lib = { slow = "build/port_tile/port_tile_SS.lib", fast = "build/port_tile/port_tile_FF.lib", typical = "build/port_tile/port_tile_TT.lib" }
+lib = { slow = "build/port_tile/views/port_tile_ss.lib", fast = "build/port_tile/views/port_tile_ff.lib", typical = "build/port_tile/views/port_tile_tt.lib" }
+
+[[timing.port]]
+name = ["clk_core", "clk_mgmt", "rst_core_n", "rst_mgmt_n", "pwr_off_req", "pwr_rail_good"]
+driver = "BUFx4_ASAP7_75t_R"
+
+[[timing.port]]
+name = ["scan_en", "scan_mode", "scan_in*"]
+input_pct = [0, 30]
+driver = "BUFx4_ASAP7_75t_R"
+
+[[timing.port]]
+name = ["scan_out*"]
+output_pct = [0, 30]
+load_ff = 4.0
+
+[[timing.port]]
+name = ["pwr_off_ack"]
+load_ff = 4.0
+
+[[timing.port]]
+name = ["mac*"]
+modes = ["scan_shift"]
+input_ns = [0.0, 0.376]
+driver = "BUFx4_ASAP7_75t_R"
+
+[[timing.port]]
+name = ["trig_*"]
+modes = ["scan_shift"]
+output_ns = [0.0, 0.470]
+load_ff = 10.0
+
+[[timing.port]]
+name = ["mgmt_*"]
+modes = ["scan_shift"]
+input_ns = [0.0, 1.6]
+output_ns = [0.0, 1.6]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4.0

@@ -13,3 +13,37 @@ sdc = ["constraints/port_tile/func.sdc"]
 [[mode]]
 name = "scan_shift"
 sdc = ["constraints/port_tile/scan_shift.sdc"]
+
+[[timing.port]]
+name = ["clk_core"]
+driver = "BUFx4_ASAP7_75t_R"
+
+[[timing.port]]
+name = ["mac_in_frame"]
+input_ns = [0.0, 0.16]
+driver = "BUFx4_ASAP7_75t_R"
+
+[[timing.port]]
+name = ["mac_*"]
+input_ns = [0.0, 0.45]
+driver = "BUFx4_ASAP7_75t_R"
+
+[[timing.port]]
+name = ["rst_n", "cfg_req_*"]
+input_ns = [0.0, 0.25]
+driver = "BUFx4_ASAP7_75t_R"
+
+[[timing.port]]
+name = ["ev_*", "cfg_rsp_*", "cfg_*configured"]
+output_ns = [0.0, 0.15]
+load_ff = 2.2
+
+[[timing.port]]
+name = ["scan_en", "scan_in*"]
+input_pct = [0, 30]
+driver = "BUFx4_ASAP7_75t_R"
+
+[[timing.port]]
+name = ["scan_out*"]
+output_pct = [0, 30]
+load_ff = 2.2

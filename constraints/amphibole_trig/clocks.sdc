@@ -1,0 +1,14 @@
+# amphibole_trig clocks and on-chip variation
+
+create_clock -name clk_core -period $clk_core_period [get_ports clk_core]
+set_clock_uncertainty -setup $clk_core_setup_uncertainty [get_clocks clk_core]
+set_clock_uncertainty -hold 8.0 [get_clocks clk_core]
+
+create_clock -name clk_mgmt -period $clk_mgmt_period [get_ports clk_mgmt]
+set_clock_uncertainty -setup $clk_mgmt_setup_uncertainty [get_clocks clk_mgmt]
+set_clock_uncertainty -hold 8.0 [get_clocks clk_mgmt]
+
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay

@@ -1,0 +1,128 @@
+// Event buffers, one per port: an input register at the tile's inner edge and four
+// slots that shift towards the head. Slot 0 is the head and slot 1 the next-head that
+// the merger compares, so a pop only shifts registers. Each record counts the cycles it
+// has waited, and a record that finds four records in the buffer after this cycle's
+// pop is dropped and counted.
+module event_buffer
+  import trig_pkg::*;
+(
+  input  logic                    clk,
+  input  logic                    reset,
+
+  input  logic                    tile_clock_ran,
+  input  logic [7:0]              ev_valid,
+  input  logic [7:0][EV_BITS-1:0] ev_bitmap,
+  input  logic [7:0][39:0]        ev_timestamp,
+
+  input  logic [3:0]              hold,
+  input  logic [7:0]              pop,
+  output logic [7:0]              head_valid,
+  output logic [7:0]              head_ready,
+  output logic [7:0][39:0]        head_time,
+  output logic [7:0][EV_BITS-1:0] head_bitmap,
+  output logic [7:0]              next_valid,
+  output logic [7:0][39:0]        next_time,
+
+  input  logic [7:0]              drop_clear,
+  output logic [7:0][31:0]        drop_count
+);
+
+  // count + 1 with the carries formed as AND trees rather than a ripple
+  function automatic logic [31:0] increment(input logic [31:0] count);
+    logic [31:0] carry;
+    for (int i = 0; i < 32; i++)
+      carry[i] = &(count | ~((32'd1 << i) - 32'd1));
+    increment = count ^ carry;
+  endfunction
+
+  function automatic logic [3:0] aged(input logic [3:0] age);
+    aged = (age == 4'hF) ? 4'hF : age + 4'd1;
+  endfunction
+
+  for (genvar p = 0; p < 8; p++) begin : gen_port
+    logic                    in_valid;
+    logic [39:0]             in_time;
+    logic [EV_BITS-1:0]      in_bitmap;
+    logic [3:0]              slot_valid;
+    logic [3:0][39:0]        slot_time;
+    logic [3:0][EV_BITS-1:0] slot_bitmap;
+    logic [3:0][3:0]         slot_age;
+
+    // input register
+    // A stopped tile may hold ev_valid high, so only outputs from a cycle in which
+    // the tile's clock ran are taken.
+    always_ff @(posedge clk) begin
+      if (reset)
+        in_valid <= 1'b0;
+      else
+        in_valid <= ev_valid[p] & tile_clock_ran;
+      in_time <= ev_timestamp[p];
+      in_bitmap <= ev_bitmap[p];
+    end
+
+    // slots after the load, before the pop
+    // The new record is placed behind the records held now, in a fifth position when
+    // all four are full. A pop then moves everything one slot down, so the pop from the
+    // merger is the only late select on the slot registers.
+    logic [4:0]              load;
+    logic [4:0]              loaded_valid;
+    logic [4:0][39:0]        loaded_time;
+    logic [4:0][EV_BITS-1:0] loaded_bitmap;
+    logic [4:0][3:0]         loaded_age;
+
+    assign load = {5{in_valid}} & {slot_valid, 1'b1} & ~{1'b0, slot_valid};
+
+    for (genvar k = 0; k < 4; k++) begin : gen_loaded
+      assign loaded_valid[k] = slot_valid[k] | load[k];
+      assign loaded_time[k] = load[k] ? in_time : slot_time[k];
+      assign loaded_bitmap[k] = load[k] ? in_bitmap : slot_bitmap[k];
+      assign loaded_age[k] = load[k] ? 4'd0 : aged(slot_age[k]);
+    end
+
+    assign loaded_valid[4] = load[4];
+    assign loaded_time[4] = in_time;
+    assign loaded_bitmap[4] = in_bitmap;
+    assign loaded_age[4] = 4'd0;
+
+    always_ff @(posedge clk) begin
+      if (reset)
+        slot_valid <= '0;
+      else if (pop[p])
+        slot_valid <= loaded_valid[4:1];
+      else
+        slot_valid <= loaded_valid[3:0];
+    end
+
+    always_ff @(posedge clk) begin
+      if (pop[p]) begin
+        slot_time <= loaded_time[4:1];
+        slot_bitmap <= loaded_bitmap[4:1];
+        slot_age <= loaded_age[4:1];
+      end else begin
+        slot_time <= loaded_time[3:0];
+        slot_bitmap <= loaded_bitmap[3:0];
+        slot_age <= loaded_age[3:0];
+      end
+    end
+
+    // drops
+    logic drop;
+
+    assign drop = load[4] && !pop[p];
+
+    always_ff @(posedge clk) begin
+      if (reset || drop_clear[p])
+        drop_count[p] <= '0;
+      else if (drop && !(&drop_count[p]))
+        drop_count[p] <= increment(drop_count[p]);
+    end
+
+    assign head_valid[p] = slot_valid[0];
+    assign head_ready[p] = slot_valid[0] && slot_age[0] >= hold;
+    assign head_time[p] = slot_time[0];
+    assign head_bitmap[p] = slot_bitmap[0];
+    assign next_valid[p] = slot_valid[1];
+    assign next_time[p] = slot_time[1];
+  end
+
+endmodule
