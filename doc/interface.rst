@@ -293,7 +293,8 @@ A frame is IPv4 when the EtherType after the tags is 0x0800, the version is 4, I
 or more and the whole IPv4 header lies inside the frame. Otherwise ``key_valid`` is 0
 and the key is 0. An IPv4 frame whose protocol is TCP or UDP (fragment offset 0) is
 also a TCP or UDP frame only if its whole TCP or UDP header lies inside the frame;
-otherwise it is treated as another IPv4 protocol.
+otherwise it is treated as another IPv4 protocol. A TCP data offset below 5 also makes
+the frame another IPv4 protocol.
 
 The flow key has 104 bits, held and compared as four 32-bit words.
 
@@ -401,7 +402,9 @@ is 0, frames are ignored, counters hold and no event is given. When ``rst_n`` is
 released, the tile skips every beat up to and including the next ``tlast`` if
 ``mac_in_frame`` is 1 with the first beat it sees; otherwise that beat starts a frame.
 A frame that starts while ``CTRL.ENABLE`` is 0 is ignored as a whole even if the bit is
-set before its last beat.
+set before its last beat, and a frame during which the bit is cleared is dropped.
+Between strobes, ``ev_bitmap``, ``ev_timestamp``, ``ev_flow`` and ``cfg_rsp_rdata`` hold
+their last values, which have no meaning while the strobe is low.
 
 Tile registers
 --------------
@@ -471,7 +474,8 @@ new request only after the response to the previous one.
      - 0
      - bits 15:0 threshold of condition i
 
-Word 3 of ``COND_VALUE`` and ``COND_MASK`` holds only bits 7:0. Software clears a
+Word 3 of ``COND_VALUE`` and ``COND_MASK`` holds only bits 7:0. A write to ``INFO``
+is answered without an error and changes nothing. Software clears a
 condition's or pattern's enable bit before it rewrites the value and mask words and sets
 it again afterwards, because the words arrive as separate writes many cycles apart.
 
@@ -760,6 +764,10 @@ Requests that meet
      - the lower port leaves first
    * - Write of ``DROPS`` in the cycle a drop counts
      - the write wins
+   * - A record arrives at a full buffer in the cycle its head leaves
+     - the record is kept; a buffer is full only if it still holds 4 records after that cycle's departures
+   * - Write of ``STATUS``
+     - status 0, and nothing changes
    * - Write of a step register while ``SEQ_CTRL.ENABLE`` is 1
      - used from the second cycle after the write; state unchanged
    * - Two completions of the sequence in one cycle

@@ -1,0 +1,324 @@
+// Tile register file. A request is registered at the pins and executed in the next cycle, and
+// the response registers load on the edge after that, so the response strobe comes exactly
+// two cycles after the request strobe. Every register has its own clock gate, opened by a
+// write to its address or by reset, and most of them reset to zero through the write data.
+module tile_regs
+  import trig_pkg::*;
+(
+  input  logic                                 clk,
+  input  logic                                 rst_n,
+  input  logic                                 test_enable,
+  input  logic                                 cfg_req_valid,
+  input  logic                                 cfg_req_write,
+  input  logic [7:0]                           cfg_req_addr,
+  input  logic [31:0]                          cfg_req_wdata,
+  output logic                                 cfg_rsp_valid,
+  output logic [31:0]                          cfg_rsp_rdata,
+  output logic                                 cfg_rsp_error,
+  output logic                                 cfg_configured,
+  input  logic [EV_BITS-1:0][31:0]             count,
+  output logic                                 parse_enable,
+  output logic [KEY_CONDITIONS-1:0][103:0]     condition_value,
+  output logic [KEY_CONDITIONS-1:0][103:0]     condition_mask,
+  output logic [KEY_CONDITIONS-1:0]            condition_enable,
+  output logic [KEY_CONDITIONS-1:0]            condition_require_ipv4,
+  output logic [PATTERNS-1:0][31:0]            pattern_value,
+  output logic [PATTERNS-1:0][31:0]            pattern_mask,
+  output logic [PATTERNS-1:0]                  pattern_enable,
+  output logic [EV_BITS-1:0][15:0]             reach_count,
+  output logic [EV_BITS-1:0]                   reach_always,
+  output logic [EV_BITS-1:0]                   count_write,
+  output logic [31:0]                          count_write_data
+);
+
+  localparam logic [7:0] CTRL = 8'h00;
+  localparam logic [7:0] INFO = 8'h01;
+  localparam logic [7:0] COND_ENABLE = 8'h04;
+  localparam logic [7:0] PAT_ENABLE = 8'h05;
+  localparam logic [7:0] COND_VALUE = 8'h10;
+  localparam logic [7:0] COND_MASK = 8'h14;
+  localparam logic [7:0] PAT_VALUE = 8'h50;
+  localparam logic [7:0] PAT_MASK = 8'h51;
+  localparam logic [7:0] COUNT = 8'h80;
+  localparam logic [7:0] THRESHOLD = 8'hA0;
+
+  // request registers
+  logic        request_clk;
+  logic        request_valid;
+  logic        request_write;
+  logic [7:0]  request_address;
+  logic [31:0] request_data;
+
+  clock_gate u_request_gate (
+    .clk        (clk),
+    .enable     (cfg_req_valid | ~rst_n),
+    .test_enable(test_enable),
+    .gated_clk  (request_clk)
+  );
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      request_valid <= 1'b0;
+    else
+      request_valid <= cfg_req_valid;
+  end
+
+  always_ff @(posedge request_clk) begin
+    request_write <= cfg_req_write;
+    request_address <= cfg_req_addr;
+    request_data <= cfg_req_wdata;
+  end
+
+  // write decode
+  logic        write_strobe;
+  logic [31:0] write_data;
+  logic        write_control;
+  logic        write_condition_enable;
+  logic        write_pattern_enable;
+
+  assign write_strobe = request_valid & request_write;
+  assign write_data = request_data & {32{rst_n}};
+  assign write_control = write_strobe & (request_address == CTRL);
+  assign write_condition_enable = write_strobe & (request_address == COND_ENABLE);
+  assign write_pattern_enable = write_strobe & (request_address == PAT_ENABLE);
+
+  // control
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      parse_enable <= 1'b0;
+    else if (write_control)
+      parse_enable <= request_data[0];
+  end
+
+  assign cfg_configured = parse_enable;
+
+  // enables
+  logic enable_clk;
+
+  clock_gate u_enable_gate (
+    .clk        (clk),
+    .enable     (write_condition_enable | write_pattern_enable | ~rst_n),
+    .test_enable(test_enable),
+    .gated_clk  (enable_clk)
+  );
+
+  always_ff @(posedge enable_clk) begin
+    if (!rst_n | write_condition_enable) begin
+      condition_enable <= write_data[KEY_CONDITIONS-1:0];
+      condition_require_ipv4 <= write_data[8 +: KEY_CONDITIONS];
+    end
+    if (!rst_n | write_pattern_enable)
+      pattern_enable <= write_data[PATTERNS-1:0];
+  end
+
+  // key conditions: words 0 to 2 are 32 bits, word 3 holds the protocol only
+  for (genvar c = 0; c < KEY_CONDITIONS; c++) begin : g_condition
+    for (genvar w = 0; w < 4; w++) begin : g_word
+      logic value_clk;
+      logic mask_clk;
+
+      clock_gate u_value_gate (
+        .clk        (clk),
+        .enable     ((write_strobe & (request_address == COND_VALUE + 8'(8 * c + w))) | ~rst_n),
+        .test_enable(test_enable),
+        .gated_clk  (value_clk)
+      );
+
+      clock_gate u_mask_gate (
+        .clk        (clk),
+        .enable     ((write_strobe & (request_address == COND_MASK + 8'(8 * c + w))) | ~rst_n),
+        .test_enable(test_enable),
+        .gated_clk  (mask_clk)
+      );
+
+      localparam int WIDTH = (w < 3) ? 32 : 8;
+
+      logic [WIDTH-1:0] value_q;
+      logic [WIDTH-1:0] mask_q;
+
+      always_ff @(posedge value_clk)
+        value_q <= write_data[WIDTH-1:0];
+
+      always_ff @(posedge mask_clk)
+        mask_q <= write_data[WIDTH-1:0];
+
+      assign condition_value[c][32 * w +: WIDTH] = value_q;
+      assign condition_mask[c][32 * w +: WIDTH] = mask_q;
+    end
+  end
+
+  // payload patterns
+  for (genvar k = 0; k < PATTERNS; k++) begin : g_pattern
+    logic value_clk;
+    logic mask_clk;
+
+    clock_gate u_value_gate (
+      .clk        (clk),
+      .enable     ((write_strobe & (request_address == PAT_VALUE + 8'(2 * k))) | ~rst_n),
+      .test_enable(test_enable),
+      .gated_clk  (value_clk)
+    );
+
+    clock_gate u_mask_gate (
+      .clk        (clk),
+      .enable     ((write_strobe & (request_address == PAT_MASK + 8'(2 * k))) | ~rst_n),
+      .test_enable(test_enable),
+      .gated_clk  (mask_clk)
+    );
+
+    logic [31:0] value_q;
+    logic [31:0] mask_q;
+
+    always_ff @(posedge value_clk)
+      value_q <= write_data;
+
+    always_ff @(posedge mask_clk)
+      mask_q <= write_data;
+
+    assign pattern_value[k] = value_q;
+    assign pattern_mask[k] = mask_q;
+  end
+
+  // Thresholds are kept as the count before the increment that reaches them, which is the
+  // threshold minus one, so the counters compare without adding. Threshold 0 is kept as
+  // minus one and reaches always. Reads add the one back.
+  logic [16:0] write_limit;
+
+  assign write_limit = {1'b0, request_data[15:0]} - 17'd1;
+
+  for (genvar i = 0; i < EV_BITS; i++) begin : g_threshold
+    logic        threshold_clk;
+    logic [16:0] limit_q;
+
+    clock_gate u_threshold_gate (
+      .clk        (clk),
+      .enable     ((write_strobe & (request_address == THRESHOLD + 8'(i))) | ~rst_n),
+      .test_enable(test_enable),
+      .gated_clk  (threshold_clk)
+    );
+
+    always_ff @(posedge threshold_clk) begin
+      if (!rst_n)
+        limit_q <= '1;
+      else
+        limit_q <= write_limit;
+    end
+
+    assign reach_always[i] = limit_q[16];
+    assign reach_count[i] = limit_q[15:0];
+  end
+
+  // counter writes
+  for (genvar i = 0; i < EV_BITS; i++) begin : g_count_write
+    assign count_write[i] = write_strobe & (request_address == COUNT + 8'(i));
+  end
+
+  assign count_write_data = request_data;
+
+  // Reads take two steps. In the request cycle each region of the strip picks its own word
+  // with the address at the pins, and the next cycle only merges the regions, so no path has
+  // to cross the tile twice in one cycle. Writes use the registered request.
+  localparam int CONTROL_WORDS = 4 + 8 * KEY_CONDITIONS;
+  localparam int PATTERN_WORDS = 2 * PATTERNS;
+
+  logic [CONTROL_WORDS-1:0] control_selected;
+  logic [31:0]              control_word [CONTROL_WORDS];
+  logic [PATTERN_WORDS-1:0] pattern_selected;
+  logic [31:0]              pattern_word [PATTERN_WORDS];
+  logic [EV_BITS-1:0]       count_selected;
+  logic [EV_BITS-1:0]       threshold_selected;
+  logic [31:0]              control_read;
+  logic [31:0]              pattern_read;
+  logic [31:0]              count_read;
+  logic [15:0]              threshold_read;
+
+  assign control_selected[0] = (cfg_req_addr == CTRL);
+  assign control_word[0] = {31'd0, parse_enable};
+  assign control_selected[1] = (cfg_req_addr == INFO);
+  assign control_word[1] = {16'd0, 8'(EV_BITS), 8'(PATTERNS)};
+  assign control_selected[2] = (cfg_req_addr == COND_ENABLE);
+  assign control_word[2] = {16'd0, 8'(condition_require_ipv4), 8'(condition_enable)};
+  assign control_selected[3] = (cfg_req_addr == PAT_ENABLE);
+  assign control_word[3] = 32'(pattern_enable);
+
+  for (genvar c = 0; c < KEY_CONDITIONS; c++) begin : g_condition_read
+    for (genvar w = 0; w < 4; w++) begin : g_word
+      localparam int WIDTH = (w < 3) ? 32 : 8;
+
+      assign control_selected[4 + 8 * c + w] = (cfg_req_addr == COND_VALUE + 8'(8 * c + w));
+      assign control_word[4 + 8 * c + w] = 32'(condition_value[c][32 * w +: WIDTH]);
+      assign control_selected[8 + 8 * c + w] = (cfg_req_addr == COND_MASK + 8'(8 * c + w));
+      assign control_word[8 + 8 * c + w] = 32'(condition_mask[c][32 * w +: WIDTH]);
+    end
+  end
+
+  for (genvar k = 0; k < PATTERNS; k++) begin : g_pattern_read
+    assign pattern_selected[2 * k] = (cfg_req_addr == PAT_VALUE + 8'(2 * k));
+    assign pattern_word[2 * k] = pattern_value[k];
+    assign pattern_selected[2 * k + 1] = (cfg_req_addr == PAT_MASK + 8'(2 * k));
+    assign pattern_word[2 * k + 1] = pattern_mask[k];
+  end
+
+  for (genvar i = 0; i < EV_BITS; i++) begin : g_counter_read
+    assign count_selected[i] = (cfg_req_addr == COUNT + 8'(i));
+    assign threshold_selected[i] = (cfg_req_addr == THRESHOLD + 8'(i));
+  end
+
+  always_comb begin
+    control_read = '0;
+    for (int r = 0; r < CONTROL_WORDS; r++)
+      control_read = control_read | (control_word[r] & {32{control_selected[r]}});
+    pattern_read = '0;
+    for (int r = 0; r < PATTERN_WORDS; r++)
+      pattern_read = pattern_read | (pattern_word[r] & {32{pattern_selected[r]}});
+    count_read = '0;
+    threshold_read = '0;
+    for (int i = 0; i < EV_BITS; i++) begin
+      count_read = count_read | (count[i] & {32{count_selected[i]}});
+      threshold_read = threshold_read | (reach_count[i] & {16{threshold_selected[i]}});
+    end
+  end
+
+  logic [31:0] control_read_q;
+  logic [31:0] pattern_read_q;
+  logic [31:0] count_read_q;
+  logic [15:0] threshold_read_q;
+  logic        threshold_hit_q;
+  logic        address_known;
+
+  always_ff @(posedge request_clk) begin
+    control_read_q <= control_read;
+    pattern_read_q <= pattern_read;
+    count_read_q <= count_read;
+    threshold_read_q <= threshold_read;
+    threshold_hit_q <= |threshold_selected;
+    address_known <= (|control_selected) | (|pattern_selected) | (|count_selected) | (|threshold_selected);
+  end
+
+  logic [31:0] read_data;
+
+  assign read_data = control_read_q | pattern_read_q | count_read_q | ({16'd0, threshold_read_q + 16'd1} & {32{threshold_hit_q}});
+
+  // response registers
+  logic response_clk;
+
+  clock_gate u_response_gate (
+    .clk        (clk),
+    .enable     (request_valid | ~rst_n),
+    .test_enable(test_enable),
+    .gated_clk  (response_clk)
+  );
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      cfg_rsp_valid <= 1'b0;
+    else
+      cfg_rsp_valid <= request_valid;
+  end
+
+  always_ff @(posedge response_clk) begin
+    cfg_rsp_error <= rst_n & ~address_known;
+    cfg_rsp_rdata <= (rst_n & address_known & ~request_write) ? read_data : 32'd0;
+  end
+
+endmodule
