@@ -14,22 +14,58 @@
     "rtl/port_tile.sv"
   ],
   "inc": [],
-  "clocks": [{"port": "clk_core", "period_ns": 0.941, "target_ns": 0.941}],
-  "reset": {"port": "rst_n", "active": "low", "sync": true},
+  "clocks": [
+    {
+      "port": "clk_core",
+      "period_ns": 0.941,
+      "target_ns": 0.941
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": true
+  },
   "bench": {
     "top": "port_tile_tb",
-    "files": ["tb/frame_pkg.sv", "tb/tile_model_pkg.sv", "tb/port_tile_tb.sv"],
+    "files": [
+      "tb/frame_pkg.sv",
+      "tb/tile_model_pkg.sv",
+      "tb/port_tile_tb.sv"
+    ],
     "inc": [],
     "data": [],
     "seconds": 20,
     "timescale": "1ns/1ps",
-    "plusargs": ["+test=patterns", "+test=headers", "+test=tracker", "+test=counters", "+test=config", "+test=reset", "+test=random +seed=1"]
+    "plusargs": [
+      "+test=workload",
+      "+test=patterns",
+      "+test=headers",
+      "+test=tracker",
+      "+test=counters",
+      "+test=config",
+      "+test=reset",
+      "+test=random +seed=1"
+    ]
   },
   "spec": "doc/interface.rst",
   "model": "tb/tile_model_pkg.sv",
   "macros": [],
   "platform": "asap7",
-  "flow": {"config": "flow/port_tile.mk", "sdc": ["constraints/port_tile/func.sdc"]},
-  "goal": {"figure": null, "claimed": null},
-  "lineage": {"kind": "own", "documents": ["Low-Power Design of an Embedded Microprocessor Core"]}
+  "flow": {
+    "config": "flow/port_tile.mk",
+    "sdc": [
+      "constraints/port_tile/func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": null,
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": [
+      "Low-Power Design of an Embedded Microprocessor Core"
+    ]
+  }
 }
