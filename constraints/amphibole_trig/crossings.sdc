@@ -19,6 +19,10 @@ set async_inputs [get_ports {rst_core_n rst_mgmt_n pwr_off_req pwr_rail_good}]
 set_max_delay -ignore_clock_latency -from $async_inputs $clk_core_period
 set_false_path -hold -from $async_inputs
 
+# A zero input delay on clk_core gives the synchronizer inputs a launch clock, so
+# check_setup counts them as constrained. The maximum delay above still binds.
+set_input_delay -clock clk_core 0.0 $async_inputs
+
 # pwr_off_ack leaves a clk_core register and is synchronized again by the chip's
 # power controller, so only its settling time is bounded and it has no hold.
 set_max_delay -ignore_clock_latency -to [get_ports pwr_off_ack] $clk_core_period

@@ -1,0 +1,23 @@
+# Global placement
+source $::env(FLOW_DIR)/common.tcl
+
+read_db $build/3_pdn.odb
+read_libraries ss
+read_constraints
+set_layers
+set_cell_policy
+
+# Synthesis buffers go, so that timing-driven placement starts from the logic
+remove_buffers
+buffer_ports -inputs -outputs -buffer_cell $::env(PORT_BUFFER_CELL)
+
+global_placement {*}$::env(GPL_MODES) -density $::env(PLACE_DENSITY) -pad_left $::env(CELL_PAD) -pad_right $::env(CELL_PAD)
+
+global_connect
+estimate_parasitics -placement
+
+check_constrained
+check_macros
+check_supplies $::env(POWER_NETS) $::env(GROUND_NETS)
+report_stage 4_gpl
+write_db $build/4_gpl.odb

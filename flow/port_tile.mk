@@ -1,0 +1,55 @@
+# Port tile settings by stage
+
+export TOP := port_tile
+DESIGN_JSON ?= designs/port_tile.json
+SDC_DIR ?= constraints/port_tile
+export SDC_FILES := $(SDC_DIR)/flow.sdc
+export VIEW_SDC := $(SDC_DIR)/view.sdc
+export EXTRA_LEFS :=
+export EXTRA_LIBS_SS :=
+export EXTRA_LIBS_FF :=
+
+# Synthesis
+export SYNTH_BLACKBOXES :=
+export SYNTH_UNIT_REPORT := 1
+SYNTH_SETTINGS := SYNTH_BLACKBOXES SYNTH_UNIT_REPORT SYNTH_DONT_USE CLOCK_PERIOD_PS TIE_HI TIE_LO
+
+# Floorplan
+export TILE_ASPECT := 5
+export CORE_UTILIZATION := 0.57
+export CORE_MARGIN_X := 1.08
+export CORE_MARGIN_Y := 0.54
+export CLOCK_PORT := clk_core
+export SCAN_ENABLE := scan_en
+export PIN_LAYER_H := M4
+export TAP_DISTANCE := 25
+export MACRO_HALO_X := 0
+export MACRO_HALO_Y := 0
+export SIGNAL_LAYERS := M2-M6
+export CLOCK_LAYERS := M4-M6
+FLOORPLAN_SETTINGS := TILE_ASPECT CORE_UTILIZATION CORE_MARGIN_X CORE_MARGIN_Y CLOCK_PORT SCAN_ENABLE PIN_LAYER_H \
+                      TAP_DISTANCE MACRO_HALO_X MACRO_HALO_Y
+
+# Power grid
+export POWER_NETS := VDD_PORT
+export GROUND_NETS := VSS
+export TILE_M5_PITCH := 10.8
+export TILE_M5_OFFSET := 2.7
+export TILE_M6_PITCH := 10.8
+export TILE_M6_OFFSET := 2.7
+export TILE_M7_PITCH := 10.8
+export TILE_M7_OFFSET := 5.4
+PDN_SETTINGS := TILE_M5_PITCH TILE_M5_OFFSET TILE_M6_PITCH TILE_M6_OFFSET TILE_M7_PITCH TILE_M7_OFFSET
+
+# Placement
+export PORT_BUFFER_CELL := BUFx2_ASAP7_75t_L
+export PLACE_DENSITY := 0.65
+export GPL_MODES := -timing_driven -routability_driven
+export CELL_PAD := 0
+export SETUP_MARGIN := 0
+export TNS_END_PERCENT := 100
+export MAX_UTILIZATION := 80
+PLACE_SETTINGS := PORT_BUFFER_CELL GPL_MODES PLACE_DENSITY CELL_PAD SETUP_MARGIN TNS_END_PERCENT MAX_UTILIZATION
+
+# Picture
+export IMAGE_RESOLUTION := 0.1

@@ -1,0 +1,2 @@
+# expect: sdc
+read_sdc_checked $case_dir/missing_port.sdc
