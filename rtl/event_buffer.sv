@@ -106,14 +106,24 @@ module event_buffer
     end
 
     // drops
+    // The drop depends on this cycle's pop, which comes late out of the merger's rank,
+    // so the drop is registered and counted one cycle later.
     logic drop;
+    logic drop_q;
 
     assign drop = load[4] && !pop[p];
 
     always_ff @(posedge clk) begin
+      if (reset)
+        drop_q <= 1'b0;
+      else
+        drop_q <= drop;
+    end
+
+    always_ff @(posedge clk) begin
       if (reset || drop_clear[p])
         drop_count[p] <= '0;
-      else if (drop && !(&drop_count[p]))
+      else if (drop_q && !(&drop_count[p]))
         drop_count[p] <= increment(drop_count[p]);
     end
 
