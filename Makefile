@@ -14,6 +14,10 @@ TOP_BUILD_DIR ?= build/amphibole_trig
 include $(FLOW_DIR)/config.mk
 include $(FLOW_DIR)/$(LEVEL).mk
 
+# A parent make exports its own BUILD_DIR, which must not leak into another level
+ifeq ($(origin BUILD_DIR),environment)
+BUILD_DIR := build/$(LEVEL)
+endif
 BUILD_DIR ?= build/$(LEVEL)
 export BUILD_DIR
 B := $(BUILD_DIR)
