@@ -49,7 +49,7 @@ Units
    * - ``u_sequencer``
      - ``trigger_seq``
      - core
-     - precompute stage and the sequencer loop
+     - delta and check stages and the sequencer loop
    * - ``u_trigger``
      - ``trigger_out``
      - core
@@ -90,7 +90,7 @@ by the flow, so the RTL ties ``scan_out[35:32]`` to 0 and leaves ``scan_in[35:32
 unread. ``mgmt_req_tlast`` is also unread, since every beat is a request.
 
 Control registers have a synchronous reset. Data registers that only matter behind a
-reset valid bit (buffer slots, winners, precompute data, FIFO words) have none, and the
+reset valid bit (buffer slots, winners, delta and check data, FIFO words) have none, and the
 synchronizer stages have none either. Nothing in the top has an asynchronous reset.
 
 Event path
@@ -99,9 +99,8 @@ Event path
 A tile registers its event at its inner pins. The top captures the clamped event in an
 input register at the tile's edge, writes it into the port's buffer in the next cycle,
 and from then on the record takes part in the merge. It may leave once it has waited
-``HOLD`` cycles. The winners are registered, the sequencer's precompute stage registers
-its results one cycle later, and the loop cycle drives the trigger registers at the
-pins.
+``HOLD`` cycles. The winners are registered, the sequencer's delta and check stages
+take one cycle each, and its loop drives the trigger registers at the pins.
 
 The latency counts edges from E0, the ``clk_core`` edge that samples a frame's last beat
 at the tile's MAC pins. The count below is for an event that meets no other event,
@@ -110,20 +109,20 @@ with ``HOLD`` = 2.
 =====  ==============================================================  =================
 Edge   Register loaded                                                 Unit
 =====  ==============================================================  =================
-E1-E7  tile pipeline, ``ev_*`` at the tile's inner pins at E7          ``port_tile``
-E8     event input register, after the clamp                           ``event_buffer``
-E9     buffer slot 0, age 0 (the record has entered its buffer)        ``event_buffer``
-E10    age 1                                                           ``event_buffer``
-E11    age 2, so the record is ready in the cycle after E11            ``event_buffer``
-E12    first winner, the record popped                                 ``event_merge``
-E13    precompute registers                                            ``trigger_seq``
+E1-E6  tile pipeline, ``ev_*`` at the tile's inner pins at E6          ``port_tile``
+E7     event input register, after the clamp                           ``event_buffer``
+E8     buffer slot 0, age 0 (the record has entered its buffer)        ``event_buffer``
+E9     age 1                                                           ``event_buffer``
+E10    age 2, so the record is ready in the cycle after E10            ``event_buffer``
+E11    first winner, the record popped                                 ``event_merge``
+E12    delta registers                                                 ``trigger_seq``
+E13    check registers                                                 ``trigger_seq``
 E14    ``trig_valid``, ``trig_vector``, ``trig_timestamp``             ``trigger_out``
 =====  ==============================================================  =================
 
-The top takes 7 edges (E8 to E14), so the total is 14 against the limit of 16. Each
-cycle of ``HOLD`` above 2 adds one edge, and so does every cycle that an older record
-holds the event back. A simulation of the top with a tile model of exactly 7 cycles
-measured 14.
+The top takes 8 edges (E7 to E14) and the tile 6, so the total is 14 against the limit
+of 16. Each cycle of ``HOLD`` above 2 adds one edge, and so does every cycle that an
+older record holds the event back. The top bench's ``latency`` run measures 14.
 
 Event buffers
 ~~~~~~~~~~~~~
@@ -140,7 +139,9 @@ all four slots are full, and every record's age is incremented (saturating at 15
 pop then selects, for every slot, either that arrangement or the same one shifted down
 by one. A record that is in the fifth position and sees no pop is dropped, so a record
 finds the buffer full only if four records are left after this cycle's departure.
-``DROPS`` saturates at 0xFFFFFFFF, and a write to it wins over a drop in the same cycle.
+Because the drop depends on the late pop, it is registered, and ``DROPS`` counts it one
+cycle later. ``DROPS`` saturates at 0xFFFFFFFF, and a write to it wins over a drop
+counted in the same cycle.
 
 A record is ready when its age is at least ``HOLD``. The compare reads the live
 ``HOLD`` register, so a new value applies to every waiting record from the next cycle.
@@ -155,19 +156,22 @@ a is not younger than b when
 * the bits 39 are equal and ``a[38:0] <= b[38:0]``.
 
 This is bit 39 of ``a - b``, or a equal to b, without the subtraction. Each compare is
-written as a tree of (greater, equal) pairs, six levels over the 39 low bits, so its
-depth does not depend on how synthesis maps carry chains.
+written as a tree of (greater, equal) pairs over the 39 low bits. Yosys's synthesis
+script runs a generic ABC pass before mapping, and that pass folds such trees back into
+chains (a 40-bit Sklansky adder synthesized alone comes out 75 gates deep). So the
+nodes of the 8-bit groups and the root carry the ``keep`` attribute, ABC maps each
+8-bit group and the top of the tree on its own, and a compare takes 7 to 8 cells.
 
 Every cycle the merger compares the eight heads in all 28 pairs, each pair once with
 the lower port as a and its inverse for the other direction, so equal stamps go to the
 lower port and the order stays strict. It also compares every head with every other
 port's next-head (56 compares), with the tie again going to the lower port. A head
 leaves first when it is valid, ready and beaten by no valid head. A head i leaves
-second when it is valid and ready, a first record leaves, and for some port j the head
-of j is ready and beats i, i beats every other valid head, and j has no next-head or i
-beats it. The second condition is formed for every j in parallel, because j beating i
-while i beats all the rest already makes j the oldest, so it need not wait for the first
-record's own rank.
+second when it is valid and ready, a first record leaves, and exactly one valid head j
+beats it, where j is ready and has no next-head or i beats that next-head. When j beats
+i and i beats all the rest, j is the oldest, so the second condition need not wait for
+the first record's rank. Only the pop waits for it. The second winner's registers are
+loaded without it, since they are read only behind ``second_valid``.
 
 Take ports 0 and 1 with runt frames: port 0 holds 100 and 101, port 1 holds 103, all
 ready. Port 0's head leaves first. Port 1's head would be second, but port 0's next-head
@@ -181,23 +185,49 @@ the head registers. It is the top's critical path (see `Size and timing`_).
 Sequencer
 ~~~~~~~~~
 
-The precompute stage takes the two registered winners, called A (first) and B (second),
-and registers for every step s:
+The sequencer has a delta stage, a check stage and the loop. We call the two events of
+a merged pair A (first) and B (second), and the pair one cycle ahead in the pipeline A'
+and B'. The loop holds the step (one-hot), the match stamp, the quiet count and
+``entry``, a one-hot note of how the loop set the match in the previous cycle. There is
+no deadline register, and the loop has no adder and no wide compare. It only selects,
+by step number and by ``entry``, among window results that the check stage prepared
+for every place the loop can leave the pair.
 
-* whether A and whether B hit step s: ``STEP_PORT`` enable bit, a common bit of bitmap and
-  ``STEP_COND``, and the event's port in the port mask
-* ``gap = (B - A) mod 2^40``, and from it whether B lies inside step s's window measured
-  from A (``gap <= STEP_WINDOW``) or has expired it (gap below 2^39 and above the window)
-* whether step s is the last enabled step
+The delta stage subtracts stamps modulo 2^40. It forms B - A for the pair entering, and
+A - A', A - B', B - A' and B - B' against the pair in the delta registers. For each
+difference it registers the low 32 bits, whether bits 39:32 are zero, and bit 39.
 
-It also registers the two stamps, the valid bits masked by ``SEQ_CTRL.ENABLE`` and the
-enable itself. The subtraction and the window compares are prefix trees, about 17 levels.
+The check stage reads every step register. It registers for A and for B the hit of each
+step (the ``STEP_PORT`` enable bit, a common bit of bitmap and ``STEP_COND``, and the
+event's port in the port mask), the last enabled step, and window results. A distance d
+is inside a window w when bits 39:32 of d are zero and d[31:0] <= w. It has expired the
+window when bit 39 is clear and it is not inside. The results cover these matches,
+where k is the step while the pair ahead is in the loop:
 
-The state is the step (one-hot), the match stamp, the deadline (match plus the step's
-window) and the quiet count. In the loop cycle both A and B are compared with the match
-and with the deadline. An event lies inside the step when it is not older than the
-match and the deadline is not older than it, and expires the step when it is not older
-than the match but the deadline is. An event older than the match changes nothing.
+=====  ======================================  ==========  =========================
+Entry  Match                                   Step        Distance checked
+=====  ======================================  ==========  =========================
+0      unchanged                               k           event - match, subtracted
+                                                           in the check stage
+1      A', which matched k                     k + 1       event - A'
+2      A', which matched step 0 on expiry      1           event - A'
+3      B', with A' leaving the state alone     k + 1       event - B'
+4      B', after A' matched k                  k + 2       event - B'
+5      B', which matched step 0                1           event - B'
+6      B', after A' matched step 0 on expiry   2           event - B'
+=====  ======================================  ==========  =========================
+
+The check stage picks the windows of k, k + 1 and k + 2 from the state register. It also
+checks B - A against all eight windows, for B evaluated after A in the same cycle. In
+the loop, an event matches its step when it hits the step and, above step 0, its window
+result at the set bit of ``entry`` is inside. It expires the step when that result has
+expired, whether it hits or not. An event older than the match changes nothing.
+
+Take a sequence of three steps at step 0. In cycle c, A' matches step 0 and B' matches
+step 1 within its window from A'. The loop moves to step 2, sets the match to B' and
+sets entry 4. In cycle c + 1, A is checked against ``STEP_WINDOW`` 2 with the distance
+A - B' that the delta stage formed two cycles earlier, and the check stage compared
+with the window picked by k + 2 while A' and B' were in the loop.
 
 A is evaluated at the current step k. It leaves B in one of four places, and B's outcome
 is formed for all four in parallel, then picked by A's result:
@@ -205,29 +235,34 @@ is formed for all four in parallel, then picked by A's result:
 ==========================================  =================  ========================
 A                                           B is evaluated at  B's window check
 ==========================================  =================  ========================
-matches step k, not the last                step k + 1         precomputed gap, step k+1
-expires step k and matches step 0           step 1             precomputed gap, step 1
+matches step k, not the last                step k + 1         B - A, step k + 1
+expires step k and matches step 0           step 1             B - A, step 1
 completes, or expires without matching      step 0             none
-anything else (no hit, older than match)    step k             loop compares with state
+anything else (no hit, older than match)    step k             entry, as for A
 ==========================================  =================  ========================
 
-The step reached is then one of k, k + 1, k + 2, 0, 1 or 2, and the match becomes A or B
-or stays. The new deadline is one of six sums, A or B plus the window of the step
-reached, formed in parallel from the registered stamps and from ``STEP_WINDOW`` picked by
-the registered step. The adders feed only the deadline register. Because the windows
-are picked from the live registers, a window write takes effect for every event
-evaluated from the second cycle after the write, including one whose deadline was
-formed in the first. When both events complete the sequence, which needs a single
-enabled step, one trigger is given with A's stamp.
+The step reached is one of k, k + 1, k + 2, 0, 1 or 2, the match becomes A or B or stays,
+and ``entry`` records which. When both events complete the sequence, which needs a single
+enabled step, one trigger is given with A's stamp. The loop is about 12 cells deep.
 
-The quiet timeout counts loop cycles at a step above 0 without a match. A flag for the
-coming cycle is registered from ``quiet >= SEQ_TIMEOUT - 2``, with the limit itself taken
-one cycle after the register, so the loop reads one flag instead of an adder and a
-compare. ``SEQ_TIMEOUT`` values 0 and 1 both end a step after one quiet cycle. Writing
-``SEQ_CTRL.ENABLE`` to 0 returns the sequencer to step 0 from the second cycle.
+A write to a step register reaches every pair that enters the check stage after it, so
+it applies to the events that the loop evaluates from the second cycle after the write.
+Because the loop keeps no deadline, a new window applies to a match made before the
+write as well.
+
+The quiet timeout counts loop cycles at a step above 0 without a match. The count starts
+at 2, so a flag for the coming cycle is registered from ``quiet >= SEQ_TIMEOUT``, and
+``SEQ_TIMEOUT`` values 0 and 1 both end a step after one quiet cycle. Writing
+``SEQ_CTRL.ENABLE`` to 0 returns the sequencer to step 0 from the second cycle, since the
+check stage samples the enable with the events.
 
 ``trig_vector`` bit s is set for each of A and B that matched step s, and
 ``trig_timestamp`` is forced to 0 whenever ``trig_valid`` is 0.
+
+The subtracters are Sklansky prefix adders and the window compares are trees of
+(greater, equal) pairs, as in the merger. Every other adder level and the 4-bit groups
+and root of each window compare carry ``keep``, for the same reason. The check stage is
+the deepest part of the sequencer, a subtraction and a window compare in series.
 
 Management and configuration
 ----------------------------
@@ -345,54 +380,52 @@ are new.
 Size and timing
 ---------------
 
-We synthesized the top alone with the tile as a black box, using Yosys with the ASAP7
-LVT SS libraries, the flow's list of cells not to use and ABC at 941 ps, flattened as
-the flow does it. The result is 34,484 cells, of which 3,752 are buffers and 2 ties, so
-30,730 logic cells against the planned 18,000, with 4,416 flops, 816 clamp gates and 8
-clock gates. A run that keeps the hierarchy gives the split below (its units add up to
-a little more than the flat run).
+We ran the team's flow on the top through detailed placement with repair (``make
+LEVEL=amphibole_trig place``), with the tile read from its placed views. Flat
+synthesis gives 38,165 cells, of which 4,520 are ABC's buffers and 2 ties, with 4,681
+flops, 816 clamp gates and 8 clock gates. A run that keeps the hierarchy gives the
+split below (its units add up to a little more than the flat run).
 
 =======================  ========  ====================================================
 Unit                     Cells     Main contents
 =======================  ========  ====================================================
-``event_buffer``         12,807    2,744 flops, two-level slot muxes, drop counters
-``event_merge``          11,479    84 compares of 40 bits, rank, winner muxes
-``trigger_seq``          4,129     window compares, six deadline adders, loop
-``top_regs``             3,578     509 register bits, read mux
-``cdc_fifo``, two        2,666     436 word bits, pointers
+``event_buffer``         12,789    2,752 flops, two-level slot muxes, drop counters
+``event_merge``          12,388    84 compares of 40 bits, rank, winner muxes
+``trigger_seq``          6,516     7 subtracters, 23 compares, loop
+``top_regs``             3,486     509 register bits, read mux
+``cdc_fifo``, two        2,672     436 word bits, pointers
 ``iso_clamp``, eight     816       one AND2 per tile output
-``cfg_router``           801
+``cfg_router``           822
 ``mgmt_if``              340
-others                   461       trigger outputs, power controller, flags, synchronizers
+others                   454       trigger outputs, power controller, flags, synchronizers
 =======================  ========  ====================================================
 
-Three things account for most of the difference from the plan. The exact second-winner
-rule needs the 56 head to next-head compares on top of the 28 head pairs, about 5,600
-cells. Every flop maps to a DFFHQNx1, whose only output is inverted and which has no enable,
-so the 4,416 flops bring about 1,900 inverters and a hold mux on every register with an
-enable. And the buffer's slot muxes are split in
-two levels so that the pop is the only late select, which costs about 2,000 cells over a
-single three-way mux per bit.
+Three things account for most of the difference from the planned 18,000 cells. The
+exact second-winner rule needs the 56 head to next-head compares on top of the 28 head
+pairs. Every flop maps to a DFFHQNx1, whose only output is inverted and which has no
+enable, so the flops bring some 2,400 inverters and a hold mux on every register with
+an enable. And the buffer's slot muxes are split in two levels so that the pop is the
+only late select, which costs about 2,000 cells over a single three-way mux per bit.
 
-The netlist was also timed with OpenSTA at SS with 28 ps uncertainty, without wires,
-derate or clock tree. Yosys's default ABC script turns prefix structures back into
-carry chains wherever its own estimate sees slack, and with the clamp enable and the
-resets still unbuffered it sees slack almost everywhere, so that script gives paths of
-over 35 cells. With the speed script of the installed OpenROAD flow, which buffers and
-sizes inside ABC, only the unbuffered clamp enable fails, and the worst logic paths
-come close to the period:
+The placed top has 40,094 cells in 5,265 um2, of which 372 (0.9%) are SLVT, on a die
+of 459.2 x 172.8 um. At SS with the flow's 5% derate and 28 ps uncertainty, the worst
+setup slack is -0.5 ps and the total -1.1 ps. The worst path into each part of the
+event path is:
 
 ===================================================  =============  ===========
 Path                                                 Cells on path  Slack (ps)
 ===================================================  =============  ===========
-merge loop, head registers back to buffer slots      26 to 28       6 to 21
-drop counter, saturation check                       25             -27
-sequencer loop, stamps to deadline and match         24 to 25       66 to 95
-precompute, winners to window checks                 27             30 to 38
+merger, heads to the second winner                   23             -0.5
+merger, heads to the first winner                    20             4.2
+merge loop, heads back to head, next-head and slots  21 to 24       7 to 13
+drop counter                                         17             39.6
+sequencer delta stage                                15             234.3
+sequencer check stage                                17             119.2
+sequencer loop, to step, entry, match and quiet      11 to 12       158 to 231
+loop to the trigger registers                        10             172.0
 ===================================================  =============  ===========
 
-About 5 cells of each loop are buffers for the pop and for the sequencer's selects,
-which fan out to some 250 and 130 flops. In the drop counters ABC shares the saturation
-check with the incrementer as one chain of 16 OR gates, a plain register path that can
-be split if placement does not close it. Placement, sizing and the SLVT share have to
-close the rest. Nothing was timed with wires, derate or the real clock tree.
+The merger sets the clock, as planned. About a quarter of its path is fan-out: a head
+bit feeds 14 compares and both winner muxes, and the pop reaches about 250 slot flops.
+Nothing was timed after clock tree synthesis or routing, and hold was only looked at
+as placement reports it (8.6 ps at FF).

@@ -29,26 +29,13 @@ module event_merge
   output logic [EV_BITS-1:0]      second_bitmap
 );
 
-  // {a > b, a == b} of the low 39 bits, reduced as a tree of prefix pairs
-  function automatic logic [1:0] magnitude(input logic [38:0] a, input logic [38:0] b);
-    logic [63:0] greater;
-    logic [63:0] equal;
-    greater = {25'd0, a & ~b};
-    equal = {{25{1'b1}}, ~(a ^ b)};
-    for (int width = 32; width >= 1; width = width / 2) begin
-      for (int k = 0; k < width; k++) begin
-        greater[k] = greater[2 * k + 1] | (equal[2 * k + 1] & greater[2 * k]);
-        equal[k] = equal[2 * k + 1] & equal[2 * k];
-      end
-    end
-    magnitude = {greater[0], equal[0]};
-  endfunction
-
-  // a is not younger than b, modulo 2^40
-  function automatic logic not_younger(input logic [39:0] a, input logic [39:0] b);
-    logic [1:0] order;
-    order = magnitude(a[38:0], b[38:0]);
-    not_younger = (a[39] ^ b[39]) ? (order[1] | order[0]) : !order[1];
+  // lowest bit under node n of a heap with leaves 64 to 127
+  function automatic int first_bit(input int n);
+    int node;
+    node = n;
+    while (node < 64)
+      node = 2 * node;
+    first_bit = node - 64;
   endfunction
 
   function automatic logic [2:0] encode(input logic [7:0] one_hot);
@@ -65,48 +52,114 @@ module event_merge
 
   for (genvar i = 0; i < 8; i++) begin : gen_row
     for (genvar j = 0; j < 8; j++) begin : gen_column
-      if (i < j) begin : gen_lower
-        assign ahead[i][j] = not_younger(head_time[i], head_time[j]);
-        assign before_next[i][j] = not_younger(head_time[i], next_time[j]);
-      end else if (i > j) begin : gen_upper
-        assign ahead[i][j] = !ahead[j][i];
-        assign before_next[i][j] = !not_younger(next_time[j], head_time[i]);
-      end else begin : gen_diagonal
+      if (i == j) begin : gen_diagonal
         assign ahead[i][j] = 1'b0;
         assign before_next[i][j] = 1'b0;
+      end else begin : gen_pair
+        // compare 0: head against head, compare 1: head against next-head
+        logic [1:0] in_order;
+
+        if (i > j) begin : gen_unused
+          assign in_order[0] = 1'b0;
+        end
+
+        for (genvar t = 0; t < 2; t++) begin : gen_compare
+          if (t == 1 || i < j) begin : gen_tree
+            logic [39:0] a;
+            logic [39:0] b;
+
+            if (t == 0) begin : gen_heads
+              assign a = head_time[i];
+              assign b = head_time[j];
+            end else if (i < j) begin : gen_next_lower
+              assign a = head_time[i];
+              assign b = next_time[j];
+            end else begin : gen_next_upper
+              assign a = next_time[j];
+              assign b = head_time[i];
+            end
+
+            // {a > b, a == b} of the low 39 bits as a tree of (greater, equal) pairs,
+            // heap-numbered with bit k at leaf 64 + k. The 8-bit groups (nodes 8 to
+            // 12) and the root are kept, because synthesis otherwise folds the tree
+            // into a chain of 39 gates.
+            logic [127:1] greater;
+            logic [127:1] equal;
+
+            for (genvar k = 0; k < 64; k++) begin : gen_leaf
+              if (k < 39) begin : gen_bit
+                assign greater[64 + k] = a[k] & ~b[k];
+                assign equal[64 + k] = ~(a[k] ^ b[k]);
+              end else begin : gen_pad
+                assign greater[64 + k] = 1'b0;
+                assign equal[64 + k] = 1'b1;
+              end
+            end
+
+            for (genvar n = 1; n < 64; n++) begin : gen_node
+              if (first_bit(2 * n + 1) < 39) begin : gen_join
+                (* keep = (n == 1 || (n >= 8 && n < 16)) *) logic node_greater;
+                (* keep = (n == 1 || (n >= 8 && n < 16)) *) logic node_equal;
+
+                assign node_greater = greater[2 * n + 1] | (equal[2 * n + 1] & greater[2 * n]);
+                assign node_equal = equal[2 * n + 1] & equal[2 * n];
+                assign greater[n] = node_greater;
+                assign equal[n] = node_equal;
+              end else begin : gen_lower
+                assign greater[n] = greater[2 * n];
+                assign equal[n] = equal[2 * n];
+              end
+            end
+
+            // a is not younger than b, modulo 2^40
+            assign in_order[t] = (a[39] ^ b[39]) ? (greater[1] | equal[1]) : !greater[1];
+          end
+        end
+
+        if (i < j) begin : gen_lower
+          assign ahead[i][j] = in_order[0];
+          assign before_next[i][j] = in_order[1];
+        end else begin : gen_upper
+          assign ahead[i][j] = !ahead[j][i];
+          assign before_next[i][j] = !in_order[1];
+        end
       end
     end
   end
 
   // rank
-  // The second record is the head that would be oldest once one head is taken away,
-  // found for every such head in parallel. If head j beats head i and i beats every
-  // head but j, then j is the oldest, so the first record's own rank is not waited for.
+  // The second record is the head that would be oldest once one head is taken away.
+  // It is beaten by exactly one valid head, and that head is ready and has no
+  // next-head older than it. This is found for every head in parallel, and the first
+  // record's own rank only gates the pop, since the winner registers are read only
+  // behind their valid bits.
   logic [7:0] first_select;
+  logic [7:0] second_pick;
   logic [7:0] second_select;
   logic       first_go;
 
   for (genvar i = 0; i < 8; i++) begin : gen_rank
     logic [7:0] beaten;
-    logic [7:0] behind_only;
+    logic [7:0] behind;
+    logic       crowded;
 
     for (genvar j = 0; j < 8; j++) begin : gen_beaten
       assign beaten[j] = head_valid[j] & ahead[j][i];
+      assign behind[j] = beaten[j] & head_ready[j] & (!next_valid[j] | before_next[i][j]);
     end
 
-    for (genvar j = 0; j < 8; j++) begin : gen_pair
-      if (j == i) begin : gen_self
-        assign behind_only[j] = 1'b0;
-      end else begin : gen_other
-        logic [7:0] others;
-
-        assign others = beaten & ~(8'd1 << j);
-        assign behind_only[j] = beaten[j] & head_ready[j] & !(|others) & (!next_valid[j] | before_next[i][j]);
-      end
+    // two or more heads beat this one
+    always_comb begin
+      crowded = 1'b0;
+      for (int j = 0; j < 8; j++)
+        for (int k = 0; k < 8; k++)
+          if (k > j)
+            crowded = crowded | (beaten[j] & beaten[k]);
     end
 
     assign first_select[i] = head_valid[i] & head_ready[i] & !(|beaten);
-    assign second_select[i] = head_valid[i] & head_ready[i] & first_go & (|behind_only);
+    assign second_pick[i] = head_valid[i] & head_ready[i] & !crowded & (|behind);
+    assign second_select[i] = second_pick[i] & first_go;
   end
 
   assign first_go = |first_select;
@@ -127,8 +180,8 @@ module event_merge
     for (int p = 0; p < 8; p++) begin
       first_time_next = first_time_next | ({40{first_select[p]}} & head_time[p]);
       first_bitmap_next = first_bitmap_next | ({EV_BITS{first_select[p]}} & head_bitmap[p]);
-      second_time_next = second_time_next | ({40{second_select[p]}} & head_time[p]);
-      second_bitmap_next = second_bitmap_next | ({EV_BITS{second_select[p]}} & head_bitmap[p]);
+      second_time_next = second_time_next | ({40{second_pick[p]}} & head_time[p]);
+      second_bitmap_next = second_bitmap_next | ({EV_BITS{second_pick[p]}} & head_bitmap[p]);
     end
   end
 
@@ -143,7 +196,7 @@ module event_merge
     first_port <= encode(first_select);
     first_time <= first_time_next;
     first_bitmap <= first_bitmap_next;
-    second_port <= encode(second_select);
+    second_port <= encode(second_pick);
     second_time <= second_time_next;
     second_bitmap <= second_bitmap_next;
   end
