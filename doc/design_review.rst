@@ -55,7 +55,7 @@ and added here.
      - A head leaves only when it is older than every other head and has waited
        ``HOLD`` cycles (register, default 2). The MAC skew bound is an integration
        requirement. The latency is planned as 7 cycles in the tile and 7 in the top
-       with 2 spare.
+       with 2 spare (built as 6 and 8).
      - top bench ``sequencer``, ``workload``, ``latency``
    * - R5
      - Runt frames give port 0 events stamped 100 and 101 while port 1's head is 103.
@@ -120,10 +120,11 @@ and added here.
      - The sequencer loop had a window mux, a 40-bit add and a 40-bit compare in series,
        about 25 levels and about 70 ps short in LVT before wires.
      - medium
-     - The two events' difference and its window checks are computed outside the loop,
-       the state holds the next two steps' windows, and the deadline additions feed only
-       the deadline register. The loop is about 14 levels.
-     - flow timing at placement, top
+     - The two events' difference, each event's difference from the events of the pair
+       ahead, and all of them against every step's window are computed in two stages
+       outside the loop. The loop holds the step, the match and how the match was set,
+       and only selects among precomputed hits (11 to 12 cells, no deadline register).
+     - flow timing at placement, top (runs r2 and r3)
    * - R13
      - An abort of the power-off request, or a fall of rail good, went straight to the
        release steps. It could open the clamps on a dead rail or resume tiles that had

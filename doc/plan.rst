@@ -188,14 +188,17 @@ From the ``clk_core`` edge that samples a frame's last beat at the tile's MAC pi
 edge that sets ``trig_valid`` is at most 16 cycles without contention, with ``HOLD`` at
 its default of 2.
 
-===============================================================  ======
-Part                                                             Cycles
-===============================================================  ======
-tile, last beat at the MAC pins to the event at the inner pins   7
-top, event capture to ``trig_valid`` at the pins, HOLD included  7
-spare                                                            2
-**total**                                                        **16**
-===============================================================  ======
+===============================================================  ======  ===========
+Part                                                             Budget  As built
+===============================================================  ======  ===========
+tile, last beat at the MAC pins to the event at the inner pins   7       6
+top, event capture to ``trig_valid`` at the pins, HOLD included  7       8
+spare                                                            2       2
+**total**                                                        **16**  **14**
+===============================================================  ======  ===========
+
+The top took one cycle of the tile's budget for a delta stage ahead of the sequencer's
+check stage, which keeps the sequencer loop free of adders and wide compares.
 
 The tile gives every event the same number of cycles after the frame's last beat, the
 same in every tile, since the merge order depends on it (see `Timestamps and HOLD`_).

@@ -43,3 +43,14 @@ run's inputs match.
      - not run
      - 5,198 (top's own)
      - `r2 top placed <r2_amphibole_trig_place.rst>`_
+   * - r3
+     - amphibole_trig
+     - ded9852
+     - detailed placement
+     - -0.5
+     - -0.001
+     - +8.6
+     - not run
+     - not run
+     - 5,265 (top's own)
+     - `r3 top placed after the RTL split <r3_amphibole_trig_place.rst>`_
