@@ -88,7 +88,7 @@ and added here.
      - high
      - Every clock gate is enabled by its functional enable or by the reset. The tile's
        minimum reset length counts the gate's cycle of latency.
-     - tile bench ``reset``, four-state reset run
+     - tile bench ``reset``; the four-state reset run is not built yet
    * - R9
      - VDD_PORT off and clamps on, then ``rst_core_n`` pulsed alone. The power
        controller came out of reset running, opened the clamps onto unpowered tiles and
@@ -96,8 +96,9 @@ and added here.
      - high
      - The power controller's reset state is the off state, which it leaves only by the
        power-up path.
-     - top bench ``reset_core`` with VDD_PORT off, four-state run with every tile
-       output unknown
+     - top bench ``reset_core`` (the controller restarts through power-up after every
+       core reset); a core reset with the rail off and the four-state run with every
+       tile output unknown are not built yet
    * - R10
      - The requirements order power-down as clocks, clamps, reset and power-up as the
        reverse. The plan clamped first and started the clocks first, so the netlist run
@@ -107,7 +108,8 @@ and added here.
        tile clocks run for 16 cycles and stop, then reset, clamps and clocks are
        released in that order. The event buffers ignore a tile whose clock is stopped,
        since its ``ev_valid`` may be frozen high.
-     - top bench ``power``, netlist power-sequence run
+     - top bench ``power`` (order of ``STATUS`` states and unconfigured tiles); the
+       netlist power-sequence run, which sees the order itself, is not built yet
    * - R11
      - A stage of about 30 cells at SS. LVT cells take 24 to 66 ps, about 33 ps on
        average, so 30 levels take about 990 ps against about 750 ps available, a miss of
@@ -115,7 +117,7 @@ and added here.
      - high
      - The stage budget is about 750 ps or 22 LVT levels, derived in *amphibole-trig
        plan*, section Stage budget, and the latency is recounted against it.
-     - flow timing at placement, both levels
+     - flow timing at placement, both levels (runs r1 and r3)
    * - R12
      - The sequencer loop had a window mux, a 40-bit add and a 40-bit compare in series,
        about 25 levels and about 70 ps short in LVT before wires.
@@ -147,7 +149,8 @@ and added here.
      - high
      - The tile drives ``cfg_configured``, active high and reset to 0, and the top
        inverts it after the clamp into ``STATUS.UNCONFIGURED``.
-     - top bench ``power``, ``config``, four-state run with every tile output unknown
+     - top bench ``power`` and ``config``; the four-state run with every tile output
+       unknown is not built yet
    * - R16
      - A reset of ``clk_core`` alone could flush requests that ``mgmt_req_tready`` had
        already accepted and withdraw a response already presented on ``mgmt_rsp_*``.
@@ -171,8 +174,8 @@ and added here.
      - medium
      - A fall of the synchronized ``pwr_rail_good`` turns the clamps on in the cycle it
        is seen in every state in which they are off, not only in running.
-     - top bench ``power``, with rail good falling in every state and in each cycle of
-       stopping
+     - top bench ``power``, with rail good falling while running and while the tiles
+       are clocked in reset; a fall during stopping and releasing is not yet tested
    * - R19
      - Port 3 (stamp T) enters its buffer in cycle e and port 1 (stamp T) in cycle
        e + 3, which the timestamp rule allows, since it asks only for "no older" from
@@ -184,8 +187,8 @@ and added here.
        timebase must advance at most once per ``clk_core`` cycle and at least once every
        two (a 1 ns count does), and the MACs' paths from stamping point to tile pin must
        differ by at most HOLD - 1 cycles.
-     - top bench ``workload`` with one cycle of MAC skew, ``sequencer`` with equal
-       stamps HOLD cycles apart
+     - top bench ``sequencer`` (ties one cycle apart on a 1 ns count, one cycle of MAC
+       skew) and ``saturate``; stamps exactly HOLD cycles apart are not yet tested
    * - R20
      - Run ``saturate`` offers exactly 2 events a cycle. With a 1 ns timebase, a lower
        port's record that arrives one cycle after an equal-stamped record of a higher
@@ -205,7 +208,7 @@ and added here.
      - None. Resetting the flag to 1 would bring back R1 after every chip reset. The
        tail gives at most one event, from a meaningless key, and the reference model
        must parse it the same way.
-     - top bench ``reset_core``
+     - no test yet; the top bench's resets do not pause a MAC inside a frame
    * - R22
      - The MAC buffer columns have no VDD bump and were fed by "a few" M8 straps across
        a 197 um stack. With two straps of 1.6 um at about 0.4 ohm per square and about
@@ -214,7 +217,7 @@ and added here.
      - medium
      - Two M8 VDD straps over every tile, eight per stack, which brings this part to
        about 3 mV.
-     - top sign-off static IR, floorplan check
+     - top sign-off static IR, not run yet
    * - R23
      - A testbench holds a reset for 68 ``clk_core`` periods, which is 63.99 ns and can
        span only 19 ``clk_mgmt`` edges.
@@ -222,6 +225,17 @@ and added here.
      - The minimum is 64 ns and at least 68 ``clk_core`` and 20 ``clk_mgmt`` edges, and
        the benches count both.
      - top bench ``reset_core``, ``reset_mgmt``, ``reset_both`` at the minimum length
+   * - R24
+     - The plan asks for a tracker bypass so that back-to-back minimum frames of one
+       flow see the previous update. Worked through the built pipeline, a TCP frame is
+       at least 4 beats, so lookups come at least 4 cycles apart, and the update is
+       written in the cycle before the next lookup. A bypass would be logic that no
+       input can reach.
+     - low
+     - No bypass. An assertion in ``flow_tracker`` checks the spacing, and *Port tile
+       design* explains the timing.
+     - tile bench ``tracker`` and top bench ``tracker`` (back-to-back frames of one
+       flow at one beat per cycle)
 
 Recomputed without a fault: the tile outline (about 39 x 195 um at 57%), the pin counts
 on both tile edges and on the die's edges, two events a cycle for eight ports of minimum
