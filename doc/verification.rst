@@ -33,6 +33,14 @@ which is a MAC skew of one cycle and stays inside the integration requirement fo
 2. The sequencer run moves the timebase to just below 2^40 while the event path is idle, so
 that sequences and merges cross the wrap.
 
+Some frames carry a stamp chosen by the bench on their last beat in place of the timebase,
+and random stamps on their other beats, which the tile must ignore. The sequencer run uses
+them to place events anywhere in the 40-bit range. Its window tests also give a group of
+events stamps older than those of earlier groups, which the integration requirement rules
+out for real MACs. The merge and the sequencer are specified for any stamps, and each group
+has left the merger before the next one arrives, so the model still judges them exactly.
+A MAC can also stop inside a frame, with ``tvalid`` low, until the bench releases it.
+
 Management requests carry random reserved bits and a random ``tlast``. They go in bursts
 with no gaps as well as one at a time, and the response ``tready`` is withheld at random in
 20 to 75% of the cycles. The power pins follow the rules of the power controller's owner:
@@ -80,7 +88,8 @@ that starts with ``bench:``. This covers a write that changes ``HOLD``, ``SEQ_CT
 ``DROPS`` while they can change, a frame that ends next to a power transition, an event
 that reaches the sequencer within 4 cycles of the quiet timeout, and a record that meets a
 full buffer in the cycle its head leaves. The workload, patterns, headers and tracker runs
-also fail if their stimulus left any intended condition without a hit on any tile.
+also fail if their stimulus left any intended condition without a hit on any tile, and the
+workload fails when a counter preloaded next to saturation was not hit twice more.
 
 Runs
 ~~~~
@@ -99,8 +108,10 @@ follows a core reset before their first access.
      - Eight ports of 60-byte frames at line rate (one every 7.14 cycles per port, 560 per
        port), 1 ns timebase. TCP flows with gaps, retransmissions and SYN, UDP and
        non-IPv4 frames, patterns in the payload, so that all 18 conditions hit on every
-       tile, three thresholds above 1, and a four-step sequence. All ``COUNT`` and
-       ``DROPS`` registers are read at the end.
+       tile, thresholds of 2 to 4 on every condition, and a four-step sequence. All
+       ``COUNT`` and ``DROPS`` registers are read at the end. Every counter is then written
+       to 0xFFFFFFFE or 0xFFFFFFFF, and traffic goes on until each condition has hit twice
+       more on every tile, after which the counters must read 0xFFFFFFFF.
      - ``workload_from_ns``, ``workload_to_ns``: the steady part of the traffic, for the
        power window
    * - ``+test=saturate``
@@ -121,12 +132,19 @@ follows a core reset before their first access.
        offset 0 to 15 of a beat and across beats, near misses, patterns that straddle the
        header, the last bytes of the frame, a pattern cut by the frame end, payload of
        frames that are not IPv4, Ethernet padding, runts with three and four payload
-       bytes, and ``tvalid`` gaps inside frames.
+       bytes, and ``tvalid`` gaps inside frames. Then four rounds of random values and
+       masks, different on every pattern and tile, in which each bit takes all four
+       pairs of value and mask bit. Per pattern, a window whose unmasked bits are all
+       inverted must hit, and a frame with one copy of it for each masked bit, each
+       copy wrong in that bit alone, must not. ``COUNT`` is read after each round.
      -
    * - ``+test=headers``
      - One key condition at a time against Ethernet II with up to three tags (0x8100 and
        0x88A8), IPv4 with IHL 4 to 15, version 6, fragments, ICMP, ARP, IPv6, IPv4 and
        TCP or UDP headers cut by the frame end, TCP data offsets 5 to 15, and runts.
+       Then two rounds of random values, masks and require-IPv4 bits on all four words of
+       every condition of every tile, the second round inverted, with the key that
+       differs in every unmasked bit and one near miss for every masked bit.
      -
    * - ``+test=tracker``
      - TCP flows at one beat per cycle: back-to-back frames of one flow, alternating
@@ -138,23 +156,39 @@ follows a core reset before their first access.
        0xFFFFFFFF) against random events, one set across the 2^40 wrap and one with MAC
        skew; expiry and evaluation again at step 0; the quiet timeout; a merge across the
        wrap; ties one cycle apart on the 1 ns count; two completions in one cycle; all
-       eight steps; step 0 disabled and ``SEQ_CTRL.ENABLE`` clear.
+       eight steps; step 0 disabled and ``SEQ_CTRL.ENABLE`` clear. Window tests on 8
+       chains of 3 to 8 steps with windows from 0 to 0xFFFFFFFF: 2000 groups of one or two
+       stamped events that leave the merger in one cycle, chosen from the model's state
+       so that the second event meets the state after each outcome of the first (a
+       match, an expiry with and without a new match at step 0, no change), and later
+       events probe each window at its end and one count past it, with random 40-bit
+       stamps and differences of 2^39 - 1, 2^39 and above. With ``HOLD`` at 15, four records on each port, one
+       every 4 cycles, wait for an older record of another port that arrives 14 cycles
+       after the first of them, so that every buffer slot holds a record for more than
+       16 cycles. With ``HOLD`` at 4, for every ordered pair of ports, 16 times: two heads
+       in one cycle, and a head that may leave with another port's head only if it is
+       older than the record behind that one. Their stamps are equal in 35% of the trials
+       and otherwise agree above a random bit and are random below it, and a two-step
+       sequence shows the order in which they leave.
      -
    * - ``+test=config``
      - Accesses in the first cycle after the resets (status 2 from tiles still off),
        the reset value of every top register, every unlisted top address (status 1),
        a write to ``STATUS``, targets 9 to 15 (status 4), every writable top register
-       written and read back, all 256 addresses of one tile, random tile accesses,
+       written and read back, all 256 addresses of every tile, random tile accesses,
        ``DROPS`` counting at a full buffer and cleared by a write, and a burst under
        75% response stalls.
      -
    * - ``+test=power``
-     - Power-down with a tile read outstanding, reads and a write while off (status 2),
-       traffic while off, the rail switched off and on, ``STATUS`` polled through
-       power-up, tiles back unconfigured in ``STATUS``, in their responses and in
-       ``CTRL``; a request that falls during stopping; a fall of rail good while running
-       and while the tiles are clocked in reset; a new request as soon as the acknowledge
-       is low; correct triggers after each reconfiguration.
+     - Every register of every tile written with random data and read back, then read
+       again at its reset value after the next power-up. Power-down with a tile read
+       outstanding, reads and a write while off (status 2), traffic while off, the rail
+       switched off and on, ``STATUS`` polled through power-up, tiles back unconfigured
+       in ``STATUS``, in their responses and in ``CTRL``; a request that falls during
+       stopping; frames that start while the tiles are unconfigured and end after
+       ``CTRL.ENABLE`` is set, which must give no event; a fall of rail good while
+       running and while the tiles are clocked in reset; a new request as soon as the
+       acknowledge is low; correct triggers after each reconfiguration.
      -
    * - ``+test=reset_core +seed=1``
      - 40 resets of ``rst_core_n`` alone at 64 ns (68 and 20 edges), in mid-traffic with
@@ -183,6 +217,109 @@ and its figures. The kit cells in the RTL (``ICGx1_ASAP7_75t_L`` and ``AND2x2_AS
 get the behavioural models in ``tb/cells``, which sign-off does not need. A single run is
 repeated with ``build/tb_top/obj/Vamphibole_tb +test=NAME +seed=N +period_ns=0.941``.
 
+Results
+~~~~~~~
+
+On the current RTL every run passes in Verilator 5.046. Times are wall clock for the run
+alone, without the build. A watchdog ends a run after 80 us of simulated time, or 150 us
+for the reset runs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Result
+     - Simulated
+     - Time
+     - Records merged
+     - Responses checked
+   * - ``+test=workload``
+     - pass
+     - 11.6 us
+     - 1.6 s
+     - 5,911
+     - 874
+   * - ``+test=saturate``
+     - pass
+     - 3.6 us
+     - 0.5 s
+     - 5,301
+     - 53
+   * - ``+test=latency``
+     - pass
+     - 1.7 us
+     - 0.3 s
+     - 28
+     - 27
+   * - ``+test=patterns``
+     - pass
+     - 8.9 us
+     - 0.8 s
+     - 846
+     - 1,037
+   * - ``+test=headers``
+     - pass
+     - 14.8 us
+     - 1.3 s
+     - 949
+     - 1,489
+   * - ``+test=tracker``
+     - pass
+     - 1.8 us
+     - 0.2 s
+     - 960
+     - 90
+   * - ``+test=sequencer``
+     - pass
+     - 39.3 us
+     - 3.8 s
+     - 9,614
+     - 480
+   * - ``+test=config``
+     - pass
+     - 18.0 us
+     - 1.5 s
+     - 8
+     - 2,602
+   * - ``+test=power``
+     - pass
+     - 25.5 us
+     - 2.1 s
+     - 737
+     - 3,253
+   * - ``+test=reset_core +seed=1``
+     - pass
+     - 41.6 us
+     - 3.6 s
+     - 951
+     - 1,840
+   * - ``+test=reset_mgmt +seed=2``
+     - pass
+     - 8.2 us
+     - 0.8 s
+     - 3,945
+     - 106
+   * - ``+test=reset_both +seed=3``
+     - pass
+     - 40.6 us
+     - 3.4 s
+     - 1,066
+     - 1,838
+
+All twelve runs take 19.9 s together. The sign-off mutant check catches 28 of the 30
+mutants drawn over all modules and all 20 of the control draw, where one more control
+mutant was proved equivalent. The two survivors change nothing that the top's ports show.
+
+* The clamp of bit 5 of tile 4's ``ev_bitmap`` held open. While a tile is clamped its
+  ``ev_valid`` reaches the buffer as 0, and a buffer slot takes a bitmap only with a valid
+  record. The leaked bit therefore lands only in empty slots, whose bitmaps the merger
+  masks with its valid select.
+* The test pin of the clock gate in front of tile 1's request registers held at 1. Those
+  registers and the read registers behind them then load in every cycle, but the write
+  decode and the response registers use them only in the cycle after a request strobe,
+  when they hold what they would hold without the fault. The counter write data is taken
+  only with a counter write, which needs the same strobe.
+
 Not covered
 ~~~~~~~~~~~
 
@@ -194,9 +331,15 @@ Not covered
   top, because a tile leaves reset unconfigured. The tile bench covers it.
 * Status 3 occurs only in the race with a fall of rail good, where it is accepted but not
   forced.
-* Saturation of ``DROPS`` and ``COUNT``, the exact cycle in which a write of ``HOLD``, a
-  step register, ``COUNT`` or ``DROPS`` meets the traffic it changes, and a record that
-  meets a full buffer in the cycle its head leaves.
+* Saturation of ``DROPS``, the exact cycle in which a write of ``HOLD``, a step register,
+  ``COUNT`` or ``DROPS`` meets the traffic it changes, and a record that meets a full
+  buffer in the cycle its head leaves.
+* The clamps of ``ev_bitmap``, ``ev_timestamp`` and ``ev_flow`` cannot fail visibly on
+  their own. The buffers take those bits only in a cycle in which the clamped
+  ``ev_valid`` is high, and ``ev_flow`` is not used in the top.
+* A clock gate that opens more often than needed cannot be seen where nothing reads the
+  extra loads, as at the request and read registers of a tile, which are used only in the
+  cycle after a request strobe.
 * Timestamps exactly HOLD cycles apart at a tie, a timebase that holds still for more than
   one cycle, and ``HOLD`` below 2, which the integration requirement excludes for a 1 ns
   count.

@@ -17,9 +17,12 @@ module amphibole_tb;
   localparam logic [EV_BITS-1:0] RETRANSMISSION_BIT = 1 << BIT_RETRANSMISSION;
 
   class frame_item;
-    frame_t data;
-    longint start;
-    int     bubble;
+    frame_t      data;
+    longint      start;
+    int          bubble;
+    int          pause;
+    bit          stamped;
+    logic [39:0] stamp;
   endclass
 
   class request_item;
@@ -166,6 +169,7 @@ module amphibole_tb;
   int        tx_accept [PORTS];
   longint    last_beat_edge [PORTS];
   longint    frames_sent = 0;
+  bit        paused [PORTS];
 
   // Trigger checking
   trigger_t expected [longint];
@@ -265,7 +269,8 @@ module amphibole_tb;
       tx_accept[p] = model.tile_accepts(p);
     end
 
-    if (tx_item[p] == null || (tx_beat[p] > 0 && tx_item[p].bubble > 0 && $urandom_range(99) < tx_item[p].bubble)) begin
+    if (tx_item[p] == null || (tx_beat[p] > 0 && tx_item[p].bubble > 0 && $urandom_range(99) < tx_item[p].bubble)
+        || (paused[p] && tx_beat[p] == tx_item[p].pause)) begin
       mac_tvalid[p] = 1'b0;
       mac_tlast[p] = 1'($urandom);
       mac_tkeep[p] = 16'($urandom);
@@ -274,6 +279,8 @@ module amphibole_tb;
 
     beat = frame_beat(tx_item[p].data, tx_beat[p], filler);
     stamp = port_skew[p] != 0 ? timebase_before : timebase_now;
+    if (tx_item[p].stamped)
+      stamp = beat.tlast ? {8'($urandom), tx_item[p].stamp} : 48'({$urandom, $urandom});
     mac_tvalid[p] = 1'b1;
     mac_tdata[p] = beat.tdata;
     mac_tkeep[p] = beat.tkeep;
@@ -668,6 +675,38 @@ module amphibole_tb;
     settle_mgmt();
   endtask
 
+  // Every listed tile register, in address order
+  localparam int TILE_REGISTERS = 68 + 2 * PATTERNS + 2 * EV_BITS;
+
+  function automatic logic [7:0] tile_register(input int index);
+    if (index < 2)
+      return 8'(index);
+    if (index < 4)
+      return 8'(ADDR_COND_ENABLE + index - 2);
+    if (index < 68)
+      return 8'(ADDR_COND_BASE + index - 4);
+    if (index < 68 + 2 * PATTERNS)
+      return 8'(ADDR_PAT_BASE + index - 68);
+    if (index < 68 + 2 * PATTERNS + EV_BITS)
+      return 8'(ADDR_COUNT_BASE + index - 68 - 2 * PATTERNS);
+    return 8'(ADDR_THRESHOLD_BASE + index - 68 - 2 * PATTERNS - EV_BITS);
+  endfunction
+
+  // Random data in every register of every tile
+  task automatic fill_tiles();
+    for (int p = 0; p < PORTS; p++)
+      for (int r = 0; r < TILE_REGISTERS; r++)
+        write_reg(4'(p), tile_register(r), $urandom);
+    settle_mgmt();
+  endtask
+
+  task automatic read_tiles();
+    for (int p = 0; p < PORTS; p++)
+      for (int r = 0; r < TILE_REGISTERS; r++)
+        read_only(4'(p), tile_register(r));
+    settle_mgmt();
+  endtask
+
   // Every tile parses, with condition 7 matching every frame
   task automatic match_all_tiles();
     for (int p = 0; p < PORTS; p++) begin
@@ -698,18 +737,46 @@ module amphibole_tb;
     return udp_frame(32'h0A00_0001, 32'h0A00_0002, 16'd7, 16'(1000 + k), random_bytes(18));
   endfunction
 
-  task automatic send(input int p, input frame_t data, input longint start = 0, input int bubble = 0);
+  function automatic frame_item new_frame(input frame_t data, input longint start, input int bubble = 0);
     frame_item item = new();
     item.data = data;
     item.start = start;
     item.bubble = bubble;
+    item.pause = -1;
+    item.stamped = 1'b0;
+    item.stamp = '0;
+    return item;
+  endfunction
+
+  task automatic queue_frame(input int p, input frame_item item);
     mac_queue[p].push_back(item);
-    booked[p] = (start > booked[p] ? start : booked[p]) + beat_count(data);
+    booked[p] = (item.start > booked[p] ? item.start : booked[p]) + beat_count(item.data);
+  endtask
+
+  task automatic send(input int p, input frame_t data, input longint start = 0, input int bubble = 0);
+    queue_frame(p, new_frame(data, start, bubble));
   endtask
 
   // Last beat sampled by edge last, on an idle port
   task automatic send_at(input int p, input frame_t data, input longint last);
     send(p, data, last - beat_count(data) + 1);
+  endtask
+
+  // The same with the last beat stamped by the bench rather than the timebase. The other
+  // beats carry random stamps, which the tile must ignore.
+  task automatic send_stamped(input int p, input frame_t data, input logic [39:0] stamp, input longint last);
+    frame_item item = new_frame(data, last - beat_count(data) + 1);
+    item.stamped = 1'b1;
+    item.stamp = stamp;
+    queue_frame(p, item);
+  endtask
+
+  // A frame that stops after its first beats until paused[p] is cleared
+  task automatic send_paused(input int p, input frame_t data, input int beats);
+    frame_item item = new_frame(data, 0);
+    item.pause = beats;
+    paused[p] = 1'b1;
+    queue_frame(p, item);
   endtask
 
   // Resets
@@ -869,12 +936,16 @@ module amphibole_tb;
   endtask
 
   // Condition 0 takes every frame and condition 1 every UDP frame; two steps across the port halves
-  task automatic standard_setup();
+  task automatic standard_tiles();
     for (int p = 0; p < PORTS; p++) begin
       cond_word(p, 1, 3, 32'd17, 32'hFF);
       write_reg(4'(p), ADDR_COND_ENABLE, 32'h0000_0203);
       write_reg(4'(p), ADDR_CTRL, 32'h1);
     end
+  endtask
+
+  task automatic standard_setup();
+    standard_tiles();
     sequencer_enable(1'b0);
     set_step(0, 18'h1, 8'h0F, 32'h0);
     set_step(1, 18'h2, 8'hF0, 32'd60);
@@ -900,9 +971,8 @@ module amphibole_tb;
     for (int k = 0; k < PATTERNS; k++)
       set_pattern(p, k, $urandom, masks[k]);
     write_reg(4'(p), ADDR_PAT_ENABLE, 32'((1 << PATTERNS) - 1));
-    write_reg(4'(p), 8'(ADDR_THRESHOLD_BASE + 3), 32'd3);
-    write_reg(4'(p), 8'(ADDR_THRESHOLD_BASE + 6), 32'd2);
-    write_reg(4'(p), 8'(ADDR_THRESHOLD_BASE + BIT_GAP), 32'd1);
+    for (int i = 0; i < EV_BITS; i++)
+      write_reg(4'(p), 8'(ADDR_THRESHOLD_BASE + i), {$urandom, 16'($urandom_range(2, 4))});
     write_reg(4'(p), ADDR_CTRL, 32'h1);
   endtask
 
@@ -977,7 +1047,38 @@ module amphibole_tb;
     wait_mac_idle();
     require_hits(ALL_BITS);
     read_counts(ALL_BITS);
+    saturate_counters();
     finish_run();
+  endtask
+
+  // Every counter written next to 0xFFFFFFFF, then at least two more hits each, where it
+  // must stop
+  task automatic saturate_counters();
+    longint earlier [PORTS][EV_BITS];
+    bit lacking;
+    longint start;
+    for (int p = 0; p < PORTS; p++)
+      for (int i = 0; i < EV_BITS; i++)
+        write_reg(4'(p), 8'(ADDR_COUNT_BASE + i), 32'hFFFF_FFFF - 32'($urandom_range(1)));
+    settle_mgmt();
+    earlier = model.hits;
+    for (int round = 0; round < 8; round++) begin
+      lacking = 1'b0;
+      foreach (earlier[p, i])
+        if (model.hits[p][i] - earlier[p][i] < 2)
+          lacking = 1'b1;
+      if (!lacking)
+        break;
+      start = core_edge + 20;
+      for (int n = 0; n < 60; n++)
+        for (int p = 0; p < PORTS; p++)
+          send(p, workload_frame(p), start + (longint'(n) * 80000) / 10000);
+      wait_mac_idle();
+    end
+    foreach (earlier[p, i])
+      if (model.hits[p][i] - earlier[p][i] < 2)
+        fail($sformatf("bench: condition %0d hit fewer than twice on port %0d after the counters were preloaded", i, p));
+    read_counts(ALL_BITS);
   endtask
 
   // Saturation: back-to-back minimum frames on every port, every frame an event
@@ -1096,15 +1197,70 @@ module amphibole_tb;
     settle_mgmt();
   endtask
 
+  // Four bytes that hit pattern k, with random bits where the mask is clear. A wrong
+  // one differs in one masked bit.
   function automatic frame_t pattern_bytes(input int p, input int k, input bit wrong);
-    frame_t bytes = le32(pattern_value[p][k]);
-    for (int j = 0; j < 4; j++)
-      if (pattern_mask[p][k][8 * j +: 8] == 8'h00)
-        bytes[j] = 8'($urandom);
-    if (wrong)
-      bytes[0] ^= 8'h01;
-    return bytes;
+    logic [31:0] mask = pattern_mask[p][k];
+    logic [31:0] word = (pattern_value[p][k] & mask) | ($urandom & ~mask);
+    if (wrong && mask != 0)
+      word ^= one_masked_bit(mask);
+    return le32(word);
   endfunction
+
+  function automatic logic [31:0] one_masked_bit(input logic [31:0] mask);
+    int j;
+    do
+      j = $urandom_range(31);
+    while (!mask[j]);
+    return 32'h1 << j;
+  endfunction
+
+  // The window that hits pattern k with every bit outside the mask inverted
+  function automatic logic [31:0] anti_window(input int p, input int k);
+    return (pattern_value[p][k] & pattern_mask[p][k]) | (~pattern_value[p][k] & ~pattern_mask[p][k]);
+  endfunction
+
+  // Per pattern, one frame with the inverted window, which must hit, and one with that
+  // window once for every masked bit, each copy wrong in that bit alone
+  task automatic pattern_sweep(input int p);
+    frame_t payload;
+    frame_t f;
+    logic [31:0] window;
+    for (int k = 0; k < PATTERNS; k++) begin
+      window = anti_window(p, k);
+      payload = random_bytes(8 + $urandom_range(24));
+      payload = overlay(payload, $urandom_range(payload.size() - 4), le32(window));
+      send(p, udp_frame(32'h0A00_0001, 32'h0A00_0002, 16'd1, 16'd2, payload));
+
+      payload = random_bytes($urandom_range(3));
+      for (int j = 0; j < 32; j++)
+        if (pattern_mask[p][k][j])
+          payload = concat(payload, concat(le32(window ^ (32'h1 << j)), random_bytes(3)));
+      f = udp_frame(32'h0A00_0001, 32'h0A00_0002, 16'd1, 16'd2, payload);
+      send(p, f, 0, $urandom_range(3) == 0 ? 20 : 0);
+    end
+  endtask
+
+  // Each bit of every pattern takes all four pairs of value and mask bit over the rounds
+  task automatic pattern_rounds();
+    logic [31:0] value [PORTS][PATTERNS];
+    logic [31:0] mask [PORTS][PATTERNS];
+    foreach (value[p, k]) begin
+      value[p][k] = $urandom;
+      mask[p][k] = $urandom;
+    end
+    single_step(PATTERN_BITS);
+    for (int round = 0; round < 4; round++) begin
+      for (int p = 0; p < PORTS; p++)
+        for (int k = 0; k < PATTERNS; k++)
+          set_pattern(p, k, value[p][k] ^ {32{round[0]}}, mask[p][k] ^ {32{round[1]}});
+      settle_mgmt();
+      for (int p = 0; p < PORTS; p++)
+        pattern_sweep(p);
+      wait_mac_idle();
+      read_counts(PATTERN_BITS);
+    end
+  endtask
 
   task automatic pattern_batch(input int p);
     frame_t f;
@@ -1163,6 +1319,7 @@ module amphibole_tb;
     wait_mac_idle();
     require_hits(PATTERN_BITS);
     read_counts(PATTERN_BITS);
+    pattern_rounds();
     finish_run();
   endtask
 
@@ -1204,6 +1361,71 @@ module amphibole_tb;
     endcase
   endfunction
 
+  // Key conditions with random values and masks in all four words. The key that differs
+  // from the value in every bit outside the mask must hit, and each near miss differs in
+  // one masked bit. Word 3 is the protocol, TCP or UDP, so that word 2 carries the ports.
+
+  function automatic frame_t key_frame(input logic [31:0] key [4]);
+    if (key[3] == 32'd6)
+      return tcp_frame(key[0], key[1], key[2][31:16], key[2][15:0], $urandom, TCP_ACK, random_bytes($urandom_range(8)));
+    if (key[3] == 32'd17)
+      return udp_frame(key[0], key[1], key[2][31:16], key[2][15:0], random_bytes($urandom_range(24)));
+    return ipv4_frame(key[0], key[1], key[3][7:0], random_bytes(8 + $urandom_range(20)));
+  endfunction
+
+  task automatic key_round(input logic [31:0] value [PORTS][KEY_CONDITIONS][4],
+                           input logic [31:0] mask [PORTS][KEY_CONDITIONS][4]);
+    logic [31:0] key [4];
+    logic [31:0] near [4];
+    for (int p = 0; p < PORTS; p++) begin
+      for (int c = 0; c < KEY_CONDITIONS; c++)
+        for (int w = 0; w < 4; w++)
+          cond_word(p, c, w, value[p][c][w], mask[p][c][w]);
+      write_reg(4'(p), ADDR_COND_ENABLE, {16'($urandom), 8'($urandom), 8'hFF});
+    end
+    settle_mgmt();
+    for (int p = 0; p < PORTS; p++) begin
+      for (int c = 0; c < KEY_CONDITIONS; c++) begin
+        for (int w = 0; w < 4; w++)
+          key[w] = (value[p][c][w] & mask[p][c][w]) | (~value[p][c][w] & ~mask[p][c][w] & (w == 3 ? 32'hFF : 32'hFFFF_FFFF));
+        send(p, key_frame(key));
+        for (int w = 0; w < 4; w++)
+          for (int j = 0; j < (w == 3 ? 8 : 32); j++)
+            if (mask[p][c][w][j]) begin
+              near = key;
+              near[w][j] = !near[w][j];
+              send(p, key_frame(near));
+            end
+      end
+      send(p, raw_frame(ETHERTYPE_ARP, random_bytes(28)));
+      send(p, random_bytes(1 + $urandom_range(40)));
+    end
+    wait_mac_idle();
+    read_counts(18'hFF);
+  endtask
+
+  // Two rounds, the second with every value and mask bit inverted
+  task automatic key_sweep();
+    logic [31:0] value [PORTS][KEY_CONDITIONS][4];
+    logic [31:0] mask [PORTS][KEY_CONDITIONS][4];
+    logic [7:0] protocol [PORTS][KEY_CONDITIONS];
+    single_step(18'hFF);
+    for (int round = 0; round < 2; round++) begin
+      for (int p = 0; p < PORTS; p++)
+        for (int c = 0; c < KEY_CONDITIONS; c++) begin
+          if (round == 0)
+            protocol[p][c] = $urandom_range(1) ? PROTOCOL_TCP : PROTOCOL_UDP;
+          for (int w = 0; w < 3; w++) begin
+            value[p][c][w] = round == 0 ? $urandom : ~value[p][c][w];
+            mask[p][c][w] = round == 0 ? $urandom : ~mask[p][c][w];
+          end
+          mask[p][c][3] = round == 0 ? 32'($urandom_range(255)) : 32'(~mask[p][c][3][7:0]);
+          value[p][c][3] = 32'((protocol[p][c] & mask[p][c][3][7:0]) | (~protocol[p][c] & ~mask[p][c][3][7:0]));
+        end
+      key_round(value, mask);
+    end
+  endtask
+
   task automatic test_headers();
     timebase_ns = 1'b1;
     bring_up();
@@ -1232,6 +1454,7 @@ module amphibole_tb;
     end
     require_hits(18'hFF);
     read_counts(18'hFF);
+    key_sweep();
     finish_run();
   endtask
 
@@ -1365,6 +1588,266 @@ module amphibole_tb;
     settle_mgmt();
   endtask
 
+  // Window tests. Step k takes condition k alone, so an event's condition picks the step
+  // it can match, and each event is stamped against the model's match time. Both events
+  // of a group leave the merger in one cycle, so the second one meets the state that the
+  // first leaves, whether it matched, expired with or without a match at step 0, or
+  // changed nothing. The next group usually probes the window that this one opened, at
+  // its end or one count past it.
+
+  typedef enum int {
+    ROLE_NONE,
+    ROLE_MATCH,
+    ROLE_RESTART,
+    ROLE_EXPIRE,
+    ROLE_STAY
+  } role_t;
+
+  function automatic logic [39:0] random_stamp();
+    return {8'($urandom), $urandom};
+  endfunction
+
+  function automatic logic [31:0] random_window();
+    case ($urandom_range(5))
+      0: return 32'($urandom_range(3));
+      1: return $urandom;
+      2: return 32'hFFFF_FFFF - 32'($urandom_range(2));
+      default: return $urandom >> $urandom_range(31);
+    endcase
+  endfunction
+
+  task automatic chain_steps(input int length);
+    logic [7:0] ports;
+    sequencer_enable(1'b0);
+    for (int k = 0; k < length; k++) begin
+      ports = $urandom_range(1) ? 8'hFF : 8'($urandom) | 8'(3 << $urandom_range(6));
+      set_step(k, 18'h1 << k, ports, random_window());
+    end
+    end_steps(length);
+    sequencer_enable(1'b1);
+    settle_mgmt();
+  endtask
+
+  // A port of the mask other than avoid; every mask here has two bits at least
+  function automatic int port_from(input logic [7:0] mask, input int avoid);
+    int p;
+    do
+      p = $urandom_range(PORTS - 1);
+    while (!mask[p] || p == avoid);
+    return p;
+  endfunction
+
+  // Differences to the match time: inside the window of step k, beyond it, and older
+  function automatic logic [39:0] inside_window(input int k);
+    logic [31:0] window = model.step_window[k];
+    case ($urandom_range(3))
+      0, 1: return 40'(window);
+      2: return 40'h0;
+      default: return 40'($urandom_range(window));
+    endcase
+  endfunction
+
+  function automatic logic [39:0] beyond_window(input int k);
+    longint window = longint'(model.step_window[k]);
+    longint room = 64'h80_0000_0000 - window - 1;
+    case ($urandom_range(5))
+      0, 1, 2: return 40'(window + 1);
+      3: return 40'h7F_FFFF_FFFF;
+      default: return 40'(window + 1 + longint'({$urandom_range(127), $urandom}) % room);
+    endcase
+  endfunction
+
+  function automatic logic [39:0] older_offset();
+    case ($urandom_range(2))
+      0: return 40'h80_0000_0000;
+      1: return 40'hFF_FFFF_FFFF;
+      default: return {1'b1, 39'({$urandom_range(127), $urandom})};
+    endcase
+  endfunction
+
+  function automatic role_t pick_role(input int step, input bit second);
+    int roll = $urandom_range(99);
+    if (second && roll < 15)
+      return ROLE_NONE;
+    if (step == 0)
+      return roll < 65 ? ROLE_MATCH : ROLE_STAY;
+    if (roll < 45)
+      return ROLE_MATCH;
+    if (roll < 70)
+      return ROLE_RESTART;
+    if (roll < 82)
+      return ROLE_EXPIRE;
+    return ROLE_STAY;
+  endfunction
+
+  // Condition, port and stamp of an event that takes a role at a step with a match time
+  task automatic pick_event(input role_t role, input int step, input logic [39:0] match, input logic [39:0] after,
+                            input int avoid, output int cond, output int port, output logic [39:0] stamp);
+    case (role)
+      ROLE_MATCH: begin
+        cond = step;
+        port = port_from(model.step_port[step], avoid);
+        stamp = step == 0 ? after + 40'($urandom_range(3)) : match + inside_window(step);
+      end
+      ROLE_RESTART: begin
+        cond = 0;
+        port = port_from(model.step_port[0], avoid);
+        stamp = match + beyond_window(step);
+      end
+      ROLE_EXPIRE: begin
+        cond = $urandom_range(1, STEPS - 1);
+        port = port_from(8'hFF, avoid);
+        stamp = match + beyond_window(step);
+      end
+      default: begin
+        cond = (step + $urandom_range(1, STEPS - 1)) % STEPS;
+        port = port_from(8'hFF, avoid);
+        if (step == 0)
+          stamp = after + 40'($urandom_range(3));
+        else
+          stamp = match + ($urandom_range(1) ? inside_window(step) : older_offset());
+      end
+    endcase
+  endtask
+
+  task automatic window_group();
+    int step = model.step;
+    int length = model.sequence_length();
+    logic [39:0] match = model.match;
+    role_t first_role = pick_role(step, 1'b0);
+    role_t second_role;
+    int first_cond;
+    int first_port;
+    logic [39:0] first_stamp;
+    int second_cond;
+    int second_port;
+    logic [39:0] second_stamp;
+    longint last = core_edge + 6;
+    longint merged = model.merged;
+    int count = 1;
+
+    // At step 0 the first event is stamped at random
+    pick_event(first_role, step, match, random_stamp(), -1, first_cond, first_port, first_stamp);
+    send_stamped(first_port, tagged_frame(first_cond), first_stamp, last);
+
+    // Where the first event leaves the sequencer
+    case (first_role)
+      ROLE_MATCH: begin
+        step = step == length - 1 ? 0 : step + 1;
+        match = first_stamp;
+      end
+      ROLE_RESTART: begin
+        step = length == 1 ? 0 : 1;
+        match = first_stamp;
+      end
+      ROLE_EXPIRE:
+        step = 0;
+      default: ;
+    endcase
+
+    second_role = pick_role(step, 1'b1);
+    if (second_role != ROLE_NONE) begin
+      pick_event(second_role, step, match, first_stamp, first_port, second_cond, second_port, second_stamp);
+      send_stamped(second_port, tagged_frame(second_cond), second_stamp, last);
+      count++;
+    end
+
+    while (model.merged < merged + count)
+      @(posedge clk_core);
+  endtask
+
+  task automatic window_tests(input int chains, input int groups);
+    quiet_path();
+    for (int c = 0; c < chains; c++) begin
+      chain_steps($urandom_range(3, STEPS));
+      for (int g = 0; g < groups; g++)
+        window_group();
+      quiet_path();
+    end
+  endtask
+
+  // With HOLD at 15, four records of one port wait behind an older record of another
+  // port that arrives 14 cycles after the first of them, so every place in the buffer
+  // holds a record for more than 16 cycles
+  task automatic long_waits();
+    longint t;
+    logic [39:0] stamp;
+    int other;
+    write_reg(TARGET_TOP, TOP_HOLD, 32'd15);
+    single_step();
+    for (int p = 0; p < PORTS; p++) begin
+      other = (p + $urandom_range(1, PORTS - 1)) % PORTS;
+      t = core_edge + 20;
+      stamp = random_stamp();
+      for (int i = 0; i < BUFFER_DEPTH; i++)
+        send_stamped(p, tagged_frame($urandom_range(7)), stamp + 40'(1 + 8 * i + $urandom_range(7)), t + 4 * i);
+      send_stamped(other, tagged_frame($urandom_range(7)), stamp, t + 14);
+      wait_core(70);
+    end
+    quiet_path();
+    write_reg(TARGET_TOP, TOP_HOLD, 32'd2);
+    settle_mgmt();
+  endtask
+
+  // Merge order between every ordered pair of ports, with stamps that are equal or agree
+  // above a random bit and are random below it. Step 0 takes condition 0 and step 1
+  // condition 1, so a trigger shows which record the merger sent first.
+
+  function automatic logic [39:0] near_stamp(input logic [39:0] stamp);
+    int roll = $urandom_range(99);
+    logic [39:0] low;
+    if (roll < 35)
+      return stamp;
+    low = (40'h1 << (roll < 65 ? $urandom_range(1, 12) : $urandom_range(1, 31))) - 40'h1;
+    return (stamp & ~low) | (random_stamp() & low);
+  endfunction
+
+  // A UDP frame of three beats that condition k hits
+  function automatic frame_t short_tagged(input int k);
+    return truncate(udp_frame(32'h0A00_0001, 32'h0A00_0002, 16'd7, 16'(1000 + k), random_bytes(4)), 46);
+  endfunction
+
+  task automatic merge_pairs(input int trials);
+    longint t;
+    logic [39:0] head_stamp;
+    logic [39:0] next_stamp;
+    logic [39:0] first_stamp;
+    write_reg(TARGET_TOP, TOP_HOLD, 32'd4);
+    sequencer_enable(1'b0);
+    set_step(0, 18'h1, 8'hFF, 32'h0);
+    set_step(1, 18'h2, 8'hFF, 32'hFFFF_FFFF);
+    end_steps(2);
+    sequencer_enable(1'b1);
+    settle_mgmt();
+    for (int r = 0; r < trials; r++)
+      for (int i = 0; i < PORTS; i++)
+        for (int j = 0; j < PORTS; j++)
+          if (i != j) begin
+            // Two heads in one cycle: a trigger when port i goes first. Otherwise the
+            // sequence waits at step 1 for a third record, stamped like port i's.
+            t = core_edge + 6;
+            head_stamp = random_stamp();
+            send_stamped(i, short_tagged(0), head_stamp, t);
+            send_stamped(j, short_tagged(1), near_stamp(head_stamp), t);
+            send_stamped(i, short_tagged(1), head_stamp, t + 5);
+            wait_core(10);
+
+            // Port j's head leaves first, and port i's head goes with it only if it is
+            // older than the record behind it, which arrives 3 cycles later
+            t = core_edge + 6;
+            head_stamp = random_stamp();
+            next_stamp = near_stamp(head_stamp);
+            first_stamp = (head_stamp < next_stamp ? head_stamp : next_stamp) - 40'(1 + $urandom_range(15));
+            send_stamped(j, short_tagged(0), first_stamp, t);
+            send_stamped(j, short_tagged(1), next_stamp, t + 3);
+            send_stamped(i, short_tagged(1), head_stamp, t);
+            wait_core(10);
+          end
+    quiet_path();
+    write_reg(TARGET_TOP, TOP_HOLD, 32'd2);
+    settle_mgmt();
+  endtask
+
   task automatic test_sequencer();
     longint t;
     bring_up();
@@ -1476,6 +1959,12 @@ module amphibole_tb;
       send_at((k + 3) % PORTS, tagged_frame(k), t + 200 + 10 * k + (k == 5 ? 60 : 0));
     quiet_path();
 
+    // Windows opened by either event of a merged pair, records that wait long, and the
+    // merge order of every pair of ports
+    window_tests(8, 250);
+    long_waits();
+    merge_pairs(16);
+
     // Step 0 disabled, then the sequencer disabled: nothing triggers
     end_steps(0);
     settle_mgmt();
@@ -1553,10 +2042,11 @@ module amphibole_tb;
     write_reg(TARGET_TOP, TOP_SEQ_CTRL, 32'h0);
     settle_mgmt();
 
-    // Tiles: every address of tile 0, then random accesses on all tiles
+    // Tiles: every address of every tile, then random accesses on all tiles
     wait_running();
-    for (int a = 0; a < 256; a++)
-      read_only(4'd0, 8'(a));
+    for (int p = 0; p < PORTS; p++)
+      for (int a = 0; a < 256; a++)
+        read_only(4'(p), 8'(a));
     for (int i = 0; i < 200; i++)
       if ($urandom_range(1))
         write_reg(4'($urandom_range(7)), some_tile_address(), $urandom);
@@ -1669,12 +2159,44 @@ module amphibole_tb;
     wait_mac_idle();
   endtask
 
+  // Every port stops inside a frame while its tile is still unconfigured, the tiles are
+  // enabled, and the frames then end. They must be ignored as a whole, and one step that
+  // takes any event makes a stray one visible.
+  task automatic enable_mid_frame();
+    frame_t data;
+    for (int p = 0; p < PORTS; p++) begin
+      data = udp_frame({8'd10, 8'd4, 8'(p), 8'd200}, 32'h0A05_0001, 16'd53, 16'd53,
+                       random_bytes(18 + $urandom_range(200)));
+      send_paused(p, data, $urandom_range(1, beat_count(data) - 1));
+    end
+    for (int p = 0; p < PORTS; p++)
+      while (tx_item[p] == null || tx_beat[p] != tx_item[p].pause)
+        @(posedge clk_core);
+    single_step();
+    standard_tiles();
+    settle_mgmt();
+    wait_core(30);
+    foreach (paused[p])
+      paused[p] = 1'b0;
+    wait_mac_idle();
+
+    // The next frame on each port is parsed
+    for (int p = 0; p < PORTS; p++)
+      send(p, mixed_frame(p));
+    wait_mac_idle();
+    read_counts(18'h3);
+  endtask
+
   task automatic test_power();
     logic [31:0] status;
     timebase_ns = 1'b1;
     bring_up();
     standard_setup();
     traffic_check();
+
+    // Random data in every tile register, read back now and at its reset value after power-up
+    fill_tiles();
+    read_tiles();
 
     // Power-down with a tile read outstanding, reads and a write while off, traffic while off
     read_only(4'd2, ADDR_CTRL);
@@ -1697,6 +2219,7 @@ module amphibole_tb;
     power_rail = 1'b1;
     poll_power_up();
     check_unconfigured();
+    read_tiles();
     standard_setup();
     read_only(TARGET_TOP, TOP_STATUS);
     traffic_check();
@@ -1708,6 +2231,7 @@ module amphibole_tb;
     wait_core(40);
     poll_power_up();
     check_unconfigured();
+    enable_mid_frame();
     standard_setup();
     traffic_check();
 
@@ -1891,6 +2415,7 @@ module amphibole_tb;
     model = new();
     foreach (port_skew[p]) begin
       port_skew[p] = 0;
+      paused[p] = 1'b0;
       tx_item[p] = null;
       tx_beat[p] = 0;
       tx_accept[p] = 0;
@@ -1909,7 +2434,7 @@ module amphibole_tb;
     fork
       core_clock();
       mgmt_clock();
-      watchdog(test_name.substr(0, 4) == "reset" ? 150000.0 : 40000.0);
+      watchdog(test_name.substr(0, 4) == "reset" ? 150000.0 : 80000.0);
     join_none
     run_test();
   end

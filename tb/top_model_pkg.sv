@@ -135,6 +135,7 @@ package top_model_pkg;
     longint             last_frame;
     longint             events;
     longint             merged;
+    longint             hits[PORTS][EV_BITS];
 
     // Power controller
     power_state_t       power;
@@ -161,6 +162,8 @@ package top_model_pkg;
       discipline = "";
       events = 0;
       merged = 0;
+      foreach (hits[p, i])
+        hits[p][i] = 0;
       last_frame = -1000000;
       core_reset(0);
       in_reset = 1'b0;
@@ -351,6 +354,9 @@ package top_model_pkg;
       last_frame = cycle;
       if (tiles[port].frame(bytes, tuser, record))
         push_event(port, record.bitmap, record.timestamp, cycle);
+      if (tiles[port].configured())
+        for (int i = 0; i < EV_BITS; i++)
+          hits[port][i] += longint'(tiles[port].last_hits[i]);
     endfunction
 
     function void push_event(input int port, input logic [EV_BITS-1:0] bitmap, input logic [39:0] timestamp,
