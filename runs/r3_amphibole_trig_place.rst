@@ -56,6 +56,20 @@ The worst path to each distinct endpoint::
      - 13
      - 14
 
+``scripts/check_floorplan.tcl`` on this database (with ``CHECK_SCAN=swapped``, since the
+chains are not stitched yet) passed every item::
+
+   ok   utilization: 54.2% of the row area, start 57.0% +- 5.0 points
+   ok   macros: 8 placed, left 4, right 4
+   ok   channel: left stack: widest channel or column 4.320 um
+   ok   pins: 1816 pins on their sides
+   ok   layers: flow settings and pins stay at or below M7
+   ok   scan: 4681 flops, all SDFH
+
+Its first version measured utilization over the core less the tiles, which counts the
+channels that carry no rows, and read 34.1%. It now measures over the rows, as the flow
+does, and the bad cases of both levels still fail as they should.
+
 The merger now sets the clock with no margin, and a quarter of its path is fan-out (each
 head bit feeds 14 compares, and a pop drives about 250 slot flops), so it will lose
 some slack once the clock tree and real wires exist. The ``scan_mode`` to tile ``rst_n``

@@ -92,12 +92,16 @@ foreach inst [$block getInsts] {
 }
 
 # utilization
-set macro_area 0.0
-foreach inst $macros {
-    set box [$inst getBBox]
-    set macro_area [expr {$macro_area + double([$box getDX]) * [$box getDY]}]
+# Measured over the rows, since the channels between tiles carry no rows at the top.
+set free_area 0.0
+foreach row [$block getRows] {
+    set box [$row getBBox]
+    set free_area [expr {$free_area + double([$box dx]) * [$box dy]}]
 }
-set free_area [expr {double([$core dx]) * [$core dy] - $macro_area}]
+if {$free_area <= 0} {
+    fail utilization "the database has no rows"
+    set free_area 1.0
+}
 set utilization [expr {$cell_area / $free_area}]
 set start [dict get $targets utilization]
 if {$start eq "flow"} {
@@ -114,7 +118,7 @@ if {$start eq "flow"} {
 }
 if {$start ne ""} {
     set tolerance [dict get $targets utilization_tolerance]
-    set text [format "%.1f%% of the free core area, start %.1f%% +- %.1f points" \
+    set text [format "%.1f%% of the row area, start %.1f%% +- %.1f points" \
         [expr {100 * $utilization}] [expr {100 * $start}] [expr {100 * $tolerance}]]
     if {abs($utilization - $start) > $tolerance} { fail utilization $text } else { pass utilization $text }
 }
