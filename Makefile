@@ -28,8 +28,9 @@ export RTL_FILES
 
 LIBS_SS := $(patsubst %.gz,%,$(addprefix $(B)/lib/,$(notdir $(KIT_LIBS_SS))))
 LIBS_FF := $(patsubst %.gz,%,$(addprefix $(B)/lib/,$(notdir $(KIT_LIBS_FF))))
+LIBS_TT := $(patsubst %.gz,%,$(addprefix $(B)/lib/,$(notdir $(KIT_LIBS_TT))))
 SYNTH_LIBS := $(patsubst %.gz,%,$(addprefix $(B)/lib/,$(notdir $(KIT_LIBS_SYNTH))))
-export LIBS_SS LIBS_FF SYNTH_LIBS
+export LIBS_SS LIBS_FF LIBS_TT SYNTH_LIBS
 
 TOOL_VERSIONS := $(shell $(YOSYS) -V 2>/dev/null) $(shell $(OPENROAD) -version 2>/dev/null)
 TIME := /usr/bin/time -v
@@ -97,7 +98,7 @@ $(B)/%.odb: $(B)/%.hash $(LIBS_SS) $(LIBS_FF)
 	  (tail -30 $(B)/$*.log; exit 1)
 
 # Views of the placed block for the level above
-VIEWS := $(B)/views/$(TOP).lef $(B)/views/$(TOP)_ss.lib $(B)/views/$(TOP)_ff.lib
+VIEWS := $(B)/views/$(TOP).lef $(B)/views/$(TOP)_ss.lib $(B)/views/$(TOP)_ff.lib $(B)/views/$(TOP)_tt.lib
 views: $(VIEWS)
 
 $(B)/views/views.hash: $(B)/5_place.odb FORCE | $(B)/views
@@ -105,7 +106,7 @@ $(B)/views/views.hash: $(B)/5_place.odb FORCE | $(B)/views
 $(B)/views/$(TOP).lef: $(B)/views/views.hash
 	VIEW_CORNER=lef $(OPENROAD) -no_init -no_splash -exit $(FLOW_DIR)/views.tcl > $(B)/views/lef.log 2>&1 || \
 	  (tail -30 $(B)/views/lef.log; exit 1)
-$(B)/views/$(TOP)_%.lib: $(B)/views/views.hash $(LIBS_SS) $(LIBS_FF)
+$(B)/views/$(TOP)_%.lib: $(B)/views/views.hash $(LIBS_SS) $(LIBS_FF) $(LIBS_TT)
 	VIEW_CORNER=$* $(OPENROAD) -no_init -no_splash -exit $(FLOW_DIR)/views.tcl > $(B)/views/$*.log 2>&1 || \
 	  (tail -30 $(B)/views/$*.log; exit 1)
 

@@ -16,6 +16,7 @@ lib_set = $(NLDM_DIR)/asap7sc7p5t_AO_$(1)_$(2)_nldm_211120.lib.gz \
 # The RVT buffers are read only for the SDC's port drivers (BUFx4_ASAP7_75t_R) and are never used
 KIT_LIBS_SS := $(call lib_set,LVT,SS) $(call lib_set,SLVT,SS) $(NLDM_DIR)/asap7sc7p5t_INVBUF_RVT_SS_nldm_220122.lib.gz
 KIT_LIBS_FF := $(call lib_set,LVT,FF) $(call lib_set,SLVT,FF) $(NLDM_DIR)/asap7sc7p5t_INVBUF_RVT_FF_nldm_220122.lib.gz
+KIT_LIBS_TT := $(call lib_set,LVT,TT) $(call lib_set,SLVT,TT) $(NLDM_DIR)/asap7sc7p5t_INVBUF_RVT_TT_nldm_220122.lib.gz
 KIT_LIBS_SYNTH := $(call lib_set,LVT,SS)
 
 export SITE := asap7sc7p5t
