@@ -157,3 +157,42 @@ sim-top:
 # Landing checks
 ci:
 	sh scripts/ci.sh
+
+# Back end: scan chains, clock tree, routing, fill and GDS
+.PHONY: scan cts route final gds backend
+scan: $(B)/6_scan.odb
+cts: $(B)/7_cts.odb
+route: $(B)/8_route.odb
+final: $(B)/9_final.odb
+gds: $(B)/9_final.gds
+backend: gds
+
+$(B)/6_scan.hash: $(B)/5_place.odb FORCE
+	@$(FLOW_DIR)/stamp.sh $@ $< $(FLOW_DIR)/scan_stitch.tcl $(STAGE_FILES) -- $(call STAGE_WORDS,$(SCAN_SETTINGS))
+$(B)/7_cts.hash: $(B)/6_scan.odb FORCE
+	@$(FLOW_DIR)/stamp.sh $@ $< $(FLOW_DIR)/cts.tcl $(STAGE_FILES) -- $(call STAGE_WORDS,$(CTS_SETTINGS))
+$(B)/8_route.hash: $(B)/7_cts.odb FORCE
+	@$(FLOW_DIR)/stamp.sh $@ $< $(FLOW_DIR)/route.tcl $(STAGE_FILES) -- $(call STAGE_WORDS,$(ROUTE_SETTINGS))
+$(B)/9_final.hash: $(B)/8_route.odb FORCE
+	@$(FLOW_DIR)/stamp.sh $@ $< $(FLOW_DIR)/final.tcl $(STAGE_FILES) -- $(call STAGE_WORDS,$(FINAL_SETTINGS))
+
+STAGE_SCRIPT_6_scan := scan_stitch.tcl
+STAGE_SCRIPT_7_cts := cts.tcl
+STAGE_SCRIPT_8_route := route.tcl
+STAGE_SCRIPT_9_final := final.tcl
+
+# save_image needs no display
+$(B)/9_final.odb: export QT_QPA_PLATFORM := offscreen
+
+# The platform's layer map with every LEF by absolute path, since KLayout
+# otherwise looks for them beside the DEF and drops the vias with a warning
+KLAYOUT_LEFS := $(foreach lef,$(TECH_LEF) $(CELL_LEFS),<lef-files>$(abspath $(lef))</lef-files>)
+$(B)/klayout.lyt: $(PLATFORM_DIR)/KLayout/asap7.lyt | $(B)
+	sed 's|<lef-files>.*</lef-files>|$(KLAYOUT_LEFS)|' $< > $@
+
+$(B)/9_final.gds: $(B)/9_final.odb $(B)/klayout.lyt $(KIT_GDS)
+	@rm -f $@
+	$(TIME) $(KLAYOUT) -zz -rd design_name=$(TOP) -rd in_def=$(B)/9_final.def -rd in_files='$(KIT_GDS)' \
+	  -rd tech_file=$(B)/klayout.lyt -rd layer_map= -rd seal_file= -rd out_file=$@ \
+	  -r $(FLOW_HOME)/util/def2stream.py > $(B)/9_final.gds.log 2>&1 || (tail -30 $(B)/9_final.gds.log; exit 1)
+	@if grep -q 'WARN\|ERROR' $(B)/9_final.gds.log; then grep 'WARN\|ERROR' $(B)/9_final.gds.log | head; exit 1; fi

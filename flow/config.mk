@@ -37,3 +37,8 @@ YOSYS ?= yosys
 OPENROAD ?= openroad
 export PYTHON_EXE ?= python3
 export TMPDIR := /tmp
+
+# Back end shared by both levels
+export FILL_CELLS := FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL
+KIT_GDS := $(PLATFORM_DIR)/gds/asap7sc7p5t_28_L_220121a.gds $(PLATFORM_DIR)/gds/asap7sc7p5t_28_SL_220121a.gds
+KLAYOUT ?= klayout

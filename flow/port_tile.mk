@@ -53,3 +53,35 @@ PLACE_SETTINGS := PORT_BUFFER_CELL GPL_MODES PLACE_DENSITY CELL_PAD SETUP_MARGIN
 
 # Picture
 export IMAGE_RESOLUTION := 0.1
+
+# Scan stitching
+export SCAN_CHAINS := 4
+# Name patterns of synchronizer first stages. The tile has none, since every
+# input comes from clk_core registers in the top.
+export SCAN_SYNC_FIRST_STAGES :=
+SCAN_SETTINGS := SCAN_CHAINS SCAN_SYNC_FIRST_STAGES PORT_BUFFER_CELL
+
+# Clock tree
+export CTS_WIRE_LAYER := M5
+export CTS_ROOT_BUFFER := BUFx12_ASAP7_75t_L
+export CTS_BUFFERS := BUFx12_ASAP7_75t_L
+export CTS_CLUSTER_SIZE := 20
+export CTS_CLUSTER_DIAMETER := 20
+# The tile keeps 10 ps of hold at FF for flat timing at the top
+export HOLD_MARGIN := 10
+CTS_SETTINGS := CTS_WIRE_LAYER CTS_ROOT_BUFFER CTS_BUFFERS CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER HOLD_MARGIN \
+                SETUP_MARGIN TNS_END_PERCENT MAX_UTILIZATION
+
+# Routing
+# The platform's 0.25 left 26 overflowed gcells, most of them on M4 along the
+# strip, with M5 and M6 at 40% use
+export ROUTE_LAYER_ADJUSTMENT := 0.15
+export ROUTE_MIN_SETUP_SLACK := -25
+export ROUTE_MIN_HOLD_SLACK := -5
+export DROUTE_END_ITERATION := 64
+ROUTE_SETTINGS := ROUTE_LAYER_ADJUSTMENT ROUTE_MIN_SETUP_SLACK ROUTE_MIN_HOLD_SLACK DROUTE_END_ITERATION HOLD_MARGIN \
+                  SETUP_MARGIN TNS_END_PERCENT MAX_UTILIZATION
+
+# Final
+export FINAL_IMAGE_RESOLUTION := 0.1
+FINAL_SETTINGS := FILL_CELLS FINAL_IMAGE_RESOLUTION

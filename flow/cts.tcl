@@ -1,0 +1,64 @@
+# Clock tree along the strip, then setup and hold repair at SS and FF
+source $::env(FLOW_DIR)/common.tcl
+
+read_db $build/6_scan.odb
+read_libraries {ss ff}
+read_constraints
+set_layers
+set_cell_policy
+
+# The platform estimates clock wire at 51 ohm/um, but the tree is routed on
+# M4 to M6 and mostly on M5, which has 19
+set_wire_rc -clock -layer $::env(CTS_WIRE_LAYER)
+estimate_parasitics -placement
+
+# Tree
+# Dummy loads are left out, because CTS-0118 stops the tree when it looks up
+# INVx2_ASAP7_75t_L for them with two corners loaded
+set_dont_use $::env(SLVT_CELLS)
+clock_tree_synthesis -root_buf $::env(CTS_ROOT_BUFFER) -buf_list $::env(CTS_BUFFERS) -dont_use_dummy_load \
+  -sink_clustering_enable -sink_clustering_size $::env(CTS_CLUSTER_SIZE) \
+  -sink_clustering_max_diameter $::env(CTS_CLUSTER_DIAMETER)
+set_propagated_clock [all_clocks]
+repair_clock_nets
+detailed_placement
+estimate_parasitics -placement
+report_clock_skew -digits 1
+report_clock_latency -digits 1
+
+# Port budgets count from the mean arrival at the registers, so the SDC is
+# read again once the tree is built
+set ::clock_tree_built 1
+read_constraints
+set_wire_rc -clock -layer $::env(CTS_WIRE_LAYER)
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+report_stage 7_cts_tree
+
+# Repair
+repair_design
+unset_dont_use $::env(SLVT_CELLS)
+set_cell_policy
+repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -repair_tns $::env(TNS_END_PERCENT) \
+  -max_utilization $::env(MAX_UTILIZATION)
+detailed_placement
+estimate_parasitics -placement
+
+# Hold buffers stay LVT, so that SLVT goes only where setup needs it
+set_dont_use $::env(SLVT_CELLS)
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -setup_margin $::env(SETUP_MARGIN) \
+  -max_utilization $::env(MAX_UTILIZATION)
+unset_dont_use $::env(SLVT_CELLS)
+set_cell_policy
+
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+global_connect
+estimate_parasitics -placement
+
+check_constrained
+check_supplies $::env(POWER_NETS) $::env(GROUND_NETS)
+report_clock_skew -digits 1
+report_stage 7_cts
+write_db $build/7_cts.odb
