@@ -250,3 +250,93 @@ SPEF                       parasitics of the top and the tile, at each corner   
 SDC                        one per mode: ``func``, ``port_off``, ``scan_shift``        not built
 UPF                        both domains, power states and isolation                    not built
 =========================  ==========================================================  ==========
+
+Power intent
+------------
+
+The top's UPF (``upf/amphibole_trig.upf``, IEEE 1801-2009) describes the block as
+the chip sees it, and ``upf/port_tile.upf`` describes a tile alone, with its whole
+scope in PD_PORT on its ``VDD_PORT`` and ``VSS`` pins. The top's file holds:
+
+======================  ===========================================================
+Item                    Content
+======================  ===========================================================
+supply ports and nets   ``VDD``, ``VDD_PORT`` and ``VSS``, each net on its own port,
+                        and ``VDD_PORT`` and ``VSS`` on the same pins of every tile
+PD_TOP                  the top's scope on ``VDD`` and ``VSS``, which holds every
+                        top cell and the clamps
+PD_PORT                 ``u_tile_0`` to ``u_tile_7`` on ``VDD_PORT`` and ``VSS``
+power states            ``ALL_ON`` (both rails on) and ``PORT_OFF`` (``VDD_PORT``
+                        off, ``VDD`` on); ``VDD`` off is not a legal state
+``iso_tile_outputs``    every output of PD_PORT, located in the parent, clamped to
+                        0 while ``clamp_n`` is low, powered from ``VDD``
+``no_shift_port``       no level shifters, since both rails are at the same voltage
+======================  ===========================================================
+
+The clamps are already in the RTL, one ``AND2x2_ASAP7_75t_L`` per tile output in
+``u_clamp_<t>``. The isolation strategy therefore names each of them with its tile pin
+(``-instance``), and a tool must not insert cells of its own. The list is built in the
+UPF from the bit order of the concatenation that feeds each ``u_clamp_<t>``, so it has
+to follow any change of the tile's outputs, for example of ``PATTERNS``. Tile inputs
+need no isolation, because an unpowered tile only takes current from the pins that the
+top drives.
+
+Checking the UPF against the netlist
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``scripts/check_upf.py`` reads both UPF files with a Tcl interpreter and the top's
+synthesized netlist, in which the tile is a black box. It stops at any UPF command or
+option that it does not know. Each result is a line starting with ``ok``, ``note`` or
+``FAIL``, and it exits with 1 on a failure and with 2 when an input is missing.
+
+.. code-block:: sh
+
+   scripts/check_upf.py --upf upf/amphibole_trig.upf --netlist build/amphibole_trig/1_synth.v
+   scripts/check_upf_cases.sh
+
+================  =================================================================
+Line              Fails unless
+================  =================================================================
+``upf``           both files are read to the end
+``supplies``      every supply net and port that is named is created, every net is
+                  on a top port, and every tile's supply pins are fed from
+                  PD_PORT's nets
+``states``        the states name defined port states, and one has both rails on
+                  and one has ``VDD_PORT`` off with ``VDD`` on
+``domains``       every element exists, every ``port_tile`` is in PD_PORT and every
+                  other cell is in PD_TOP
+``strategies``    every strategy that is named exists on a domain that exists, and
+                  no level shifter shifts
+``isolation``     every tile output pin drives exactly one input, on an AND2 cell of
+                  PD_TOP whose other input is the strategy's isolation signal, and
+                  that cell is the one the strategy names for the pin
+================  =================================================================
+
+The hierarchical names in the UPF (``u_clamp_0/gen_bit[5]/u_and``) are matched to the
+flat names that Yosys writes (``u_clamp_0.gen_bit[5].u_and``). The check follows nets
+through ``assign`` statements but not through buffers, so it is meant for the
+synthesized netlist and not yet for a placed one.
+
+``scripts/check_upf_cases.sh`` first requires the good files to pass and then applies
+each sed script in ``tests/cases/upf/`` to a copy of the top's UPF (``*.upf.sed``),
+the tile's UPF (``*.tile.sed``) or the netlist (``*.v.sed``). The first line of a case
+names the failure that it must cause. The cases include a tile left out of PD_PORT,
+the clamps of one tile put into PD_PORT, a tile output that bypasses its clamp, a top
+cell that reads a tile output ahead of its clamp, a clamp enabled by ``scan_mode``, a
+wrong isolation signal, clamp value or instance map, a missing supply net, a missing
+``PORT_OFF`` state and an unknown command.
+
+On the current ``build/amphibole_trig/1_synth.v`` the check passes, and all 15 cases
+fail with their expected lines. Of the 816 tile outputs, 784 reach their clamps. The
+other 32 are ``ev_flow`` of every tile, which the top does not use, so synthesis
+removed their clamps and the pins drive nothing. The check reports them as a note and
+accepts a missing clamp only on a pin with no load.
+
+The UPF is not yet read by the flow. OpenROAD's ``read_upf`` sources the file as Tcl
+and knows only part of the standard, so on the floorplan database it stops at the
+first line with ``invalid command name "upf_version"``. With the commands that it
+lacks skipped, it also refuses ``create_power_domain -include_scope`` and
+``set_isolation -isolation_power_net``, and accepts PD_PORT, the isolation strategy
+without its supply and instance options, and the level shifter strategy. The sign-off
+command does not judge UPF or which supply a cell is on, so the clamps are covered by
+this check and by the four-state simulation with every tile output unknown.

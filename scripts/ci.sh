@@ -39,12 +39,15 @@ for name in tile_function top_function tile_flow top_synth; do
     verdict "$name"
 done
 
-# Constraints and taps on what was placed or synthesized
+# Constraints and taps on what was placed or synthesized, and the power intent
+# against the top's netlist
 if [ -f build/port_tile/4_gpl.odb ]; then
     step tile_early signoff run signoff/port_tile.toml --early build/port_tile/4_gpl.odb -j 4 --out build/signoff/ci_port_tile.early
 fi
 if [ -f build/amphibole_trig/1_synth.v ]; then
     step top_early signoff run signoff/amphibole_trig.toml --early build/amphibole_trig/1_synth.v -j 4 --out build/signoff/ci_amphibole_trig.early
+    step top_upf python3 scripts/check_upf.py --upf upf/amphibole_trig.upf --netlist build/amphibole_trig/1_synth.v --tile-upf upf/port_tile.upf
+    step upf_cases bash scripts/check_upf_cases.sh
 fi
 
 # Floorplan and scan targets on the placed tile, and the check's own bad cases
@@ -54,7 +57,7 @@ if [ -f build/port_tile/4_gpl.odb ]; then
     step floorplan_cases env CHECK_SCAN=swapped THREADS=2 bash scripts/check_floorplan_cases.sh port_tile build/port_tile/4_gpl.odb
 fi
 wait
-for name in tile_early top_early tile_floorplan floorplan_cases; do
+for name in tile_early top_early top_upf upf_cases tile_floorplan floorplan_cases; do
     verdict "$name"
 done
 

@@ -1,0 +1,2 @@
+# expect: FAIL isolation
+s/-clamp_value 0/-clamp_value 1/

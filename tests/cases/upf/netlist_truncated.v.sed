@@ -1,0 +1,2 @@
+# expect: FAIL netlist
+/^endmodule/d

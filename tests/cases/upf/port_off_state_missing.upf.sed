@@ -1,0 +1,2 @@
+# expect: FAIL states
+/^add_pst_state PORT_OFF /d

@@ -1,0 +1,2 @@
+# expect: FAIL supplies
+/^create_supply_net VDD_PORT$/d

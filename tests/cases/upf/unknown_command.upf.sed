@@ -1,0 +1,2 @@
+# expect: FAIL upf
+s/^map_isolation_cell /use_isolation_cell /

@@ -1,0 +1,2 @@
+# expect: FAIL upf
+s/-no_shift$/-noshift/
