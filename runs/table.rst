@@ -54,3 +54,14 @@ run's inputs match.
      - not run
      - 5,265 (top's own)
      - `r3 top placed after the RTL split <r3_amphibole_trig_place.rst>`_
+   * - r4
+     - port_tile
+     - 7c00a59
+     - global route (stopped at the gate)
+     - -88.9
+     - -1.285
+     - -10.0 (FF)
+     - 0
+     - not run
+     - 32,268 cells
+     - `r4 port tile through global route <r4_port_tile_backend.rst>`_
