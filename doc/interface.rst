@@ -749,7 +749,7 @@ Requests that meet
    * - Management write of a ``COUNT`` register in the cycle a frame increments it
      - the write wins; that frame's increment is lost, and its bitmap bit uses the count before the write
    * - Read of a ``COUNT`` register while frames count
-     - the value at the cycle the tile takes the request
+     - the value in the cycle after the request strobe, in which the tile executes the request (a write executes in the same cycle)
    * - Write of a condition's or pattern's value, mask or enable while frames are parsed
      - takes effect from the next frame end evaluated at least 2 cycles after the write; a frame in progress may see old and new words mixed, which the enable rule avoids
    * - Request to a tile during stopping, off, waiting, clocking or releasing

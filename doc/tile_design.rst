@@ -192,11 +192,15 @@ Register port
 
 A request is registered at the pins on the edge after its strobe. A write lands one edge later,
 and the response registers load on that same edge, so ``cfg_rsp_valid`` comes exactly two
-cycles after ``cfg_req_valid``. Reads take two steps because the registers are spread along the
-whole strip. In the request cycle each region (control and key conditions, patterns, counters
-and thresholds) selects its word with the address at the pins and registers it locally. The
-next cycle only merges the three words. A read therefore returns the value that the register
-held in the cycle of the request strobe.
+cycles after ``cfg_req_valid``. A read decodes the registered address in the same cycle as a
+write and selects its word across the whole strip, and the response registers take it on the
+edge after. A read therefore returns the value that the register holds in the cycle after the
+request strobe, the same cycle in which a write lands.
+
+An earlier version selected each region's word with the address at the pins in the request
+cycle and merged the regions in the next one. The address then reached the far end of the strip
+from the pins within the 250 ps input budget's remainder, which missed setup by 89 ps after
+global route (run r4), so the read now has the whole cycle from the request registers.
 
 The configuration words feed the pattern compares, the key compares and the counters without
 any synchronization. A word written while a frame passes can be seen by part of the frame, and

@@ -1,6 +1,7 @@
 // Tile register file. A request is registered at the pins and executed in the next cycle, and
 // the response registers load on the edge after that, so the response strobe comes exactly
-// two cycles after the request strobe. Every register has its own clock gate, opened by a
+// two cycles after the request strobe. A read returns the register as it stands in the cycle
+// after the request. Every register has its own clock gate, opened by a
 // write to its address or by reset, and most of them reset to zero through the write data.
 module tile_regs
   import trig_pkg::*;
@@ -215,9 +216,9 @@ module tile_regs
 
   assign count_write_data = request_data;
 
-  // Reads take two steps. In the request cycle each region of the strip picks its own word
-  // with the address at the pins, and the next cycle only merges the regions, so no path has
-  // to cross the tile twice in one cycle. Writes use the registered request.
+  // Reads decode the registered request address, so the read path has the whole cycle from
+  // the request registers to the response registers, once across the strip. Writes use the
+  // same registered request.
   localparam int CONTROL_WORDS = 4 + 8 * KEY_CONDITIONS;
   localparam int PATTERN_WORDS = 2 * PATTERNS;
 
@@ -232,36 +233,36 @@ module tile_regs
   logic [31:0]              count_read;
   logic [15:0]              threshold_read;
 
-  assign control_selected[0] = (cfg_req_addr == CTRL);
+  assign control_selected[0] = (request_address == CTRL);
   assign control_word[0] = {31'd0, parse_enable};
-  assign control_selected[1] = (cfg_req_addr == INFO);
+  assign control_selected[1] = (request_address == INFO);
   assign control_word[1] = {16'd0, 8'(EV_BITS), 8'(PATTERNS)};
-  assign control_selected[2] = (cfg_req_addr == COND_ENABLE);
+  assign control_selected[2] = (request_address == COND_ENABLE);
   assign control_word[2] = {16'd0, 8'(condition_require_ipv4), 8'(condition_enable)};
-  assign control_selected[3] = (cfg_req_addr == PAT_ENABLE);
+  assign control_selected[3] = (request_address == PAT_ENABLE);
   assign control_word[3] = 32'(pattern_enable);
 
   for (genvar c = 0; c < KEY_CONDITIONS; c++) begin : g_condition_read
     for (genvar w = 0; w < 4; w++) begin : g_word
       localparam int WIDTH = (w < 3) ? 32 : 8;
 
-      assign control_selected[4 + 8 * c + w] = (cfg_req_addr == COND_VALUE + 8'(8 * c + w));
+      assign control_selected[4 + 8 * c + w] = (request_address == COND_VALUE + 8'(8 * c + w));
       assign control_word[4 + 8 * c + w] = 32'(condition_value[c][32 * w +: WIDTH]);
-      assign control_selected[8 + 8 * c + w] = (cfg_req_addr == COND_MASK + 8'(8 * c + w));
+      assign control_selected[8 + 8 * c + w] = (request_address == COND_MASK + 8'(8 * c + w));
       assign control_word[8 + 8 * c + w] = 32'(condition_mask[c][32 * w +: WIDTH]);
     end
   end
 
   for (genvar k = 0; k < PATTERNS; k++) begin : g_pattern_read
-    assign pattern_selected[2 * k] = (cfg_req_addr == PAT_VALUE + 8'(2 * k));
+    assign pattern_selected[2 * k] = (request_address == PAT_VALUE + 8'(2 * k));
     assign pattern_word[2 * k] = pattern_value[k];
-    assign pattern_selected[2 * k + 1] = (cfg_req_addr == PAT_MASK + 8'(2 * k));
+    assign pattern_selected[2 * k + 1] = (request_address == PAT_MASK + 8'(2 * k));
     assign pattern_word[2 * k + 1] = pattern_mask[k];
   end
 
   for (genvar i = 0; i < EV_BITS; i++) begin : g_counter_read
-    assign count_selected[i] = (cfg_req_addr == COUNT + 8'(i));
-    assign threshold_selected[i] = (cfg_req_addr == THRESHOLD + 8'(i));
+    assign count_selected[i] = (request_address == COUNT + 8'(i));
+    assign threshold_selected[i] = (request_address == THRESHOLD + 8'(i));
   end
 
   always_comb begin
@@ -279,25 +280,13 @@ module tile_regs
     end
   end
 
-  logic [31:0] control_read_q;
-  logic [31:0] pattern_read_q;
-  logic [31:0] count_read_q;
-  logic [15:0] threshold_read_q;
-  logic        threshold_hit_q;
+  logic        threshold_hit;
   logic        address_known;
-
-  always_ff @(posedge request_clk) begin
-    control_read_q <= control_read;
-    pattern_read_q <= pattern_read;
-    count_read_q <= count_read;
-    threshold_read_q <= threshold_read;
-    threshold_hit_q <= |threshold_selected;
-    address_known <= (|control_selected) | (|pattern_selected) | (|count_selected) | (|threshold_selected);
-  end
-
   logic [31:0] read_data;
 
-  assign read_data = control_read_q | pattern_read_q | count_read_q | ({16'd0, threshold_read_q + 16'd1} & {32{threshold_hit_q}});
+  assign threshold_hit = |threshold_selected;
+  assign address_known = (|control_selected) | (|pattern_selected) | (|count_selected) | threshold_hit;
+  assign read_data = control_read | pattern_read | count_read | ({16'd0, threshold_read + 16'd1} & {32{threshold_hit}});
 
   // response registers
   logic response_clk;

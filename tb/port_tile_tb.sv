@@ -951,6 +951,26 @@ package port_tile_bench_pkg;
         run_until_quiet();
       end
 
+      // One wrong bit at every window position. All patterns take one value with a full mask,
+      // and each frame holds 16 copies of it with the same bit inverted, 5 bytes apart, so that
+      // the copies start at every byte offset of a beat. The zero bytes between the copies keep
+      // every other window at least 8 bits away from the value, so nothing may hit. The second
+      // round inverts the value, so each bit is tried as a one and as a zero.
+      for (int round = 0; round < 2; round++) begin
+        logic [31:0] value = round ? 32'hA5_3C_69_F0 : 32'h5A_C3_96_0F;
+        set_pat_enable('0);
+        for (int k = 0; k < PATTERNS; k++)
+          set_pattern(k, value, 32'hFFFF_FFFF);
+        set_pat_enable('1);
+        for (int b = 0; b < 32; b++) begin
+          frame = local_frame(94, 8'h00);
+          for (int copy = 0; copy < 16; copy++)
+            frame = with_pattern(frame, 14 + 5 * copy, value ^ (32'h1 << b));
+          queue_frame(frame, random_below(2));
+        end
+        run_until_quiet();
+      end
+
       // A zero mask hits every frame with four payload bytes, runts included
       set_pat_enable('0);
       set_pattern(6, 32'h0, 32'h0);
@@ -1098,6 +1118,20 @@ package port_tile_bench_pkg;
         run_until_quiet();
       end
 
+      // TCP headers deep in the frame, cut at every length from the start of the TCP header to
+      // the first payload byte. With 8 to 17 words of tags and IPv4 header, the data offset byte
+      // lies in beat 3, 4 or 5, behind the bytes that a UDP header would take.
+      for (int tags = 0; tags <= 2; tags++)
+        for (int ihl = 8; ihl <= 15; ihl++) begin
+          int data_offset = 5 + (3 * tags + ihl) % 11;
+          int transport_start = 14 + 4 * tags + 4 * ihl;
+          frame_t full = tcp_frame(flow.source, flow.destination, flow.source_port, flow.destination_port,
+                                   32'h5000, TCP_ACK, counting(4, 8'h70), tags, ihl, data_offset);
+          for (int length = transport_start; length <= transport_start + 4 * data_offset + 1; length++)
+            queue_frame(truncate(full, length), random_below(2));
+          run_until_quiet();
+        end
+
       // Random keys: each condition takes the key of one frame, and one bit of it is flipped
       for (int trial = 0; trial < 24; trial++) begin
         flow_t other = random_flow();
@@ -1119,6 +1153,31 @@ package port_tile_bench_pkg;
                                  random_bytes(30)), 1);
         run_until_quiet();
       end
+
+      // Random flags and random bytes in every TCP field that the parser skips (acknowledgment,
+      // window, checksum, urgent pointer, options), at every tag count, IHL and data offset.
+      // Pattern 0 sits at the first payload byte and the next frame of the flow follows in
+      // order, so a data offset read from the wrong byte shows as a missed pattern, a gap or a
+      // frame that is no longer TCP.
+      set_cond_enable(16'h0080);
+      set_pattern(0, 32'hC4_5E_B7_29, 32'hFFFF_FFFF);
+      set_pat_enable(PATTERNS'(1));
+      for (int tags = 0; tags <= 2; tags++)
+        for (int ihl = 5; ihl <= 15; ihl++)
+          for (int data_offset = 5; data_offset <= 15; data_offset++) begin
+            flow_t other = random_flow();
+            logic [7:0] flags = random32() & 8'hFF;
+            int transport_start = 14 + 4 * tags + 4 * ihl;
+            frame_t first_payload = with_pattern(counting(8, 8'h30), 0, 32'hC4_5E_B7_29);
+            frame_t first = flow_tcp(other, other.next_sequence, flags, first_payload, tags, ihl, data_offset);
+            for (int j = 8; j < 4 * data_offset; j++)
+              if (j != 12 && j != 13)
+                first[transport_start + j] = random32() & 8'hFF;
+            queue_frame(first, random_below(2));
+            other.next_sequence += 32'(first_payload.size()) + 32'(flags[1]) + 32'(flags[0]);
+            queue_frame(flow_tcp(other, other.next_sequence, TCP_ACK, counting(4)), random_below(2));
+          end
+      run_until_quiet();
       check_counts();
     endtask
 
@@ -1366,6 +1425,36 @@ package port_tile_bench_pkg;
           run_until_quiet();
           check_counts();
         end
+      end
+
+      // Every counter saturates. From 0xFFFFFFFE each condition hits at least three times, with
+      // threshold 0xFFFF, so its bitmap bit stays set and its count stays at 0xFFFFFFFF.
+      clean_configuration();
+      for (int c = 0; c < KEY_CONDITIONS; c++)
+        set_condition(c, '0, '0);
+      set_cond_enable(16'h00FF);
+      for (int k = 0; k < PATTERNS; k++)
+        set_pattern(k, 32'h0, 32'h0);
+      set_pat_enable('1);
+      begin
+        flow_t flow = random_flow();
+        queue_frame(flow_next(flow, 4));
+        run_until_quiet();
+        for (int i = 0; i < EV_BITS; i++) begin
+          set_threshold(i, 16'hFFFF);
+          set_count(i, 32'hFFFF_FFFE);
+        end
+        for (int n = 0; n < 9; n++) begin
+          logic [31:0] sequence_number = flow.next_sequence + ((n % 3 == 1) ? 32'd7 : (n % 3 == 2) ? -32'd3 : 32'd0);
+          queue_frame(flow_tcp(flow, sequence_number, TCP_ACK, counting(4)), random_below(2));
+          if (n % 3 != 2)
+            flow.next_sequence = sequence_number + 32'd4;
+        end
+        run_until_quiet();
+        check_counts();
+        for (int i = 0; i < EV_BITS; i++)
+          if (model.count[i] != 32'hFFFF_FFFF)
+            fail($sformatf("bench: counter %0d did not reach saturation", i));
       end
 
       // Counts read while frames count: the read sees the count at the edge that takes it
