@@ -7,6 +7,12 @@ export THREADS LEVEL
 FLOW_DIR := flow
 export FLOW_DIR
 TILE_BUILD_DIR ?= build/port_tile
+# The top reads the tile's views from TILE_VIEW_DIR, built from TILE_VIEW_STAGE.
+# For now these are the early views of the tile after global route, since its
+# detailed route does not converge yet; the routed views in views/ are the
+# hand-off views that sign-off reads.
+TILE_VIEW_STAGE ?= 8_grt
+TILE_VIEW_DIR ?= $(TILE_BUILD_DIR)/views_early
 TILE_DESIGN_JSON ?= designs/port_tile.json
 TILE_SDC_DIR ?= constraints/port_tile
 TOP_BUILD_DIR ?= build/amphibole_trig
@@ -40,10 +46,12 @@ TIME := /usr/bin/time -v
 
 all: top
 
-TILE_MAKE = $(MAKE) LEVEL=port_tile BUILD_DIR=$(TILE_BUILD_DIR) DESIGN_JSON=$(TILE_DESIGN_JSON) SDC_DIR=$(TILE_SDC_DIR)
+TILE_MAKE = $(MAKE) LEVEL=port_tile BUILD_DIR=$(TILE_BUILD_DIR) DESIGN_JSON=$(TILE_DESIGN_JSON) SDC_DIR=$(TILE_SDC_DIR) \
+            VIEW_STAGE=$(TILE_VIEW_STAGE) VIEW_DIR=$(TILE_VIEW_DIR)
 
 tile:
-	$(TILE_MAKE) place views image
+	$(TILE_MAKE) gds image
+	$(TILE_MAKE) views VIEW_STAGE=9_final VIEW_DIR=$(TILE_BUILD_DIR)/views
 
 top: tile
 	$(MAKE) LEVEL=amphibole_trig BUILD_DIR=$(TOP_BUILD_DIR) place image
@@ -54,7 +62,7 @@ pdn: $(B)/3_pdn.odb
 gpl: $(B)/4_gpl.odb
 place: $(B)/5_place.odb
 
-$(B) $(B)/lib $(B)/views:
+$(B) $(B)/lib $(VIEW_DIR):
 	mkdir -p $@
 
 # Run-time copies of the kit's Liberty, unpacked
@@ -78,7 +86,7 @@ $(B)/2_floorplan.hash: $(B)/1_synth.v $(EXTRA_LEFS) $(EXTRA_LIBS_SS) FORCE
 	@$(FLOW_DIR)/stamp.sh $@ $< $(FLOW_DIR)/floorplan.tcl $(FLOW_DIR)/$(LEVEL)/floorplan.tcl $(FLOW_DIR)/scan_swap.tcl \
 	  $(STAGE_FILES) -- $(call STAGE_WORDS,$(FLOORPLAN_SETTINGS))
 $(B)/3_pdn.hash: $(B)/2_floorplan.odb FORCE
-	@$(FLOW_DIR)/stamp.sh $@ $< $(FLOW_DIR)/pdn.tcl $(FLOW_DIR)/$(LEVEL)/pdn.tcl $(STAGE_FILES) -- \
+	@$(FLOW_DIR)/stamp.sh $@ $< $(FLOW_DIR)/pdn.tcl $(FLOW_DIR)/$(LEVEL)/pdn.tcl $(UPF_FILE) $(STAGE_FILES) -- \
 	  $(call STAGE_WORDS,$(PDN_SETTINGS))
 $(B)/4_gpl.hash: $(B)/3_pdn.odb FORCE
 	@$(FLOW_DIR)/stamp.sh $@ $< $(FLOW_DIR)/global_place.tcl $(STAGE_FILES) -- $(call STAGE_WORDS,$(PLACE_SETTINGS))
@@ -98,22 +106,32 @@ $(B)/%.odb: $(B)/%.hash $(LIBS_SS) $(LIBS_FF)
 	  (tail -30 $(B)/$*.log; exit 1)
 
 # Views of the placed block for the level above
-VIEWS := $(B)/views/$(TOP).lef $(B)/views/$(TOP)_ss.lib $(B)/views/$(TOP)_ff.lib $(B)/views/$(TOP)_tt.lib
+VIEWS := $(VIEW_DIR)/$(TOP).lef $(VIEW_DIR)/$(TOP)_ss.lib $(VIEW_DIR)/$(TOP)_ff.lib $(VIEW_DIR)/$(TOP)_tt.lib
 views: $(VIEWS)
 
-$(B)/views/views.hash: $(B)/5_place.odb FORCE | $(B)/views
-	@$(FLOW_DIR)/stamp.sh $@ $< $(FLOW_DIR)/views.tcl $(VIEW_SDC) $(STAGE_FILES) -- $(call STAGE_WORDS,VIEW_SDC)
-$(B)/views/$(TOP).lef: $(B)/views/views.hash
-	VIEW_CORNER=lef $(OPENROAD) -no_init -no_splash -exit $(FLOW_DIR)/views.tcl > $(B)/views/lef.log 2>&1 || \
-	  (tail -30 $(B)/views/lef.log; exit 1)
-$(B)/views/$(TOP)_%.lib: $(B)/views/views.hash $(LIBS_SS) $(LIBS_FF) $(LIBS_TT)
-	VIEW_CORNER=$* $(OPENROAD) -no_init -no_splash -exit $(FLOW_DIR)/views.tcl > $(B)/views/$*.log 2>&1 || \
-	  (tail -30 $(B)/views/$*.log; exit 1)
+# The views come from the routed block, or from an earlier stage where a run
+# stops there (CI: VIEW_STAGE=5_place) or the top starts early (8_grt, with
+# VIEW_DIR set apart so that the routed views keep their own folder)
+VIEW_STAGE ?= 9_final
+VIEW_DIR ?= $(B)/views
+export VIEW_STAGE VIEW_DIR
+VIEW_INPUTS := $(B)/$(VIEW_STAGE).odb $(if $(filter 9_final,$(VIEW_STAGE)),$(B)/9_final.spef)
+$(VIEW_DIR)/views.hash: $(VIEW_INPUTS) FORCE | $(VIEW_DIR)
+	@$(FLOW_DIR)/stamp.sh $@ $(VIEW_INPUTS) $(FLOW_DIR)/views.tcl $(VIEW_SDC) $(STAGE_FILES) -- \
+	  $(call STAGE_WORDS,VIEW_SDC VIEW_STAGE)
+$(VIEW_DIR)/$(TOP).lef: $(VIEW_DIR)/views.hash
+	VIEW_CORNER=lef $(OPENROAD) -no_init -no_splash -exit $(FLOW_DIR)/views.tcl > $(VIEW_DIR)/lef.log 2>&1 || \
+	  (tail -30 $(VIEW_DIR)/lef.log; exit 1)
+$(VIEW_DIR)/$(TOP)_%.lib: $(VIEW_DIR)/views.hash $(LIBS_SS) $(LIBS_FF) $(LIBS_TT)
+	VIEW_CORNER=$* $(OPENROAD) -no_init -no_splash -exit $(FLOW_DIR)/views.tcl > $(VIEW_DIR)/$*.log 2>&1 || \
+	  (tail -30 $(VIEW_DIR)/$*.log; exit 1)
 
 # The top reads the placed tile through its views, built by the tile's own rules
 ifneq ($(LEVEL),port_tile)
 $(EXTRA_LEFS) $(EXTRA_LIBS_SS) $(EXTRA_LIBS_FF) &: FORCE
 	$(TILE_MAKE) views
+$(EXTRA_GDS): FORCE
+	$(TILE_MAKE) gds
 endif
 
 # Layout picture of the placed level
@@ -169,17 +187,20 @@ backend: gds
 
 $(B)/6_scan.hash: $(B)/5_place.odb FORCE
 	@$(FLOW_DIR)/stamp.sh $@ $< $(FLOW_DIR)/scan_stitch.tcl $(STAGE_FILES) -- $(call STAGE_WORDS,$(SCAN_SETTINGS))
+CTS_SCRIPT ?= cts.tcl
 $(B)/7_cts.hash: $(B)/6_scan.odb FORCE
-	@$(FLOW_DIR)/stamp.sh $@ $< $(FLOW_DIR)/cts.tcl $(STAGE_FILES) -- $(call STAGE_WORDS,$(CTS_SETTINGS))
+	@$(FLOW_DIR)/stamp.sh $@ $< $(FLOW_DIR)/$(CTS_SCRIPT) $(STAGE_FILES) -- $(call STAGE_WORDS,$(CTS_SETTINGS))
 $(B)/8_route.hash: $(B)/7_cts.odb FORCE
 	@$(FLOW_DIR)/stamp.sh $@ $< $(FLOW_DIR)/route.tcl $(STAGE_FILES) -- $(call STAGE_WORDS,$(ROUTE_SETTINGS))
 $(B)/9_final.hash: $(B)/8_route.odb FORCE
 	@$(FLOW_DIR)/stamp.sh $@ $< $(FLOW_DIR)/final.tcl $(STAGE_FILES) -- $(call STAGE_WORDS,$(FINAL_SETTINGS))
 
 STAGE_SCRIPT_6_scan := scan_stitch.tcl
-STAGE_SCRIPT_7_cts := cts.tcl
+STAGE_SCRIPT_7_cts = $(CTS_SCRIPT)
 STAGE_SCRIPT_8_route := route.tcl
 STAGE_SCRIPT_9_final := final.tcl
+$(B)/9_final.def $(B)/9_final.v $(B)/9_final.spef: $(B)/9_final.odb ;
+$(B)/8_grt.odb: $(B)/8_route.odb ;
 
 # save_image needs no display
 $(B)/9_final.odb: export QT_QPA_PLATFORM := offscreen
@@ -190,9 +211,59 @@ KLAYOUT_LEFS := $(foreach lef,$(TECH_LEF) $(CELL_LEFS),<lef-files>$(abspath $(le
 $(B)/klayout.lyt: $(PLATFORM_DIR)/KLayout/asap7.lyt | $(B)
 	sed 's|<lef-files>.*</lef-files>|$(KLAYOUT_LEFS)|' $< > $@
 
-$(B)/9_final.gds: $(B)/9_final.odb $(B)/klayout.lyt $(KIT_GDS)
+$(B)/9_final.gds: $(B)/9_final.odb $(B)/klayout.lyt $(KIT_GDS) $(EXTRA_GDS)
 	@rm -f $@
-	$(TIME) $(KLAYOUT) -zz -rd design_name=$(TOP) -rd in_def=$(B)/9_final.def -rd in_files='$(KIT_GDS)' \
+	$(TIME) $(KLAYOUT) -zz -rd design_name=$(TOP) -rd in_def=$(B)/9_final.def -rd in_files='$(KIT_GDS) $(EXTRA_GDS)' \
 	  -rd tech_file=$(B)/klayout.lyt -rd layer_map= -rd seal_file= -rd out_file=$@ \
 	  -r $(FLOW_HOME)/util/def2stream.py > $(B)/9_final.gds.log 2>&1 || (tail -30 $(B)/9_final.gds.log; exit 1)
 	@if grep -q 'WARN\|ERROR' $(B)/9_final.gds.log; then grep 'WARN\|ERROR' $(B)/9_final.gds.log | head; exit 1; fi
+
+# Sign-off feed points under the top's bumps, from its power grid. The
+# configuration includes the committed copy, which must equal a fresh one.
+.PHONY: bumps
+bumps: $(TOP_BUILD_DIR)/bumps.toml
+	cmp $< signoff/amphibole_trig.bumps.toml || \
+	  (echo "signoff/amphibole_trig.bumps.toml differs from the grid: copy $< over it"; exit 1)
+$(TOP_BUILD_DIR)/bumps.toml: $(TOP_BUILD_DIR)/3_pdn.odb $(FLOW_DIR)/bumps.tcl
+	BUMPS_TOML=$@ BUILD_DIR=$(TOP_BUILD_DIR) TILE_MASTER=port_tile $(OPENROAD) -no_init -no_splash -exit \
+	  $(FLOW_DIR)/bumps.tcl > $(TOP_BUILD_DIR)/bumps.log 2>&1 || (tail -20 $(TOP_BUILD_DIR)/bumps.log; exit 1)
+
+# Sign-off of both levels from a clean checkout: the tile and the top to GDS,
+# `signoff` on each, then the project's own checks. Every step runs, and the
+# summary lists those that failed.
+-include tb/fourstate.mk tb/scan.mk tb/power.mk scripts/reports.mk scripts/flat.mk
+
+SIGNOFF_JOBS ?= 6
+ROUTED_NETLISTS := TOP_NETLIST=$(TOP_BUILD_DIR)/9_final.v TILE_NETLIST=$(TILE_BUILD_DIR)/9_final.v
+OWN_CHECKS := upf-check bumps fourstate-reset fourstate-tile-x fourstate-cases scan-tile scan-top scan-cases \
+              power-netlist power-cases ir-sum slvt-share utilization reports-cases flat-timing port-skew flat-cases
+.PHONY: signoff signoff-tile signoff-top upf-check $(OWN_CHECKS:%=own-%)
+
+signoff:
+	$(MAKE) top-gds
+	@mkdir -p build/signoff
+	@rm -f build/signoff/own.txt
+	-$(MAKE) signoff-tile
+	-$(MAKE) signoff-top
+	@for check in $(OWN_CHECKS); do \
+	  if $(MAKE) $$check $(ROUTED_NETLISTS) > build/signoff/$$check.log 2>&1; then echo "pass  $$check" >> build/signoff/own.txt; \
+	  else echo "FAIL  $$check (build/signoff/$$check.log)" >> build/signoff/own.txt; fi; \
+	done
+	@echo "signoff: tile  $$(tail -n 1 build/signoff/port_tile.log)"
+	@echo "signoff: top   $$(tail -n 1 build/signoff/amphibole_trig.log)"
+	@cat build/signoff/own.txt
+	@! grep -q "^FAIL" build/signoff/own.txt && grep -q "SIGNOFF \(PASS\|OPEN\)" build/signoff/port_tile.log && \
+	  grep -q "SIGNOFF \(PASS\|OPEN\)" build/signoff/amphibole_trig.log
+
+signoff-tile:
+	signoff run signoff/port_tile.toml -j $(SIGNOFF_JOBS) --out build/signoff/port_tile 2>&1 | tee build/signoff/port_tile.log
+signoff-top:
+	signoff run signoff/amphibole_trig.toml -j $(SIGNOFF_JOBS) --out build/signoff/amphibole_trig 2>&1 | \
+	  tee build/signoff/amphibole_trig.log
+
+top-gds: tile
+	$(MAKE) LEVEL=amphibole_trig BUILD_DIR=$(TOP_BUILD_DIR) gds
+
+# Power intent against the top's routed netlist
+upf-check: $(TOP_BUILD_DIR)/9_final.v
+	python3 scripts/check_upf.py --upf upf/amphibole_trig.upf --netlist $< --tile-upf upf/port_tile.upf

@@ -5,11 +5,11 @@ DESIGN_JSON ?= design.json
 SDC_DIR ?= constraints/amphibole_trig
 export SDC_FILES := $(SDC_DIR)/flow.sdc
 
-# Placed tile views from the tile's own build
+# Tile views from the tile's own build
 export TILE_MASTER := port_tile
-export EXTRA_LEFS := $(TILE_BUILD_DIR)/views/port_tile.lef
-export EXTRA_LIBS_SS := $(TILE_BUILD_DIR)/views/port_tile_ss.lib
-export EXTRA_LIBS_FF := $(TILE_BUILD_DIR)/views/port_tile_ff.lib
+export EXTRA_LEFS := $(TILE_VIEW_DIR)/port_tile.lef
+export EXTRA_LIBS_SS := $(TILE_VIEW_DIR)/port_tile_ss.lib
+export EXTRA_LIBS_FF := $(TILE_VIEW_DIR)/port_tile_ff.lib
 
 # Synthesis
 export SYNTH_BLACKBOXES := port_tile
@@ -40,6 +40,8 @@ FLOORPLAN_SETTINGS := TILE_MASTER CORE_UTILIZATION CORE_MARGIN_X CORE_MARGIN_Y B
                       TAP_DISTANCE MACRO_HALO_X MACRO_HALO_Y
 
 # Power grid
+# The supply connections come from the power intent
+export UPF_FILE := upf/amphibole_trig.upf
 export POWER_NETS := VDD VDD_PORT
 export GROUND_NETS := VSS
 export TOP_M5_PITCH := 10.8
@@ -65,3 +67,43 @@ PLACE_SETTINGS := PORT_BUFFER_CELL GPL_MODES PLACE_DENSITY CELL_PAD SETUP_MARGIN
 
 # Picture
 export IMAGE_RESOLUTION := 0.25
+
+# Scan stitching
+# The tiles' chains pass through the top as the RTL wires them. The top's own
+# flops take scan_in and scan_out bits 32 to 34 (clk_core) and 35 (clk_mgmt).
+export SCAN_CHAINS := 4
+export SCAN_CHAIN_MAP := clk_core 32 clk_core 33 clk_core 34 clk_mgmt 35
+export SCAN_SYNC_FIRST_STAGES := *.stage?_DFF* *.stage??[0-9]*
+SCAN_SETTINGS := SCAN_CHAINS SCAN_CHAIN_MAP SCAN_SYNC_FIRST_STAGES PORT_BUFFER_CELL
+
+# Clock tree
+# The tree builder takes each tile's clock pin as a sink with the insertion
+# delay that the tile's Liberty view gives, and the top's own stage trims its
+# delay chain until the spine's registers are within the tolerance (ps) of the
+# tiles' registers.
+export CTS_WIRE_LAYER := M5
+export CTS_ROOT_BUFFER := BUFx12_ASAP7_75t_L
+export CTS_BUFFERS := BUFx12_ASAP7_75t_L
+export CTS_CLUSTER_SIZE := 20
+export CTS_CLUSTER_DIAMETER := 20
+export HOLD_MARGIN := 5
+CTS_SCRIPT := amphibole_trig/cts.tcl
+export CTS_BALANCE_TOLERANCE := 15
+CTS_SETTINGS := CTS_BALANCE_TOLERANCE CTS_WIRE_LAYER CTS_ROOT_BUFFER CTS_BUFFERS CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER HOLD_MARGIN \
+                SETUP_MARGIN TNS_END_PERCENT MAX_UTILIZATION
+
+# Routing
+export ROUTE_LAYER_ADJUSTMENT := 0.15
+export ROUTE_MIN_SETUP_SLACK := -25
+# Hold misses of a few ps after global route are left to the routed ECO
+export ROUTE_MIN_HOLD_SLACK := -10
+# The first full pass bounds the router at three passes, since the tile's did
+# not converge (run r7) and the top's spine is as dense
+export DROUTE_END_ITERATION := 3
+ROUTE_SETTINGS := ROUTE_LAYER_ADJUSTMENT ROUTE_MIN_SETUP_SLACK ROUTE_MIN_HOLD_SLACK DROUTE_END_ITERATION HOLD_MARGIN \
+                  SETUP_MARGIN TNS_END_PERCENT MAX_UTILIZATION
+
+# Final
+export FINAL_IMAGE_RESOLUTION := 0.25
+FINAL_SETTINGS := FILL_CELLS FINAL_IMAGE_RESOLUTION
+EXTRA_GDS := $(TILE_BUILD_DIR)/9_final.gds

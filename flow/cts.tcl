@@ -12,6 +12,51 @@ set_cell_policy
 set_wire_rc -clock -layer $::env(CTS_WIRE_LAYER)
 estimate_parasitics -placement
 
+# Clock gates sit where placement left them, mostly at the strip's inner edge
+# beside the register decode, while their registers spread along the strip.
+# Each gate moves to the centre of its registers, so that its subtree starts
+# in the middle of its sinks and not at one end (run r4: 219 ps of skew).
+proc centre_clock_gates {} {
+  set block [ord::get_db_block]
+  set moved 0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {![string match "ICG*" [$master getName]] || [$inst isFixed]} {
+      continue
+    }
+    set out ""
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set out [$iterm getNet]
+      }
+    }
+    if {$out eq "" || $out eq "NULL"} {
+      continue
+    }
+    set xs 0
+    set ys 0
+    set n 0
+    foreach sink [$out getITerms] {
+      if {[$sink getInst] eq $inst} {
+        continue
+      }
+      set box [[$sink getInst] getBBox]
+      incr xs [expr {([$box xMin] + [$box xMax]) / 2}]
+      incr ys [expr {([$box yMin] + [$box yMax]) / 2}]
+      incr n
+    }
+    if {$n == 0} {
+      continue
+    }
+    $inst setLocation [expr {$xs / $n - [$master getWidth] / 2}] [expr {$ys / $n - [$master getHeight] / 2}]
+    incr moved
+  }
+  puts "centre_clock_gates: $moved clock gates moved to the centre of their registers"
+  detailed_placement
+}
+centre_clock_gates
+estimate_parasitics -placement
+
 # Tree
 # Dummy loads are left out, because CTS-0118 stops the tree when it looks up
 # INVx2_ASAP7_75t_L for them with two corners loaded

@@ -9,6 +9,15 @@ set_layers
 set_cell_policy
 set_propagated_clock [all_clocks]
 
+# The tree's root nets carry the builder's double-spacing rule, and with it
+# an incremental global route stopped on a clock net with GRT-0183 (heap
+# underflow, run r6), so the clock nets are routed without it
+foreach net [[ord::get_db_block] getNets] {
+  if {[$net getNonDefaultRule] ne "NULL"} {
+    $net setNonDefaultRule NULL
+  }
+}
+
 # Global route
 # The router stops here on any overflow (GRT-0116), with the congested
 # gcells in the report file.
@@ -32,6 +41,21 @@ unset_dont_use $::env(SLVT_CELLS)
 set_cell_policy
 detailed_placement
 global_route -end_incremental -congestion_report_file $build/8_route.congestion_repair.rpt
+estimate_parasitics -global_routing
+
+# Legalizing the first round's buffers moved cells up to 10 um and left 9 ps
+# of hold on scan paths between gated registers (run r5), so a second round
+# repairs what the first one's placement undid
+global_route -start_incremental
+repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -repair_tns $::env(TNS_END_PERCENT) \
+  -max_utilization $::env(MAX_UTILIZATION)
+set_dont_use $::env(SLVT_CELLS)
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -setup_margin $::env(SETUP_MARGIN) \
+  -max_utilization $::env(MAX_UTILIZATION)
+unset_dont_use $::env(SLVT_CELLS)
+set_cell_policy
+detailed_placement
+global_route -end_incremental -congestion_report_file $build/8_route.congestion_repair2.rpt
 check_placement -verbose
 global_connect
 estimate_parasitics -global_routing
@@ -51,8 +75,6 @@ check_antennas -report_file $build/8_route.antenna_grt.rpt
 # Detailed route
 set_thread_count $::env(THREADS)
 detailed_route -output_drc $build/8_route.drc.rpt \
-  -bottom_routing_layer [lindex [split $::env(SIGNAL_LAYERS) -] 0] \
-  -top_routing_layer [lindex [split $::env(SIGNAL_LAYERS) -] 1] \
   -droute_end_iter $::env(DROUTE_END_ITERATION) -verbose 1
 
 check_antennas -report_file $build/8_route.antenna.rpt

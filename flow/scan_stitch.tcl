@@ -64,57 +64,84 @@ foreach inst [$block getInsts] {
   dict lappend domains $domain $inst
   lappend flops $inst
 }
-if {[dict size $domains] != 1} {
-  flow_fail scan "[dict size $domains] clock domains ([dict keys $domains]), and this script splits chains within one"
-}
 puts "scan stitch: [llength $flops] flops on [dict keys $domains]"
 
+# Chains by domain: SCAN_CHAIN_MAP pairs each domain with the indices of its
+# scan_in and scan_out bits, and without it one domain gets SCAN_CHAINS chains
+set chain_map [env_list SCAN_CHAIN_MAP]
+if {[llength $chain_map] == 0} {
+  if {[dict size $domains] != 1} {
+    flow_fail scan "[dict size $domains] clock domains ([dict keys $domains]) and no SCAN_CHAIN_MAP"
+  }
+  for {set chain 0} {$chain < $::env(SCAN_CHAINS)} {incr chain} {
+    lappend chain_map [dict keys $domains] $chain
+  }
+}
+set ports_of {}
+foreach {domain index} $chain_map {
+  dict lappend ports_of $domain $index
+}
+foreach domain [dict keys $domains] {
+  if {![dict exists $ports_of $domain]} {
+    flow_fail scan "domain $domain has [llength [dict get $domains $domain]] flops and no chain"
+  }
+}
+foreach domain [dict keys $ports_of] {
+  if {![dict exists $domains $domain]} {
+    flow_fail scan "SCAN_CHAIN_MAP names $domain, which clocks no scan flop"
+  }
+}
+
 # Chain bands
-# Each chain takes a band of the strip's height. It leaves the inner edge in
+# Each chain takes a band of its domain's flops by height. It leaves the inner edge in
 # the lower half of its band, runs to the outer edge, and comes back in the
 # upper half, so both of its ends sit next to the scan pins.
 proc center {inst} {
   set box [$inst getBBox]
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
-set by_height {}
-foreach inst $flops {
-  lassign [center $inst] x y
-  lappend by_height [list $inst $x $y]
-}
-set by_height [lsort -integer -index 2 $by_height]
-set per_chain [expr {int(ceil([llength $by_height] / double($chains)))}]
-
 set first_stages {}
 foreach inst $flops {
-  foreach pattern $::env(SCAN_SYNC_FIRST_STAGES) {
+  foreach pattern [env_list SCAN_SYNC_FIRST_STAGES] {
     if {[string match $pattern [$inst getName]]} {
       lappend first_stages $inst
     }
   }
 }
+puts "scan stitch: [llength $first_stages] synchronizer first stages among the flops"
 
 set orders {}
-for {set chain 0} {$chain < $chains} {incr chain} {
-  set band [lrange $by_height [expr {$chain * $per_chain}] [expr {($chain + 1) * $per_chain - 1}]]
-  set half [expr {[llength $band] / 2}]
-  set outward [lsort -integer -decreasing -index 1 [lrange $band 0 [expr {$half - 1}]]]
-  set inward [lsort -integer -increasing -index 1 [lrange $band $half end]]
-  set order {}
-  foreach entry [concat $outward $inward] {
-    lappend order [lindex $entry 0]
+foreach domain [dict keys $ports_of] {
+  set indices [dict get $ports_of $domain]
+  set chains [llength $indices]
+  set by_height {}
+  foreach inst [dict get $domains $domain] {
+    lassign [center $inst] x y
+    lappend by_height [list $inst $x $y]
   }
+  set by_height [lsort -integer -index 2 $by_height]
+  set per_chain [expr {int(ceil([llength $by_height] / double($chains)))}]
 
-  # A synchronizer's first stage must not drive a scan output
-  if {[lindex $order end] in $first_stages} {
-    set order [concat [lrange $order 0 end-2] [list [lindex $order end] [lindex $order end-1]]]
+  for {set chain 0} {$chain < $chains} {incr chain} {
+    set band [lrange $by_height [expr {$chain * $per_chain}] [expr {($chain + 1) * $per_chain - 1}]]
+    set half [expr {[llength $band] / 2}]
+    set outward [lsort -integer -decreasing -index 1 [lrange $band 0 [expr {$half - 1}]]]
+    set inward [lsort -integer -increasing -index 1 [lrange $band $half end]]
+    set order {}
+    foreach entry [concat $outward $inward] {
+      lappend order [lindex $entry 0]
+    }
+
+    # A synchronizer's first stage must not drive a scan output
+    if {[lindex $order end] in $first_stages} {
+      set order [concat [lrange $order 0 end-2] [list [lindex $order end] [lindex $order end-1]]]
+    }
+    if {[lindex $order end] in $first_stages} {
+      flow_fail scan "chain [lindex $indices $chain] still ends on the synchronizer stage [[lindex $order end] getName]"
+    }
+    dict set orders [lindex $indices $chain] $order
   }
-  if {[lindex $order end] in $first_stages} {
-    flow_fail scan "chain $chain still ends on the synchronizer stage [[lindex $order end] getName]"
-  }
-  lappend orders $order
 }
-puts "scan stitch: [llength $first_stages] synchronizer first stages among the flops"
 
 # Port buffer beside a scan pin
 proc port_buffer {name bterm} {
@@ -128,8 +155,8 @@ proc port_buffer {name bterm} {
 # Stitching
 # SDFH has only QN, so the data inverts at every flop of a chain.
 set length 0.0
-for {set chain 0} {$chain < $chains} {incr chain} {
-  set order [lindex $orders $chain]
+foreach chain [lsort -integer [dict keys $orders]] {
+  set order [dict get $orders $chain]
 
   set scan_in [$block findBTerm "scan_in\[$chain\]"]
   set scan_out [$block findBTerm "scan_out\[$chain\]"]
@@ -160,18 +187,40 @@ for {set chain 0} {$chain < $chains} {incr chain} {
     set previous $inst
   }
 
-  # The RTL ties scan_out low: the tie cell goes and a port buffer takes its place
+  # The RTL ties scan_out low. A tie cell on the port goes and a port buffer
+  # takes its place, and a buffer from a shared tie net is taken over.
   set out_net [$scan_out getNet]
+  set driver ""
   foreach it [$out_net getITerms] {
-    set inst [$it getInst]
-    if {![string match TIE* [[$inst getMaster] getName]]} {
-      flow_fail scan "scan_out\[$chain\] is driven by [$inst getName], not by a tie cell"
+    if {[$it isOutputSignal]} {
+      set driver [$it getInst]
     }
-    odb::dbInst_destroy $inst
   }
-  set output_buffer [port_buffer scan_output_$chain $scan_out]
-  [$output_buffer findITerm A] connect $net
-  [$output_buffer findITerm Y] connect $out_net
+  if {$driver eq ""} {
+    flow_fail scan "scan_out\[$chain\] has no driver"
+  }
+  set driver_master [[$driver getMaster] getName]
+  if {[string match TIE* $driver_master] && [llength [$out_net getITerms]] == 1} {
+    odb::dbInst_destroy $driver
+    set output_buffer [port_buffer scan_output_$chain $scan_out]
+    [$output_buffer findITerm A] connect $net
+    [$output_buffer findITerm Y] connect $out_net
+  } elseif {[string match BUF* $driver_master] && [llength [$out_net getITerms]] == 1} {
+    set input [$driver findITerm A]
+    set tie ""
+    foreach it [[$input getNet] getITerms] {
+      if {[$it isOutputSignal] && [string match TIE* [[[$it getInst] getMaster] getName]]} {
+        set tie [$it getInst]
+      }
+    }
+    if {$tie eq ""} {
+      flow_fail scan "scan_out\[$chain\] is driven by [$driver getName], which no tie cell drives"
+    }
+    $input disconnect
+    $input connect $net
+  } else {
+    flow_fail scan "scan_out\[$chain\] is driven by [$driver getName] ($driver_master), not by a tie cell"
+  }
 
   lassign [center [lindex $order 0]] x0 y0
   lassign [center [lindex $order end]] x1 y1

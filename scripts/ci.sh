@@ -28,11 +28,12 @@ verdict() {
 
 failed=""
 
-# RTL, benches and mutants at both levels, beside the tile's flow and the top's synthesis.
+# RTL, benches, mutants and line and branch coverage at both levels, beside the tile's flow
+# and the top's synthesis.
 # The tile is also placed so that the top's early run reads its timing view.
-step tile_function signoff run signoff/port_tile.toml --only lock,design,bench,mutants -j 3 --out build/signoff/ci_port_tile
-step top_function signoff run signoff/amphibole_trig.toml --only lock,design,bench,mutants -j 4 --out build/signoff/ci_amphibole_trig
-step tile_flow sh -c "make ci-flow THREADS=4 && make views THREADS=4"
+step tile_function signoff run signoff/port_tile.toml --only lock,design,bench,mutants,coverage -j 3 --out build/signoff/ci_port_tile
+step top_function signoff run signoff/amphibole_trig.toml --only lock,design,bench,mutants,coverage -j 5 --out build/signoff/ci_amphibole_trig
+step tile_flow sh -c "make ci-flow THREADS=4 && make views VIEW_STAGE=5_place THREADS=4"
 step top_synth make LEVEL=amphibole_trig synth THREADS=2
 wait
 for name in tile_function top_function tile_flow top_synth; do

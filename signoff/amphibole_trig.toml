@@ -1,11 +1,11 @@
-include = "signoff/amphibole_trig.limits.toml"
+include = ["signoff/amphibole_trig.limits.toml", "signoff/amphibole_trig.bumps.toml"]
 design = "design.json"
 patience = 4
 
 [files]
 synth = "build/amphibole_trig/1_synth.v"
-odb = "build/amphibole_trig/6_final.odb"
-gds = "build/amphibole_trig/6_final.gds"
+odb = "build/amphibole_trig/9_final.odb"
+gds = "build/amphibole_trig/9_final.gds"
 
 [[mode]]
 name = "func"
@@ -22,7 +22,7 @@ sdc = ["constraints/amphibole_trig/scan_shift.sdc"]
 [[macro]]
 name = "port_tile"
 lef = "build/port_tile/views/port_tile.lef"
-gds = "build/port_tile/6_final.gds"
+gds = "build/port_tile/9_final.gds"
 lib = { slow = "build/port_tile/views/port_tile_ss.lib", fast = "build/port_tile/views/port_tile_ff.lib", typical = "build/port_tile/views/port_tile_tt.lib" }
 
 [[timing.port]]

@@ -3,8 +3,8 @@ design = "designs/port_tile.json"
 
 [files]
 synth = "build/port_tile/1_synth.v"
-odb = "build/port_tile/6_final.odb"
-gds = "build/port_tile/6_final.gds"
+odb = "build/port_tile/9_final.odb"
+gds = "build/port_tile/9_final.gds"
 
 [[mode]]
 name = "func"

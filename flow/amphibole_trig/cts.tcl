@@ -1,0 +1,344 @@
+# Top clock tree, balanced against the tiles' insertion, then setup and hold
+# repair at SS and FF
+source $::env(FLOW_DIR)/common.tcl
+
+read_db $build/6_scan.odb
+read_libraries {ss ff}
+read_constraints
+set_layers
+set_cell_policy
+
+# The platform estimates clock wire at 51 ohm/um, but the tree is routed on
+# M4 to M6 and mostly on M5, which has 19
+set_wire_rc -clock -layer $::env(CTS_WIRE_LAYER)
+estimate_parasitics -placement
+
+# Each clock gate moves to the centre of its sinks' clock pins. A tile gate
+# then sits beside the tile's clock pin at the inner edge: taken to the centre
+# of the tile's outline, it was legalized into the outer buffer column and
+# its clock crossed the tile twice.
+proc centre_clock_gates {} {
+  set block [ord::get_db_block]
+  set moved 0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {![string match "ICG*" [$master getName]] || [$inst isFixed]} {
+      continue
+    }
+    set out ""
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set out [$iterm getNet]
+      }
+    }
+    if {$out eq "" || $out eq "NULL"} {
+      continue
+    }
+    set xs 0
+    set ys 0
+    set n 0
+    foreach sink [$out getITerms] {
+      if {[$sink getInst] eq $inst} {
+        continue
+      }
+      set box [$sink getBBox]
+      incr xs [expr {([$box xMin] + [$box xMax]) / 2}]
+      incr ys [expr {([$box yMin] + [$box yMax]) / 2}]
+      incr n
+    }
+    if {$n == 0} {
+      continue
+    }
+    $inst setLocation [expr {$xs / $n - [$master getWidth] / 2}] [expr {$ys / $n - [$master getHeight] / 2}]
+    incr moved
+  }
+  puts "centre_clock_gates: $moved clock gates moved to the centre of their registers"
+  detailed_placement
+}
+centre_clock_gates
+estimate_parasitics -placement
+
+proc center {inst} {
+  set box [$inst getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+# Outer columns
+# The in-frame flags sit in the buffer columns beyond the stacks. As sinks of
+# the register tree they stretch it across the whole die, and its branches
+# then spread the spine's registers over 270 ps (run r5, with -387 ps of
+# setup). Their clock pins leave the tree while it is built, and each column
+# is then clocked by a buffer of its own, fed from the input of the leaf
+# buffer nearest the column at the spine's edge.
+set block [ord::get_db_block]
+set stack_edges {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq $::env(TILE_MASTER)} {
+    set box [$inst getBBox]
+    lappend stack_edges [$box xMin] [$box xMax]
+  }
+}
+set stack_edges [lsort -integer -unique $stack_edges]
+lassign $stack_edges left_outer left_inner right_inner right_outer
+set column_flops {}
+foreach inst [$block getInsts] {
+  set clock_pin [$inst findITerm CLK]
+  if {![string match SDF* [[$inst getMaster] getName]] || $clock_pin eq "NULL"} {
+    continue
+  }
+  lassign [center $inst] x y
+  if {$x < $left_outer} {
+    dict lappend column_flops left $inst
+  } elseif {$x > $right_outer} {
+    dict lappend column_flops right $inst
+  } else {
+    continue
+  }
+  $clock_pin disconnect
+}
+dict for {side flops} $column_flops {
+  puts "outer columns: [llength $flops] registers on the $side"
+}
+
+# Tree
+# Dummy loads are left out, because CTS-0118 stops the tree when it looks up
+# INVx2_ASAP7_75t_L for them with two corners loaded
+set_dont_use $::env(SLVT_CELLS)
+clock_tree_synthesis -root_buf $::env(CTS_ROOT_BUFFER) -buf_list $::env(CTS_BUFFERS) -dont_use_dummy_load \
+  -sink_clustering_enable -sink_clustering_size $::env(CTS_CLUSTER_SIZE) \
+  -sink_clustering_max_diameter $::env(CTS_CLUSTER_DIAMETER)
+set_propagated_clock [all_clocks]
+repair_clock_nets
+detailed_placement
+estimate_parasitics -placement
+
+# Column clocks
+# A BUFx24 at the spine's edge drives the wire across the tile to a BUFx12 in
+# the column. Its input taps the tree at the level whose arrival, plus the
+# column path's own delay, comes nearest the spine registers' mean.
+proc pin_arrival {name} {
+  set pin [get_pins $name]
+  set times [dict values [dict get [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise] clk_core]]
+  return [sta::time_sta_ui [lindex $times 0]]
+}
+
+proc spine_mean {} {
+  set times {}
+  dict for {pin corners} [dict get [::clock_arrival::latencies] clk_core] {
+    if {[[[$pin instance] cell] name] ne $::env(TILE_MASTER)} {
+      lappend times [sta::time_sta_ui [lindex [dict values $corners] 0]]
+    }
+  }
+  return [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+}
+
+proc net_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getInst]
+    }
+  }
+  return ""
+}
+
+set column_master [[ord::get_db] findMaster $::env(CTS_ROOT_BUFFER)]
+set driver_master [[ord::get_db] findMaster BUFx24_ASAP7_75t_L]
+set columns {}
+dict for {side flops} $column_flops {
+  set xs 0
+  set ys 0
+  foreach inst $flops {
+    lassign [center $inst] x y
+    incr xs $x
+    incr ys $y
+  }
+  set column_x [expr {$xs / [llength $flops]}]
+  set column_y [expr {$ys / [llength $flops]}]
+  set edge_x [expr {$side eq "left" ? $left_inner : $right_inner}]
+
+  set tap ""
+  set best 0
+  foreach inst [$block getInsts] {
+    if {![string match clkbuf_leaf_*clk_core_regs [$inst getName]]} {
+      continue
+    }
+    lassign [center $inst] x y
+    set distance [expr {abs($x - $edge_x) + abs($y - $column_y)}]
+    if {$tap eq "" || $distance < $best} {
+      set tap $inst
+      set best $distance
+    }
+  }
+  if {$tap eq ""} {
+    flow_fail cts "no leaf buffer of the register tree to feed the $side column"
+  }
+  lassign [center $tap] tap_x tap_y
+
+  set driver [odb::dbInst_create $block $driver_master clkbuf_column_${side}_edge]
+  $driver setLocation $tap_x $tap_y
+  $driver setPlacementStatus PLACED
+  set buffer [odb::dbInst_create $block $column_master clkbuf_column_$side]
+  $buffer setLocation [expr {$column_x - [$column_master getWidth] / 2}] $column_y
+  $buffer setPlacementStatus PLACED
+  set wire_net [odb::dbNet_create $block clk_column_${side}_wire]
+  $wire_net setSigType CLOCK
+  [$driver findITerm Y] connect $wire_net
+  [$buffer findITerm A] connect $wire_net
+  set column_net [odb::dbNet_create $block clk_column_$side]
+  $column_net setSigType CLOCK
+  [$buffer findITerm Y] connect $column_net
+  foreach inst $flops {
+    [$inst findITerm CLK] connect $column_net
+  }
+  [$driver findITerm A] connect [[$tap findITerm A] getNet]
+  dict set columns $side [list $driver [lindex $flops 0]]
+}
+detailed_placement
+estimate_parasitics -placement
+
+set target [spine_mean]
+dict for {side entry} $columns {
+  lassign $entry driver flop
+  set tap_net [[$driver findITerm A] getNet]
+  set tap_arrival [pin_arrival [[net_driver $tap_net] getName]/Y]
+  set path [expr {[pin_arrival [$flop getName]/CLK] - $tap_arrival}]
+
+  # Up the tree from the first tap, to the net nearest the target
+  set chosen $tap_net
+  set chosen_error [expr {abs($tap_arrival + $path - $target)}]
+  set net $tap_net
+  for {set level 0} {$level < 16} {incr level} {
+    set source [net_driver $net]
+    if {$source eq "" || [$source findITerm A] eq "NULL"} {
+      break
+    }
+    set net [[$source findITerm A] getNet]
+    set upstream [net_driver $net]
+    if {$upstream eq ""} {
+      break
+    }
+    set error [expr {abs([pin_arrival [$upstream getName]/Y] + $path - $target)}]
+    if {$error < $chosen_error} {
+      set chosen $net
+      set chosen_error $error
+    }
+  }
+  if {$chosen ne $tap_net} {
+    [$driver findITerm A] disconnect
+    [$driver findITerm A] connect $chosen
+  }
+  puts [format "outer columns: %s column path %.1f ps, tapped at %s, %.1f ps from the spine mean of %.1f ps" \
+    $side $path [$chosen getName] $chosen_error $target]
+}
+estimate_parasitics -placement
+report_clock_skew -digits 1
+report_clock_latency -digits 1
+
+# Balance against the tiles
+# The tree builder takes each tile's clock pin as a sink with the view's
+# insertion delay, but its delay chain in front of the register tree came out
+# several times too long (126 buffers and 3 ns against a view that asked for
+# 690 ps). Buffers of the chain are removed until the spine's registers see
+# the mean arrival of the tiles' registers: the pin's arrival plus the middle
+# of the view's min and max clock tree paths.
+proc view_insertion {liberty} {
+  set text [read [open $liberty]]
+  set values {}
+  foreach kind {min_clock_tree_path max_clock_tree_path} {
+    if {![regexp "timing_type : $kind;\\s*cell_rise\\(scalar\\) .\\s*values\\(\"(\[0-9.\]+)\"\\)" $text -> value]} {
+      flow_fail cts "$liberty has no $kind"
+    }
+    lappend values $value
+  }
+  return [expr {([lindex $values 0] + [lindex $values 1]) / 2.0}]
+}
+
+proc tile_balance {insertion} {
+  set tiles {}
+  set spine {}
+  dict for {pin corners} [dict get [::clock_arrival::latencies] clk_core] {
+    set time [sta::time_sta_ui [dict get $corners [lindex [dict keys $corners] 0]]]
+    if {[[[$pin instance] cell] name] eq $::env(TILE_MASTER)} {
+      lappend tiles [expr {$time + $insertion}]
+    } else {
+      lappend spine $time
+    }
+  }
+  if {[llength $tiles] == 0 || [llength $spine] == 0} {
+    flow_fail cts "no tile clock pins or no spine registers on clk_core"
+  }
+  set tile_mean [expr {[tcl::mathop::+ {*}$tiles] / [llength $tiles]}]
+  set spine_mean [expr {[tcl::mathop::+ {*}$spine] / [llength $spine]}]
+  puts [format "tile balance: spine registers %.1f ps, tile registers %.1f ps (pins plus %.1f)" \
+    $spine_mean $tile_mean $insertion]
+  return [expr {$spine_mean - $tile_mean}]
+}
+
+set insertion [view_insertion [lindex $::env(EXTRA_LIBS_SS) 0]]
+for {set round 0} {$round < 8} {incr round} {
+  set late [tile_balance $insertion]
+  if {$late < $::env(CTS_BALANCE_TOLERANCE)} {
+    break
+  }
+  set chain {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match delaybuf_* [$inst getName]]} {
+      lappend chain [list [$inst getName] [lindex [regexp -inline {[0-9]+} [$inst getName]] 0]]
+    }
+  }
+  if {[llength $chain] == 0} {
+    puts "tile balance: no delay buffers left to remove"
+    break
+  }
+  # 30 ps a buffer is more than a BUFx12 in the chain takes, so a round
+  # never overshoots
+  set count [expr {max(1, min([llength $chain], int($late / 30.0)))}]
+  set names {}
+  foreach entry [lrange [lsort -integer -index 1 $chain] 0 [expr {$count - 1}]] {
+    lappend names [lindex $entry 0]
+  }
+  puts "tile balance: removing $count of [llength $chain] delay buffers"
+  remove_buffers {*}$names
+  detailed_placement
+  estimate_parasitics -placement
+}
+set late [tile_balance $insertion]
+report_clock_skew -digits 1
+report_clock_latency -digits 1
+
+# Port budgets count from the mean arrival at the registers, so the SDC is
+# read again once the tree is built
+set ::clock_tree_built 1
+read_constraints
+set_wire_rc -clock -layer $::env(CTS_WIRE_LAYER)
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+report_stage 7_cts_tree
+
+# Repair
+repair_design
+unset_dont_use $::env(SLVT_CELLS)
+set_cell_policy
+repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -repair_tns $::env(TNS_END_PERCENT) \
+  -max_utilization $::env(MAX_UTILIZATION)
+detailed_placement
+estimate_parasitics -placement
+
+# Hold buffers stay LVT, so that SLVT goes only where setup needs it
+set_dont_use $::env(SLVT_CELLS)
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -setup_margin $::env(SETUP_MARGIN) \
+  -max_utilization $::env(MAX_UTILIZATION)
+unset_dont_use $::env(SLVT_CELLS)
+set_cell_policy
+
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+global_connect
+estimate_parasitics -placement
+
+check_constrained
+check_supplies $::env(POWER_NETS) $::env(GROUND_NETS)
+report_clock_skew -digits 1
+report_stage 7_cts
+write_db $build/7_cts.odb
