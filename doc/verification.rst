@@ -493,7 +493,9 @@ run after 400,000 cycles.
        and random bit masks, a zero mask on frames of 1 to 24 bytes, patterns that end on the
        last kept byte or run on into unkept bytes that hold the rest (frames of 18 to 80
        bytes), bytes carried from the previous frame, header bytes that never match whatever
-       frame went before, and disabled patterns.
+       frame went before, and disabled patterns. A near-miss sweep gives all eight patterns
+       one value with a full mask and sends 16 copies with one bit wrong at every byte offset
+       of a beat, for each of the 32 bits as a one and as a zero, and no pattern may hit.
    * - ``+test=headers``
      - Eight key conditions on the source, destination, ports, protocol, a partial port mask,
        the zero key and the whole key, with require-IPv4 on and off. TCP with 0 to 2 tags of
@@ -501,7 +503,10 @@ run after 400,000 cycles.
        to 15; 3 and 4 tags; IHL 0 to 4; versions 0, 5, 6 and 15; IPv6, ARP and other
        EtherTypes; fragment offsets 1 to 0x1FFF with and without MF; truncation of four
        frames at every length; random keys against a condition, then with one of the 104
-       bits flipped.
+       bits flipped. Deep TCP headers (8 to 17 words before the TCP header) are cut at every
+       length from the TCP header to the first payload byte, and TCP frames with random
+       flags, acknowledgment, window, checksum, urgent pointer and options run for every tag
+       count, IHL and data offset, with a pattern at the first payload byte.
    * - ``+test=tracker``
      - Back-to-back minimum frames of one flow, two flows interleaved with 0 to 3 idle
        cycles, SYN and FIN, gaps and retransmissions back to back, distances 1,
@@ -512,8 +517,10 @@ run after 400,000 cycles.
    * - ``+test=counters``
      - Thresholds 0, 1, 2, 5 and 9, a frame below every threshold, thresholds of 0xFFFF,
        saturation after a write near 0xFFFFFFFF, every condition counting, a carry through
-       every bit of every counter, counts one and two below random thresholds, 60 ``COUNT``
-       reads during 200 frames, and the count write sweep.
+       every bit of every counter, counts one and two below random thresholds, every counter
+       set to 0xFFFFFFFE with threshold 0xFFFF and hit three times (each must read
+       0xFFFFFFFF with its bitmap bit set), 60 ``COUNT`` reads during 200 frames, and the
+       count write sweep.
    * - ``+test=config``
      - Every address read at reset, written with ones, random data and walking ones and
        read back, with errors on every unlisted address; ``CTRL`` and ``INFO`` writes; 64
@@ -569,16 +576,16 @@ the build (about 15 s).
      - Responses checked
    * - ``+test=patterns``
      - pass
-     - 14,644
-     - 185 ms
+     - 15,213
+     - 307 ms
      - 851
-     - 1,304
+     - 1,340
    * - ``+test=headers``
      - pass
-     - 4,777
-     - 117 ms
-     - 554
-     - 442
+     - 15,796
+     - 308 ms
+     - 2,276
+     - 446
    * - ``+test=tracker``
      - pass
      - 3,916
@@ -587,10 +594,10 @@ the build (about 15 s).
      - 146
    * - ``+test=counters``
      - pass
-     - 17,938
-     - 230 ms
-     - 362
-     - 3,878
+     - 19,016
+     - 308 ms
+     - 372
+     - 4,133
    * - ``+test=config``
      - pass
      - 13,084
@@ -641,3 +648,915 @@ Not covered
 * A request during ``rst_n``, or in flight when it starts. The top never sends one.
 * ``PATTERNS`` other than 8. The bench and the model take it from ``trig_pkg``, but only 8
   has been run.
+
+Four-state netlist runs
+-----------------------
+
+Verilator cannot show unknown values, so two short runs in Icarus Verilog take the
+synthesized netlists with the kit's cell models, in which every flop starts at X. One
+checks that the resets and the power-up leave no output of the top unknown. The other
+replaces every tile with a model whose outputs are all X and checks that nothing unknown
+passes a clamp while the tiles are off, and that the top still answers management
+requests. Both runs use the bench ``tb/fourstate/fourstate_tb.sv``, and their rules are
+in ``tb/fourstate.mk``.
+
+The kit has Verilog models for its RVT cells only, while the netlists use LVT (``_L``)
+and SLVT (``_SL``) cells. ``tb/fourstate/cell_map.tcl`` lists the cells of the netlists
+and writes a thin wrapper for each LVT or SLVT cell around its RVT twin, which has the
+same function. The kit models are read where the platform keeps them. Icarus ignores
+their specify blocks, so the runs have zero delay.
+
+Inputs change at the falling edge of their clock, and outputs are sampled at the falling
+edge of either clock. Both resets are low from time zero for their minimum length (64 ns,
+68 ``clk_core`` and 20 ``clk_mgmt`` edges, which the bench reaches after 69 and 20) and
+are released together. The MAC streams are idle with known data, the scan inputs are 0
+and ``mgmt_rsp_tready`` stays high. Requests go one at a time, and every response beat
+is compared whole, reserved bits and ``tlast`` included.
+
+Reset run
+~~~~~~~~~
+
+``make fourstate-reset`` builds the top netlist with the tile netlist in all eight tiles.
+The rail is good and ``pwr_off_req`` is low from the start, so after the reset the power
+controller goes through waiting, clocking in reset and releasing to running. The bench
+reads ``STATUS`` until it shows 0x9FF, and each of these reads must show a state from off
+to running, with ``RUNNING`` set in the running state only. It then reads ``INFO``
+(0x1208) and ``CTRL`` (0) of every tile, which must answer with status 0 and the
+unconfigured bit set.
+
+From the release of the resets until ``clk_core`` cycle 600, every output of the top must
+be 0 or 1 at every sample: ``trig_valid``, ``trig_vector``, ``trig_timestamp``,
+``pwr_off_ack``, ``mgmt_req_tready``, ``mgmt_rsp_tvalid``, ``mgmt_rsp_tdata``,
+``mgmt_rsp_tlast`` and ``scan_out``. No output is excepted.
+
+Tile X run
+~~~~~~~~~~
+
+``make fourstate-tile-x`` builds the top netlist with ``tb/fourstate/port_tile_x.sv`` as
+``port_tile``. That module has the tile's ports, drives X on every output and counts the
+edges of its clock with ``rst_n`` low and high.
+
+Synthesis flattens ``iso_clamp``, but every clamp gate keeps its instance name
+(``u_clamp_T.gen_bit[i].u_and``), so ``tb/fourstate/clamp_probes.tcl`` finds the gates
+by name. It first checks the structure of the top netlist. Each output bit of
+``u_tile_T`` may reach other logic only through a clamp gate of the same tile, with at
+most buffers and inverters in between, and must not be a port of the top. The script
+then writes a module that probes the output of every clamp gate. The current top netlist
+has 784 clamp gates, 98 per tile. The four ``ev_flow`` bits of each tile have no load
+because the top does not use them, and they have no clamp gate either.
+
+The run takes the power controller through every state in which the clamps stay on.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Phase
+     - Inputs
+     - Checks
+   * - off
+     - ``pwr_off_req`` high, rail good low
+     - ``pwr_off_ack`` high. Every top register reads its reset value. ``HOLD`` and
+       ``STEP_WINDOW`` read back what was written, and a write of ``STATUS`` changes
+       nothing. Unlisted addresses give status 1, targets 9 and 15 status 4, and a read
+       of each tile and a write of one give status 2.
+   * - waiting
+     - ``pwr_off_req`` low
+     - ``pwr_off_ack`` low, ``STATUS`` 0x2FF, status 2 for every tile
+   * - short rail good
+     - rail good for 40 cycles
+     - still waiting, and no tile clock edge
+   * - rail fault
+     - rail good for 74 cycles
+     - the tiles are clocked 4 to 16 times in reset and never out of reset, top
+       registers are read meanwhile, and the controller is waiting again afterwards
+   * - off again
+     - ``pwr_off_req`` high
+     - ``pwr_off_ack`` high, ``STATUS`` 0xFF
+
+In the rail fault phase the controller reaches clocking in reset after 64 cycles of rail
+good and sees the fall before its 16 clocking cycles end, so it stops and returns to off
+and then waiting with the clamps on all along. The tiles are clocked 11 times.
+
+At every ``clk_core`` sample after the reset, every clamp output and every top output
+must be known, and no tile may see a request strobe.
+
+The run never reaches releasing or running, because an X tile shows X past open clamps,
+which is what it models. For the same reason status 3 (tile timeout) is not seen. Only a
+forwarded request can time out, and requests are forwarded only in the running state.
+
+Bad cases
+~~~~~~~~~
+
+``make fourstate-cases`` copies both netlists into ``build/fourstate/cases``, lets each
+script in ``tests/cases/fourstate`` edit a copy, and runs the named run on the edited
+netlist. A case counts only when that run fails with the message of the script's
+``expect`` line, and the target passes only when every case counts.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Edit
+     - Run
+     - Expected failure
+   * - ``ack_unreset``
+     - the register behind ``pwr_off_ack`` loads its own output
+     - reset
+     - ``pwr_off_ack`` unknown
+   * - ``tile_configured_unreset``
+     - the same for the tile register behind ``cfg_configured``
+     - reset
+     - ``mgmt_rsp_tdata`` unknown
+   * - ``clamp_passes``
+     - enable of the ``ev_valid`` clamp gate of tile 3 tied high
+     - tile X
+     - that clamp output unknown
+   * - ``clamp_bypassed``
+     - one load of the clamped ``cfg_rsp_valid`` of tile 6 moved to the tile's net
+     - tile X
+     - structure check
+   * - ``tile_strobe_while_off``
+     - request strobe of tile 5 taken from ``mgmt_req_tvalid``
+     - tile X
+     - tile request strobe
+   * - ``tile_clock_ungated``
+     - tile 2 clocked from ``clk_core`` past its clock gate
+     - tile X
+     - tile clocked while off
+   * - ``response_status_stuck``
+     - ``mgmt_rsp_tdata[49]`` tied low
+     - tile X
+     - response mismatch on a tile read
+   * - ``ack_stuck_low``
+     - ``pwr_off_ack`` tied low
+     - tile X
+     - ``pwr_off_ack`` 0 in the off state
+   * - ``tile_port_narrow``
+     - ``ev_bitmap`` of tile 1 one bit short
+     - tile X
+     - compile warning on the port width
+
+Running
+~~~~~~~
+
+``make fourstate`` runs all three targets. The netlists are the make variables
+``TOP_NETLIST`` and ``TILE_NETLIST``, which default to ``build/amphibole_trig/1_synth.v``
+and ``build/port_tile/1_synth.v``. The routed netlists are run with
+
+.. code-block:: sh
+
+   make fourstate TOP_NETLIST=build/amphibole_trig/9_final.v TILE_NETLIST=build/port_tile/9_final.v
+
+Each run first copies its netlists into its own folder under ``build/fourstate``, so that
+a synthesis rerun cannot change them midway, and leaves ``compile.log``, ``sim.log`` and
+(for the tile X run) ``probes.log`` there. It prints one line with PASS or FAIL, its time
+and its figures. A run fails on a missing netlist or kit model, on any compile message
+other than the kit's three notes on ``ifnone`` paths (Icarus only warns about a port
+width mismatch), after 300 s of compile or simulation, without its verdict line, and on
+any error or unknown value.
+
+Results
+~~~~~~~
+
+Icarus Verilog 13.0 on the synthesized netlists of both levels. Times are wall clock,
+compile included.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Result
+     - ``clk_core`` cycles
+     - Responses checked
+     - Time
+   * - ``fourstate-reset``
+     - pass
+     - 600
+     - 20
+     - 61 s
+   * - ``fourstate-tile-x``
+     - pass
+     - 1,800
+     - 84
+     - 23 s
+   * - ``fourstate-cases``
+     - pass, 9 of 9 cases fail as expected
+     -
+     -
+     - 248 s
+
+The reset run also passed with the tile netlist written from the tile's database after
+global routing (stitched chains, clock tree buffers and SLVT cells) in place of
+``1_synth.v``, in 92 s. The routed netlists of both levels (``9_final.v``) have not been
+run yet.
+
+Not covered
+~~~~~~~~~~~
+
+* Timing. The runs have zero delay, so glitches and timing checks are not seen.
+* Traffic. The MAC streams stay idle, so the event path, the merger and the sequencer keep
+  their reset state, and the trigger outputs are seen only at their reset values.
+* Resets alone, in mid-traffic or longer than the minimum. The runs release both resets
+  together, once.
+* Scan mode and shift. ``scan_mode`` and ``scan_en`` stay at 0. In the synthesized
+  netlists the chains are not stitched and ``scan_out`` comes from tie cells. With
+  stitched chains ``scan_out`` shows the last flop of each chain. That flop was known
+  after reset with the tile's netlist after global routing, but the top's own chains
+  have not been run stitched.
+* Open clamps with an unknown tile, and status 3, as explained above. The tile inputs
+  driven by the top are not checked, since the tile is off.
+* Internal nets of the top other than the clamp outputs. A register without reset that
+  stays X is accepted as long as no output shows it.
+
+Power sequence on the netlists
+------------------------------
+
+``make power-netlist`` runs the synthesized netlists of the top and the tile in Icarus
+Verilog, four-state, with the kit's cell models. The bench (``tb/power/power_tb.sv``) takes
+the design through reset and power-up, configures two tiles and the sequencer over the
+management stream, checks a trigger, powers VDD_PORT down and up again, reconfigures, and
+repeats the cycle through a rail fault. The expected behaviour is taken from Ports and
+registers (sections Power sequence, Management requests and responses, Top registers and
+Event path). The netlists are make variables, so the routed ones replace the defaults:
+
+.. code-block:: sh
+
+   make power-netlist
+   make power-netlist TOP_NETLIST=build/amphibole_trig/9_final.v TILE_NETLIST=build/port_tile/9_final.v
+   make -j 3 power-cases
+
+Both targets also work as ``make -f tb/power.mk TARGET``. Note that ``TOP_NETLIST`` and
+``TILE_NETLIST`` are shared with the other netlist fragments, and the first fragment that
+the Makefile includes sets their defaults.
+
+Cell models and probes
+~~~~~~~~~~~~~~~~~~~~~~
+
+The kit has Verilog models only for its RVT cells, written with UDPs. ``cell_map.py`` writes
+a wrapper for every LVT and SLVT cell that the two netlists use, which instantiates the RVT
+model of the same cell. The flavours differ only in timing, and the run has none, apart from
+20 ps that the wrappers of flops and latches add from clock to output. Without it, a zero-delay
+netlist lets data launched at a clock edge overtake the same edge on its way through the
+top's tile clock gate and the tile's own gates. A cell without a kit model stops the run.
+Icarus does not support the models' edge-sensitive ``ifnone`` paths. The bench uses no
+timing, so those notes are dropped from the compile log.
+
+The power controller's outputs are observed at cell and instance pins, which synthesis and
+the back end keep by name. ``probes.py`` finds them in the netlists and fails when one is
+missing.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Observed at
+   * - tile clocks
+     - ``ENA`` of ``u_tile_gate_<t>.u_icg`` and the edges at ``clk_core`` of ``u_tile_<t>``
+   * - clamps
+     - ``B`` of every ``u_clamp_<t>.gen_bit[i].u_and``
+   * - tile resets
+     - ``rst_n`` of ``u_tile_<t>``
+   * - acknowledge
+     - the ``pwr_off_ack`` port
+
+On ``1_synth.v`` there are 98 clamp gates per tile for the tile's 102 output bits, because
+synthesis removes the four on ``ev_flow``, which nothing in the top reads.
+
+The loss of VDD_PORT is modelled by a change on the timing-check notifier of every flop and
+clock gate latch in the eight tiles, which sets each model's state to X as a timing violation
+would. Tile registers also start at X. The bench confirms that the loss reaches the tile pins
+(``cfg_configured`` unknown on every tile) and afterwards reports how many flops of tile 0,
+which never gets traffic, are still unknown. These are data registers without a reset, and
+their outputs must not get past the top.
+
+Sequence
+~~~~~~~~
+
+Inputs change at the falling edge of their clock. A step is dated by the ``clk_core`` edge
+after which it is seen at the pins, and each distance below is counted from the previous step.
+Where the specification gives no figure (synchronizers and the router drain), the bench allows
+a small range.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Phase
+     - Stimulus
+     - Checked
+   * - Reset
+     - both resets low for 100 ``clk_core`` cycles, ``pwr_off_req`` low, rail good high
+     - off state after reset (clocks stopped, clamps on, resets asserted, no acknowledge);
+       clocks start 64 to 72 cycles after the release, stop after 16 edges, resets
+       released 2 cycles later, clamps off 2 later, clocks start 2 later; ``STATUS`` 0x9FF
+   * - Configuration
+     - tile 2: key condition 0 on IPv4 destination 10.0.0.2, IPv4 required; tile 5: pattern
+       0 "TRIG" across beats 2 and 3; step 0 on bit 0 of port 2, step 1 on bit 8 of port 5
+       with window 100
+     - every response echoes its request with status 0; read-back of both tiles;
+       ``STATUS`` 0x9DB
+   * - Trigger
+     - pattern frame on port 5 and a frame to 10.0.0.9 on port 2 (neither starts the
+       sequence), then the key frame on port 2 and the pattern frame on port 5, 12 cycles
+       apart, all 60-byte UDP frames
+     - exactly two output cycles: ``trig_vector`` 0x01 alone, then 0x02 with ``trig_valid``
+       and the pattern frame's last-beat timestamp, each within 16 cycles of the frame's
+       last beat
+   * - Power-down
+     - ``pwr_off_req`` raised in the cycle that a read strobe reaches tile 2
+     - the read is answered with status 0 and its data; clocks stop 2 to 8 cycles after the
+       request, clamps 2 cycles later, resets 2 later, ``pwr_off_ack`` 0 or 1 cycle after the
+       resets
+   * - Off
+     - rail good low, tile state lost, frames on both ports
+     - tile read and write get status 2 with ``UNCONFIGURED`` set and no strobe reaches a tile;
+       ``STATUS`` 0x0FF; ``STEP_PORT`` of step 1 kept; no trigger output; no power step
+   * - Power-up
+     - rail good high, ``pwr_off_req`` low 20 cycles later
+     - ``pwr_off_ack`` falls 2 to 4 cycles after the request, clocks start 64 to 66 cycles
+       later, then the release as after reset; 16 tile clock edges with reset and clamps on;
+       ``cfg_configured``, ``ev_valid`` and ``cfg_rsp_valid`` 0 at every tile
+   * - Return
+     - reads, the trigger frames, the configuration again, the trigger frames again
+     - ``STATUS`` 0x9FF; tile 2 ``CTRL`` and ``COND_VALUE`` read 0 with ``UNCONFIGURED``
+       set; ``STEP_PORT`` of step 0 kept; no trigger before the configuration, the trigger
+       above after it
+   * - Rail fault
+     - rail good low while running, request low; tile state lost once the clamps are on
+     - clamps 2 to 4 cycles after the rail input falls, clocks stop 1 or 2 cycles later,
+       resets 4 later, no acknowledge; ``STATUS`` 0x2FF (waiting); no step in 100 cycles
+   * - Recovery
+     - rail good high
+     - clocks start 66 to 70 cycles later, the release as after reset, reconfiguration and
+       the trigger
+
+In every ``clk_core`` cycle the bench also checks that:
+
+* ``trig_valid``, ``trig_vector``, ``trig_timestamp``, ``pwr_off_ack`` and every probe are
+  known, and ``trig_timestamp`` is 0 while ``trig_valid`` is low;
+* the clock gate enables, clamp gates and resets of all eight tiles agree;
+* a tile clock gives an edge exactly when its gate enable was high in the cycle before;
+* while the clamps or resets are on, no ``cfg_req_valid`` reaches a tile and the tile chains
+  on ``scan_out[31:0]`` are 0.
+
+The management outputs are checked for X at every falling edge of ``clk_mgmt``. A failed
+check ends the run with one ``power-netlist FAIL`` line, and a passed run ends with one
+``power-netlist PASS`` line. A watchdog fails the run after 60 us of simulated time.
+
+Bad netlists
+~~~~~~~~~~~~
+
+``make power-cases`` edits the netlists at run time with ``tests/cases/power/mutate.py`` and
+runs the bench on each. A case counts as caught only if the run fails with the message that
+the generator lists for it. A passing run, another failure or a generator that cannot find
+its cells fails the target.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Edit
+     - Reported
+   * - ``clamp_with_clock``
+     - clamp enables gated with the clock gate enable while the request is high
+     - power-down step 2, clamps on 0 cycles after the clocks stop
+   * - ``reset_with_clamps``
+     - tile resets gated with the clamp enable while the request is high
+     - power-down step 3, resets asserted with the clamps
+   * - ``ack_with_clamps``
+     - ``pwr_off_ack`` also high with the clamps on and the request high
+     - power-down step 3, acknowledge before the resets
+   * - ``ack_at_request``
+     - ``pwr_off_ack`` also high with the request
+     - power-down step 1, acknowledge before the clocks stop
+   * - ``clock_kept``
+     - tile clock gates also enabled by the request
+     - power-down step 1, clamps on with the clocks running
+   * - ``clamp_bypass``
+     - output of the ``cfg_configured`` clamp of tile 4 replaced by its input
+     - X on ``mgmt_rsp_tdata`` when ``STATUS`` is read while off
+   * - ``trigger_swap``
+     - ``trig_vector`` bits 0 and 1 swapped
+     - wrong trigger vector after configuration
+   * - ``tile_enable_kept``
+     - in the tile, ``CTRL.ENABLE`` holds its value through reset
+     - tile outputs after reset, ``cfg_configured`` unknown
+
+Not covered
+~~~~~~~~~~~
+
+* Aborts: a request that falls during stopping, a request that rises while waiting for rail
+  good, and a fall of rail good during clocking or releasing.
+* A tile request outstanding when rail good falls (status 3), the router's timeout, and a
+  request that reaches the router during the few cycles of stopping.
+* A core or management reset during the sequence, and ``scan_mode``.
+* A frame cut by the tile reset (``mac_in_frame``), since every frame here ends while the
+  tiles are off.
+* The rail-good synchronizer window. The bench takes the tile state away only after the
+  clamps are on, which assumes the rail-good monitor trips at least 3 cycles before the tile
+  logic fails.
+* Timing. The run has no SDF, and the only delay is the 20 ps of the flop wrappers.
+
+Results
+~~~~~~~
+
+Times are wall clock on a shared machine and vary by about a third with its load.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Netlists
+     - Target
+     - Result
+     - Cycles
+     - Compile
+     - Simulation
+   * - ``1_synth.v`` of both levels
+     - ``power-netlist``
+     - pass
+     - 2,223
+     - 33 s
+     - 55 s
+   * - ``1_synth.v`` of both levels
+     - ``power-cases -j 3``
+     - 8 of 8 caught
+     - 198 to 841 per case
+     - 3 min 7 s for all
+     -
+
+Trigger latency was 14 cycles for both frames, against the limit of 16. After each power-up
+825 to 866 of the 5,445 flops of the idle tile 0 were still unknown, and none of them reached
+an output. The routed netlists have not been run yet.
+
+IR sum, SLVT share and utilization
+----------------------------------
+
+Three of the targets are not measured by ``signoff``: the static IR drop summed over the
+two levels, the share of SLVT cells at each level, and the starting utilization. Each has
+a short script of its own, run by a make target from ``scripts/reports.mk``. A script
+prints a small table and ends with one line that starts with ``PASS`` or ``FAIL``. It
+exits with 1 on a miss and also whenever it cannot decide, for example because a file, a
+check, a figure or a database is missing or cannot be read.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Script
+     - Reads
+   * - ``ir-sum``
+     - ``scripts/ir_sum.py``
+     - ``TILE_REPORT`` and ``TOP_REPORT``
+   * - ``slvt-share``
+     - ``scripts/slvt_share.py``
+     - the ``REPORT_STAGE`` database of each level
+   * - ``utilization``
+     - ``scripts/utilization.py``
+     - the ``START_STAGE``, ``PLACED_STAGE`` and ``REPORT_STAGE`` databases of each level
+   * - ``reports-cases``
+     - ``tests/cases/reports/run.sh``
+     - every case in ``tests/cases/reports``
+
+The output of each target is kept in ``build/reports``. The targets also run alone, for
+example ``make -f scripts/reports.mk slvt-share REPORT_STAGE=5_place``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Variable
+     - Default
+     - Use
+   * - ``TILE_REPORT``
+     - ``build/signoff/port_tile/report.json``
+     - the tile's sign-off run
+   * - ``TOP_REPORT``
+     - ``build/signoff/amphibole_trig/report.json``
+     - the top's sign-off run
+   * - ``TILE_BUILD_DIR``
+     - ``build/port_tile``
+     - tile databases
+   * - ``TOP_BUILD_DIR``
+     - ``build/amphibole_trig``
+     - top databases
+   * - ``START_STAGE``
+     - ``2_floorplan``
+     - start of utilization
+   * - ``PLACED_STAGE``
+     - ``5_place``
+     - placed utilization
+   * - ``REPORT_STAGE``
+     - ``9_final``
+     - SLVT share and final utilization
+
+Until the levels are routed, ``REPORT_STAGE=5_place`` gives the figures of the placed
+databases. With the default, both targets fail for as long as ``9_final.odb`` is missing.
+
+IR drop over the levels
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Sign-off holds each level to its own share of the drop (*Power grid and IR drop* in the
+plan). The cells of a tile see the top's drop at the tile's M7 pins plus the tile's own
+drop below them, so ``ir_sum.py`` adds the two per net and holds each sum to 2.4% of the
+supply, which is the requirement's 3% at 1.25 times the workload power. VDD_PORT and VSS
+are summed over both levels. VDD is the top's alone.
+
+The script measures nothing itself. From each report it reads the following keys.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Key
+     - Use
+   * - ``name``
+     - must be ``port_tile`` or ``amphibole_trig``
+   * - ``not_run``
+     - must not hold ``ir``
+   * - ``checks.ir.status``
+     - ``n/a`` fails, as does an unknown status
+   * - ``checks.ir.items``
+     - one ``drop/NET`` item per net, whose text starts
+       ``0.41 % (at most 0.6), 2.87 mV at INSTANCE (``. An item in error, or of another
+       name, fails.
+   * - ``checks.ir.figures.ir_drop_pct``
+     - must equal the worst ``drop/NET`` item
+   * - ``inputs``
+     - files that both runs read must have equal hashes
+
+The tile must report VDD_PORT and VSS, and the top VDD, VDD_PORT and VSS. Every net of
+the tile must also be in the top's report. The input comparison catches a tile run that
+is older or newer than the layout that the top was run with, and fails when the two runs
+share no input file.
+
+Each level's figure is its worst pin anywhere on the net. At the top the worst VDD_PORT
+pin is a tile pin whenever only tiles draw from VDD_PORT, but the worst tile cell need not
+lie under the worst top pin, so the sum can overstate the drop. It never understates it.
+
+SLVT share
+~~~~~~~~~~
+
+``slvt_share.py`` counts the cells of each database by the LEF class of their master and
+holds the SLVT cells (masters named ``*_ASAP7_75t_SL``) to at most 35% of them. The cells
+are those of the netlist, which is also how sign-off counts its placed cells.
+
+==============================================  ===================================
+Class                                           Counted
+==============================================  ===================================
+``CORE`` (logic, flops, buffers, clock tree)    yes
+``CORE TIEHIGH``, ``CORE TIELOW``               yes
+``CORE SPACER`` (fill, decap)                   no
+``CORE WELLTAP`` (taps)                         no
+``CORE ANTENNACELL`` (diodes)                   no
+``BLOCK`` (tiles at the top)                    no, they count at their own level
+==============================================  ===================================
+
+A cell of any other class fails the script, as does a counted master whose name ends in
+none of ``_ASAP7_75t_SL``, ``_ASAP7_75t_L`` and ``_ASAP7_75t_R``. The table also gives
+the LVT and RVT counts and what was left out.
+
+Utilization
+~~~~~~~~~~~
+
+``utilization.py`` reports two figures for every database that it is given:
+
+- utilization, the standard cells (taps included, fill and decap left out) over the core
+  minus the tiles
+- row use, the same cells over the area of the rows
+
+At the tile the two are equal. At the top the core minus the tiles also holds the channels
+between tiles and the tiles' keep-outs, where there are no rows, so its utilization reads
+well below its row use. Neither figure is judged at the placed or final stage.
+
+The plan sets a starting utilization of 57% for both levels (*Floorplan*). The floorplan
+sizes the tile's core and the top's spine for the synthesized netlist at that utilization,
+so the rule is held on the start database: the netlist cells (taps left out) over the rows
+that were sized for them must be 57% within 2 points. Those rows are the whole core of
+the tile and the rows between the two stacks at the top, because the buffer columns are
+sized for the port buffers that placement adds. The plan gives no tolerance. We allow 2
+points because the outline is rounded up to whole row pairs and sites, which lowers the
+start by up to 1.6 points at the tile and about 1 point at the top.
+
+Bad cases
+~~~~~~~~~
+
+``make reports-cases`` runs each script on the cases in ``tests/cases/reports``. Each case
+names the verdict line that it must cause, and passes only when that line is printed with
+the matching exit status. The run fails if any case does not behave so, or if no bad case
+was run. The IR cases are ``jq`` edits of two reports written by hand after the layout of
+``report.json``. The database cases are Python scripts that build a small block from the
+kit's LEFs at run time, in ``build/reports/cases``.
+
+===============================  ====================================================  =======
+Case                             Input                                                 Verdict
+===============================  ====================================================  =======
+``ir_good``                      the hand-written pair, 1.93% on VDD_PORT              PASS
+``ir_sum_port_over``             tile limit loosened to 1%, tile 0.95% and top 1.52%   FAIL
+``ir_sum_ground_over``           top VSS at 2.05%, over its own share too              FAIL
+``ir_check_not_run``             tile run without ``ir``                               FAIL
+``ir_check_error``               top's ``ir`` could not run                            FAIL
+``ir_net_error``                 top's VDD_PORT could not be solved                    FAIL
+``ir_net_missing``               top's VDD_PORT not analysed                           FAIL
+``ir_not_applicable``            tile's ``ir`` judged nothing                          FAIL
+``ir_figure_missing``            no ``ir_drop_pct``                                    FAIL
+``ir_figure_disagrees``          ``ir_drop_pct`` above every net item                  FAIL
+``ir_text_unread``               item text in another wording                          FAIL
+``ir_reports_swapped``           top's report given as the tile's                      FAIL
+``ir_tile_rebuilt``              tile GDS hash differs between the runs                FAIL
+``ir_tile_net_stray``            tile net that the top does not report                 FAIL
+``slvt_good_fill``               30% SLVT cells among many SLVT fill and taps          PASS
+``slvt_good_ties``               24% SLVT with the ties counted, 45% without           PASS
+``slvt_over``                    40% SLVT                                              FAIL
+``slvt_over_under_fill``         36% SLVT, 8% if LVT fill and taps were counted        FAIL
+``slvt_over_beside_macros``      top with 40% SLVT, 22% if the tiles were counted      FAIL
+``slvt_unknown_class``           a cell of class ``ENDCAP``                            FAIL
+``slvt_unknown_threshold``       a ``CORE`` master of no known threshold voltage       FAIL
+``slvt_only_fill``               fill and taps only                                    FAIL
+``slvt_missing_database``        second database missing                               FAIL
+``utilization_good_tile``        tile at 57%                                           PASS
+``utilization_good_top``         top spine at 57%, 25% of the core minus the tiles     PASS
+``utilization_start_low``        tile at 45%                                           FAIL
+``utilization_start_high``       tile at 59.5%                                         FAIL
+``utilization_top_spine_full``   top spine at 70%                                      FAIL
+``utilization_top_no_spine``     no rows between the stacks                            FAIL
+``utilization_top_one_stack``    all tiles in one stack                                FAIL
+``utilization_no_rows``          a block without rows                                  FAIL
+``utilization_unknown_class``    a cell of class ``PAD``                               FAIL
+``utilization_final_missing``    final database missing                                FAIL
+``utilization_start_missing``    top database given without its start                  FAIL
+===============================  ====================================================  =======
+
+What is not checked
+~~~~~~~~~~~~~~~~~~~
+
+- The IR sum takes each level's figures as sign-off gives them, so it is wrong when a
+  report is stale. It compares the inputs that both runs list, but it cannot tell
+  whether the top's run used the tile power that the tile's run measured.
+- The sum is read from the item text of each net, since the report gives only the worst
+  net as a figure. A new wording of that text stops the script rather than misleading it,
+  and the worst net is checked against the figure.
+- No ``report.json`` with an ``ir`` check existed when the script was written. Its two
+  base reports follow the layout of the reports that sign-off had written for other
+  checks and the wording of its ``ir`` items.
+- The SLVT share counts cells, as the plan states the limit. Area and leakage by threshold
+  voltage are not reported.
+- The start rule finds the top's spine as the rows between the two stacks of tiles. A
+  floorplan of another shape would need another rule.
+
+What was run
+~~~~~~~~~~~~
+
+``make -f scripts/reports.mk reports-cases`` ran all 34 cases: the 29 bad cases failed
+with their expected lines and the 5 good ones passed, in about 30 s. With the SLVT limit
+raised to 100%, or the IR sum limit to 3%, the runner reported the cases that then passed
+as failures of the check.
+
+``slvt-share`` and ``utilization`` were run with ``REPORT_STAGE=5_place`` on the placed
+databases of both levels. ``ir-sum`` has not been run on the design, since
+neither level has a sign-off run with its ``ir`` check yet, and the default
+``REPORT_STAGE=9_final`` fails while no level is routed.
+
+======================  ==============  ============  ===============  ============  ========
+Level                   Start (rule)    Util, placed  Row use, placed  SLVT, placed  Cells
+======================  ==============  ============  ===============  ============  ========
+``port_tile``           55.5%           56.7%         56.7%            0.05%         26,008
+``amphibole_trig``      56.9% (spine)   35.1%         57.3%            5.58%         40,644
+======================  ==============  ============  ===============  ============  ========
+
+Scan shift
+----------
+
+The flow swaps every flop for an SDFH and stitches the chains by location. We check the
+result on the routed netlists in two steps. A static trace follows every chain from its
+``scan_out`` bit back to its ``scan_in`` bit and reports its length, its inversion and its
+clock. A shift simulation in Icarus Verilog then clocks a pseudo-random pattern through
+all chains at once with the kit's cell models, and compares every scan output bit for bit
+with the pattern delayed by the traced length.
+
+The tile has 4 chains and the top 36, numbered as the plan gives them (*Scan*). A tile's
+chains leave it through the clamps, which ``scan_mode`` opens. Since SDFH has only a QN
+output, the data inverts at every flop, and a chain inverts when its flops and inverters
+together are odd in number.
+
+Running
+~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Target
+     - What it runs
+   * - ``make scan-tile``
+     - trace and shift of ``TILE_NETLIST`` (default ``build/port_tile/9_final.v``)
+   * - ``make scan-top``
+     - trace and shift of ``TOP_NETLIST`` (default ``build/amphibole_trig/9_final.v``),
+       with ``TILE_NETLIST`` supplying the ``port_tile`` module
+   * - ``make scan-cases``
+     - the good tile and the small two-level case, then every bad case, which must fail
+
+The rules are in ``tb/scan.mk``, which also runs on its own as
+``make -f tb/scan.mk scan-tile``. Each level leaves ``trace.log``, ``trace.json``,
+``bench.v``, ``cells.v``, ``compile.log`` and ``shift.log`` in ``build/scan/LEVEL``, and
+``shift.pass`` after a pass. ``SCAN_MARGIN`` (128) sets how far the run goes past the
+longest chain and ``SCAN_TIMEOUT`` (3600 s) ends a simulation that hangs, which then
+counts as a failure.
+
+Trace
+~~~~~
+
+``tb/scan/trace_chains.py`` reads the netlists, flattens the hierarchy (the top's
+``port_tile`` instances take the module from the tile netlist) and holds ``scan_en`` at 1,
+and ``scan_mode`` too at the top. It propagates those constants through the logic cells,
+using the cell functions in the kit's Verilog models. Nothing else is held. A chain that
+needs a reset or a functional input to pass is therefore reported as broken, and the
+simulation's resets can be at either level.
+
+From ``scan_out[i]`` the trace goes back through any logic cell with exactly one input
+that the output follows while the other inputs sit at their constants. These are the
+buffers and inverters, the clamp AND gates, and, for example, an XOR with ``scan_mode`` on
+its other input. Through a scan flop it goes from QN to SI. The chain must end at
+``scan_in[i]``. Each flop's clock is traced back the same way to a clock port, through
+clock gates whose ENA or SE is held at 1. A falling-edge flop, or an odd number of
+inversions on the way, puts the flop on the falling edge of that port.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Check
+     - The trace fails when
+   * - chain intact
+     - the way back stops at an undriven or tied net, an unconnected SI, a cell that the
+       held inputs do not open or a sequential cell that is not a scan flop, loops, or
+       reaches another port than ``scan_in[i]``
+   * - shift enabled
+     - a chain flop's SE is not held at 1
+   * - every flop on a chain
+     - a scan flop is on no chain or on two, a sequential cell is not a scan flop, or a
+       chain holds no flop
+   * - one clock domain
+     - a chain flop's clock does not trace to a port, or the flops of one chain sit on more
+       than one port or edge
+   * - synchronizers
+     - a chain ends on a first stage named by ``SCAN_SYNC_FIRST_STAGES`` of the flop's
+       module, or one of those patterns matches no scan flop
+
+The synchronizer patterns are read from the level's flow settings (``flow/port_tile.mk``,
+``flow/amphibole_trig.mk``) and matched as the flow matches them, by Tcl ``string match``
+against the OpenDB instance name, in which brackets carry a backslash
+(``u_power.u_input_sync.stage\[0\]$_DFF_P_``). A file without the setting stops the run.
+The trace exits with 1 when a check fails and with 2 when it cannot run, for example on a
+netlist construct that it does not read or a cell with pins and no kit model.
+
+Shift bench
+~~~~~~~~~~~
+
+``tb/scan/make_bench.py`` writes ``bench.v`` from the trace. Every clock that the chains
+use (``clk_core``, and ``clk_mgmt`` at the top) runs from one 10 ns source, which is the
+shift rate of the specification. ``scan_en`` and ``scan_mode`` are 1, the resets are held
+inactive (``rst_n``, ``rst_core_n`` and ``rst_mgmt_n`` at 1) and every other input is
+unknown. Each chain gets its own xorshift sequence. ``scan_in`` changes at the falling edge
+and ``scan_out`` is sampled just before it. After n rising edges, ``scan_out[i]`` must
+equal bit n - L of chain i's pattern, inverted when the chain inverts, where L is the
+traced length. The run lasts L_max + 128 edges, so every flop carries at least 129 bits
+that are later compared at its chain's output. After L_max edges, and again at the end,
+the QN of every scan flop must be 0 or 1. The run prints ``SCAN PASS`` only when every
+compare was made and none failed, and stops after 20 failures.
+
+The kit has Verilog models only for its RVT cells at TT (``_R``), and the netlists use the
+``_L`` and ``_SL`` flavours. ``cells.v`` is a thin mapping from each cell in the netlists
+to the ``_R`` model of the same name, which has the same function. The mapping adds 100
+ps to every flop output because the clock tree has no delay in this simulation, and a
+flop output that changed in the same time step would race the next flop's clock through
+the tree's buffers. Cells without pins and without a model (``TAPCELL_ASAP7_75t_L``) get
+an empty module. Icarus ignores the models' specify blocks, so no timing check is made,
+and it prints a "sorry" for each edge-sensitive ``ifnone`` path of the flop models.
+
+Bad cases
+~~~~~~~~~
+
+``tests/cases/scan/cases.txt`` lists the bad cases. ``tests/cases/scan/break_chain.py``
+puts each fault into copies of a good level's netlists at run time. The trace must then
+print a ``FAIL`` line with the expected text, and the shift bench of the good level, run on
+the faulty netlists, must end in ``SCAN FAIL``. The base ``small`` is
+``tests/cases/scan/small_top.v``, a hand-written top with two small tiles, clamps, tile
+clock gates, an XOR opened by ``scan_mode`` and a ``clk_mgmt`` chain through a
+synchronizer. Its synchronizer setting is in ``tests/cases/scan/small.mk``. A case
+changes the flop's module, so a fault in a tile appears in every tile.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 42 20 20
+
+   * - Case
+     - Fault
+     - Trace
+     - Shift
+   * - ``tile_cut``
+     - SI of the middle flop of tile chain 1 unconnected
+     - chain broken
+     - fails
+   * - ``tile_swap``
+     - SI of the middle flops of tile chains 1 and 2 exchanged
+     - wrong ``scan_in``
+     - fails
+   * - ``small_cut``
+     - one SI unconnected in a tile
+     - chain broken
+     - fails
+   * - ``small_swap``
+     - SI of flops on two chains of a tile exchanged
+     - wrong ``scan_in``
+     - fails
+   * - ``small_loop``
+     - SI of the first and last flop of one chain exchanged, which leaves a loop
+     - flops on no chain
+     - fails
+   * - ``small_clamp``
+     - a clamp enabled by the power controller alone
+     - chain broken
+     - fails
+   * - ``small_gate``
+     - a tile clock gate's SE on a functional net
+     - clock not traced
+     - fails
+   * - ``small_enable``
+     - a top flop's SE on a functional net
+     - SE not held
+     - fails
+   * - ``small_mixed``
+     - one flop of a ``clk_core`` chain on ``clk_mgmt``
+     - mixed domains
+     - not run
+   * - ``small_sync_end``
+     - a synchronizer's first stage moved to the end of its chain
+     - synchronizer at the end
+     - not run
+
+The last two still shift correctly in the bench, which clocks both domains from one
+source, so only the trace can see them.
+
+Results
+~~~~~~~
+
+The routed netlists (``9_final.v``) of neither level existed when these scripts were
+written, so they have not been run on them. They were run on the tile netlist written
+from the tile's scan-stitched database (``6_scan.odb``) of an earlier RTL, and on the
+placed top with its own flops chained by a throwaway script in the build folder, to size
+the top's run. The flow's stitch of the top was not available. Times are wall clock on
+one core of a machine that was running other jobs. With the machine quieter, the tile's
+shift took 60 s.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Chains
+     - Scan flops
+     - Longest
+     - Trace
+     - Compile
+     - Shift
+     - Result
+   * - tile, ``6_scan``
+     - 4
+     - 5,559
+     - 1,390
+     - 3.5 s
+     - 7 s
+     - 86 s
+     - pass
+   * - top, placed, chained for sizing
+     - 36
+     - 48,888
+     - 1,390
+     - 13 s
+     - 56 s
+     - 16 min
+     - pass
+   * - ``scan-cases``
+     - 10 cases
+     -
+     -
+     -
+     -
+     -
+     - all fail as expected
+
+Note that the placed top as the flow leaves it (before its own stitch) fails the trace,
+as it should. Chains 32 to 35 stop at their tie cells and the top's 4,416 flops are on no
+chain, while all 32 tile chains pass through the clamps.
+
+Not covered
+~~~~~~~~~~~
+
+* Shift timing. The clock tree has no delay here and flop outputs a fixed 100 ps, so hold
+  and setup at 100 MHz rest on the sign-off timing of mode ``scan_shift``.
+* Capture. No capture cycle is run, and there are no test patterns or fault coverage.
+* The kit models are RVT at TT and stand in for LVT and SLVT by function only.
+* A chain that mixes clocks, or ends on a synchronizer's first stage, is seen by the trace
+  alone, since both clocks run in phase in the bench.
+* The trace treats a logic cell as open only when its other inputs are held constants, so
+  a chain through a gate whose side input merely happens to be at the right value in the
+  bench is reported as broken. This is on purpose.
+* The top bench takes about 17 minutes and 2.8 GB, and its compiled model most of a
+  gigabyte, so ``scan-top`` is a sign-off run and not a CI one. ``scan-cases`` needs a
+  stitched tile netlist and takes about 3 minutes, most of it in the two tile cases.

@@ -1,0 +1,9 @@
+# expect: PASS utilization: start within 57% +- 2 points
+# Netlist cells for 57% of a 10.8 x 5.4 um core, with taps beside them.
+from small_block import SmallBlock, output
+
+block = SmallBlock("port_tile", 10.8, 5.4)
+block.rows()
+block.cells_for("BUFx2_ASAP7_75t_L", 0.57 * 10.8 * 5.4)
+block.cells("TAPCELL_ASAP7_75t_L", 40)
+block.write(output())
