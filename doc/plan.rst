@@ -346,15 +346,17 @@ The first estimate is 27,000 cells of about 0.16 um2 on average, 4,300 um2 of ce
 7,544, so h = 38.8 um and the length is 194 um. Rounded to whole rows of 0.27 um this is
 144 rows.
 
-=====================  =============  ==========  =============  =============
-Tile outline           Cell area      Core        Utilization    Source
-=====================  =============  ==========  =============  =============
-first estimate         4,300 um2      39 x 195    57%            planning estimate
-first synthesis        not yet run    not yet     not yet        synthesis
-=====================  =============  ==========  =============  =============
+=====================  =============  ===============  =============  =====================
+Tile outline           Cell area      Core (um)        Utilization    Source
+=====================  =============  ===============  =============  =====================
+first estimate         4,300 um2      39 x 195         57%            planning estimate
+at RTL freeze          4,149 um2      38.34 x 194.94   55.8%          floorplan, run r5
+=====================  =============  ===============  =============  =====================
 
-The first synthesis sets the real outline, and the die below follows it. The tile's core
-margins add about 2 um to its length and 1 um to its height.
+The floorplan sizes the core for 57% of the synthesized cells with their taps and port
+buffers, then rounds the height up to whole row pairs and the length to whole sites, which
+leaves 55.8%. The tile's core margins add 2.16 um to its length and 1.08 um to its height,
+so the tile is 197.10 x 39.42 um.
 
 Die
 ~~~
@@ -382,7 +384,12 @@ channels, 3 x 1.08 between tiles                            3.2
 spine                                       31
 die edge, top and bottom                                    1.3
 **die (first estimate)**                    **about 430**   **about 160**
+**die at RTL freeze**                       **459.216**     **172.800**
 ==========================================  ==============  ==============
+
+At RTL freeze the top's own cells are about 5,030 um2 after synthesis, more than twice the
+estimate, and the spine is 51.84 um wide with tile channels of 3.78 um. The floorplan then
+reads 51.8% of its rows in use, and 56.9% of the spine's rows before the taps (run r5).
 
 Every channel stays well within the 10 um allowed. The top owns M1 to M7 outside the tiles
 and M8 and M9 everywhere.
@@ -498,5 +505,14 @@ to the value whose tile comes nearest 27,000 placed cells.
 PATTERNS    Placed cells per tile     Source
 ==========  ========================  =============
 8           27,000                    planning estimate
-chosen      not yet run               synthesis
+8           26,008                    placement, run r5
 ==========  ========================  =============
+
+RTL freeze
+----------
+
+The RTL of both levels is frozen at ``PATTERNS`` = 8 with the outlines above: a tile of
+197.10 x 39.42 um and a die of 459.216 x 172.800 um. The last change before the freeze
+moved the tile's register read-back onto the registered request address (run r4 and
+*Port tile design*, Register port). From here an RTL change needs a reason from a report,
+a review or a failing test, and is recorded with it.

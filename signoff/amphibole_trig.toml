@@ -62,3 +62,9 @@ input_ns = [0.0, 1.6]
 output_ns = [0.0, 1.6]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 4.0
+
+[[inserted]]
+hold = { scan_en = 0, scan_mode = 0 }
+ports = ["scan_in[32]", "scan_in[33]", "scan_in[34]", "scan_in[35]", "scan_out[32]", "scan_out[33]", "scan_out[34]", "scan_out[35]"]
+stage = "layout"
+reason = "the flow swaps the top's flops for their scan twins after the floorplan and stitches its own four chains after placement; the tiles' chains pass through as the RTL wires them"

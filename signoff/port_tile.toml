@@ -47,3 +47,14 @@ driver = "BUFx4_ASAP7_75t_R"
 name = ["scan_out*"]
 output_pct = [0, 30]
 load_ff = 2.2
+
+[[allow]]
+what = "unread_input"
+names = ["mac_tuser[40]", "mac_tuser[41]", "mac_tuser[42]", "mac_tuser[43]", "mac_tuser[44]", "mac_tuser[45]", "mac_tuser[46]", "mac_tuser[47]"]
+reason = "the specification uses tuser[39:0] only, the MAC's timestamp; bits 47 to 40 are the MAC's and carry nothing for the trigger"
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the flow swaps every flop for its scan twin after the floorplan and stitches the chains after placement"
