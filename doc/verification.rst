@@ -1560,3 +1560,138 @@ Not covered
 * The top bench takes about 17 minutes and 2.8 GB, and its compiled model most of a
   gigabyte, so ``scan-top`` is a sign-off run and not a CI one. ``scan-cases`` needs a
   stitched tile netlist and takes about 3 minutes, most of it in the two tile cases.
+
+Flat timing across the hierarchy
+--------------------------------
+
+Sign-off times the top against the tile's Liberty views, so a path that starts or ends
+inside a tile is seen there only through the view's arcs. The flat runs time the whole chip
+at once in OpenSTA. The top's netlist is linked with each of the eight ``port_tile``
+instances bound to the tile's own netlist, the top's SPEF is read at the top and the
+tile's SPEF once into each instance, and the top's constraints of the mode are applied.
+The tile's registers are then clocked by ``clk_core`` through the top's tree and the tile
+clock gates, as on silicon, and the tile's own SDC is not read.
+
+``make flat-timing`` runs every top mode (``func``, ``port_off``, ``scan_shift``) at SS and FF.
+That is six OpenSTA processes, at most three at a time. ``scripts/flat_check.tcl`` then
+prints the setup and hold WNS, TNS and violating endpoint count of each run, with its worst
+paths. Negative slack in any mode and at either corner fails the target, after the table
+is printed. Each run leaves these files in ``build/flat/MODE_CORNER/``:
+
+======================  ======================================================
+File                    Contents
+======================  ======================================================
+``summary.txt``         the figures that the check reads
+``setup_paths.rpt``     the five worst setup paths, clock expanded
+``hold_paths.rpt``      the five worst hold paths, clock expanded
+``port_registers.txt``  clock arrival at each port register (``func`` only)
+``sta.log``             the OpenSTA session, with the time of each step
+======================  ======================================================
+
+Inputs
+~~~~~~
+
+Every input is a make variable, so the runs can be pointed at any pair of databases.
+
+=====================  ========================================
+Variable               Default
+=====================  ========================================
+``FLAT_TILE_NETLIST``  ``build/port_tile/9_final.v``
+``FLAT_TILE_SPEF``     ``build/port_tile/9_final.spef``
+``FLAT_TOP_NETLIST``   ``build/amphibole_trig/9_final.v``
+``FLAT_TOP_SPEF``      ``build/amphibole_trig/9_final.spef``
+``FLAT_SDC_DIR``       ``constraints/amphibole_trig``
+``FLAT_NO_SPEF``       0
+=====================  ========================================
+
+The Liberty is the kit's NLDM set of the corner (``KIT_LIBS_SS`` or ``KIT_LIBS_FF``),
+unpacked into ``build/flat/lib``. The 5% derate on cells and nets is set as the flow sets
+it, and the clocks are propagated. The SDC's port budgets are placed on the propagated
+tree as in the final stage. Note that in a flat run the mean arrival behind
+``at_mean_arrival`` is taken over every register of the chip, the tiles' included.
+
+The top's SPEF is read before the tiles' because OpenSTA joins the two parts of each
+boundary net only in that order. The other way round, the tile's part of every boundary
+net is dropped, and the annotation check below fails on thousands of partly annotated
+drivers.
+
+What stops a run
+~~~~~~~~~~~~~~~~
+
+Every warning or error that OpenSTA prints while it reads Liberty, netlists, SPEF and SDC
+fails the run. The one exception is the black boxes that taps and fill cells become, since
+they have no Liberty and no pins. A run also fails when:
+
+* a netlist, Liberty file, SPEF or SDC is missing, or no SPEF is named
+* an instance other than a tap or fill cell has no model, or the number of ``port_tile``
+  instances linked to the tile's module is not eight
+* a driver with loads has no parasitics or is only partly annotated (drivers without a
+  load, such as unused input bits, are counted and left alone)
+* ``check_setup`` finds an unclocked register or a combinational loop
+* an endpoint has no timing check, unless it is held constant, drives nothing, or is the D
+  pin of a scan flop whose scan enable is held at 1 (every scan flop in ``scan_shift``,
+  where the Liberty's conditions switch the D checks off)
+* no setup or no hold path is timed
+
+``flat_check.tcl`` reads only lines of a known form, needs the ``end`` line that closes each
+report, and fails on anything else.
+
+Port register clocks
+~~~~~~~~~~~~~~~~~~~~
+
+The MAC budgets count from the mean ``clk_core`` arrival at the port registers. These are
+found by tracing each of the top's ``mac<p>_*`` inputs forward to the first flops, which
+are the tile's MAC input registers (186 in each tile) and the port's in-frame flag
+(``u_frame_<p>``) in the top. ``make port-skew`` takes the ``func`` runs at SS and FF and
+reads the rising ``clk_core`` arrival at each port register's clock pin, with the derate
+removed. It prints the minimum, maximum and mean for each port, the tile and flag means,
+and the skew over all port registers. The means over all top and all tile registers and
+the worst MAC input setup and hold slack are printed beside them for comparison.
+
+The rule is that every port register must lie within 30 ps of the mean over all port
+registers, at each corner, because the tile's MAC budgets carry 30 ps of register balance
+(plan, Tile boundary). The check also fails when a port has no tile register or no flag,
+or when the ports differ in their register counts, since every tile is the same netlist.
+The clock gate of the tile's pin registers is also reached from ``mac<p>_tvalid``. It is
+listed but not counted as a port register. The arrival includes the delay of the port's
+driving cell, which is the same for every register.
+
+Bad cases
+~~~~~~~~~
+
+``make flat-cases`` first runs a small design of two tiles (``tests/cases/flat``), which
+must pass both targets. Its parasitics are written into the build folder by
+``spef.tcl``, in the extractor's format. Each bad case then edits one input or one report
+of that design and must fail with its own message. The cases cover a missing SPEF or netlist, no SPEF
+named, a tile module that does not link, a cell without Liberty, a tile pin that the
+module lacks, a SPEF with a stale name, a net or a load pin left out of a SPEF, a SPEF
+cut short, the wrong tile count, an SDC that names a missing port, inputs without an
+input delay, an output without an output delay, an unclocked register, a setup
+violation, and reports with an unparsed line, without ``end``, without a key, with
+negative hold or missing altogether. For the port registers they cover a register 45 ps
+later than the others, a missing flag, unequal register counts and an unparsed line.
+
+Clock gates in scan_shift
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+In ``scan_shift`` the case analysis holds the SE pin of every ICG at 1. OpenSTA (3.1.0)
+then switches off the ICG's rising CLK to GCLK arc of the kit's ICGx1 and passes only the
+falling one, so a rising-edge register behind a clock gate gets no launching edge. Every
+tile register sits behind the tile clock gate in the top, so no shift path inside a tile
+is timed, and the SI pins behind them are left without a check. The flat ``scan_shift``
+runs therefore fail on those endpoints. On the tile's clock tree database (``7_cts.odb``)
+timed alone in its own ``scan_shift`` mode, 5,369 of its 5,445 registers launch nothing
+for the same reason.
+
+What is not covered
+~~~~~~~~~~~~~~~~~~~
+
+* One extraction corner is read at both SS and FF, as in the final stage, so the FF runs
+  use the same wire RC as the SS runs.
+* Crosstalk delay is not analysed. OpenSTA folds coupling capacitance to ground.
+* The flat result is not compared with the tile's Liberty views, which sign-off uses.
+* In ``port_off`` the SDC stops only the tile outputs at the clamps, so the paths inside
+  the tiles are timed as in ``func`` although the tiles are unpowered in that mode.
+* ``FLAT_NO_SPEF=1`` is for trying the scripts on placed netlists before routing (``make
+  flat-dev-netlists`` writes them from ``5_place.odb``). Every report of such a run says
+  that it read no parasitics, and its figures are not a result.
