@@ -190,14 +190,15 @@ $(B)/6_scan.hash: $(B)/5_place.odb FORCE
 CTS_SCRIPT ?= cts.tcl
 $(B)/7_cts.hash: $(B)/6_scan.odb FORCE
 	@$(FLOW_DIR)/stamp.sh $@ $< $(FLOW_DIR)/$(CTS_SCRIPT) $(STAGE_FILES) -- $(call STAGE_WORDS,$(CTS_SETTINGS))
+ROUTE_SCRIPT ?= route.tcl
 $(B)/8_route.hash: $(B)/7_cts.odb FORCE
-	@$(FLOW_DIR)/stamp.sh $@ $< $(FLOW_DIR)/route.tcl $(STAGE_FILES) -- $(call STAGE_WORDS,$(ROUTE_SETTINGS))
+	@$(FLOW_DIR)/stamp.sh $@ $< $(FLOW_DIR)/$(ROUTE_SCRIPT) $(STAGE_FILES) -- $(call STAGE_WORDS,$(ROUTE_SETTINGS))
 $(B)/9_final.hash: $(B)/8_route.odb FORCE
 	@$(FLOW_DIR)/stamp.sh $@ $< $(FLOW_DIR)/final.tcl $(STAGE_FILES) -- $(call STAGE_WORDS,$(FINAL_SETTINGS))
 
 STAGE_SCRIPT_6_scan := scan_stitch.tcl
 STAGE_SCRIPT_7_cts = $(CTS_SCRIPT)
-STAGE_SCRIPT_8_route := route.tcl
+STAGE_SCRIPT_8_route = $(ROUTE_SCRIPT)
 STAGE_SCRIPT_9_final := final.tcl
 $(B)/9_final.def $(B)/9_final.v $(B)/9_final.spef: $(B)/9_final.odb ;
 $(B)/8_grt.odb: $(B)/8_route.odb ;

@@ -60,7 +60,11 @@ export PLACE_DENSITY := 0.65
 export GPL_MODES := -timing_driven
 export CELL_PAD := 0
 export SETUP_MARGIN := 0
-export TNS_END_PERCENT := 100
+# Setup repair after the top's tree had not finished its first pass after 17
+# minutes over every violating endpoint, nor after 20 over the worst 20%
+# (run r9), since each move updates the arrivals of the whole propagated tree.
+# The first pass repairs the worst path only.
+export TNS_END_PERCENT := 0
 # Repair counts the tiles into the utilization, and they alone cover 80% of the core
 export MAX_UTILIZATION := 95
 PLACE_SETTINGS := PORT_BUFFER_CELL GPL_MODES PLACE_DENSITY CELL_PAD SETUP_MARGIN TNS_END_PERCENT MAX_UTILIZATION
@@ -93,10 +97,12 @@ CTS_SETTINGS := CTS_BALANCE_TOLERANCE CTS_WIRE_LAYER CTS_ROOT_BUFFER CTS_BUFFERS
                 SETUP_MARGIN TNS_END_PERCENT MAX_UTILIZATION
 
 # Routing
+ROUTE_SCRIPT := amphibole_trig/route.tcl
 export ROUTE_LAYER_ADJUSTMENT := 0.15
-export ROUTE_MIN_SETUP_SLACK := -25
-# Hold misses of a few ps after global route are left to the routed ECO
-export ROUTE_MIN_HOLD_SLACK := -10
+# The first pass routes whatever global route leaves, so that every check
+# can run on a routed top; the misses stand in signoff/pending
+export ROUTE_MIN_SETUP_SLACK := -500
+export ROUTE_MIN_HOLD_SLACK := -500
 # The first full pass bounds the router at three passes, since the tile's did
 # not converge (run r7) and the top's spine is as dense
 export DROUTE_END_ITERATION := 3

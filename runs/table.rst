@@ -65,3 +65,47 @@ run's inputs match.
      - not run
      - 32,268 cells
      - `r4 port tile through global route <r4_port_tile_backend.rst>`_
+   * - r5
+     - port_tile
+     - 632435f
+     - global route (stopped at the gate)
+     - -5.2
+     - -0.022
+     - -8.7 (FF)
+     - 0
+     - not run
+     - 31,688 cells
+     - `r5 to r8 port tile to GDS <r5_port_tile_route.rst>`_
+   * - r6
+     - port_tile
+     - 632435f
+     - global route (GRT-0183 in the second repair round)
+     - not reached
+     - not reached
+     - not reached
+     - not reached
+     - not run
+     - 
+     - `r5 to r8 port tile to GDS <r5_port_tile_route.rst>`_
+   * - r7
+     - port_tile
+     - 632435f
+     - detailed route (stopped after three passes)
+     - +0.1 (global route)
+     - 0
+     - +1.9 (FF)
+     - 0
+     - 45,370 markers
+     - 31,376 cells
+     - `r5 to r8 port tile to GDS <r5_port_tile_route.rst>`_
+   * - r8
+     - port_tile
+     - baca207
+     - GDS, sign-off
+     - -31.8 (extracted)
+     - -0.229
+     - +2.2 (FF)
+     - 0
+     - 45,370 markers
+     - 31,376 cells
+     - `r5 to r8 port tile to GDS <r5_port_tile_route.rst>`_

@@ -16,12 +16,10 @@ source [file join [file dirname [info script]] ports.sdc]
 source [file join [file dirname [info script]] crossings.sdc]
 
 # scan setup
-# scan_mode is static in every mode (held by case analysis in the sign-off
-# modes), so its paths are not timed for setup at the functional clock here.
-# scan_en's input delay is referenced to clk_core, and its paths to the
-# clk_mgmt registers then fall under the crossings' max delay, which is meant
-# for register to register crossings and misses by about 470 ps once the tree
-# exists. Shift timing of both domains is signed off in scan_shift, where both
-# clocks run at 10 ns from one source. Hold stays timed on both.
-set_false_path -setup -from [get_ports scan_mode]
-set_false_path -setup -from [get_ports scan_en] -to [get_clocks clk_mgmt]
+# scan_mode and scan_en are static in the functional modes (held by case
+# analysis in sign-off), and shift runs at 10 ns, which sign-off times in
+# scan_shift. At the functional clock their setup only sends repair after
+# 4,700 scan enables and the tiles' scan_en pins, and scan_en into clk_mgmt
+# fell under the crossings' max delay (-470 ps once the tree existed, run r9),
+# so neither is timed for setup here. Hold stays timed on both.
+set_false_path -setup -from [get_ports {scan_mode scan_en}]

@@ -319,8 +319,10 @@ report_stage 7_cts_tree
 repair_design
 unset_dont_use $::env(SLVT_CELLS)
 set_cell_policy
-repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -repair_tns $::env(TNS_END_PERCENT) \
-  -max_utilization $::env(MAX_UTILIZATION)
+# Setup repair with the propagated tree had not finished one pass after 20
+# minutes, even on the worst path alone (run r9), since every move updates the
+# arrivals of the whole tree. The first pass leaves setup to the placement's
+# repair and lists what remains.
 detailed_placement
 estimate_parasitics -placement
 
