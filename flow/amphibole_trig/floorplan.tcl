@@ -63,11 +63,13 @@ puts [format "top die %.3f x %.3f um, spine %.3f um, tile channel %.3f um, top c
 set left_x [expr {$core_x + $column + $halo_x}]
 set spine_x [expr {$left_x + $tile_width + $halo_x}]
 set right_x [expr {$spine_x + $spine + $halo_x}]
-set stack_top [expr {$margin_y + $band + $stack_height}]
+# The bottom tile starts on the 2.16 um grid from the die's origin, where the
+# M4 tracks start, or every tile pin falls between two tracks (DRT-0073, run r9)
+set stack_bottom [snap_up [expr {$margin_y + $band}] $grid_y]
 for {set index 0} {$index < 8} {incr index} {
   set inst [lindex $tiles $index]
   set slot [expr {$index % 4}]
-  set y [expr {$stack_top - $slot * $tile_pitch - $tile_height}]
+  set y [expr {$stack_bottom + (3 - $slot) * $tile_pitch}]
   if {$index < 4} {
     place_macro -macro_name [$inst getName] -location [list $left_x $y] -orientation R0 -exact
   } else {
