@@ -109,3 +109,14 @@ run's inputs match.
      - 45,370 markers
      - 31,376 cells
      - `r5 to r8 port tile to GDS <r5_port_tile_route.rst>`_
+   * - r9
+     - amphibole_trig
+     - 1413b69
+     - GDS, sign-off
+     - -152.9 (extracted)
+     - see sign-off
+     - +3.1 (FF)
+     - 0
+     - 102 markers
+     - 41,054 cells
+     - `r9 top to GDS <r9_amphibole_trig_route.rst>`_

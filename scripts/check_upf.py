@@ -587,6 +587,19 @@ def main():
             for index in indexes:
                 loads[netlist.find((name, index))].append(("port", name if index is None else f"{name}[{index}]"))
 
+    # The enable may reach a clamp through the buffers that repair adds
+    buffered = {}
+    for cell, (master, pins) in netlist.cells.items():
+        if re.match(r"BUFx", master) and pins.get("A") and pins.get("Y"):
+            buffered[netlist.find(pins["Y"][0])] = netlist.find(pins["A"][0])
+
+    def source(bit):
+        seen = set()
+        while bit in buffered and bit not in seen:
+            seen.add(bit)
+            bit = buffered[bit]
+        return bit
+
     checked = 0
     unloaded = []
     seen_ports = set()
@@ -619,7 +632,7 @@ def main():
                     faults.append(f"clamp {cell} of {port} is in {domain_of(cell)}")
                 others = [p for p, d in directions[master].items() if d == "input" and p != input_pin]
                 other_bits = [netlist.find(b) for p in others for b in cell_pins.get(p, [])]
-                if other_bits != [enable]:
+                if [source(b) for b in other_bits] != [source(enable)]:
                     faults.append(f"{port} reaches {cell}/{input_pin}, whose other input is "
                                   f"{' '.join(bit_name(b) for b in other_bits) or 'open'}, not {signal}")
                 if instance_map and instance_map.get(port) != cell:
