@@ -62,6 +62,13 @@ pdn: $(B)/3_pdn.odb
 gpl: $(B)/4_gpl.odb
 place: $(B)/5_place.odb
 
+# The views come from the routed block, or from an earlier stage where a run
+# stops there (CI: VIEW_STAGE=5_place) or the top starts early (8_grt, with
+# VIEW_DIR set apart so that the routed views keep their own folder)
+VIEW_STAGE ?= 9_final
+VIEW_DIR ?= $(B)/views
+export VIEW_STAGE VIEW_DIR
+
 $(B) $(B)/lib $(VIEW_DIR):
 	mkdir -p $@
 
@@ -109,12 +116,6 @@ $(B)/%.odb: $(B)/%.hash $(LIBS_SS) $(LIBS_FF)
 VIEWS := $(VIEW_DIR)/$(TOP).lef $(VIEW_DIR)/$(TOP)_ss.lib $(VIEW_DIR)/$(TOP)_ff.lib $(VIEW_DIR)/$(TOP)_tt.lib
 views: $(VIEWS)
 
-# The views come from the routed block, or from an earlier stage where a run
-# stops there (CI: VIEW_STAGE=5_place) or the top starts early (8_grt, with
-# VIEW_DIR set apart so that the routed views keep their own folder)
-VIEW_STAGE ?= 9_final
-VIEW_DIR ?= $(B)/views
-export VIEW_STAGE VIEW_DIR
 VIEW_INPUTS := $(B)/$(VIEW_STAGE).odb $(if $(filter 9_final,$(VIEW_STAGE)),$(B)/9_final.spef)
 $(VIEW_DIR)/views.hash: $(VIEW_INPUTS) FORCE | $(VIEW_DIR)
 	@$(FLOW_DIR)/stamp.sh $@ $(VIEW_INPUTS) $(FLOW_DIR)/views.tcl $(VIEW_SDC) $(STAGE_FILES) -- \
