@@ -104,12 +104,6 @@ from = ["u_request_fifo.words"]
 to = ["cfg_req_addr", "cfg_req_wdata", "cfg_req_write", "response_word", "u_router.target_tile"]
 reason = "FIFO words, read only once the synchronized write pointer shows them"
 
-[[crossing]]
-scheme = "other"
-from = ["u_tile_*.scan_out"]
-to = ["scan_out"]
-reason = "the tiles' chains reach the scan outputs, which carry data only in scan_shift, where both clocks run at 10 ns from one source"
-
 [[allow]]
 what = "unread_input"
 names = ["mgmt_req_tdata[40]", "mgmt_req_tdata[41]", "mgmt_req_tdata[42]", "mgmt_req_tdata[43]", "mgmt_req_tdata[44]", "mgmt_req_tdata[45]", "mgmt_req_tdata[46]", "mgmt_req_tdata[47]", "mgmt_req_tdata[48]", "mgmt_req_tdata[49]", "mgmt_req_tdata[50]", "mgmt_req_tdata[51]", "mgmt_req_tlast"]
