@@ -32,7 +32,35 @@ run started before ``signoff/pending`` existed, which is why it says FAIL and no
 Top (r9)
 --------
 
-TOP_SIGNOFF_TEXT
+The run started at 19:11 and had reported the checks below when this record was written
+(19:56). DRC, mutants, clocks, the SDC checks, levels and the record had not reported
+yet, so they are neither listed here nor in ``signoff/pending``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - lock, placement, size, design, structure, equiv, grid, parasitics, corners,
+       macros, bench, rtl, power, coverage
+     - pass
+   * - slack
+     - setup at SS -152.9 ps on 2,146 endpoints in ``func`` and ``port_off``; hold passes
+       at every corner (+2.6 ps at SS)
+   * - electrical
+     - a clock wire buffer's input at 439 ps of slew, and one tile gate's SE at 328 ps
+   * - crossings
+     - the entry for the tiles' scan outputs matched nothing with the routed views (the
+       other ten pass); it was taken out of the configuration after this run
+   * - lvs
+     - the GDS places the eight tiles away from their database places, so no connection
+       was traced
+   * - routing
+     - 96 router markers on ten rules (51 of them M2 end-of-line keep-outs) and 15 shorts
+   * - gatesim
+     - 12 of 24 runs fail on the final netlist on an assertion in tile 6's flow tracker
+   * - ir
+     - VDD 4.46% and VSS 2.78% against 1.8%; VDD_PORT passes
 
 Own checks
 ----------
@@ -72,7 +100,7 @@ Own checks
      - pass: starts at 55.5% (tile) and 56.8% (spine), within 57% +- 2 points
    * - ``ir-sum``
      - both report.json
-     - IR_SUM_TEXT
+     - not run: the top's report.json is written only at the end of its run
    * - ``flat-timing``, ``port-skew``
      - both 9_final.v and SPEF
      - fail: ``func`` and ``port_off`` match sign-off (setup -152.9 ps at SS, hold +2.6 ps
