@@ -8,14 +8,17 @@ FLOW_DIR := flow
 export FLOW_DIR
 TILE_BUILD_DIR ?= build/port_tile
 # The top reads the tile's views from TILE_VIEW_DIR, built from TILE_VIEW_STAGE.
-# For now these are the early views of the tile after global route, since its
-# detailed route does not converge yet; the routed views in views/ are the
-# hand-off views that sign-off reads.
-TILE_VIEW_STAGE ?= 8_grt
-TILE_VIEW_DIR ?= $(TILE_BUILD_DIR)/views_early
+# These are the routed views that sign-off reads too, since a top balanced to
+# the global-route views was 27 ps off the routed tile's insertion (run r9).
+TILE_VIEW_STAGE ?= 9_final
+TILE_VIEW_DIR ?= $(TILE_BUILD_DIR)/views
 TILE_DESIGN_JSON ?= designs/port_tile.json
 TILE_SDC_DIR ?= constraints/port_tile
 TOP_BUILD_DIR ?= build/amphibole_trig
+# The top's last stage is its routed ECO, whose database the GDS, the sign-off
+# and the own checks read; the tile ends with its final stage.
+TOP_FINAL_STAGE := 10_eco
+FINAL_STAGE ?= 9_final
 
 include $(FLOW_DIR)/config.mk
 include $(FLOW_DIR)/$(LEVEL).mk
@@ -81,7 +84,8 @@ $(B)/lib/%.lib: $(NLDM_DIR)/%.lib | $(B)/lib
 # Stage inputs by content
 # Every SDC of the level counts, since the flow's SDC sources the others
 SDC_INPUTS := $(sort $(wildcard $(SDC_DIR)/*.sdc)) /opt/signoff/sdc.tcl
-STAGE_FILES := $(FLOW_DIR)/common.tcl $(FLOW_DIR)/checks.tcl $(SDC_INPUTS) $(EXTRA_LEFS) $(EXTRA_LIBS_SS) $(EXTRA_LIBS_FF)
+STAGE_FILES := $(FLOW_DIR)/common.tcl $(FLOW_DIR)/checks.tcl $(SDC_INPUTS) $(EXTRA_LEFS) $(EXTRA_LIBS_SS) $(EXTRA_LIBS_FF) \
+               $(LEVEL_STAGE_FILES)
 STAGE_WORDS = '$(TOOL_VERSIONS)' $(foreach v,$(COMMON_SETTINGS) $(1),'$(v)=$($(v))')
 COMMON_SETTINGS := TOP LEVEL TECH_LEF CELL_LEFS KIT_LIBS_SS KIT_LIBS_FF PLACE_DONT_USE SLVT_CELLS OCV_DERATE \
                    SIGNAL_LAYERS CLOCK_LAYERS POWER_NETS GROUND_NETS SITE TAP_CELL TIE_HI TIE_LO
@@ -178,12 +182,13 @@ ci:
 	sh scripts/ci.sh
 
 # Back end: scan chains, clock tree, routing, fill and GDS
-.PHONY: scan cts route final gds backend
+.PHONY: scan cts route final eco gds backend
 scan: $(B)/6_scan.odb
 cts: $(B)/7_cts.odb
 route: $(B)/8_route.odb
 final: $(B)/9_final.odb
-gds: $(B)/9_final.gds
+eco: $(B)/10_eco.odb
+gds: $(B)/$(FINAL_STAGE).gds
 backend: gds
 
 $(B)/6_scan.hash: $(B)/5_place.odb FORCE
@@ -196,29 +201,35 @@ $(B)/8_route.hash: $(B)/7_cts.odb FORCE
 	@$(FLOW_DIR)/stamp.sh $@ $< $(FLOW_DIR)/$(ROUTE_SCRIPT) $(STAGE_FILES) -- $(call STAGE_WORDS,$(ROUTE_SETTINGS))
 $(B)/9_final.hash: $(B)/8_route.odb FORCE
 	@$(FLOW_DIR)/stamp.sh $@ $< $(FLOW_DIR)/final.tcl $(STAGE_FILES) -- $(call STAGE_WORDS,$(FINAL_SETTINGS))
+$(B)/10_eco.hash: $(B)/9_final.odb FORCE
+	@$(FLOW_DIR)/stamp.sh $@ $< $(B)/9_final.spef $(FLOW_DIR)/$(ECO_SCRIPT) $(STAGE_FILES) -- $(call STAGE_WORDS,$(ECO_SETTINGS))
 
 STAGE_SCRIPT_6_scan := scan_stitch.tcl
 STAGE_SCRIPT_7_cts = $(CTS_SCRIPT)
 STAGE_SCRIPT_8_route = $(ROUTE_SCRIPT)
 STAGE_SCRIPT_9_final := final.tcl
+STAGE_SCRIPT_10_eco = $(ECO_SCRIPT)
 $(B)/9_final.def $(B)/9_final.v $(B)/9_final.spef: $(B)/9_final.odb ;
+$(B)/10_eco.def $(B)/10_eco.v $(B)/10_eco.spef: $(B)/10_eco.odb ;
 $(B)/8_grt.odb: $(B)/8_route.odb ;
 
 # save_image needs no display
-$(B)/9_final.odb: export QT_QPA_PLATFORM := offscreen
+$(B)/9_final.odb $(B)/10_eco.odb: export QT_QPA_PLATFORM := offscreen
 
 # The platform's layer map with every LEF by absolute path, since KLayout
-# otherwise looks for them beside the DEF and drops the vias with a warning
-KLAYOUT_LEFS := $(foreach lef,$(TECH_LEF) $(CELL_LEFS),<lef-files>$(abspath $(lef))</lef-files>)
-$(B)/klayout.lyt: $(PLATFORM_DIR)/KLayout/asap7.lyt | $(B)
+# otherwise looks for them beside the DEF and drops the vias with a warning.
+# The tile's LEF gives its size, without which a mirrored tile lands one
+# tile width off its place (run r9).
+KLAYOUT_LEFS := $(foreach lef,$(TECH_LEF) $(CELL_LEFS) $(EXTRA_LEFS),<lef-files>$(abspath $(lef))</lef-files>)
+$(B)/klayout.lyt: $(PLATFORM_DIR)/KLayout/asap7.lyt $(EXTRA_LEFS) | $(B)
 	sed 's|<lef-files>.*</lef-files>|$(KLAYOUT_LEFS)|' $< > $@
 
-$(B)/9_final.gds: $(B)/9_final.odb $(B)/klayout.lyt $(KIT_GDS) $(EXTRA_GDS)
+$(B)/$(FINAL_STAGE).gds: $(B)/$(FINAL_STAGE).odb $(B)/klayout.lyt $(KIT_GDS) $(EXTRA_GDS)
 	@rm -f $@
-	$(TIME) $(KLAYOUT) -zz -rd design_name=$(TOP) -rd in_def=$(B)/9_final.def -rd in_files='$(KIT_GDS) $(EXTRA_GDS)' \
+	$(TIME) $(KLAYOUT) -zz -rd design_name=$(TOP) -rd in_def=$(B)/$(FINAL_STAGE).def -rd in_files='$(KIT_GDS) $(EXTRA_GDS)' \
 	  -rd tech_file=$(B)/klayout.lyt -rd layer_map= -rd seal_file= -rd out_file=$@ \
-	  -r $(FLOW_HOME)/util/def2stream.py > $(B)/9_final.gds.log 2>&1 || (tail -30 $(B)/9_final.gds.log; exit 1)
-	@if grep -q 'WARN\|ERROR' $(B)/9_final.gds.log; then grep 'WARN\|ERROR' $(B)/9_final.gds.log | head; exit 1; fi
+	  -r $(FLOW_HOME)/util/def2stream.py > $(B)/$(FINAL_STAGE).gds.log 2>&1 || (tail -30 $(B)/$(FINAL_STAGE).gds.log; exit 1)
+	@if grep -q 'WARN\|ERROR' $(B)/$(FINAL_STAGE).gds.log; then grep 'WARN\|ERROR' $(B)/$(FINAL_STAGE).gds.log | head; exit 1; fi
 
 # Sign-off feed points under the top's bumps, from its power grid. The
 # configuration includes the committed copy, which must equal a fresh one.
@@ -236,7 +247,7 @@ $(TOP_BUILD_DIR)/bumps.toml: $(TOP_BUILD_DIR)/3_pdn.odb $(FLOW_DIR)/bumps.tcl
 -include tb/fourstate.mk tb/scan.mk tb/power.mk scripts/reports.mk scripts/flat.mk
 
 SIGNOFF_JOBS ?= 6
-ROUTED_NETLISTS := TOP_NETLIST=$(TOP_BUILD_DIR)/9_final.v TILE_NETLIST=$(TILE_BUILD_DIR)/9_final.v
+ROUTED_NETLISTS := TOP_NETLIST=$(TOP_BUILD_DIR)/$(TOP_FINAL_STAGE).v TILE_NETLIST=$(TILE_BUILD_DIR)/9_final.v
 OWN_CHECKS := upf-check bumps fourstate-reset fourstate-tile-x fourstate-cases scan-tile scan-top scan-cases \
               power-netlist power-cases ir-sum slvt-share utilization reports-cases flat-timing port-skew flat-cases
 .PHONY: signoff signoff-tile signoff-top upf-check $(OWN_CHECKS:%=own-%)
@@ -267,5 +278,5 @@ top-gds: tile
 	$(MAKE) LEVEL=amphibole_trig BUILD_DIR=$(TOP_BUILD_DIR) gds
 
 # Power intent against the top's routed netlist
-upf-check: $(TOP_BUILD_DIR)/9_final.v
+upf-check: $(TOP_BUILD_DIR)/$(TOP_FINAL_STAGE).v
 	python3 scripts/check_upf.py --upf upf/amphibole_trig.upf --netlist $< --tile-upf upf/port_tile.upf

@@ -516,3 +516,21 @@ The RTL of both levels is frozen at ``PATTERNS`` = 8 with the outlines above: a 
 moved the tile's register read-back onto the registered request address (run r4 and
 *Port tile design*, Register port). From here an RTL change needs a reason from a report,
 a review or a failing test, and is recorded with it.
+
+Changes after the freeze:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Change
+     - Reason
+     - Effect on the netlist
+   * - The flow tracker's in-flight assertion waits for the tile's first reset
+       (``flow_tracker``, simulation only)
+     - The top's gate-level runs on the routed netlist failed from seed 1 (run r9). With
+       random two-state start values, tile 6 was clocked with ``rst_n`` high before the
+       power controller had been reset, and its tracker's random state met the check at
+       the first clock edge.
+     - Synthesis ignores assertions, yet the tile's synthesized netlist changes with the
+       block gone (25,498 cells against 25,538). We have not traced why. The tile's
+       database of run r8 comes from the RTL before the change.

@@ -6,6 +6,7 @@ SDC_DIR ?= constraints/amphibole_trig
 export SDC_FILES := $(SDC_DIR)/flow.sdc
 
 # Tile views from the tile's own build
+LEVEL_STAGE_FILES := $(FLOW_DIR)/amphibole_trig/columns.tcl
 export TILE_MASTER := port_tile
 export EXTRA_LEFS := $(TILE_VIEW_DIR)/port_tile.lef
 export EXTRA_LIBS_SS := $(TILE_VIEW_DIR)/port_tile_ss.lib
@@ -91,13 +92,20 @@ export CTS_BUFFERS := BUFx12_ASAP7_75t_L
 export CTS_CLUSTER_SIZE := 20
 export CTS_CLUSTER_DIAMETER := 20
 export HOLD_MARGIN := 5
+# Setup is repaired once on ideal clocks before the tree, over the worst
+# endpoints, with room for what global route adds
+export PRE_TREE_SETUP_MARGIN := 60
+export PRE_TREE_TNS_END_PERCENT := 5
 CTS_SCRIPT := amphibole_trig/cts.tcl
 export CTS_BALANCE_TOLERANCE := 15
-CTS_SETTINGS := CTS_BALANCE_TOLERANCE CTS_WIRE_LAYER CTS_ROOT_BUFFER CTS_BUFFERS CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER HOLD_MARGIN \
+CTS_SETTINGS := PRE_TREE_SETUP_MARGIN PRE_TREE_TNS_END_PERCENT CTS_BALANCE_TOLERANCE CTS_WIRE_LAYER CTS_ROOT_BUFFER CTS_BUFFERS CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER HOLD_MARGIN \
                 SETUP_MARGIN TNS_END_PERCENT MAX_UTILIZATION
 
 # Routing
 ROUTE_SCRIPT := amphibole_trig/route.tcl
+# A scan net across a tile read 439 ps of slew after routing against 320
+# (run r9), so the route stage's repair keeps a margin (percent)
+export ROUTE_SLEW_MARGIN := 10
 export ROUTE_LAYER_ADJUSTMENT := 0.15
 # The first pass routes whatever global route leaves, so that every check
 # can run on a routed top; the misses stand in signoff/pending
@@ -106,10 +114,24 @@ export ROUTE_MIN_HOLD_SLACK := -500
 # The first full pass bounds the router at three passes, since the tile's did
 # not converge (run r7) and the top's spine is as dense
 export DROUTE_END_ITERATION := 3
-ROUTE_SETTINGS := ROUTE_LAYER_ADJUSTMENT ROUTE_MIN_SETUP_SLACK ROUTE_MIN_HOLD_SLACK DROUTE_END_ITERATION HOLD_MARGIN \
+ROUTE_SETTINGS := ROUTE_SLEW_MARGIN ROUTE_LAYER_ADJUSTMENT ROUTE_MIN_SETUP_SLACK ROUTE_MIN_HOLD_SLACK DROUTE_END_ITERATION HOLD_MARGIN \
                   SETUP_MARGIN TNS_END_PERCENT MAX_UTILIZATION
 
 # Final
 export FINAL_IMAGE_RESOLUTION := 0.25
 FINAL_SETTINGS := FILL_CELLS FINAL_IMAGE_RESOLUTION
+
+# Routed ECO
+# Hold at FF read a few ps worse on the extracted layout than on the global
+# route's parasitics (r10: -3.4 ps on 22 scan paths), so the last hold and
+# slew misses are repaired on the extracted top.
+FINAL_STAGE := $(TOP_FINAL_STAGE)
+ECO_SCRIPT := amphibole_trig/eco.tcl
+export ECO_HOLD_MARGIN := 5
+# After the route stage's repair with a 10% margin, sign-off still read 12
+# pins up to 350 ps against 320 (r10), so the ECO repairs slew on the
+# extracted parasitics with a margin of 20%.
+export ECO_SLEW_MARGIN := 20
+ECO_SETTINGS := ECO_HOLD_MARGIN ECO_SLEW_MARGIN SETUP_MARGIN MAX_UTILIZATION DROUTE_END_ITERATION FILL_CELLS \
+                FINAL_IMAGE_RESOLUTION
 EXTRA_GDS := $(TILE_BUILD_DIR)/9_final.gds

@@ -135,10 +135,20 @@ module flow_tracker (
     assign entry_expected[i] = expected_q;
   end
 
+`ifndef SYNTHESIS
+  // The tile can be clocked with rst_n high before the core reset has reached the power
+  // controller, so the check waits for the first reset to avoid firing on power-up state.
+  logic reset_seen = 1'b0;
+
+  always @(posedge clk)
+    if (!rst_n)
+      reset_seen <= 1'b1;
+
   // A lookup must never meet an update that is still in flight.
   always @(posedge clk)
-    if (rst_n & lookup)
+    if (reset_seen & rst_n & lookup)
       assert (!lookup_valid && !write_valid);
+`endif
 
   always_ff @(posedge clk) begin
     if (!rst_n)

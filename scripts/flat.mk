@@ -13,8 +13,9 @@ FLAT_JOBS ?= 3
 # inputs
 FLAT_TILE_NETLIST ?= build/port_tile/9_final.v
 FLAT_TILE_SPEF ?= build/port_tile/9_final.spef
-FLAT_TOP_NETLIST ?= build/amphibole_trig/9_final.v
-FLAT_TOP_SPEF ?= build/amphibole_trig/9_final.spef
+TOP_FINAL_STAGE ?= 10_eco
+FLAT_TOP_NETLIST ?= build/amphibole_trig/$(TOP_FINAL_STAGE).v
+FLAT_TOP_SPEF ?= build/amphibole_trig/$(TOP_FINAL_STAGE).spef
 FLAT_SDC_DIR ?= constraints/amphibole_trig
 FLAT_TOP ?= amphibole_trig
 FLAT_MODES ?= func port_off scan_shift

@@ -187,6 +187,65 @@ foreach kind {-cell_delay -net_delay} {
 }
 puts $summary "derate $derate"
 
+# Clock gates held open
+# OpenSTA passes no rising edge through an ICG whose SE is held at 1, so in
+# scan_shift the registers behind every clock gate went unclocked. The case
+# analysis of a port that holds an SE pin at 1 is moved to the port's leaf
+# loads behind its buffers and inverters, except those SE pins, which then
+# see a switching enable and pass the clock.
+proc leaf_loads {driver value} {
+  set leaves {}
+  foreach load [get_fanout -from $driver -pin_levels 1 -flat] {
+    if {[get_full_name $load] eq [get_full_name $driver] || [get_property $load direction] ne "input"} {
+      continue
+    }
+    set cell [get_property [get_cells -of_objects $load] ref_name]
+    set output [get_pins -quiet "[get_full_name [get_cells -of_objects $load]]/Y"]
+    if {[regexp {^(BUF|HB)} $cell] && $output ne ""} {
+      set leaves [concat $leaves [leaf_loads $output $value]]
+    } elseif {[regexp {^INV} $cell] && $output ne ""} {
+      set leaves [concat $leaves [leaf_loads $output [expr {1 - $value}]]]
+    } else {
+      lappend leaves [list $load $value]
+    }
+  }
+  return $leaves
+}
+
+# Constants disable the arcs that get_fanout follows, so each held port is
+# released before its loads are traced.
+set released 0
+foreach port [all_inputs] {
+  set port_value [sta::pin_sim_logic_value [sta::get_port_pin $port]]
+  if {$port_value ni {0 1}} {
+    continue
+  }
+  unset_case_analysis $port
+  set leaves [leaf_loads $port $port_value]
+  set gates {}
+  foreach leaf $leaves {
+    lassign $leaf pin value
+    if {$value == 1 && [get_property $pin lib_pin_name] eq "SE"
+        && [string match ICG* [get_property [get_cells -of_objects $pin] ref_name]]} {
+      lappend gates $pin
+    }
+  }
+  if {[llength $gates] == 0} {
+    set_case_analysis $port_value $port
+    continue
+  }
+  foreach leaf $leaves {
+    lassign $leaf pin value
+    if {$pin ni $gates} {
+      set_case_analysis $value $pin
+    }
+  }
+  incr released [llength $gates]
+  puts "flat: [get_full_name $port] held at $port_value on [expr {[llength $leaves] - [llength $gates]}] leaf pins,\
+    [llength $gates] clock gate SE pins left switching"
+}
+puts $summary "clock_gate_se_released $released"
+
 # Registers that no clock reaches would drop out of the slack figures unseen.
 set text [run_step "check_setup" {check_setup -verbose -no_clock -loops}]
 set findings [lsearch -all -inline -not [split [string trim $text] \n] {}]

@@ -16,6 +16,8 @@ PYTHON_EXE ?= python3
 START_STAGE ?= 2_floorplan
 PLACED_STAGE ?= 5_place
 REPORT_STAGE ?= 9_final
+# The top's last stage is its routed ECO
+TOP_REPORT_STAGE ?= $(if $(filter 9_final,$(REPORT_STAGE)),10_eco,$(REPORT_STAGE))
 
 REPORTS_OPENROAD = $(OPENROAD) -python -no_init -no_splash -threads 1
 REPORTS_STAGES = $(PLACED_STAGE) $(filter-out $(PLACED_STAGE),$(REPORT_STAGE))
@@ -33,13 +35,14 @@ ir-sum: | $(REPORTS_DIR)
 	  status=$$?; cat $(REPORTS_DIR)/ir_sum.txt; exit $$status
 
 slvt-share: | $(REPORTS_DIR)
-	@$(REPORTS_OPENROAD) scripts/slvt_share.py $(TILE_BUILD_DIR)/$(REPORT_STAGE).odb $(TOP_BUILD_DIR)/$(REPORT_STAGE).odb \
+	@$(REPORTS_OPENROAD) scripts/slvt_share.py $(TILE_BUILD_DIR)/$(REPORT_STAGE).odb $(TOP_BUILD_DIR)/$(TOP_REPORT_STAGE).odb \
 	  > $(REPORTS_DIR)/slvt_share.txt 2>&1; status=$$?; cat $(REPORTS_DIR)/slvt_share.txt; exit $$status
 
 utilization: | $(REPORTS_DIR)
 	@$(REPORTS_OPENROAD) scripts/utilization.py \
 	  --start $(TILE_BUILD_DIR)/$(START_STAGE).odb --start $(TOP_BUILD_DIR)/$(START_STAGE).odb \
-	  $(foreach stage,$(REPORTS_STAGES),$(TILE_BUILD_DIR)/$(stage).odb $(TOP_BUILD_DIR)/$(stage).odb) \
+	  $(foreach stage,$(REPORTS_STAGES),$(TILE_BUILD_DIR)/$(stage).odb \
+	    $(TOP_BUILD_DIR)/$(if $(filter $(REPORT_STAGE),$(stage)),$(TOP_REPORT_STAGE),$(stage)).odb) \
 	  > $(REPORTS_DIR)/utilization.txt 2>&1; status=$$?; cat $(REPORTS_DIR)/utilization.txt; exit $$status
 
 # Every bad case must fail and every good one pass

@@ -1,7 +1,7 @@
 # Scan chain trace and shift simulation of the stitched netlists
 
 TILE_NETLIST ?= build/port_tile/9_final.v
-TOP_NETLIST ?= build/amphibole_trig/9_final.v
+TOP_NETLIST ?= build/amphibole_trig/10_eco.v
 SCAN_DIR ?= build/scan
 SCAN_KIT_MODELS ?= $(FLOW_HOME)/platforms/asap7/verilog/stdcell
 SCAN_PYTHON ?= python3

@@ -1,6 +1,7 @@
 # Top clock tree, balanced against the tiles' insertion, then setup and hold
 # repair at SS and FF
 source $::env(FLOW_DIR)/common.tcl
+source $::env(FLOW_DIR)/amphibole_trig/columns.tcl
 
 read_db $build/6_scan.odb
 read_libraries {ss ff}
@@ -12,6 +13,24 @@ set_cell_policy
 # M4 to M6 and mostly on M5, which has 19
 set_wire_rc -clock -layer $::env(CTS_WIRE_LAYER)
 estimate_parasitics -placement
+
+# Tile outputs
+# No buffer may sit between a tile output and its clamp, since it would be
+# on VDD with a floating input while VDD_PORT is off (run r9 had hold
+# buffers on 267 of them).
+protect_tile_outputs
+
+# Setup repair on ideal clocks
+# Stitching loads each register's QN with the next SI, which took setup
+# from 2.5 ps after placement to -75.4 ps (run r9). Once the tree is built,
+# repair did not finish a pass in 20 minutes, so it runs here, with a margin
+# for the global route's wire (54 ps worse than this estimate in run r9).
+repair_design
+repair_timing -setup -setup_margin $::env(PRE_TREE_SETUP_MARGIN) -repair_tns $::env(PRE_TREE_TNS_END_PERCENT) \
+  -max_utilization $::env(MAX_UTILIZATION)
+detailed_placement
+estimate_parasitics -placement
+report_stage 7_cts_ideal
 
 # Each clock gate moves to the centre of its sinks' clock pins. A tile gate
 # then sits beside the tile's clock pin at the inner edge: taken to the centre
@@ -57,11 +76,6 @@ proc centre_clock_gates {} {
 }
 centre_clock_gates
 estimate_parasitics -placement
-
-proc center {inst} {
-  set box [$inst getBBox]
-  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
-}
 
 # Outer columns
 # The in-frame flags sit in the buffer columns beyond the stacks. As sinks of
@@ -114,36 +128,9 @@ estimate_parasitics -placement
 
 # Column clocks
 # A BUFx24 at the spine's edge drives the wire across the tile to a BUFx12 in
-# the column. Its input taps the tree at the level whose arrival, plus the
-# column path's own delay, comes nearest the spine registers' mean.
-proc pin_arrival {name} {
-  set pin [get_pins $name]
-  set times [dict values [dict get [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise] clk_core]]
-  return [sta::time_sta_ui [lindex $times 0]]
-}
-
-proc spine_mean {} {
-  set times {}
-  dict for {pin corners} [dict get [::clock_arrival::latencies] clk_core] {
-    if {[[[$pin instance] cell] name] ne $::env(TILE_MASTER)} {
-      lappend times [sta::time_sta_ui [lindex [dict values $corners] 0]]
-    }
-  }
-  return [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
-}
-
-proc net_driver {net} {
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      return [$iterm getInst]
-    }
-  }
-  return ""
-}
-
+# the column, and its input is then moved to the tree level that suits it.
 set column_master [[ord::get_db] findMaster $::env(CTS_ROOT_BUFFER)]
 set driver_master [[ord::get_db] findMaster BUFx24_ASAP7_75t_L]
-set columns {}
 dict for {side flops} $column_flops {
   set xs 0
   set ys 0
@@ -191,45 +178,11 @@ dict for {side flops} $column_flops {
     [$inst findITerm CLK] connect $column_net
   }
   [$driver findITerm A] connect [[$tap findITerm A] getNet]
-  dict set columns $side [list $driver [lindex $flops 0]]
 }
 detailed_placement
 estimate_parasitics -placement
 
-set target [spine_mean]
-dict for {side entry} $columns {
-  lassign $entry driver flop
-  set tap_net [[$driver findITerm A] getNet]
-  set tap_arrival [pin_arrival [[net_driver $tap_net] getName]/Y]
-  set path [expr {[pin_arrival [$flop getName]/CLK] - $tap_arrival}]
-
-  # Up the tree from the first tap, to the net nearest the target
-  set chosen $tap_net
-  set chosen_error [expr {abs($tap_arrival + $path - $target)}]
-  set net $tap_net
-  for {set level 0} {$level < 16} {incr level} {
-    set source [net_driver $net]
-    if {$source eq "" || [$source findITerm A] eq "NULL"} {
-      break
-    }
-    set net [[$source findITerm A] getNet]
-    set upstream [net_driver $net]
-    if {$upstream eq ""} {
-      break
-    }
-    set error [expr {abs([pin_arrival [$upstream getName]/Y] + $path - $target)}]
-    if {$error < $chosen_error} {
-      set chosen $net
-      set chosen_error $error
-    }
-  }
-  if {$chosen ne $tap_net} {
-    [$driver findITerm A] disconnect
-    [$driver findITerm A] connect $chosen
-  }
-  puts [format "outer columns: %s column path %.1f ps, tapped at %s, %.1f ps from the spine mean of %.1f ps" \
-    $side $path [$chosen getName] $chosen_error $target]
-}
+tap_column_clocks
 estimate_parasitics -placement
 report_clock_skew -digits 1
 report_clock_latency -digits 1
@@ -330,6 +283,7 @@ estimate_parasitics -placement
 set_dont_use $::env(SLVT_CELLS)
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -setup_margin $::env(SETUP_MARGIN) \
   -max_utilization $::env(MAX_UTILIZATION)
+move_tile_output_buffers
 unset_dont_use $::env(SLVT_CELLS)
 set_cell_policy
 

@@ -1,5 +1,6 @@
 # Top global and detailed routing, without setup repair after global route
 source $::env(FLOW_DIR)/common.tcl
+source $::env(FLOW_DIR)/amphibole_trig/columns.tcl
 
 read_db $build/7_cts.odb
 read_libraries {ss ff}
@@ -8,6 +9,7 @@ read_constraints
 set_layers
 set_cell_policy
 set_propagated_clock [all_clocks]
+protect_tile_outputs
 
 # The tree's root nets carry the builder's double-spacing rule, and with it
 # an incremental global route stopped on a clock net with GRT-0183 (heap
@@ -27,14 +29,19 @@ estimate_parasitics -global_routing
 report_stage 8_grt
 
 # Repair on global-route parasitics
+# The column clocks are tapped again first: at placement their wire across
+# the tile read 160 ps, and the in-frame flags came out 53 ps ahead of the
+# port registers' mean at sign-off (run r9).
 # Long nets along the strip (the register read-back, for one) read 100 to
 # 160 ps slower on routed layers than placement estimated, so slew, setup and
 # hold are repaired again, with the changed nets rerouted incrementally.
 global_route -start_incremental
-repair_design
+tap_column_clocks
+repair_design -slew_margin $::env(ROUTE_SLEW_MARGIN)
 set_dont_use $::env(SLVT_CELLS)
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -setup_margin $::env(SETUP_MARGIN) \
   -max_utilization $::env(MAX_UTILIZATION)
+move_tile_output_buffers
 unset_dont_use $::env(SLVT_CELLS)
 set_cell_policy
 detailed_placement
@@ -47,6 +54,7 @@ global_route -start_incremental
 set_dont_use $::env(SLVT_CELLS)
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -setup_margin $::env(SETUP_MARGIN) \
   -max_utilization $::env(MAX_UTILIZATION)
+move_tile_output_buffers
 unset_dont_use $::env(SLVT_CELLS)
 set_cell_policy
 detailed_placement

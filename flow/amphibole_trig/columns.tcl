@@ -1,0 +1,194 @@
+# Tile output nets and the outer columns' clocks, for the top's tree and
+# routing stages
+
+proc center {inst} {
+  set box [$inst getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+proc net_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getInst]
+    }
+  }
+  return ""
+}
+
+proc protect_tile_outputs {} {
+  set nets {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] ne $::env(TILE_MASTER)} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+        lappend nets [[$iterm getNet] getName]
+      }
+    }
+  }
+  if {[llength $nets] == 0} {
+    flow_fail tiles "no tile output nets found"
+  }
+  set_dont_touch [get_nets $nets]
+  puts "tile outputs: [llength $nets] nets kept free of buffers"
+}
+
+proc pin_arrival {name} {
+  set pin [get_pins $name]
+  set times [dict values [dict get [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise] clk_core]]
+  return [sta::time_sta_ui [lindex $times 0]]
+}
+
+proc spine_mean {} {
+  set times {}
+  dict for {pin corners} [dict get [::clock_arrival::latencies] clk_core] {
+    if {[[[$pin instance] cell] name] ne $::env(TILE_MASTER)} {
+      lappend times [sta::time_sta_ui [lindex [dict values $corners] 0]]
+    }
+  }
+  return [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+}
+
+# Each column's driver at the spine's edge takes its input from the net above
+# the nearest leaf buffer whose arrival, plus the column path's own delay as
+# the present parasitics give it, comes nearest the spine registers' mean.
+proc tap_column_clocks {} {
+  set block [ord::get_db_block]
+  set target [spine_mean]
+  foreach side {left right} {
+    set driver [$block findInst clkbuf_column_${side}_edge]
+    set buffer [$block findInst clkbuf_column_$side]
+    if {$driver eq "NULL" || $buffer eq "NULL"} {
+      flow_fail columns "no column clock on the $side"
+    }
+    set flop ""
+    foreach iterm [[[$buffer findITerm Y] getNet] getITerms] {
+      if {[$iterm getInst] ne $buffer} {
+        set flop [$iterm getInst]
+        break
+      }
+    }
+    if {$flop eq ""} {
+      flow_fail columns "the $side column clock drives no register"
+    }
+    set tap_net [[$driver findITerm A] getNet]
+    set path [expr {[pin_arrival [$flop getName]/CLK] - [pin_arrival [[net_driver $tap_net] getName]/Y]}]
+
+    lassign [center $driver] driver_x driver_y
+    set leaf ""
+    set best 0
+    foreach inst [$block getInsts] {
+      if {![string match clkbuf_leaf_*clk_core_regs [$inst getName]]} {
+        continue
+      }
+      lassign [center $inst] x y
+      set distance [expr {abs($x - $driver_x) + abs($y - $driver_y)}]
+      if {$leaf eq "" || $distance < $best} {
+        set leaf $inst
+        set best $distance
+      }
+    }
+    if {$leaf eq ""} {
+      flow_fail columns "no leaf buffer of the register tree near the $side column"
+    }
+
+    # Up the tree from the leaf, to the net nearest the target
+    set chosen ""
+    set chosen_error 0
+    set net [[$leaf findITerm A] getNet]
+    for {set level 0} {$level < 24} {incr level} {
+      set source [net_driver $net]
+      if {$source eq ""} {
+        break
+      }
+      set error [expr {abs([pin_arrival [$source getName]/Y] + $path - $target)}]
+      if {$chosen eq "" || $error < $chosen_error} {
+        set chosen $net
+        set chosen_error $error
+      }
+      if {[$source findITerm A] eq "NULL"} {
+        break
+      }
+      set net [[$source findITerm A] getNet]
+    }
+    if {$chosen ne $tap_net} {
+      [$driver findITerm A] disconnect
+      [$driver findITerm A] connect $chosen
+    }
+    puts [format "outer columns: %s column path %.1f ps, tapped at %s (was %s), %.1f ps from the spine mean of %.1f ps" \
+      $side $path [$chosen getName] [$tap_net getName] $chosen_error $target]
+  }
+}
+
+# Buffers that hold repair puts between a tile output and its clamp move to
+# the clamp's output, so the clamp stays the first cell on VDD. Repair
+# ignores set_dont_touch on these nets, since it buffers in front of the
+# load. The chain keeps its delay on the same path.
+proc move_tile_output_buffers {} {
+  set block [ord::get_db_block]
+  set moved 0
+  set chains 0
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne $::env(TILE_MASTER)} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} {
+        continue
+      }
+      set tile_net [$iterm getNet]
+      set chain {}
+      set net $tile_net
+      while {1} {
+        set loads {}
+        foreach load [$net getITerms] {
+          if {[$load isInputSignal]} {
+            lappend loads $load
+          }
+        }
+        if {[llength $loads] != 1} {
+          break
+        }
+        set load [lindex $loads 0]
+        set master [[$load getInst] getMaster]
+        if {![regexp {^(BUF|HB)} [$master getName]]} {
+          break
+        }
+        lappend chain [$load getInst]
+        set net [[[$load getInst] findITerm Y] getNet]
+      }
+      if {[llength $chain] == 0} {
+        continue
+      }
+      if {[llength $loads] != 1} {
+        flow_fail tiles "[$tile_net getName] fans out behind its hold buffers"
+      }
+      set clamp_pin [lindex $loads 0]
+      set clamp [$clamp_pin getInst]
+      set clamp_net [[$clamp findITerm Y] getNet]
+      if {$clamp_net eq "NULL"} {
+        continue
+      }
+      set chain_in [[lindex $chain 0] findITerm A]
+      set chain_out_net $net
+
+      $clamp_pin disconnect
+      $clamp_pin connect $tile_net
+      foreach load [$clamp_net getITerms] {
+        if {[$load isInputSignal]} {
+          $load disconnect
+          $load connect $chain_out_net
+        }
+      }
+      foreach bterm [$clamp_net getBTerms] {
+        flow_fail tiles "clamp [$clamp getName] drives the port [$bterm getName]"
+      }
+      $chain_in disconnect
+      $chain_in connect $clamp_net
+      incr moved [llength $chain]
+      incr chains
+    }
+  }
+  puts "tile outputs: $moved hold buffers on $chains nets moved behind their clamps"
+}
