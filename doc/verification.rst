@@ -1678,10 +1678,17 @@ In ``scan_shift`` the case analysis holds the SE pin of every ICG at 1. OpenSTA 
 then switches off the ICG's rising CLK to GCLK arc of the kit's ICGx1 and passes only the
 falling one, so a rising-edge register behind a clock gate gets no launching edge. Every
 tile register sits behind the tile clock gate in the top, so no shift path inside a tile
-is timed, and the SI pins behind them are left without a check. The flat ``scan_shift``
-runs therefore fail on those endpoints. On the tile's clock tree database (``7_cts.odb``)
-timed alone in its own ``scan_shift`` mode, 5,369 of its 5,445 registers launch nothing
-for the same reason.
+would be timed. On the tile's clock tree database (``7_cts.odb``) timed alone in its own
+``scan_shift`` mode, 5,369 of its 5,445 registers launch nothing for the same reason.
+
+The flat script therefore moves the case analysis of such a port (``scan_en`` and
+``scan_mode``) from the port to its leaf loads behind buffers and inverters, with the
+value each one sees, and leaves out the clock gates' SE pins, which then switch and pass
+the clock. Every other load is still held, so the scan flops' D checks stay off. On the
+netlists of r9 this timed all 43,560 SI pins that had been left without a check, and
+released 1,168 SE pins (1,160 in the tiles and 8 tile gates in the top). What it costs in
+accuracy is the SE pins' own clock gating checks, which are then timed from the scan
+ports as if they switched.
 
 What is not covered
 ~~~~~~~~~~~~~~~~~~~

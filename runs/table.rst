@@ -120,3 +120,36 @@ run's inputs match.
      - 102 markers
      - 41,054 cells
      - `r9 top to GDS <r9_amphibole_trig_route.rst>`_
+   * - r10
+     - amphibole_trig
+     - 1a25429, without the clamp fix and the ECO
+     - GDS, sign-off in part
+     - -33.0 (extracted)
+     - -1.107
+     - -3.4 (FF)
+     - 0
+     - 68 markers
+     - 41,212 cells
+     - `r10 and r11 top to GDS <r10_amphibole_trig_route.rst>`_
+   * - r11
+     - amphibole_trig
+     - 1a25429
+     - routed ECO, GDS, sign-off
+     - -113.3 (ECO, extracted); -34.7 before it
+     - -1.506
+     - +5.0 (FF)
+     - 0
+     - 11 markers
+     - 41,291 cells
+     - `r10 and r11 top to GDS <r10_amphibole_trig_route.rst>`_
+   * - r12
+     - port_tile
+     - 6ce279c with a patch
+     - global route (stops on overflow)
+     - +2.0 after the tree
+     - not run
+     - +7.9 (FF)
+     - 9,828 (M2 to M6)
+     - not run
+     - 28,595 cells
+     - `r12 port tile congestion <r12_port_tile_congestion.rst>`_

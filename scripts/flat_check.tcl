@@ -118,6 +118,7 @@ if {$task eq "timing"} {
     parasitics {(none)} \
     parasitics {(\S+) (\S+) unloaded_drivers (\d+)} \
     derate "($number)" \
+    clock_gate_se_released {(\d+)} \
     unchecked_endpoints {explained (\d+)} \
     setup "wns ($number) tns ($number) violations (\\d+)" \
     hold "wns ($number) tns ($number) violations (\\d+)" \

@@ -4,8 +4,8 @@ patience = 4
 
 [files]
 synth = "build/amphibole_trig/1_synth.v"
-odb = "build/amphibole_trig/9_final.odb"
-gds = "build/amphibole_trig/9_final.gds"
+odb = "build/amphibole_trig/10_eco.odb"
+gds = "build/amphibole_trig/10_eco.gds"
 
 [[mode]]
 name = "func"
