@@ -10,6 +10,7 @@
     "rtl/flow_tracker.sv",
     "rtl/cond_counters.sv",
     "rtl/event_out.sv",
+    "rtl/read_merge.sv",
     "rtl/tile_regs.sv",
     "rtl/port_tile.sv"
   ],

@@ -512,7 +512,8 @@ RTL freeze
 ----------
 
 The RTL of both levels is frozen at ``PATTERNS`` = 8 with the outlines above: a tile of
-197.10 x 39.42 um and a die of 459.216 x 172.800 um. The last change before the freeze
+197.10 x 39.42 um and a die of 459.216 x 172.800 um. The tile's floorplan takes its outline
+from ``TILE_OUTLINE`` since then, so later changes fill the same strip. The last change before the freeze
 moved the tile's register read-back onto the registered request address (run r4 and
 *Port tile design*, Register port). From here an RTL change needs a reason from a report,
 a review or a failing test, and is recorded with it.
@@ -534,3 +535,25 @@ Changes after the freeze:
      - Synthesis ignores assertions, yet the tile's synthesized netlist changes with the
        block gone (25,498 cells against 25,538). We have not traced why. The tile's
        database of run r8 comes from the RTL before the change.
+   * - Four copies of the beat, keep and carry registers, one for each pair of patterns
+       (``rx_input``, ``pattern_match``)
+     - The tile's detailed route did not converge (run r8, 45,370 markers), with 83% of
+       the markers over the pattern matcher, where about 1,300 nets crossed a cut of the
+       strip (run r12). About 520 of them were branches of the beat's buffer trees.
+     - 504 more flops (5,949). Alone, the copies did not lower the count at the cut,
+       since the read-back below still pulled the patterns apart (run r13).
+   * - Pattern and condition words are read back through a chain of OR gates, one stage
+       per pattern and condition (``tile_regs``, ``read_merge``)
+     - With the single read multiplexer at the inner edge, the 2,176 pattern and
+       condition register bits ran to it, and their registers sat between it and their
+       compares. Tied off in a trial placement, this read-back accounted for about 700 of
+       the nets across the matcher and the key compares (run r13).
+     - 480 kit OR gates in 15 stages of 32. The placed tile has 27,247 cells at 59.7% of
+       its rows, and the worst cut of the strip holds about 1,060 nets against about 1,300
+       before (run r13).
+   * - Scan outputs are held low outside scan mode (``amphibole_trig``). The flow stitches
+       the top's four chains onto the tied inputs of their gates.
+     - ``scan_out[35]`` was unknown after reset in the four-state runs, and in func the
+       tile scan outputs were timed to the pins, where the routed ECO's slew buffers made
+       them miss setup by up to 109.5 ps (run r11).
+     - 36 AND gates on ``scan_mode``. In func and port_off the scan outputs are constant.

@@ -130,6 +130,11 @@ and the 16 new ones. A position counts only when its last byte is kept. Each pat
 window byte pair is a single AND-OR term of the pattern's care-one and care-zero bits, so the
 compare is 512 terms per pattern and a reduction, registered on E1.
 
+The beat and carry registers of the input stage come in four copies, one for each pair of
+patterns, and synthesis is told to keep them. Each copy then sits beside its pair's compares,
+and the lengthwise load is one pin net per bit instead of a buffer tree with several branches
+across the matcher. Copy 0 also feeds the header extractor.
+
 Which positions lie in the payload is only settled at the end of the frame. A TCP header that
 is cut short makes its bytes IPv4 payload, for example. We therefore keep three sticky hit sets
 per pattern, one for each payload start, and stage 3 picks the set that matches the frame's
@@ -201,6 +206,15 @@ An earlier version selected each region's word with the address at the pins in t
 cycle and merged the regions in the next one. The address then reached the far end of the strip
 from the pins within the 250 ps input budget's remainder, which missed setup by 89 ps after
 global route (run r4), so the read now has the whole cycle from the request registers.
+
+The pattern and condition words are gathered by a chain of OR gates that visits pattern 0 to
+7 and then condition 0 to 7, and the last stage joins the control, counter and threshold
+words at the response registers. Each slot selects its own words beside its registers, so only
+the 32 chain bits run along the strip. With one read multiplexer at the inner edge, all 2,176
+pattern and condition bits ran to it, which pulled the registers away from their compares and
+left more nets across the pattern matcher than the strip has tracks (runs r12 and r13). The
+chain stages are kit OR gates (``read_merge``), since synthesis would otherwise rebuild the
+chain as one balanced tree.
 
 The configuration words feed the pattern compares, the key compares and the counters without
 any synchronization. A word written while a frame passes can be seen by part of the frame, and

@@ -15,7 +15,9 @@ export SYNTH_UNIT_REPORT := 1
 SYNTH_SETTINGS := SYNTH_BLACKBOXES SYNTH_UNIT_REPORT SYNTH_DONT_USE CLOCK_PERIOD_PS TIE_HI TIE_LO
 
 # Floorplan
-export TILE_ASPECT := 5
+# The outline frozen at RTL freeze, which 57% of the cells gave at 5:1 (run r5).
+# The floorplan check holds the placement to the same start.
+export TILE_OUTLINE := 197.100 39.420
 export CORE_UTILIZATION := 0.57
 export CORE_MARGIN_X := 1.08
 export CORE_MARGIN_Y := 0.54
@@ -27,7 +29,7 @@ export MACRO_HALO_X := 0
 export MACRO_HALO_Y := 0
 export SIGNAL_LAYERS := M2-M6
 export CLOCK_LAYERS := M4-M6
-FLOORPLAN_SETTINGS := TILE_ASPECT CORE_UTILIZATION CORE_MARGIN_X CORE_MARGIN_Y CLOCK_PORT SCAN_ENABLE PIN_LAYER_H \
+FLOORPLAN_SETTINGS := TILE_OUTLINE CORE_MARGIN_X CORE_MARGIN_Y CLOCK_PORT SCAN_ENABLE PIN_LAYER_H \
                       TAP_DISTANCE MACRO_HALO_X MACRO_HALO_Y
 
 # Power grid
@@ -79,10 +81,10 @@ export ROUTE_LAYER_ADJUSTMENT := 0.15
 export ROUTE_MIN_SETUP_SLACK := -25
 # Hold misses of a few ps after global route are left to the routed ECO
 export ROUTE_MIN_HOLD_SLACK := -10
-# The router does not converge at this density: 53,557, 42,756 and 45,370
-# markers after its first three passes, 12 minutes each on 8 threads (run r7).
-# The first full pass stops after two passes and leaves the markers open.
-export DROUTE_END_ITERATION := 2
+# Runs r7 and r8 stopped after three passes at about 45,000 markers, which did not
+# fall. Since the read chain and the beat copies (run r13) the router may run on
+# until it converges.
+export DROUTE_END_ITERATION := 24
 ROUTE_SETTINGS := ROUTE_LAYER_ADJUSTMENT ROUTE_MIN_SETUP_SLACK ROUTE_MIN_HOLD_SLACK DROUTE_END_ITERATION HOLD_MARGIN \
                   SETUP_MARGIN TNS_END_PERCENT MAX_UTILIZATION
 

@@ -187,8 +187,9 @@ foreach chain [lsort -integer [dict keys $orders]] {
     set previous $inst
   }
 
-  # The RTL ties scan_out low. A tie cell on the port goes and a port buffer
-  # takes its place, and a buffer from a shared tie net is taken over.
+  # The RTL ties scan_out low, directly or through a buffer or gate. A tie cell on
+  # the port goes and a port buffer takes its place. Otherwise the chain takes the
+  # place of the tie at the driver's input.
   set out_net [$scan_out getNet]
   set driver ""
   foreach it [$out_net getITerms] {
@@ -200,26 +201,31 @@ foreach chain [lsort -integer [dict keys $orders]] {
     flow_fail scan "scan_out\[$chain\] has no driver"
   }
   set driver_master [[$driver getMaster] getName]
-  if {[string match TIE* $driver_master] && [llength [$out_net getITerms]] == 1} {
+  if {[llength [$out_net getITerms]] != 1} {
+    flow_fail scan "scan_out\[$chain\] shares its net with other pins"
+  }
+  if {[string match TIE* $driver_master]} {
     odb::dbInst_destroy $driver
     set output_buffer [port_buffer scan_output_$chain $scan_out]
     [$output_buffer findITerm A] connect $net
     [$output_buffer findITerm Y] connect $out_net
-  } elseif {[string match BUF* $driver_master] && [llength [$out_net getITerms]] == 1} {
-    set input [$driver findITerm A]
-    set tie ""
-    foreach it [[$input getNet] getITerms] {
-      if {[$it isOutputSignal] && [string match TIE* [[[$it getInst] getMaster] getName]]} {
-        set tie [$it getInst]
+  } else {
+    set tied ""
+    foreach input [$driver getITerms] {
+      if {![$input isInputSignal] || [$input getNet] eq "NULL"} {
+        continue
+      }
+      foreach source [[$input getNet] getITerms] {
+        if {[$source isOutputSignal] && [string match TIE* [[[$source getInst] getMaster] getName]]} {
+          set tied $input
+        }
       }
     }
-    if {$tie eq ""} {
-      flow_fail scan "scan_out\[$chain\] is driven by [$driver getName], which no tie cell drives"
+    if {$tied eq ""} {
+      flow_fail scan "scan_out\[$chain\] is driven by [$driver getName] ($driver_master), with no tied input"
     }
-    $input disconnect
-    $input connect $net
-  } else {
-    flow_fail scan "scan_out\[$chain\] is driven by [$driver getName] ($driver_master), not by a tie cell"
+    $tied disconnect
+    $tied connect $net
   }
 
   lassign [center [lindex $order 0]] x0 y0

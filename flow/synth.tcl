@@ -26,6 +26,10 @@ read_slang {*}$slang_args {*}$::env(RTL_FILES)
 setattr -unset init
 hierarchy -check -top $top
 
+# Registers behind a keep wire are copies of one another, placed apart on
+# purpose, and the coarse passes would merge them
+setattr -set keep 1 w:* a:keep %i %ci1 t:\$*dff* %i
+
 # Coarse synthesis
 synth -top $top -run :fine
 

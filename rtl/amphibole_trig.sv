@@ -584,7 +584,23 @@ module amphibole_trig
   end
 
   assign unconfigured = ~configured;
-  assign scan_out = {4'd0, tile_scan_out};
+
+  // scan outputs
+  // Every scan output is held low outside scan mode, so none is unknown after reset and
+  // none is timed in the functional modes. The flow stitches the top's own four chains
+  // onto the tied inputs of their gates.
+  logic [3:0] top_scan_tail;
+
+  assign top_scan_tail = 4'd0;
+  assign scan_out[31:0] = tile_scan_out & {32{scan_mode}};
+
+  for (genvar c = 0; c < 4; c++) begin : gen_scan_gate
+    AND2x2_ASAP7_75t_L u_and (
+      .A(top_scan_tail[c]),
+      .B(scan_mode),
+      .Y(scan_out[32 + c])
+    );
+  end
 
   // management interface and crossing
   logic        request_reset;

@@ -3,7 +3,8 @@
 // ones. Which windows count depends on where the payload starts, and that is only settled
 // at the end of the frame (a truncated TCP header makes the frame plain IPv4 payload), so we
 // keep three sticky hit sets per pattern, one for each possible start, and pick one when the
-// header extractor has classified the frame.
+// header extractor has classified the frame. Each pair of patterns reads its own copy of the
+// beat registers.
 module pattern_match
   import trig_pkg::*;
 (
@@ -12,9 +13,9 @@ module pattern_match
   input  logic                      test_enable,
   input  logic                      beat_valid,
   input  logic                      beat_first,
-  input  logic [127:0]              beat_data,
-  input  logic [15:0]               beat_keep,
-  input  logic [23:0]               carry_data,
+  input  logic [WINDOW_COPIES-1:0][127:0] beat_data,
+  input  logic [WINDOW_COPIES-1:0][15:0]  beat_keep,
+  input  logic [WINDOW_COPIES-1:0][23:0]  carry_data,
   input  logic signed [7:0]         first_window_ethernet,
   input  logic signed [7:0]         first_window_ipv4,
   input  logic signed [7:0]         first_window_transport,
@@ -29,22 +30,23 @@ module pattern_match
   localparam int POSITIONS = 16;
 
   // window compare
-  logic [151:0]                       window;
   logic [PATTERNS-1:0][POSITIONS-1:0] window_hit;
-
-  assign window = {beat_data, carry_data};
 
   // A window position counts only if its last byte is kept. Its other bytes are then kept
   // too, because tkeep is a prefix and only the last beat of a frame has a partial one.
   for (genvar p = 0; p < PATTERNS; p++) begin : g_compare
-    logic [31:0] care_one;
-    logic [31:0] care_zero;
+    localparam int COPY = p / 2;
 
+    logic [151:0] window;
+    logic [31:0]  care_one;
+    logic [31:0]  care_zero;
+
+    assign window = {beat_data[COPY], carry_data[COPY]};
     assign care_one = pattern_value[p] & pattern_mask[p];
     assign care_zero = ~pattern_value[p] & pattern_mask[p];
 
     for (genvar w = 0; w < POSITIONS; w++) begin : g_position
-      assign window_hit[p][w] = beat_keep[w] & ~|((window[8*w +: 32] & care_zero) | (~window[8*w +: 32] & care_one));
+      assign window_hit[p][w] = beat_keep[COPY][w] & ~|((window[8*w +: 32] & care_zero) | (~window[8*w +: 32] & care_one));
     end
   end
 

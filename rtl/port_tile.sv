@@ -83,7 +83,9 @@ module port_tile
   logic [127:0] beat_data;
   logic [15:0]  beat_keep;
   logic [39:0]  beat_timestamp;
-  logic [23:0]  carry_data;
+  logic [WINDOW_COPIES-1:0][127:0] window_data;
+  logic [WINDOW_COPIES-1:0][15:0]  window_keep;
+  logic [WINDOW_COPIES-1:0][23:0]  window_carry;
 
   rx_input u_rx_input (
     .clk           (clk_core),
@@ -103,7 +105,9 @@ module port_tile
     .beat_data     (beat_data),
     .beat_keep     (beat_keep),
     .beat_timestamp(beat_timestamp),
-    .carry_data    (carry_data)
+    .window_data   (window_data),
+    .window_keep   (window_keep),
+    .window_carry  (window_carry)
   );
 
   // header extractor
@@ -152,9 +156,9 @@ module port_tile
     .test_enable           (scan_en),
     .beat_valid            (beat_valid),
     .beat_first            (beat_first),
-    .beat_data             (beat_data),
-    .beat_keep             (beat_keep),
-    .carry_data            (carry_data),
+    .beat_data             (window_data),
+    .beat_keep             (window_keep),
+    .carry_data            (window_carry),
     .first_window_ethernet (first_window_ethernet),
     .first_window_ipv4     (first_window_ipv4),
     .first_window_transport(first_window_transport),

@@ -217,19 +217,22 @@ module tile_regs
   assign count_write_data = request_data;
 
   // Reads decode the registered request address, so the read path has the whole cycle from
-  // the request registers to the response registers, once across the strip. Writes use the
-  // same registered request.
-  localparam int CONTROL_WORDS = 4 + 8 * KEY_CONDITIONS;
-  localparam int PATTERN_WORDS = 2 * PATTERNS;
+  // the request registers to the response registers. The pattern and condition words are
+  // gathered by a chain that visits each pattern and then each condition, so that their
+  // registers can stay beside the compares that they feed and only the chain runs along
+  // the strip. Writes use the same registered request.
+  localparam int CONTROL_WORDS = 4;
+  localparam int SLOTS = PATTERNS + KEY_CONDITIONS;
 
   logic [CONTROL_WORDS-1:0] control_selected;
   logic [31:0]              control_word [CONTROL_WORDS];
-  logic [PATTERN_WORDS-1:0] pattern_selected;
-  logic [31:0]              pattern_word [PATTERN_WORDS];
+  logic [2*PATTERNS-1:0]    pattern_selected;
+  logic [8*KEY_CONDITIONS-1:0] condition_selected;
+  logic [SLOTS-1:0][31:0]   slot_read;
+  logic [SLOTS-1:0][31:0]   chain;
   logic [EV_BITS-1:0]       count_selected;
   logic [EV_BITS-1:0]       threshold_selected;
   logic [31:0]              control_read;
-  logic [31:0]              pattern_read;
   logic [31:0]              count_read;
   logic [15:0]              threshold_read;
 
@@ -242,22 +245,39 @@ module tile_regs
   assign control_selected[3] = (request_address == PAT_ENABLE);
   assign control_word[3] = 32'(pattern_enable);
 
+  // pattern slots
+  for (genvar k = 0; k < PATTERNS; k++) begin : g_pattern_read
+    assign pattern_selected[2 * k] = (request_address == PAT_VALUE + 8'(2 * k));
+    assign pattern_selected[2 * k + 1] = (request_address == PAT_MASK + 8'(2 * k));
+    assign slot_read[k] = (pattern_value[k] & {32{pattern_selected[2 * k]}}) |
+                          (pattern_mask[k] & {32{pattern_selected[2 * k + 1]}});
+  end
+
+  // condition slots
   for (genvar c = 0; c < KEY_CONDITIONS; c++) begin : g_condition_read
+    logic [7:0][31:0] word;
+
     for (genvar w = 0; w < 4; w++) begin : g_word
       localparam int WIDTH = (w < 3) ? 32 : 8;
 
-      assign control_selected[4 + 8 * c + w] = (request_address == COND_VALUE + 8'(8 * c + w));
-      assign control_word[4 + 8 * c + w] = 32'(condition_value[c][32 * w +: WIDTH]);
-      assign control_selected[8 + 8 * c + w] = (request_address == COND_MASK + 8'(8 * c + w));
-      assign control_word[8 + 8 * c + w] = 32'(condition_mask[c][32 * w +: WIDTH]);
+      assign condition_selected[8 * c + w] = (request_address == COND_VALUE + 8'(8 * c + w));
+      assign word[w] = 32'(condition_value[c][32 * w +: WIDTH]) & {32{condition_selected[8 * c + w]}};
+      assign condition_selected[8 * c + 4 + w] = (request_address == COND_MASK + 8'(8 * c + w));
+      assign word[4 + w] = 32'(condition_mask[c][32 * w +: WIDTH]) & {32{condition_selected[8 * c + 4 + w]}};
     end
+
+    assign slot_read[PATTERNS + c] = word[0] | word[1] | word[2] | word[3] | word[4] | word[5] | word[6] | word[7];
   end
 
-  for (genvar k = 0; k < PATTERNS; k++) begin : g_pattern_read
-    assign pattern_selected[2 * k] = (request_address == PAT_VALUE + 8'(2 * k));
-    assign pattern_word[2 * k] = pattern_value[k];
-    assign pattern_selected[2 * k + 1] = (request_address == PAT_MASK + 8'(2 * k));
-    assign pattern_word[2 * k + 1] = pattern_mask[k];
+  // read chain
+  assign chain[0] = slot_read[0];
+
+  for (genvar s = 1; s < SLOTS; s++) begin : g_chain
+    read_merge u_merge (
+      .upstream  (chain[s - 1]),
+      .local_data(slot_read[s]),
+      .merged    (chain[s])
+    );
   end
 
   for (genvar i = 0; i < EV_BITS; i++) begin : g_counter_read
@@ -269,9 +289,6 @@ module tile_regs
     control_read = '0;
     for (int r = 0; r < CONTROL_WORDS; r++)
       control_read = control_read | (control_word[r] & {32{control_selected[r]}});
-    pattern_read = '0;
-    for (int r = 0; r < PATTERN_WORDS; r++)
-      pattern_read = pattern_read | (pattern_word[r] & {32{pattern_selected[r]}});
     count_read = '0;
     threshold_read = '0;
     for (int i = 0; i < EV_BITS; i++) begin
@@ -285,8 +302,9 @@ module tile_regs
   logic [31:0] read_data;
 
   assign threshold_hit = |threshold_selected;
-  assign address_known = (|control_selected) | (|pattern_selected) | (|count_selected) | threshold_hit;
-  assign read_data = control_read | pattern_read | count_read | ({16'd0, threshold_read + 16'd1} & {32{threshold_hit}});
+  assign address_known = (|control_selected) | (|pattern_selected) | (|condition_selected) | (|count_selected) |
+                         threshold_hit;
+  assign read_data = control_read | chain[SLOTS-1] | count_read | ({16'd0, threshold_read + 16'd1} & {32{threshold_hit}});
 
   // response registers
   logic response_clk;

@@ -1,27 +1,19 @@
 # Tile outline: a strip with its rows along the length, MAC pins on the
 # outer (left) short edge and everything else on the inner (right) one
 
-set aspect $::env(TILE_ASPECT)
 set margin_x $::env(CORE_MARGIN_X)
 set margin_y $::env(CORE_MARGIN_Y)
-set core_target [expr {$cell_area / $::env(CORE_UTILIZATION)}]
 
-# Die height from (aspect * h - 2 mx) (h - 2 my) = core area, rounded up to
-# a pair of rows so that the strip starts and ends on a VSS rail
-set a $aspect
-set b [expr {-(2.0 * $margin_x + 2.0 * $aspect * $margin_y)}]
-set c [expr {4.0 * $margin_x * $margin_y - $core_target}]
-set height [expr {(-$b + sqrt($b * $b - 4.0 * $a * $c)) / (2.0 * $a)}]
-set row_pair [expr {2.0 * $site_height}]
-set height [expr {ceil($height / $row_pair - 1e-9) * $row_pair}]
-set width [expr {$aspect * $height}]
-set width [expr {ceil($width / $site_width - 1e-9) * $site_width}]
+# The outline is the one that 57% of the cells gave at RTL freeze, and later
+# RTL changes fill the same strip
+lassign $::env(TILE_OUTLINE) width height
+set core_area [expr {($width - 2.0 * $margin_x) * ($height - 2.0 * $margin_y)}]
+puts [format "tile cells at %.1f%% of the frozen core" [expr {100.0 * $cell_area / $core_area}]]
 
 initialize_floorplan -site $::env(SITE) \
   -die_area [list 0 0 $width $height] \
   -core_area [list $margin_x $margin_y [expr {$width - $margin_x}] [expr {$height - $margin_y}]]
-puts [format "tile die %.3f x %.3f um, core target %.1f um2 at %.0f%%" \
-  $width $height $core_target [expr {100 * $::env(CORE_UTILIZATION)}]]
+puts [format "tile die %.3f x %.3f um" $width $height]
 source $::env(PLATFORM_DIR)/openRoad/make_tracks.tcl
 set_layers
 
