@@ -414,9 +414,27 @@ Power grid and IR drop
 
 The tile grid has M1 and M2 rails, sparse M5 straps across the strip, M6 straps along it,
 and M7 straps across it, which are the tile's VDD_PORT and VSS pins. The top's M8 straps
-run across each stack and land on the tiles' M7 pins, and its M9 straps run the height of
-the die from the bumps. Two M8 VDD straps over each tile also cross the stack to feed the
-outer buffer column (see `Bumps`_). The spine has its own VDD and VSS grid up to M9.
+run across the whole die in the order VDD_PORT, VSS, VDD, VSS and land on the tiles' M7
+pins, and its M9 straps run the height of the die from the bumps. The four M8 VDD straps
+over each tile cross the stack to feed the outer buffer column (see `Bumps`_). The spine
+and the buffer columns have their own VDD and VSS straps from M5 to M7, and the spine has
+its own M9 pitch.
+
+=====  ==========  ===========  ========================================
+Layer  Direction   Width (um)   Pitch of one strap of each net (um)
+=====  ==========  ===========  ========================================
+M1     horizontal  0.018        rails on every row
+M2     horizontal  0.018        rails on every row
+M5     vertical    0.12         5.4
+M6     horizontal  0.288        5.4
+M7     vertical    0.544        10.8
+M8     horizontal  1.6          10.8
+M9     vertical    1.6          5.2 over the spine, 12.5 over the stacks
+=====  ==========  ===========  ========================================
+
+In each region the straps of M5, M7 and M9 are centred with as many groups as fit, so no
+row end is more than about half a pitch from a strap. The spine's edges matter most,
+because the tile clock gates, the clamps and the column clock drivers sit there.
 
 The requirement is a static drop within 3% on each net at 1.25 times the workload power.
 Static drop is linear in current, so at the workload power itself the drops may add to
@@ -439,6 +457,15 @@ ASAP7 notes show about 1.3% at 1.6 W/mm2. Our bumps of one net are sparser than 
 tile's own path is short, since its M7 straps are a few um apart along the whole strip,
 and 0.6% leaves room for the sparse M5 and M6 straps. Sign-off's feed points are the M9 strap
 crossings under each bump.
+
+The spine is the hard part of the top. The top's own cells draw about 12 mW at the
+workload (run r11), nearly all of it in the spine, from two VDD bumps 100 um apart, and
+each of those bumps covers three M9 straps of its net. A grid with half as many straps on
+M5, M6 and M8, spine M9 straps 12.5 um apart, and 9.6 um without M5 or M7 at each side of
+the spine dropped 4.79% on VDD and 2.71% on VSS (run r11). The grid in the table gives
+1.19% and 1.14% on the same placement and power (run r13). Its straps cover 7.4% of the
+spine's M5 tracks, 14.1% of its M6 tracks and 12.3% of its M7 tracks, and the top's
+global route fills about 21%, 1% and 9% of those layers.
 
 Bumps
 ~~~~~
@@ -469,8 +496,8 @@ No VDD bump sits over the outer buffer columns either, so their current crosses 
 stack on M8. At the workload we expect about 0.5 mA per column (780 buffers, planning
 estimate). One M8 strap of 1.6 um across the 197 um from the spine is about 50 ohm at
 0.4 ohm per square, so two straps would drop about 12 mV, 1.9% of 0.63 V and more than
-the top's whole share. We therefore run two M8 VDD straps over every tile, eight per stack, which brings this
-part to about 3 mV.
+the top's whole share. We therefore run four M8 VDD straps over every tile, 16 per stack,
+which brings this part to about 1.6 mV.
 
 Scan
 ----

@@ -45,12 +45,17 @@ FLOORPLAN_SETTINGS := TILE_MASTER CORE_UTILIZATION CORE_MARGIN_X CORE_MARGIN_Y B
 export UPF_FILE := upf/amphibole_trig.upf
 export POWER_NETS := VDD VDD_PORT
 export GROUND_NETS := VSS
-export TOP_M5_PITCH := 10.8
-export TOP_M6_PITCH := 10.8
+# Two VDD bumps 100 um apart feed the whole spine, so the spine has its own
+# M9 pitch, and M5, M6 and M8 run at half the pitch of the grid that dropped
+# 4.79% on VDD (run r11). The spine's M9 pitch of 5.2 um leaves exactly the
+# 1.0 um that the deck asks between M9 straps this wide.
+export TOP_M5_PITCH := 5.4
+export TOP_M6_PITCH := 5.4
 export TOP_M7_PITCH := 10.8
-export TOP_M8_PITCH := 21.6
+export TOP_M8_PITCH := 10.8
 export TOP_M9_PITCH := 12.5
-PDN_SETTINGS := TOP_M5_PITCH TOP_M6_PITCH TOP_M7_PITCH TOP_M8_PITCH TOP_M9_PITCH
+export TOP_M9_SPINE_PITCH := 5.2
+PDN_SETTINGS := TOP_M5_PITCH TOP_M6_PITCH TOP_M7_PITCH TOP_M8_PITCH TOP_M9_PITCH TOP_M9_SPINE_PITCH
 
 # Placement
 export PORT_BUFFER_CELL := BUFx2_ASAP7_75t_L

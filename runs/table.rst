@@ -153,3 +153,14 @@ run's inputs match.
      - not run
      - 28,595 cells
      - `r12 port tile congestion <r12_port_tile_congestion.rst>`_
+   * - r13
+     - amphibole_trig
+     - de936d0 with the r13 grid
+     - power grid, rebuilt on the r11 tree and ECO databases
+     - not run
+     - not run
+     - not run
+     - 0 (global route of the r11 tree)
+     - not run
+     - 41,291 cells (r11)
+     - `r13 top power grid <r13_amphibole_trig_ir.rst>`_

@@ -2,7 +2,7 @@
 # straps. M8 straps run across the whole die and land on the tiles' M7
 # VDD_PORT and VSS pins, with every other pair on VDD to feed the outer
 # buffer columns. M9 straps come from the bumps: VDD_PORT and VSS over the
-# stacks, VDD and VSS over the spine.
+# stacks, VDD and VSS over the spine at a finer pitch of their own.
 
 # Supply connections from the power intent
 # OpenROAD's read_upf takes only part of UPF 2.0 (no supply ports or nets,
@@ -115,10 +115,11 @@ set left_min [expr {$left_min / $dbu}]
 set right_min [expr {$right_min / $dbu}]
 set halo $::env(MACRO_HALO_X)
 
-# Straps of one layer spread evenly over [x_min, x_max], at least one group
+# As many groups of straps as fit in [x_min, x_max] at the pitch, centred, so
+# that no row end lies more than about half a pitch from a strap
 proc region_stripes {layer width spacing pitch nets x_min x_max} {
-  set count [expr {max(1, int(floor(($x_max - $x_min) / $pitch)))}]
   set group [expr {[llength $nets] * $width + ([llength $nets] - 1) * $spacing}]
+  set count [expr {max(1, int(floor(($x_max - $x_min - $group) / $pitch)) + 1)}]
   set used [expr {($count - 1) * $pitch + $group}]
   set offset [expr {$x_min - $::core_min + (($x_max - $x_min) - $used) / 2.0}]
   add_pdn_stripe -grid top -layer $layer -width $width -spacing $spacing -pitch $pitch -offset $offset \
@@ -132,11 +133,9 @@ foreach {x_min x_max} $rows {
   region_stripes M7 0.544 0.416 $::env(TOP_M7_PITCH) {VDD VSS} $x_min $x_max
 }
 
-set m9_pitch $::env(TOP_M9_PITCH)
-set m9_spacing [expr {$m9_pitch / 2.0 - 1.6}]
-foreach {x_min x_max nets} [list $left_min $left_max {VDD_PORT VSS} $left_max $right_min {VDD VSS} \
-  $right_min $right_max {VDD_PORT VSS}] {
-  region_stripes M9 1.6 $m9_spacing $m9_pitch $nets $x_min $x_max
+foreach {x_min x_max nets pitch} [list $left_min $left_max {VDD_PORT VSS} $::env(TOP_M9_PITCH) \
+  $left_max $right_min {VDD VSS} $::env(TOP_M9_SPINE_PITCH) $right_min $right_max {VDD_PORT VSS} $::env(TOP_M9_PITCH)] {
+  region_stripes M9 1.6 [expr {$pitch / 2.0 - 1.6}] $pitch $nets $x_min $x_max
 }
 
 add_pdn_connect -grid top -layers {M1 M2}
