@@ -217,7 +217,7 @@ and added here.
      - medium
      - Two M8 VDD straps over every tile, eight per stack, which brings this part to
        about 3 mV.
-     - top static IR, run r13: with four straps over every tile the columns drop at
+     - top static IR, run r14: with four straps over every tile the columns drop at
        most 6.4 mV on VDD, the spine's own drop included
    * - R23
      - A testbench holds a reset for 68 ``clk_core`` periods, which is 63.99 ns and can

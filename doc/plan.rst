@@ -463,7 +463,7 @@ workload (run r11), nearly all of it in the spine, from two VDD bumps 100 um apa
 each of those bumps covers three M9 straps of its net. A grid with half as many straps on
 M5, M6 and M8, spine M9 straps 12.5 um apart, and 9.6 um without M5 or M7 at each side of
 the spine dropped 4.79% on VDD and 2.71% on VSS (run r11). The grid in the table gives
-1.19% and 1.14% on the same placement and power (run r13). Its straps cover 7.4% of the
+1.19% and 1.14% on the same placement and power (run r14). Its straps cover 7.4% of the
 spine's M5 tracks, 14.1% of its M6 tracks and 12.3% of its M7 tracks, and the top's
 global route fills about 21%, 1% and 9% of those layers.
 

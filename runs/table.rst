@@ -153,9 +153,9 @@ run's inputs match.
      - not run
      - 28,595 cells
      - `r12 port tile congestion <r12_port_tile_congestion.rst>`_
-   * - r13
+   * - r14
      - amphibole_trig
-     - de936d0 with the r13 grid
+     - de936d0 with the r14 grid
      - power grid, rebuilt on the r11 tree and ECO databases
      - not run
      - not run
@@ -163,4 +163,4 @@ run's inputs match.
      - 0 (global route of the r11 tree)
      - not run
      - 41,291 cells (r11)
-     - `r13 top power grid <r13_amphibole_trig_ir.rst>`_
+     - `r14 top power grid <r14_amphibole_trig_ir.rst>`_

@@ -1,4 +1,4 @@
-r13 top power grid for static IR drop
+r14 top power grid for static IR drop
 =====================================
 
 Sign-off of r11 failed the top's static drop on both of its own nets, against 1.8%::
@@ -122,7 +122,7 @@ spacing of a strap):
    * - Layer
      - Spine tracks
      - Under straps, r11
-     - Under straps, r13
+     - Under straps, r14
    * - M5
      - 1,080
      - 32 (3.0%)
@@ -145,9 +145,9 @@ adjustment, on each grid:
 
    * - Layer
      - Resources, r11 grid
-     - Resources, r13 grid
+     - Resources, r14 grid
      - Usage, r11 grid
-     - Usage, r13 grid
+     - Usage, r14 grid
    * - M3
      - 660,297
      - 652,798
