@@ -539,8 +539,9 @@ RTL freeze
 ----------
 
 The RTL of both levels is frozen at ``PATTERNS`` = 8 with the outlines above: a tile of
-197.10 x 39.42 um and a die of 459.216 x 172.800 um. The tile's floorplan takes its outline
-from ``TILE_OUTLINE`` since then, so later changes fill the same strip. The last change before the freeze
+197.10 x 39.42 um and a die of 459.216 x 172.800 um. The floorplans take these outlines from
+``TILE_OUTLINE`` and ``SPINE_WIDTH`` since then, so later changes fill the same strip and
+spine. The last change before the freeze
 moved the tile's register read-back onto the registered request address (run r4 and
 *Port tile design*, Register port). From here an RTL change needs a reason from a report,
 a review or a failing test, and is recorded with it.

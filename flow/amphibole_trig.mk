@@ -24,7 +24,9 @@ export CORE_MARGIN_Y := 1.08
 export BUFFER_COLUMN := 3.24
 export TILE_CHANNEL := 2.16
 export EDGE_BAND := 0
-export SPINE_MIN := 10.8
+# The spine width that 57% of the top's cells gave at RTL freeze (run r5),
+# kept since then so that the die keeps its outline
+export SPINE_WIDTH := 51.84
 export CLOCK_PORT := clk_core
 export SCAN_ENABLE := scan_en
 export PIN_LAYER_H := M4
@@ -37,7 +39,7 @@ export MACRO_HALO_Y := 1.08
 export SIGNAL_LAYERS := M2-M7
 export CLOCK_LAYERS := M4-M7
 FLOORPLAN_SETTINGS := TILE_MASTER CORE_UTILIZATION CORE_MARGIN_X CORE_MARGIN_Y BUFFER_COLUMN TILE_CHANNEL EDGE_BAND \
-                      SPINE_MIN CLOCK_PORT SCAN_ENABLE PIN_LAYER_H PIN_LAYER_V PIN_LAYERS_BOTTOM PIN_MIN_TRACKS \
+                      SPINE_WIDTH CLOCK_PORT SCAN_ENABLE PIN_LAYER_H PIN_LAYER_V PIN_LAYERS_BOTTOM PIN_MIN_TRACKS \
                       TAP_DISTANCE MACRO_HALO_X MACRO_HALO_Y
 
 # Power grid

@@ -38,12 +38,13 @@ set stack_height [expr {4 * $tile_pitch - $channel}]
 set core_height [snap_up [expr {$stack_height + 2 * $band}] $grid_y]
 set band [expr {($core_height - $stack_height) / 2.0}]
 
-# The spine holds the top's own cells at the starting utilization. The
-# columns take the port buffers that placement adds, and the channels between
-# tiles hold no rows.
+# The spine holds the top's own cells. Its width is the one that the starting
+# utilization gave at RTL freeze, so the die keeps its outline. The columns
+# take the port buffers that placement adds, and the channels between tiles
+# hold no rows.
 set fixed_width [expr {2 * ($column + 2 * $halo_x + $tile_width)}]
-set spine [expr {$cell_area / $::env(CORE_UTILIZATION) / $core_height}]
-set spine [snap_up [expr {max($spine, $::env(SPINE_MIN))}] 0.432]
+set spine $::env(SPINE_WIDTH)
+puts [format "top cells at %.1f%% of the spine" [expr {100.0 * $cell_area / ($spine * $core_height)}]]
 set core_width [expr {$fixed_width + $spine}]
 
 set die_width [snap_up [expr {$core_width + 2 * $margin_x}] 0.432]
