@@ -2,15 +2,15 @@ name,figure,value
 port_tile,bench_cycles,10922
 port_tile,bench_tile_event_latency_cycles,6
 port_tile,bench_tile_events_per_cycle,0.25
-port_tile,cell_area_um2,4748.9
+port_tile,cell_area_um2,4889.77
 port_tile,core_area_um2,7474
 port_tile,die_area_um2,7769.68
 port_tile,excepted_endpoints,0
 port_tile,exceptions,2
-port_tile,hold_slack_ns,0.002247
+port_tile,hold_slack_ns,0.005358
 port_tile,period_ns,0.941
-port_tile,power_mw,8.01729
-port_tile,setup_slack_ns,-0.031828
-port_tile,synth_cells,25538
-port_tile,timed_endpoints,22272
-port_tile,wire_length_um,339507
+port_tile,power_mw,8.53467
+port_tile,setup_slack_ns,-0.009136
+port_tile,synth_cells,26768
+port_tile,timed_endpoints,24288
+port_tile,wire_length_um,254435
