@@ -102,6 +102,11 @@ router converged in 17 passes (55 minutes on 8 threads)::
      - +5.1
      - 0
 
+.. image:: img/port_tile_route_r13.png
+
+The routed tile of r13, MAC edge on the left. The four beat copies and the patterns fill
+the first third of the strip, and the conditions follow in chain order.
+
 Open
 ----
 

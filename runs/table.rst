@@ -153,6 +153,17 @@ run's inputs match.
      - not run
      - 28,595 cells
      - `r12 port tile congestion <r12_port_tile_congestion.rst>`_
+   * - r13
+     - port_tile
+     - 7a64630
+     - detailed route, GDS, sign-off
+     - -9.1 (extracted)
+     - -0.081
+     - +5.1 (FF)
+     - 0
+     - 0 markers
+     - 31,405 cells
+     - `r13 port tile with the read chain <r13_port_tile_read_chain.rst>`_
    * - r14
      - amphibole_trig
      - de936d0 with the r14 grid
