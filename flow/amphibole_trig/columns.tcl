@@ -56,6 +56,7 @@ proc spine_mean {} {
 proc tap_column_clocks {} {
   set block [ord::get_db_block]
   set target [spine_mean]
+  set changed 0
   foreach side {left right} {
     set driver [$block findInst clkbuf_column_${side}_edge]
     set buffer [$block findInst clkbuf_column_$side]
@@ -115,10 +116,12 @@ proc tap_column_clocks {} {
     if {$chosen ne $tap_net} {
       [$driver findITerm A] disconnect
       [$driver findITerm A] connect $chosen
+      incr changed
     }
     puts [format "outer columns: %s column path %.1f ps, tapped at %s (was %s), %.1f ps from the spine mean of %.1f ps" \
       $side $path [$chosen getName] [$tap_net getName] $chosen_error $target]
   }
+  return $changed
 }
 
 # Buffers that hold repair puts between a tile output and its clamp move to

@@ -28,15 +28,21 @@ global_route -congestion_iterations 100 -congestion_report_file $build/8_route.c
 estimate_parasitics -global_routing
 report_stage 8_grt
 
+# The column clocks are tapped again on global-route parasitics: at
+# placement their wire across the tile read 160 ps, and the in-frame flags
+# came out 53 ps ahead of the port registers' mean at sign-off (run r9). A new
+# tap is a netlist edit that the incremental router and the parasitics do not
+# follow (EST-0104, run r15), so the design is routed again when one moves.
+if {[tap_column_clocks] > 0} {
+  global_route -congestion_iterations 100 -congestion_report_file $build/8_route.congestion.rpt -verbose
+  estimate_parasitics -global_routing
+}
+
 # Repair on global-route parasitics
-# The column clocks are tapped again first: at placement their wire across
-# the tile read 160 ps, and the in-frame flags came out 53 ps ahead of the
-# port registers' mean at sign-off (run r9).
 # Long nets along the strip (the register read-back, for one) read 100 to
 # 160 ps slower on routed layers than placement estimated, so slew, setup and
 # hold are repaired again, with the changed nets rerouted incrementally.
 global_route -start_incremental
-tap_column_clocks
 repair_design -slew_margin $::env(ROUTE_SLEW_MARGIN)
 set_dont_use $::env(SLVT_CELLS)
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -setup_margin $::env(SETUP_MARGIN) \
