@@ -139,6 +139,19 @@ export ECO_HOLD_MARGIN := 5
 # pins up to 350 ps against 320 (r10), so the ECO repairs slew on the
 # extracted parasitics with a margin of 20%.
 export ECO_SLEW_MARGIN := 20
-ECO_SETTINGS := ECO_HOLD_MARGIN ECO_SLEW_MARGIN SETUP_MARGIN MAX_UTILIZATION DROUTE_END_ITERATION FILL_CELLS \
+# Setup on the merger's loop read -34.7 ps on the extracted top against
+# -7.1 ps at global route (r11). Sizing is repaired with a margin (ps) for
+# the new pin shapes' wiring.
+export ECO_SETUP_MARGIN := 5
+export ECO_SETUP_ITERATIONS := 100
+# Clock insertion from a tile's clk_core pin to its MAC input registers
+# (ps), from flat timing of r11: the MAC registers' mean (589.8 and 329.7)
+# less the tile pins' mean arrival. The in-frame flags are balanced to it.
+export ECO_PORT_INSERTION_SS := 320
+export ECO_PORT_INSERTION_FF := 185
+export ECO_COLUMN_BUFFERS := BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L \
+                             BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L
+ECO_SETTINGS := ECO_HOLD_MARGIN ECO_SLEW_MARGIN ECO_SETUP_MARGIN ECO_SETUP_ITERATIONS ECO_PORT_INSERTION_SS \
+                ECO_PORT_INSERTION_FF ECO_COLUMN_BUFFERS SETUP_MARGIN MAX_UTILIZATION DROUTE_END_ITERATION FILL_CELLS \
                 FINAL_IMAGE_RESOLUTION
 EXTRA_GDS := $(TILE_BUILD_DIR)/9_final.gds

@@ -175,3 +175,14 @@ run's inputs match.
      - not run
      - 41,291 cells (r11)
      - `r14 top power grid <r14_amphibole_trig_ir.rst>`_
+   * - r15
+     - amphibole_trig
+     - a89c518 (ECO scripts) on the r11 databases
+     - routed ECO from r11's final stage
+     - -5.2 on the merger's loop (extracted); -123.6 on scan outputs
+     - -0.525
+     - -11.0 (FF)
+     - 0
+     - 26 markers
+     - 41,291 cells
+     - `r15 top ECO <r15_amphibole_trig_eco.rst>`_

@@ -1,5 +1,5 @@
-# Routed ECO of the top: slew and hold repaired on the extracted parasitics,
-# then only the touched nets are routed again
+# Routed ECO of the top: column clocks, setup, slew and hold repaired on the
+# extracted parasitics, then only the touched nets are routed again
 source $::env(FLOW_DIR)/common.tcl
 source $::env(FLOW_DIR)/amphibole_trig/columns.tcl
 
@@ -35,15 +35,144 @@ proc net_signatures {} {
 remove_fillers
 set before [net_signatures]
 set block [ord::get_db_block]
-set unchanged {}
+set masters {}
 foreach inst [$block getInsts] {
   if {[$inst getPlacementStatus] eq "PLACED"} {
-    lappend unchanged $inst
+    dict set masters $inst [$inst getMaster]
   }
 }
 
-# Repair
 global_route -start_incremental
+
+# Column clocks
+# The in-frame flags must see clk_core within the port balance of the tile MAC
+# registers' mean, which the tile pins' arrival plus the tile's own insertion
+# to those registers gives. The tile view's clock tree paths span every tile
+# register and read 24 ps short of the MAC registers at SS, so the insertion
+# is a setting. The column path has 31 ps of wire, which does not scale with
+# the corner, so the tap and the column buffer are chosen for the smaller of
+# the two corners' offsets.
+proc clock_arrivals {name} {
+  sta::worst_slack_cmd max
+  set pin [get_pins $name]
+  set arrivals {}
+  dict for {corner time} [dict get [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise] clk_core] {
+    dict set arrivals $corner [sta::time_sta_ui $time]
+  }
+  return $arrivals
+}
+
+proc mean_arrivals {pins} {
+  set times {}
+  foreach pin $pins {
+    dict for {corner time} [clock_arrivals $pin] {
+      dict lappend times $corner $time
+    }
+  }
+  return [dict map {corner values} $times {expr {[tcl::mathop::+ {*}$values] / [llength $values]}}]
+}
+
+proc worst_offset {arrivals targets} {
+  set worst 0.0
+  dict for {corner target} $targets {
+    set worst [expr {max($worst, abs([dict get $arrivals $corner] - $target))}]
+  }
+  return $worst
+}
+
+proc balance_column_clocks {targets masters} {
+  set block [ord::get_db_block]
+  set choices {}
+  foreach side {left right} {
+    set driver [$block findInst clkbuf_column_${side}_edge]
+    set buffer [$block findInst clkbuf_column_$side]
+    if {$driver eq "NULL" || $buffer eq "NULL"} {
+      flow_fail columns "no column clock on the $side"
+    }
+    set flop_pins {}
+    foreach iterm [[[$buffer findITerm Y] getNet] getITerms] {
+      if {[$iterm getInst] ne $buffer} {
+        lappend flop_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+      }
+    }
+    set tap_net [[$driver findITerm A] getNet]
+    set tap_arrivals [clock_arrivals [[net_driver $tap_net] getName]/Y]
+
+    # Column path from the present tap, for each buffer size
+    set original [$buffer getMaster]
+    set paths {}
+    foreach name $masters {
+      $buffer swapMaster [[ord::get_db] findMaster $name]
+      set flops [mean_arrivals $flop_pins]
+      dict set paths $name [dict map {corner time} $flops {expr {$time - [dict get $tap_arrivals $corner]}}]
+    }
+    $buffer swapMaster $original
+
+    lassign [center $driver] driver_x driver_y
+    set leaf ""
+    set best 0
+    foreach inst [$block getInsts] {
+      if {![string match clkbuf_leaf_*clk_core_regs [$inst getName]]} {
+        continue
+      }
+      lassign [center $inst] x y
+      set distance [expr {abs($x - $driver_x) + abs($y - $driver_y)}]
+      if {$leaf eq "" || $distance < $best} {
+        set leaf $inst
+        set best $distance
+      }
+    }
+    if {$leaf eq ""} {
+      flow_fail columns "no leaf buffer of the register tree near the $side column"
+    }
+
+    # Up the tree from the leaf, every net with every size
+    set chosen ""
+    set net [[$leaf findITerm A] getNet]
+    for {set level 0} {$level < 24} {incr level} {
+      set source [net_driver $net]
+      if {$source eq ""} {
+        break
+      }
+      set source_arrivals [clock_arrivals [$source getName]/Y]
+      dict for {name path} $paths {
+        set arrivals [dict map {corner time} $path {expr {$time + [dict get $source_arrivals $corner]}}]
+        set offset [worst_offset $arrivals $targets]
+        if {$chosen eq "" || $offset < [lindex $chosen 2]} {
+          set chosen [list $net $name $offset $arrivals]
+        }
+      }
+      if {[$source findITerm A] eq "NULL"} {
+        break
+      }
+      set net [[$source findITerm A] getNet]
+    }
+    if {$chosen eq ""} {
+      flow_fail columns "no tap for the $side column"
+    }
+
+    dict set choices $side [list $driver $buffer $tap_net {*}$chosen]
+  }
+
+  # A new connection drops the net's extracted parasitics, and every arrival
+  # below it then reads early, so both sides are chosen before either is made
+  dict for {side choice} $choices {
+    lassign $choice driver buffer tap_net net name offset arrivals
+    if {$name ne [[$buffer getMaster] getName]} {
+      $buffer swapMaster [[ord::get_db] findMaster $name]
+    }
+    if {$net ne $tap_net} {
+      [$driver findITerm A] disconnect
+      [$driver findITerm A] connect $net
+    }
+    puts [format "column clocks: %s column tapped at %s (was %s) with %s, flags expected at %s ps against %s" \
+      $side [$net getName] [$tap_net getName] $name \
+      [join [dict values [dict map {corner time} $arrivals {format "%s %.1f" $corner $time}]] ", "] \
+      [join [dict values [dict map {corner time} $targets {format "%s %.1f" $corner $time}]] ", "]]
+  }
+}
+
+# Slew and hold
 repair_design -slew_margin $::env(ECO_SLEW_MARGIN)
 set_dont_use $::env(SLVT_CELLS)
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -setup_margin $::env(SETUP_MARGIN) \
@@ -52,7 +181,41 @@ move_tile_output_buffers
 unset_dont_use $::env(SLVT_CELLS)
 set_cell_policy
 
+# Setup
+# Setup is repaired by sizing and pin swaps alone. These keep every net, so
+# the extracted parasitics stay valid, whereas a new buffer's net is read from
+# wire-load models (EST-0027) and came out up to 90 ps slower once routed
+# (run r11). Each move updates the whole propagated tree, and a repair over
+# all 148 endpoints within the margin had not ended after 37 minutes, so only
+# the worst endpoint's paths are repaired, which the merger's loop shares.
+# It runs after the slew and hold repair, because a later repair_design
+# stopped on the resized nets (RSZ-0074, no global route to their pins).
+repair_timing -setup -sequence sizeup,swap -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 0 -skip_last_gasp \
+  -max_iterations $::env(ECO_SETUP_ITERATIONS) -max_utilization $::env(MAX_UTILIZATION) -verbose
+report_worst_slack -max -digits 1
+report_tns -digits 1
+report_worst_slack -min -digits 1
+
+# The columns are balanced last, since their new taps leave the timing of
+# the tree below them without parasitics
+set tile_pins {}
+dict for {pin corners} [dict get [::clock_arrival::latencies] clk_core] {
+  if {[[[$pin instance] cell] name] eq $::env(TILE_MASTER)} {
+    lappend tile_pins [get_full_name $pin]
+  }
+}
+set targets [dict map {corner time} [mean_arrivals $tile_pins] {
+  expr {$time + $::env(ECO_PORT_INSERTION_[string toupper $corner])}
+}]
+balance_column_clocks $targets $::env(ECO_COLUMN_BUFFERS)
+
 # Only new and resized cells move in legalization
+set unchanged {}
+dict for {inst master} $masters {
+  if {[$inst getMaster] eq $master} {
+    lappend unchanged $inst
+  }
+}
 foreach inst $unchanged {
   $inst setPlacementStatus LOCKED
 }
@@ -97,6 +260,11 @@ extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
 write_spef $build/10_eco.spef
 foreach corner {ss ff} {
   read_spef -corner $corner $build/10_eco.spef
+}
+foreach side {left right} {
+  set flops [get_pins -of_objects [get_nets clk_column_$side] -filter "direction == input"]
+  set arrivals [mean_arrivals [lmap pin $flops {get_full_name $pin}]]
+  puts "column clocks: $side flags at [dict map {corner time} $arrivals {format %.1f $time}] ps"
 }
 report_clock_skew -digits 1
 report_stage 10_eco
