@@ -145,10 +145,11 @@ export ECO_SLEW_MARGIN := 20
 export ECO_SETUP_MARGIN := 5
 export ECO_SETUP_ITERATIONS := 100
 # Clock insertion from a tile's clk_core pin to its MAC input registers
-# (ps), from flat timing of r11: the MAC registers' mean (589.8 and 329.7)
-# less the tile pins' mean arrival. The in-frame flags are balanced to it.
-export ECO_PORT_INSERTION_SS := 320
-export ECO_PORT_INSERTION_FF := 185
+# (ps), the mean capture clock delay of the paths from mac_tdata on the
+# routed tile of r13 (304.5 and 176.9; flat timing of r11 gave 320 and 185 for
+# the tile of r8). The in-frame flags are balanced to it.
+export ECO_PORT_INSERTION_SS := 305
+export ECO_PORT_INSERTION_FF := 177
 export ECO_COLUMN_BUFFERS := BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L \
                              BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L
 ECO_SETTINGS := ECO_HOLD_MARGIN ECO_SLEW_MARGIN ECO_SETUP_MARGIN ECO_SETUP_ITERATIONS ECO_PORT_INSERTION_SS \
