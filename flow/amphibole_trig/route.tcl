@@ -28,15 +28,10 @@ global_route -congestion_iterations 100 -congestion_report_file $build/8_route.c
 estimate_parasitics -global_routing
 report_stage 8_grt
 
-# The column clocks are tapped again on global-route parasitics: at
-# placement their wire across the tile read 160 ps, and the in-frame flags
-# came out 53 ps ahead of the port registers' mean at sign-off (run r9). A new
-# tap is a netlist edit that the incremental router and the parasitics do not
-# follow (EST-0104, run r15), so the design is routed again when one moves.
-if {[tap_column_clocks] > 0} {
-  global_route -congestion_iterations 100 -congestion_report_file $build/8_route.congestion.rpt -verbose
-  estimate_parasitics -global_routing
-}
+# The column clocks keep the tap of the tree stage. Tapped again here on
+# global-route parasitics, they came out 108.5 ps early at sign-off (run r11),
+# and a tap that moves is a netlist edit that the incremental router and the
+# parasitics do not follow (EST-0104, run r15).
 
 # Repair on global-route parasitics
 # Long nets along the strip (the register read-back, for one) read 100 to
