@@ -175,7 +175,7 @@ run's inputs match.
      - not run
      - 41,291 cells (r11)
      - `r14 top power grid <r14_amphibole_trig_ir.rst>`_
-   * - r15
+   * - r16
      - amphibole_trig
      - a89c518 (ECO scripts) on the r11 databases
      - routed ECO from r11's final stage
@@ -185,4 +185,4 @@ run's inputs match.
      - 0
      - 26 markers
      - 41,291 cells
-     - `r15 top ECO <r15_amphibole_trig_eco.rst>`_
+     - `r16 top ECO <r16_amphibole_trig_eco.rst>`_

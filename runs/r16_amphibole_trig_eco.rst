@@ -1,4 +1,4 @@
-r15 top ECO with setup repair and column clocks
+r16 top ECO with setup repair and column clocks
 ===============================================
 
 The routed ECO (``10_eco``) ran again on the database and SPEF of r11 (``9_final``),
@@ -57,7 +57,7 @@ FF), port skew from ``make port-skew``, markers from ``10_eco.drc.rpt``:
 
    * - Figure
      - r11
-     - r15
+     - r16
    * - Setup at SS, the merger's loop
      - -34.7 ps (92 endpoints, TNS -1.11 ns)
      - -5.2 ps (``next_time[166]`` into port 7's slots)
