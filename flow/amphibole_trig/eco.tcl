@@ -190,6 +190,11 @@ set_cell_policy
 # the worst endpoint's paths are repaired, which the merger's loop shares.
 # It runs after the slew and hold repair, because a later repair_design
 # stopped on the resized nets (RSZ-0074, no global route to their pins).
+# Scan outputs are held low outside scan mode and shift at 10 ns, which
+# sign-off times in scan_shift. The flow SDC leaves scan_mode free, so their
+# paths from the clamps' enable would take this repair at the functional
+# clock (-96.8 ps at the final stage of run r15), and they are left out here.
+set_false_path -setup -to [get_ports scan_out*]
 repair_timing -setup -sequence sizeup,swap -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 0 -skip_last_gasp \
   -max_iterations $::env(ECO_SETUP_ITERATIONS) -max_utilization $::env(MAX_UTILIZATION) -verbose
 report_worst_slack -max -digits 1
