@@ -23,7 +23,8 @@ a random start phase. Inputs change at the falling edge of their clock, so the r
 that samples them is never in doubt.
 
 Each MAC stream sends at most one beat per cycle. ``tkeep`` is all ones except on the last
-beat, where it is a prefix, and the unkept bytes of that beat carry random data. Some runs
+beat, where it is a prefix, and the unkept bytes of that beat carry random data, or bytes
+chosen by the bench where a run needs them. Some runs
 drop ``tvalid`` inside frames. While ``tvalid`` is low, ``tlast`` and ``tkeep`` toggle at
 random. All eight ports stamp from one 48-bit timebase, which counts either once per cycle
 or as a 1 ns count against the clock (it adds 941/1000 of a count per cycle, so it holds
@@ -40,6 +41,10 @@ events stamps older than those of earlier groups, which the integration requirem
 out for real MACs. The merge and the sequencer are specified for any stamps, and each group
 has left the merger before the next one arrives, so the model still judges them exactly.
 A MAC can also stop inside a frame, with ``tvalid`` low, until the bench releases it.
+
+The window trains keep the stamps of each train in order, so that every record of a train
+leaves in its planned cycle, and a train drains before the next one starts. Within a
+train, a stamp equal to the one before goes on a higher port.
 
 Management requests carry random reserved bits and a random ``tlast``. They go in bursts
 with no gaps as well as one at a time, and the response ``tready`` is withheld at random in
@@ -138,6 +143,15 @@ follows a core reset before their first access.
        inverted must hit, and a frame with one copy of it for each masked bit, each
        copy wrong in that bit alone, must not. ``COUNT`` is read after each round.
      -
+   * - ``+test=pattern_ends``
+     - Every pattern of every tile at the end of frames of 65 to 80 bytes, so that the
+       last beat keeps 1 to 16 bytes. A pattern whose fourth byte is the last kept byte
+       must hit. A pattern whose first three bytes are the last three kept bytes must not
+       hit, although its fourth byte follows in the first unkept byte and the whole
+       pattern again in the next four. The first round uses full masks and the second
+       masks out the fourth byte, so that in the second only ``tkeep`` keeps such a
+       window from hitting. ``COUNT`` is read after each round.
+     -
    * - ``+test=headers``
      - One key condition at a time against Ethernet II with up to three tags (0x8100 and
        0x88A8), IPv4 with IHL 4 to 15, version 6, fragments, ICMP, ARP, IPv6, IPv4 and
@@ -170,6 +184,20 @@ follows a core reset before their first access.
        older than the record behind that one. Their stamps are equal in 35% of the trials
        and otherwise agree above a random bit and are random below it, and a two-step
        sequence shows the order in which they leave.
+     -
+   * - ``+test=window_trains``
+     - 28 chains of 2 to 8 steps, each length four times, with windows of 2^j - 1,
+       2^j, random values and runs of ones and zeros. Each chain gets 24 trains of 2 to
+       10 consecutive merge cycles with one or two events in each, so that an event meets
+       a match set by the event before it in its own cycle, by either event of the cycle
+       before, or earlier. The first cycle of a train holds two events, and at a step
+       above 0 the first of them stays, so the second meets a match from an earlier
+       train. An event that matches, or stays without hitting its step, lies at the
+       window's end or at random inside it, and one that expires, with or without a new
+       match at step 0, lies one count past it. Most new matches at step 0 take a stamp
+       that, added to the window of step 1, starts a carry at a random one bit of the
+       window and propagates it for up to 20 bits. Each train must leave the merger in
+       its planned cycles and end in its planned state.
      -
    * - ``+test=config``
      - Accesses in the first cycle after the resets (status 2 from tiles still off),
@@ -257,6 +285,12 @@ for the reset runs.
      - 0.8 s
      - 846
      - 1,037
+   * - ``+test=pattern_ends``
+     - pass
+     - 5.9 us
+     - 0.7 s
+     - 2,048
+     - 441
    * - ``+test=headers``
      - pass
      - 14.8 us
@@ -275,6 +309,12 @@ for the reset runs.
      - 3.8 s
      - 9,614
      - 480
+   * - ``+test=window_trains``
+     - pass
+     - 14.6 us
+     - 1.6 s
+     - 6,113
+     - 662
    * - ``+test=config``
      - pass
      - 18.0 us

@@ -23,6 +23,7 @@ module amphibole_tb;
     int          pause;
     bit          stamped;
     logic [39:0] stamp;
+    frame_t      spill;
   endclass
 
   class request_item;
@@ -277,6 +278,12 @@ module amphibole_tb;
       return;
     end
 
+    // Bytes that the frame wants after its end go into the unkept part of its last beat
+    foreach (tx_item[p].spill[j]) begin
+      int position = tx_item[p].data.size() + j - BEAT_BYTES * tx_beat[p];
+      if (position >= 0 && position < BEAT_BYTES)
+        filler[8 * position +: 8] = tx_item[p].spill[j];
+    end
     beat = frame_beat(tx_item[p].data, tx_beat[p], filler);
     stamp = port_skew[p] != 0 ? timebase_before : timebase_now;
     if (tx_item[p].stamped)
@@ -1323,6 +1330,58 @@ module amphibole_tb;
     finish_run();
   endtask
 
+  // Pattern windows at the end of a partial last beat. A window that ends on the last kept
+  // byte must hit. One that ends on the first unkept byte must not, although that byte
+  // completes the pattern and the unkept bytes after it hold the pattern again.
+
+  task automatic frame_end_batch(input int p);
+    frame_t f;
+    frame_t word;
+    frame_t tail;
+    int length;
+    for (int n = 1; n <= BEAT_BYTES; n++)
+      for (int k = 0; k < PATTERNS; k++) begin
+        length = 4 * BEAT_BYTES + n;
+        word = pattern_bytes(p, k, 1'b0);
+
+        f = udp_frame(32'h0A00_0001, 32'h0A00_0002, 16'd1, 16'd2, random_bytes(length - 42));
+        send(p, overlay(f, length - 4, word), 0, (n + k) % 5 == 0 ? 20 : 0);
+
+        if (n == BEAT_BYTES)
+          continue;
+        f = udp_frame(32'h0A00_0001, 32'h0A00_0002, 16'd1, 16'd2, random_bytes(length - 42));
+        f = overlay(f, length - 3, truncate(word, 3));
+        tail = concat(concat(fill(1, word[3]), word), random_bytes(BEAT_BYTES));
+        queue_frame(p, unkept_tail(f, tail, (n + k) % 7 == 0 ? 20 : 0));
+      end
+  endtask
+
+  function automatic frame_item unkept_tail(input frame_t data, input frame_t tail, input int bubble);
+    frame_item item = new_frame(data, 0, bubble);
+    item.spill = tail;
+    return item;
+  endfunction
+
+  task automatic test_pattern_ends();
+    bring_up();
+    single_step(PATTERN_BITS);
+    for (int round = 0; round < 2; round++) begin
+      for (int p = 0; p < PORTS; p++) begin
+        for (int k = 0; k < PATTERNS; k++)
+          set_pattern(p, k, $urandom, round == 0 ? 32'hFFFF_FFFF : 32'h00FF_FFFF);
+        write_reg(4'(p), ADDR_PAT_ENABLE, 32'((1 << PATTERNS) - 1));
+        write_reg(4'(p), ADDR_CTRL, 32'h1);
+      end
+      settle_mgmt();
+      for (int p = 0; p < PORTS; p++)
+        frame_end_batch(p);
+      wait_mac_idle();
+      require_hits(PATTERN_BITS);
+      read_counts(PATTERN_BITS);
+    end
+    finish_run();
+  endtask
+
   // Header variants against one key condition at a time
 
   function automatic frame_t header_variant(input int variant);
@@ -1851,13 +1910,7 @@ module amphibole_tb;
   task automatic test_sequencer();
     longint t;
     bring_up();
-    for (int p = 0; p < PORTS; p++) begin
-      for (int c = 0; c < 8; c++)
-        cond_word(p, c, 2, 32'(1000 + c), 32'h0000_FFFF);
-      write_reg(4'(p), ADDR_COND_ENABLE, 32'h0000_FFFF);
-      write_reg(4'(p), ADDR_CTRL, 32'h1);
-    end
-    settle_mgmt();
+    condition_tiles();
 
     // Random sequences, the second one across the 2^40 wrap
     random_steps();
@@ -1976,6 +2029,203 @@ module amphibole_tb;
     sequencer_enable(1'b1);
     settle_mgmt();
     random_events(40, 6);
+    finish_run();
+  endtask
+
+  // Trains of merged events, one or two in every cycle of a run of consecutive cycles, so
+  // that each event meets a match set by the event just before it in its own cycle, by
+  // either event of the cycle before, or earlier. Step k takes condition k alone and every
+  // port. Stamps never go back within a train, because a record of a later cycle that is
+  // older than this cycle's heads would be picked first and hold them back until its HOLD
+  // is over. Deciding events lie at the window's end, one count past it, or at random
+  // inside it. Windows and new match stamps are built from runs of ones and zeros, so
+  // that the differences carry and borrow across every bit range.
+
+  function automatic logic [39:0] bit_runs(input int width);
+    logic [39:0] value = '0;
+    bit one = 1'($urandom);
+    int position = 0;
+    int length;
+    while (position < width) begin
+      length = $urandom_range(1, 12);
+      for (int i = position; i < position + length && i < width; i++)
+        value[i] = one;
+      position += length;
+      one = !one;
+    end
+    return value;
+  endfunction
+
+  function automatic logic [31:0] train_window();
+    case ($urandom_range(7))
+      0: return 32'((64'h1 << $urandom_range(32)) - 64'h1);
+      1: return 32'h1 << $urandom_range(31);
+      2: return $urandom;
+      default: return 32'(bit_runs(32));
+    endcase
+  endfunction
+
+  // A stamp at or after the last one, less than 2^37 on, for a match at step 0. Most of
+  // them start a carry at a random one bit of the next step's window, in their sum with
+  // that window, and propagate it for up to 20 bits.
+  function automatic logic [39:0] fresh_stamp(input logic [39:0] last, input logic [31:0] window);
+    logic [35:0] low = 36'(bit_runs(36));
+    int start;
+    int length;
+    if ($urandom_range(3) == 0)
+      return last + 40'($urandom_range(3));
+    if (window != 0 && $urandom_range(3) != 0) begin
+      do
+        start = $urandom_range(31);
+      while (!window[start]);
+      length = $urandom_range(1, 20);
+      for (int i = 0; i < 36; i++)
+        if (i < start)
+          low[i] = low[i] & !window[i];
+        else if (i == start)
+          low[i] = 1'b1;
+        else if (i <= start + length)
+          low[i] = i < 32 ? !window[i] : 1'b1;
+    end
+    return {last[39:36] + 4'd1, low};
+  endfunction
+
+  task automatic train_steps(input int length);
+    sequencer_enable(1'b0);
+    for (int k = 0; k < length; k++)
+      set_step(k, 18'h1 << k, 8'hFF, k == 0 ? 32'h0 : train_window());
+    end_steps(length);
+    sequencer_enable(1'b1);
+    settle_mgmt();
+  endtask
+
+  task automatic event_train(input int cycles, inout logic [39:0] last);
+    int length = model.sequence_length();
+    int step = model.step;
+    logic [39:0] match = model.match;
+    int last_port = -1;
+    longint start = core_edge + 8;
+    longint merged = model.merged;
+    longint previous;
+    int planned [$];
+    int seen [$];
+    int count = 0;
+    int waited = 0;
+    int roll;
+    int cond;
+    int port;
+    int candidates [$];
+    logic [31:0] window;
+    logic [39:0] least;
+    logic [39:0] difference;
+    logic [39:0] stamp;
+    bit stop = 1'b0;
+
+    for (int c = 0; c < cycles && !stop; c++) begin
+      planned.push_back(0);
+      for (int e = 0; e < (c == 0 || $urandom_range(99) < 60 ? 2 : 1); e++) begin
+        window = model.step_window[step];
+        least = last - match;
+        if (step != 0 && least > 40'(window))
+          fail("bench: a train event lies beyond the window of its step");
+
+        // An equal stamp may find no free port above the last one, so a few roles are tried
+        port = -1;
+        for (int attempt = 0; attempt < 4 && port < 0; attempt++) begin
+          roll = step != 0 && c == 0 && e == 0 && attempt == 0 ? $urandom_range(60, 99) : $urandom_range(99);
+          difference = '0;
+          if (step == 0) begin
+            cond = roll < 70 ? 0 : $urandom_range(1, STEPS - 1);
+            stamp = fresh_stamp(last, model.step_window[1]);
+          end else begin
+            // The first event of a cycle stays more often, and always in the first cycle of a
+            // train, so that the second one meets a match from an earlier cycle
+            if (roll < (e == 0 ? 35 : 40)) begin
+              cond = step;
+              difference = roll < 25 ? 40'(window) : least + 40'($urandom_range(32'(40'(window) - least)));
+            end else if (roll < (e == 0 ? 50 : 60)) begin
+              cond = 0;
+              difference = 40'(window) + 40'h1;
+            end else if (roll < (e == 0 ? 60 : 70)) begin
+              cond = $urandom_range(1, STEPS - 1);
+              difference = 40'(window) + 40'h1;
+            end else begin
+              cond = (step + $urandom_range(1, STEPS - 1)) % STEPS;
+              difference = roll < 85 ? 40'(window) : least + 40'($urandom_range(32'(40'(window) - least)));
+            end
+            stamp = match + difference;
+          end
+
+          // Equal stamps leave in port order
+          candidates.delete();
+          for (int p = 0; p < PORTS; p++)
+            if (booked[p] <= start + c - 2 && (stamp != last || p > last_port))
+              candidates.push_back(p);
+          if (candidates.size() != 0)
+            port = candidates[$urandom_range(candidates.size() - 1)];
+        end
+        if (port < 0) begin
+          stop = 1'b1;
+          break;
+        end
+        send_stamped(port, short_tagged(cond), stamp, start + c);
+        planned[c]++;
+        count++;
+        last = stamp;
+        last_port = port;
+
+        // Where the event leaves the sequencer
+        if (step != 0 && cond == step && difference <= 40'(window)) begin
+          step = step == length - 1 ? 0 : step + 1;
+          match = stamp;
+        end else if (step == 0 || difference > 40'(window)) begin
+          step = 0;
+          if (cond == 0 && length > 1) begin
+            step = 1;
+            match = stamp;
+          end
+        end
+      end
+    end
+    while (planned.size() != 0 && planned[$] == 0)
+      void'(planned.pop_back());
+
+    // The events must leave in the planned cycles, with no cycle between
+    while (model.merged < merged + count) begin
+      previous = model.merged;
+      @(posedge clk_core);
+      if (model.merged != previous || seen.size() != 0)
+        seen.push_back(int'(model.merged - previous));
+      if (++waited > 400)
+        fail("bench: a train of events does not leave the merger");
+    end
+    if (seen != planned)
+      fail($sformatf("bench: a train left the merger as %p, planned %p", seen, planned));
+    if (model.step != step || (step != 0 && model.match != match))
+      fail($sformatf("bench: a train ends at step %0d, match %h, planned step %0d, match %h", model.step,
+                     model.match, step, match));
+  endtask
+
+  task automatic condition_tiles();
+    for (int p = 0; p < PORTS; p++) begin
+      for (int c = 0; c < 8; c++)
+        cond_word(p, c, 2, 32'(1000 + c), 32'h0000_FFFF);
+      write_reg(4'(p), ADDR_COND_ENABLE, 32'h0000_FFFF);
+      write_reg(4'(p), ADDR_CTRL, 32'h1);
+    end
+    settle_mgmt();
+  endtask
+
+  task automatic test_window_trains();
+    logic [39:0] last = random_stamp();
+    bring_up();
+    condition_tiles();
+    for (int chain = 0; chain < 28; chain++) begin
+      quiet_path();
+      train_steps(2 + chain % (STEPS - 1));
+      for (int train = 0; train < 24; train++)
+        event_train($urandom_range(2, 10), last);
+    end
     finish_run();
   endtask
 
@@ -2392,9 +2642,11 @@ module amphibole_tb;
       "saturate": test_saturate();
       "latency": test_latency();
       "patterns": test_patterns();
+      "pattern_ends": test_pattern_ends();
       "headers": test_headers();
       "tracker": test_tracker();
       "sequencer": test_sequencer();
+      "window_trains": test_window_trains();
       "config": test_config();
       "power": test_power();
       "reset_core": test_reset(1'b1, 1'b0, 40);
