@@ -346,19 +346,43 @@ for the reset runs.
      - 1,066
      - 1,838
 
-All twelve runs take 19.9 s together. The sign-off mutant check catches 28 of the 30
-mutants drawn over all modules and all 20 of the control draw, where one more control
-mutant was proved equivalent. The two survivors change nothing that the top's ports show.
+All fourteen runs take 21.6 s together. The sign-off mutant check draws 30 mutants over
+all modules of the top and 20 more as a control. Before ``pattern_ends`` and
+``window_trains`` were added it caught 25 of the 30 on the RTL of r13, and with them it
+catches 28 (93%). Each of the three that the new runs catch was also applied to a copy of
+the RTL in the build folder, where the run that catches it failed with each of 10 seeds.
 
-* The clamp of bit 5 of tile 4's ``ev_bitmap`` held open. While a tile is clamped its
-  ``ev_valid`` reaches the buffer as 0, and a buffer slot takes a bitmap only with a valid
-  record. The leaked bit therefore lands only in empty slots, whose bitmaps the merger
-  masks with its valid select.
+* Bit 5 of the keep copy that feeds patterns 4 and 5 of tile 5, stuck at 1. In
+  ``pattern_ends`` a window that ends on the first unkept byte of a last beat with 5 kept
+  bytes then hits.
+* A propagate node of the carry tree that subtracts the match from the second event of a
+  cycle, stuck at 1. It shows only when that event is judged against a match from an
+  earlier cycle, after a first event that changed nothing, at the window's end, and with
+  a stamp and a match whose bit 18 stops a carry that bit 19 would pass on. In
+  ``window_trains`` the first cycle of every train at a step above 0 holds such a pair.
+* One equality bit (bit 30) of the compare that judges the first event of a cycle at step
+  1 against a match set by the second event of the cycle before. ``window_trains`` has
+  such events one count past the window.
+
+The window tests of ``sequencer`` never give the third, because their groups leave the
+merger with idle cycles between them, and their random stamps seldom give the second at
+the window's end. The two mutants that survive change nothing that the top's ports show.
+
+* The clamp of bit 5 of tile 4's ``ev_bitmap`` held open (bit 88 of the tile's clamped
+  outputs). The bitmap has a meaning only with ``ev_valid`` (Ports and registers, Counters
+  and the event record), a record enters a buffer only with a captured ``ev_valid``
+  (Ports and registers, Event path), and ``ev_valid`` keeps its own clamp. While the clamp is on, the leaked
+  bit therefore reaches only the buffer's input register and slots without a record,
+  whose bitmaps the merger never selects, and in scan mode the clamps are open anyway.
+  Only the four-state run with every tile output unknown (``fourstate-tile-x``), which
+  probes every clamp output, can see it.
 * The test pin of the clock gate in front of tile 1's request registers held at 1. Those
-  registers and the read registers behind them then load in every cycle, but the write
-  decode and the response registers use them only in the cycle after a request strobe,
-  when they hold what they would hold without the fault. The counter write data is taken
-  only with a counter write, which needs the same strobe.
+  registers then load in every cycle in which the tile clock runs. The write decode, the
+  register clock gates, the counter write data and the read path into the response
+  registers use them only in the cycle after a request strobe, when they hold what they
+  would hold without the fault, or during the tile reset, when the write data is forced
+  to 0. The request fields have no meaning without ``cfg_req_valid`` (Ports and
+  registers, Tile ports), so the fault costs only clock power.
 
 Not covered
 ~~~~~~~~~~~
