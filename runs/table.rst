@@ -177,7 +177,7 @@ run's inputs match.
      - `r14 top power grid <r14_amphibole_trig_ir.rst>`_
    * - r16
      - amphibole_trig
-     - a89c518 (ECO scripts) on the r11 databases
+     - 9225db1 (ECO scripts) on the r11 databases
      - routed ECO from r11's final stage
      - -5.2 on the merger's loop (extracted); -123.6 on scan outputs
      - -0.525
