@@ -143,7 +143,7 @@ follows a core reset before their first access.
        inverted must hit, and a frame with one copy of it for each masked bit, each
        copy wrong in that bit alone, must not. ``COUNT`` is read after each round.
      -
-   * - ``+test=pattern_ends``
+   * - ``+test=patterns``, last rounds
      - Every pattern of every tile at the end of frames of 65 to 80 bytes, so that the
        last beat keeps 1 to 16 bytes. A pattern whose fourth byte is the last kept byte
        must hit. A pattern whose first three bytes are the last three kept bytes must not
@@ -185,7 +185,7 @@ follows a core reset before their first access.
        and otherwise agree above a random bit and are random below it, and a two-step
        sequence shows the order in which they leave.
      -
-   * - ``+test=window_trains``
+   * - ``+test=sequencer``, window trains at the end
      - 28 chains of 2 to 8 steps, each length four times, with windows of 2^j - 1,
        2^j, random values and runs of ones and zeros. Each chain gets 24 trains of 2 to
        10 consecutive merge cycles with one or two events in each, so that an event meets
@@ -285,12 +285,6 @@ for the reset runs.
      - 0.8 s
      - 846
      - 1,037
-   * - ``+test=pattern_ends``
-     - pass
-     - 5.9 us
-     - 0.7 s
-     - 2,048
-     - 441
    * - ``+test=headers``
      - pass
      - 14.8 us
@@ -309,12 +303,6 @@ for the reset runs.
      - 3.8 s
      - 9,614
      - 480
-   * - ``+test=window_trains``
-     - pass
-     - 14.6 us
-     - 1.6 s
-     - 6,113
-     - 662
    * - ``+test=config``
      - pass
      - 18.0 us
@@ -346,22 +334,25 @@ for the reset runs.
      - 1,066
      - 1,838
 
-All fourteen runs take 21.6 s together. The sign-off mutant check draws 30 mutants over
-all modules of the top and 20 more as a control. Before ``pattern_ends`` and
-``window_trains`` were added it caught 25 of the 30 on the RTL of r13, and with them it
+The pattern-end rounds and the window trains were measured as runs of their own (0.7 s and
+1.6 s, 441 and 662 responses), and then folded into the ``patterns`` and ``sequencer``
+runs, since sign-off allows the top at most 12 bench runs. The figures of those two runs
+in the table above are from before the fold. All runs take about 21.6 s together. The sign-off mutant check draws 30 mutants over
+all modules of the top and 20 more as a control. Before the pattern-end rounds and
+the window trains were added it caught 25 of the 30 on the RTL of r13, and with them it
 catches 28 (93%). Each of the three that the new runs catch was also applied to a copy of
 the RTL in the build folder, where the run that catches it failed with each of 10 seeds.
 
 * Bit 5 of the keep copy that feeds patterns 4 and 5 of tile 5, stuck at 1. In
-  ``pattern_ends`` a window that ends on the first unkept byte of a last beat with 5 kept
+  the pattern-end rounds a window that ends on the first unkept byte of a last beat with 5 kept
   bytes then hits.
 * A propagate node of the carry tree that subtracts the match from the second event of a
   cycle, stuck at 1. It shows only when that event is judged against a match from an
   earlier cycle, after a first event that changed nothing, at the window's end, and with
   a stamp and a match whose bit 18 stops a carry that bit 19 would pass on. In
-  ``window_trains`` the first cycle of every train at a step above 0 holds such a pair.
+  the window trains the first cycle of every train at a step above 0 holds such a pair.
 * One equality bit (bit 30) of the compare that judges the first event of a cycle at step
-  1 against a match set by the second event of the cycle before. ``window_trains`` has
+  1 against a match set by the second event of the cycle before. The window trains have
   such events one count past the window.
 
 The window tests of ``sequencer`` never give the third, because their groups leave the

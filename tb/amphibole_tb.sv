@@ -1327,6 +1327,7 @@ module amphibole_tb;
     require_hits(PATTERN_BITS);
     read_counts(PATTERN_BITS);
     pattern_rounds();
+    pattern_end_rounds();
     finish_run();
   endtask
 
@@ -1362,8 +1363,7 @@ module amphibole_tb;
     return item;
   endfunction
 
-  task automatic test_pattern_ends();
-    bring_up();
+  task automatic pattern_end_rounds();
     single_step(PATTERN_BITS);
     for (int round = 0; round < 2; round++) begin
       for (int p = 0; p < PORTS; p++) begin
@@ -1379,7 +1379,6 @@ module amphibole_tb;
       require_hits(PATTERN_BITS);
       read_counts(PATTERN_BITS);
     end
-    finish_run();
   endtask
 
   // Header variants against one key condition at a time
@@ -2029,6 +2028,7 @@ module amphibole_tb;
     sequencer_enable(1'b1);
     settle_mgmt();
     random_events(40, 6);
+    window_train_chains();
     finish_run();
   endtask
 
@@ -2216,17 +2216,14 @@ module amphibole_tb;
     settle_mgmt();
   endtask
 
-  task automatic test_window_trains();
+  task automatic window_train_chains();
     logic [39:0] last = random_stamp();
-    bring_up();
-    condition_tiles();
     for (int chain = 0; chain < 28; chain++) begin
       quiet_path();
       train_steps(2 + chain % (STEPS - 1));
       for (int train = 0; train < 24; train++)
         event_train($urandom_range(2, 10), last);
     end
-    finish_run();
   endtask
 
   // Configuration through the crossing
@@ -2642,11 +2639,9 @@ module amphibole_tb;
       "saturate": test_saturate();
       "latency": test_latency();
       "patterns": test_patterns();
-      "pattern_ends": test_pattern_ends();
       "headers": test_headers();
       "tracker": test_tracker();
       "sequencer": test_sequencer();
-      "window_trains": test_window_trains();
       "config": test_config();
       "power": test_power();
       "reset_core": test_reset(1'b1, 1'b0, 40);

@@ -247,9 +247,32 @@ foreach net [$block getNets] {
 puts "eco: $touched nets touched"
 global_route -end_incremental -congestion_report_file $build/10_eco.congestion.rpt
 
+# The router can stop on a pin without an access point (DRT-1231), also on a
+# net that the repair did not touch (run r15). That net loses its wires too,
+# and the route starts again.
 set_thread_count $::env(THREADS)
-detailed_route -output_drc $build/10_eco.drc.rpt \
-  -droute_end_iter $::env(DROUTE_END_ITERATION) -verbose 1
+for {set attempt 1} {1} {incr attempt} {
+  if {![catch {detailed_route -output_drc $build/10_eco.drc.rpt \
+      -droute_end_iter $::env(DROUTE_END_ITERATION) -verbose 1} message]} {
+    break
+  }
+  if {$attempt >= 4 || ![string match *DRT-1231* $message]} {
+    error $message
+  }
+  flush stdout
+  set log [open $build/10_eco.log]
+  set pins [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} [read $log]]
+  close $log
+  set iterm [$block findITerm [lindex $pins end]]
+  if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+    error "eco: no net for the pin of DRT-1231, [lindex $pins end]"
+  }
+  set net [$iterm getNet]
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+  puts "eco: route $attempt stopped on [lindex $pins end], whose net [$net getName] is routed again"
+}
 
 filler_placement $::env(FILL_CELLS)
 global_connect
