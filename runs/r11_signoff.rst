@@ -85,3 +85,33 @@ put their path at 177 ps, so they stayed at the top of the register tree. On the
 extracted layout the flags arrive 108.5 ps before the mean, so the path is far shorter
 than that estimate. The ECO stage reads the extracted
 parasitics and can tap them again, which r11 did not yet do.
+
+Complete run of r11
+-------------------
+
+A second run of the same databases, started from a clean output folder at 02:31, reported
+every check by 06:57. The audits took most of the time: the exception and constraint
+audits of ``func`` and ``port_off`` at SS ran for about 2 h 15 min each on one thread, and
+that of ``scan_shift`` for about 2 h more.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - exceptions, constrained, sdc, goals
+     - pass (the exceptions audit 3 of 3, constrained 26 of 26, sdc 30 of 30)
+   * - clocks
+     - 20 of 24: port skew at SS and TT in ``func`` and ``port_off``, 83.9 ps at SS against
+       47.05 ps, at ``u_frame_6.in_frame`` (8 of 61 port registers over)
+   * - levels
+     - fails: the tile's report of r8 predates the change to ``rtl/flow_tracker.sv``
+   * - record
+     - error: ``runs/signoff.csv`` had no top rows. The run was made without
+       ``--record``, so its figures were copied from its ``report.json`` into
+       ``runs/signoff.csv``
+   * - every other check
+     - as in the first run above
+
+The verdict was ``SIGNOFF FAIL amphibole_trig (not signed off): 21 passed; failed:
+levels, record; open: routing, ir, drc, lvs, slack, clocks, electrical``.

@@ -45,8 +45,46 @@ repair leaves them out. Sign-off does not time them in func.
 Results
 -------
 
-RESULTS_TABLE
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Cells
+     - WNS SS (ps)
+     - Hold SS / FF (ps)
+     - Notes
+   * - 7_cts
+     - 40,457
+     - -87.6 (scan outputs); the merger's loop +29.6
+     - +13.0 / +4.6
+     - SLVT 3.1%
+   * - 8_grt
+     - 40,457
+     - -92.6 (scan outputs)
+     - -1.8 / -5.5
+     - no overflow, M2 25%, M3 33%, M5 20%
+   * - 9_final (extracted)
+     - 40,680
+     - -96.8 (scan outputs); the loop -35.0
+     - +12.1 / -3.1
+     - 106 router markers after three passes
+
+The ECO of r16 ran on this final stage. Its setup repair brought the worst endpoint to
++7.0 ps (TNS 0, scan outputs left out) with hold at +5.1 ps before routing. Its first
+detailed route stopped on a pin without an access point on a net that the repair had not
+touched::
+
+   [ERROR DRT-1231] Pin u_buffers.gen_port\[4\].slot_time\[122\]$_DFF_P_/SE does not have access point
+
+The ECO now destroys that net's wires too and routes again, and was running on this
+database when this record was written. The four-state runs pass on the final netlists of
+r15 and r13 (``fourstate-reset``: 600 cycles, 0 unknown; ``fourstate-tile-x``: 1,800
+cycles, 0 unknown), so ``scan_out[35]`` is no longer unknown after reset.
 
 .. image:: img/amphibole_trig_route_r15.png
 
-NOT_CHECKED
+The picture is the final stage before the ECO.
+
+Not run on r15: the sign-off command, flat timing, ``make port-skew``, the IR sum, the
+scan shift and power runs and the other own checks. The figures above come from the
+flow's stage reports with the flow SDC.

@@ -14,3 +14,19 @@ port_tile,setup_slack_ns,-0.009136
 port_tile,synth_cells,26768
 port_tile,timed_endpoints,24288
 port_tile,wire_length_um,254435
+amphibole_trig,bench_saturated_events_per_cycle,2
+amphibole_trig,bench_trigger_latency_cycles,14
+amphibole_trig,bench_workload_from_ns,3154
+amphibole_trig,bench_workload_to_ns,6816
+amphibole_trig,cell_area_um2,5407.43
+amphibole_trig,core_area_um2,77955.2
+amphibole_trig,die_area_um2,79352.5
+amphibole_trig,excepted_endpoints,828
+amphibole_trig,exceptions,12
+amphibole_trig,hold_slack_ns,0.005
+amphibole_trig,period_ns,0.941
+amphibole_trig,power_mw,76.0621
+amphibole_trig,setup_slack_ns,-0.109475
+amphibole_trig,synth_cells,38157
+amphibole_trig,timed_endpoints,33612
+amphibole_trig,wire_length_um,329196

@@ -175,6 +175,17 @@ run's inputs match.
      - not run
      - 41,291 cells (r11)
      - `r14 top power grid <r14_amphibole_trig_ir.rst>`_
+   * - r15
+     - amphibole_trig
+     - c5ff173
+     - final stage; routed ECO running
+     - -35.0 on the merger's loop (extracted); -96.8 on scan outputs in the flow SDC
+     - n.a.
+     - -3.1 (FF)
+     - 0
+     - 106 markers
+     - 40,680 cells
+     - `r15 top rebuilt on the r13 tile <r15_amphibole_trig_rebuild.rst>`_
    * - r16
      - amphibole_trig
      - 9225db1 (ECO scripts) on the r11 databases
