@@ -338,8 +338,9 @@ The tile is a 5:1 strip with its rows along the length. The MAC pins are on the 
 short edge and everything else on the inner one. Units are placed in pipeline order from
 the MAC edge inwards: input stage and header extractor, pattern matcher, key conditions
 and flow tracker, then counters, event former and registers next to the inner pins.
-Signals use M2 to M6. The key, the beat and the payload window run along the strip on M4
-and M6, so the grid's M5 and M6 straps are kept sparse.
+Signals use M2 to M6. The key, the beat and the payload window run along the strip on M2,
+M4 and M6, so the grid's M6 straps take only as many horizontal tracks as the IR drop needs
+(see `Power grid and IR drop`_).
 
 The first estimate is 27,000 cells of about 0.16 um2 on average, 4,300 um2 of cells. At
 57% starting utilization the core is 7,544 um2, and at 5:1 its height h gives 5h^2 =
@@ -412,27 +413,64 @@ pins at PATTERNS = 8.
 Power grid and IR drop
 ----------------------
 
-The tile grid has M1 and M2 rails, sparse M5 straps across the strip, M6 straps along it,
-and M7 straps across it, which are the tile's VDD_PORT and VSS pins. The top's M8 straps
+The tile grid has M1 and M2 rails, M5 straps across the strip, M6 straps along it, and M7
+straps across it, which are the tile's VDD_PORT and VSS pins. The top's M8 straps
 run across the whole die in the order VDD_PORT, VSS, VDD, VSS and land on the tiles' M7
 pins, and its M9 straps run the height of the die from the bumps. The four M8 VDD straps
 over each tile cross the stack to feed the outer buffer column (see `Bumps`_). The spine
 and the buffer columns have their own VDD and VSS straps from M5 to M7, and the spine has
 its own M9 pitch.
 
-=====  ==========  ===========  ========================================
-Layer  Direction   Width (um)   Pitch of one strap of each net (um)
-=====  ==========  ===========  ========================================
-M1     horizontal  0.018        rails on every row
-M2     horizontal  0.018        rails on every row
-M5     vertical    0.12         5.4
-M6     horizontal  0.288        5.4
-M7     vertical    0.544        10.8
-M8     horizontal  1.6          10.8
-M9     vertical    1.6          5.2 over the spine, 12.5 over the stacks
-=====  ==========  ===========  ========================================
+.. list-table::
+   :header-rows: 1
 
-In each region the straps of M5, M7 and M9 are centred with as many groups as fit, so no
+   * - Layer
+     - Direction
+     - Tile width (um)
+     - Tile pitch (um)
+     - Top width (um)
+     - Top pitch (um)
+   * - M1, M2
+     - horizontal
+     - 0.018
+     - rails on every row
+     - 0.018
+     - rails on every row
+   * - M5
+     - vertical
+     - 0.216
+     - 5.4
+     - 0.12
+     - 5.4
+   * - M6
+     - horizontal
+     - 0.288
+     - 5.4
+     - 0.288
+     - 5.4
+   * - M7
+     - vertical
+     - 0.544
+     - 5.4
+     - 0.544
+     - 10.8
+   * - M8
+     - horizontal
+     -
+     -
+     - 1.6
+     - 10.8
+   * - M9
+     - vertical
+     -
+     -
+     - 1.6
+     - 5.2 over the spine, 12.5 over the stacks
+
+The pitch is that of one strap of each net, and the straps of the two nets of a layer sit
+side by side.
+
+In each region of the top the straps of M5, M7 and M9 are centred with as many groups as fit, so no
 row end is more than about half a pitch from a strap. The spine's edges matter most,
 because the tile clock gates, the clamps and the column clock drivers sit there.
 
@@ -454,9 +492,8 @@ frames and every condition hitting. The top gets three quarters because the long
 resistive part of the path is its own. M9 is thin in this kit (about 0.4 ohm per square in
 sign-off), and on a grid up to M9 with each rail's bumps 50 um apart the sign-off tool's
 ASAP7 notes show about 1.3% at 1.6 W/mm2. Our bumps of one net are sparser than that. A
-tile's own path is short, since its M7 straps are a few um apart along the whole strip,
-and 0.6% leaves room for the sparse M5 and M6 straps. Sign-off's feed points are the M9 strap
-crossings under each bump.
+tile's own path is short, since its M7 straps are a few um apart along the whole strip.
+Sign-off's feed points are the M9 strap crossings under each bump.
 
 The spine is the hard part of the top. The top's own cells draw about 12 mW at the
 workload (run r11), nearly all of it in the spine, from two VDD bumps 100 um apart, and
@@ -466,6 +503,19 @@ the spine dropped 4.79% on VDD and 2.71% on VSS (run r11). The grid in the table
 1.19% and 1.14% on the same placement and power (run r14). Its straps cover 7.4% of the
 spine's M5 tracks, 14.1% of its M6 tracks and 12.3% of its M7 tracks, and the top's
 global route fills about 21%, 1% and 9% of those layers.
+
+The tile draws its current unevenly. Its four beat copies, their clock buffers and the MAC
+input buffers sit within 10 um of the MAC edge and draw about 1.5 mW of the tile's 8.5 mW
+at the workload, about 150 uW per um of strip against 15 to 50 uW elsewhere (run r13).
+With M5, M6 and M7 straps 10.8 um apart, that end dropped 1.37% on VDD_PORT and 1.34% on
+VSS. Its current crossed up to 5 um of the thin row rails to an M5 strap and ran up that
+strap to one of only four M6 straps of its net. With the same placement and power, M5
+straps alone at 2.7 um gave 0.58%, and the grid in the table gives 0.32% on each net (run
+r15). We chose it over a denser M5, which needs four times the via stacks from M2 and
+their landings on M4 over the rails, because M6 is the least used horizontal layer in the
+tile (16% at global route, against 60% on M2 and 47% on M4 in run r13). The tile's M5
+straps take about 10% of the M5 tracks and its M6 straps about 14% of the M6 tracks, twice
+as much as before. M7 carries no signal in the tile.
 
 Bumps
 ~~~~~
@@ -585,3 +635,10 @@ Changes after the freeze:
        tile scan outputs were timed to the pins, where the routed ECO's slew buffers made
        them miss setup by up to 109.5 ps (run r11).
      - 36 AND gates on ``scan_mode``. In func and port_off the scan outputs are constant.
+   * - Each stage of the read chain joins two slots with a kit OR3 gate, so the chain is 8
+       levels deep instead of 15 (``tile_regs``, ``read_merge``)
+     - The tile's first clean route missed setup at SS by 9.1 ps on 26 endpoints (TNS
+       -81 ps), mostly on the read from ``request_address`` through the 15 OR2 stages of
+       the chain, about 470 ps, into ``cfg_rsp_rdata`` (run r13 sign-off).
+     - 224 OR3x2 in 7 stages in place of 480 OR2x2 in 15, and an OR of patterns 0 and 1 at
+       the chain's head. The response still comes exactly two cycles after the request.

@@ -216,6 +216,15 @@ left more nets across the pattern matcher than the strip has tracks (runs r12 an
 chain stages are kit OR gates (``read_merge``), since synthesis would otherwise rebuild the
 chain as one balanced tree.
 
+Each stage is a three-input OR that takes the chain and the words of two neighbouring slots,
+so the chain is 8 levels deep: an OR of patterns 0 and 1 at its head, then the pairs of
+patterns 2 and 3 to 6 and 7 and of conditions 0 and 1 to 6 and 7. The chain enters each gate on
+its fastest input. With one OR2 stage per slot the chain was 15 levels and about 470 ps at SS,
+and the read missed setup by 9.1 ps (run r13). The pairs cost little wire, since placement
+keeps the two slots of a stage together (conditions 0 and 1 at about 85 um, 2 and 3 at
+104 um, 4 and 5 at 122 um, 6 and 7 at 139 um in run r15), so 64 read bits meet only inside a
+pair and the chain still carries 32 along the strip.
+
 The configuration words feed the pattern compares, the key compares and the counters without
 any synchronization. A word written while a frame passes can be seen by part of the frame, and
 the enable bits are there to avoid that, as *Ports and registers* describes.
@@ -249,6 +258,18 @@ condition and pattern enables          1                write of either register
 ====================================== ================ ======================================
 
 With ``PATTERNS = 8`` this is 145 gates.
+
+The registers of one gate need not lie together. The request registers are an example: the
+data bits sit at the inner edge beside the counters, while placement pulls some address bits
+towards the slot decoders along the strip, so the gate's 41 registers spread from about 56
+to 194 um. In run r13 the tree builder clustered the registers of the nets with 290 and 718 of them
+and not those of a net with 197, and on such a smaller net it stops at 15 registers a leaf,
+however far apart they lie. In run r13 one leaf
+buffer therefore drove four address registers 100 um away, with 91 ps of slew at TT against
+the specification's 60 ps. The tree stage now splits every leaf whose slowest clock pin is
+over 45 ps at SS: the half of its registers farther from the buffer moves to a copy of that
+buffer at their centre, driven by the same net, so every register keeps the same number of
+buffers from the clock pin.
 
 Reset
 -----

@@ -66,6 +66,92 @@ clock_tree_synthesis -root_buf $::env(CTS_ROOT_BUFFER) -buf_list $::env(CTS_BUFF
   -sink_clustering_max_diameter $::env(CTS_CLUSTER_DIAMETER)
 set_propagated_clock [all_clocks]
 repair_clock_nets
+
+estimate_parasitics -placement
+
+# The builder clusters sinks only on nets of more than about 200, and on a
+# smaller gated net it stops at 15 sinks a leaf however far apart they lie.
+# The request registers' gate (41 sinks from 56 to 194 um) got one leaf
+# buffer that drove four address registers 100 um away, at 91 ps of slew at
+# TT (run r13). A leaf whose slowest clock pin is over CTS_LEAF_SLEW at SS is
+# therefore split along the strip, and the half farther from its buffer gets
+# a copy of that buffer at its centre, driven by the same net, so that every
+# register keeps the same number of buffers.
+proc split_slow_clock_leaves {limit} {
+  set block [ord::get_db_block]
+  set copies 0
+  for {set round 0} {$round < 3} {incr round} {
+    set nets [dict create]
+    foreach pin [all_registers -clock_pins] {
+      if {[get_property $pin slew_max] > $limit} {
+        set net [get_nets -of_objects $pin]
+        dict set nets [get_full_name $net] $net
+      }
+    }
+    if {[dict size $nets] == 0} {
+      break
+    }
+
+    dict for {name net} $nets {
+      set driver [get_pins -of_objects $net -filter "direction == output"]
+      set buffer [get_cells -of_objects $driver]
+      set master [get_property $buffer ref_name]
+      if {![string match BUF* $master]} {
+        puts "split_slow_clock_leaves: $name is driven by $master and is left as it is"
+        continue
+      }
+      set feed [get_nets -of_objects [get_pins -of_objects $buffer -filter "direction == input"]]
+      lassign [[sta::sta_to_db_pin $driver] getAvgXY] found driver_x driver_y
+
+      set loads {}
+      foreach pin [get_pins -of_objects $net -filter "direction == input"] {
+        lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
+        lappend loads [list $pin $x $y]
+      }
+      set loads [lsort -real -index 1 $loads]
+      set half [expr {[llength $loads] / 2}]
+      set parts [list [lrange $loads 0 [expr {$half - 1}]] [lrange $loads $half end]]
+      set best -1
+      foreach part $parts {
+        set x_sum 0
+        set y_sum 0
+        foreach load $part {
+          set x_sum [expr {$x_sum + [lindex $load 1]}]
+          set y_sum [expr {$y_sum + [lindex $load 2]}]
+        }
+        set x [expr {$x_sum / [llength $part]}]
+        set y [expr {$y_sum / [llength $part]}]
+        set distance [expr {abs($x - $driver_x) + abs($y - $driver_y)}]
+        if {$distance > $best} {
+          set best $distance
+          set moved $part
+          set centre [list $x $y]
+        }
+      }
+
+      set copy [odb::dbInst_create $block [[ord::get_db] findMaster $master] clksplit_$copies]
+      set copy_net [odb::dbNet_create $block clksplit_net_$copies]
+      $copy_net setSigType CLOCK
+      [$copy findITerm A] connect [sta::sta_to_db_net $feed]
+      [$copy findITerm Y] connect $copy_net
+      foreach load $moved {
+        set iterm [sta::sta_to_db_pin [lindex $load 0]]
+        $iterm disconnect
+        $iterm connect $copy_net
+      }
+      $copy setLocation [expr {int([lindex $centre 0])}] [expr {int([lindex $centre 1])}]
+      $copy setPlacementStatus PLACED
+      puts [format "split_slow_clock_leaves: %d of %d sinks of %s to %s at (%.1f, %.1f)" [llength $moved] \
+        [llength $loads] $name [$copy getName] [microns [lindex $centre 0]] [microns [lindex $centre 1]]]
+      incr copies
+    }
+    detailed_placement
+    estimate_parasitics -placement
+  }
+  puts "split_slow_clock_leaves: $copies buffer copies"
+}
+split_slow_clock_leaves $::env(CTS_LEAF_SLEW)
+
 detailed_placement
 estimate_parasitics -placement
 report_clock_skew -digits 1

@@ -35,13 +35,17 @@ FLOORPLAN_SETTINGS := TILE_OUTLINE CORE_MARGIN_X CORE_MARGIN_Y CLOCK_PORT SCAN_E
 # Power grid
 export POWER_NETS := VDD_PORT
 export GROUND_NETS := VSS
-export TILE_M5_PITCH := 10.8
-export TILE_M5_OFFSET := 2.7
-export TILE_M6_PITCH := 10.8
+# Pitches of one strap of each net. The beat copies at the MAC edge draw about
+# 150 uW per um of strip, three times the average, and with straps 10.8 um apart
+# the drop there was 1.37% at sign-off (run r13).
+export TILE_M5_PITCH := 5.4
+export TILE_M5_OFFSET := 1.35
+export TILE_M5_WIDTH := 0.216
+export TILE_M6_PITCH := 5.4
 export TILE_M6_OFFSET := 2.7
-export TILE_M7_PITCH := 10.8
-export TILE_M7_OFFSET := 5.4
-PDN_SETTINGS := TILE_M5_PITCH TILE_M5_OFFSET TILE_M6_PITCH TILE_M6_OFFSET TILE_M7_PITCH TILE_M7_OFFSET
+export TILE_M7_PITCH := 5.4
+export TILE_M7_OFFSET := 2.7
+PDN_SETTINGS := TILE_M5_PITCH TILE_M5_OFFSET TILE_M5_WIDTH TILE_M6_PITCH TILE_M6_OFFSET TILE_M7_PITCH TILE_M7_OFFSET
 
 # Placement
 export PORT_BUFFER_CELL := BUFx2_ASAP7_75t_L
@@ -69,9 +73,12 @@ export CTS_ROOT_BUFFER := BUFx12_ASAP7_75t_L
 export CTS_BUFFERS := BUFx12_ASAP7_75t_L
 export CTS_CLUSTER_SIZE := 20
 export CTS_CLUSTER_DIAMETER := 20
+# Slew at SS above which a leaf is split, about 42 ps at TT against the
+# specification's 60 ps
+export CTS_LEAF_SLEW := 45
 # The tile keeps 10 ps of hold at FF for flat timing at the top
 export HOLD_MARGIN := 10
-CTS_SETTINGS := CTS_WIRE_LAYER CTS_ROOT_BUFFER CTS_BUFFERS CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER HOLD_MARGIN \
+CTS_SETTINGS := CTS_WIRE_LAYER CTS_ROOT_BUFFER CTS_BUFFERS CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER CTS_LEAF_SLEW HOLD_MARGIN \
                 SETUP_MARGIN TNS_END_PERCENT MAX_UTILIZATION
 
 # Routing
@@ -79,14 +86,15 @@ CTS_SETTINGS := CTS_WIRE_LAYER CTS_ROOT_BUFFER CTS_BUFFERS CTS_CLUSTER_SIZE CTS_
 # strip, with M5 and M6 at 40% use
 export ROUTE_LAYER_ADJUSTMENT := 0.15
 export ROUTE_MIN_SETUP_SLACK := -25
+export ROUTE_SETUP_MARGIN := 10
 # Hold misses of a few ps after global route are left to the routed ECO
 export ROUTE_MIN_HOLD_SLACK := -10
 # Runs r7 and r8 stopped after three passes at about 45,000 markers, which did not
 # fall. Since the read chain and the beat copies (run r13) the router may run on
 # until it converges.
 export DROUTE_END_ITERATION := 24
-ROUTE_SETTINGS := ROUTE_LAYER_ADJUSTMENT ROUTE_MIN_SETUP_SLACK ROUTE_MIN_HOLD_SLACK DROUTE_END_ITERATION HOLD_MARGIN \
-                  SETUP_MARGIN TNS_END_PERCENT MAX_UTILIZATION
+ROUTE_SETTINGS := ROUTE_LAYER_ADJUSTMENT ROUTE_MIN_SETUP_SLACK ROUTE_SETUP_MARGIN ROUTE_MIN_HOLD_SLACK DROUTE_END_ITERATION \
+                  HOLD_MARGIN TNS_END_PERCENT MAX_UTILIZATION
 
 # Final
 export FINAL_IMAGE_RESOLUTION := 0.1

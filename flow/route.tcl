@@ -30,12 +30,14 @@ report_stage 8_grt
 # Long nets along the strip (the register read-back, for one) read 100 to
 # 160 ps slower on routed layers than placement estimated, so slew, setup and
 # hold are repaired again, with the changed nets rerouted incrementally.
+# Setup is repaired to ROUTE_SETUP_MARGIN above zero, since the detailed
+# route took up to 10 ps from paths that global route had met (run r13).
 global_route -start_incremental
 repair_design
-repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -repair_tns $::env(TNS_END_PERCENT) \
+repair_timing -setup -setup_margin $::env(ROUTE_SETUP_MARGIN) -repair_tns $::env(TNS_END_PERCENT) \
   -max_utilization $::env(MAX_UTILIZATION)
 set_dont_use $::env(SLVT_CELLS)
-repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -setup_margin $::env(SETUP_MARGIN) \
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -setup_margin $::env(ROUTE_SETUP_MARGIN) \
   -max_utilization $::env(MAX_UTILIZATION)
 unset_dont_use $::env(SLVT_CELLS)
 set_cell_policy
@@ -47,10 +49,10 @@ estimate_parasitics -global_routing
 # of hold on scan paths between gated registers (run r5), so a second round
 # repairs what the first one's placement undid
 global_route -start_incremental
-repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -repair_tns $::env(TNS_END_PERCENT) \
+repair_timing -setup -setup_margin $::env(ROUTE_SETUP_MARGIN) -repair_tns $::env(TNS_END_PERCENT) \
   -max_utilization $::env(MAX_UTILIZATION)
 set_dont_use $::env(SLVT_CELLS)
-repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -setup_margin $::env(SETUP_MARGIN) \
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -setup_margin $::env(ROUTE_SETUP_MARGIN) \
   -max_utilization $::env(MAX_UTILIZATION)
 unset_dont_use $::env(SLVT_CELLS)
 set_cell_policy

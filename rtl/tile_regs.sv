@@ -218,18 +218,20 @@ module tile_regs
 
   // Reads decode the registered request address, so the read path has the whole cycle from
   // the request registers to the response registers. The pattern and condition words are
-  // gathered by a chain that visits each pattern and then each condition, so that their
+  // gathered by a chain that visits the patterns and then the conditions, so that their
   // registers can stay beside the compares that they feed and only the chain runs along
-  // the strip. Writes use the same registered request.
+  // the strip. Each stage joins two neighbouring slots, which halves the chain's depth.
+  // Writes use the same registered request.
   localparam int CONTROL_WORDS = 4;
   localparam int SLOTS = PATTERNS + KEY_CONDITIONS;
+  localparam int STAGES = (SLOTS + 1) / 2;
 
   logic [CONTROL_WORDS-1:0] control_selected;
   logic [31:0]              control_word [CONTROL_WORDS];
   logic [2*PATTERNS-1:0]    pattern_selected;
   logic [8*KEY_CONDITIONS-1:0] condition_selected;
-  logic [SLOTS-1:0][31:0]   slot_read;
-  logic [SLOTS-1:0][31:0]   chain;
+  logic [2*STAGES-1:0][31:0] slot_read;
+  logic [STAGES-1:0][31:0]  chain;
   logic [EV_BITS-1:0]       count_selected;
   logic [EV_BITS-1:0]       threshold_selected;
   logic [31:0]              control_read;
@@ -269,13 +271,18 @@ module tile_regs
     assign slot_read[PATTERNS + c] = word[0] | word[1] | word[2] | word[3] | word[4] | word[5] | word[6] | word[7];
   end
 
-  // read chain
-  assign chain[0] = slot_read[0];
+  // An odd slot count leaves the last stage one word short
+  if (SLOTS < 2 * STAGES) begin : g_pad
+    assign slot_read[SLOTS] = '0;
+  end
 
-  for (genvar s = 1; s < SLOTS; s++) begin : g_chain
+  // read chain
+  assign chain[0] = slot_read[0] | slot_read[1];
+
+  for (genvar s = 1; s < STAGES; s++) begin : g_chain
     read_merge u_merge (
       .upstream  (chain[s - 1]),
-      .local_data(slot_read[s]),
+      .local_data({slot_read[2 * s + 1], slot_read[2 * s]}),
       .merged    (chain[s])
     );
   end
@@ -304,7 +311,7 @@ module tile_regs
   assign threshold_hit = |threshold_selected;
   assign address_known = (|control_selected) | (|pattern_selected) | (|condition_selected) | (|count_selected) |
                          threshold_hit;
-  assign read_data = control_read | chain[SLOTS-1] | count_read | ({16'd0, threshold_read + 16'd1} & {32{threshold_hit}});
+  assign read_data = control_read | chain[STAGES-1] | count_read | ({16'd0, threshold_read + 16'd1} & {32{threshold_hit}});
 
   // response registers
   logic response_clk;

@@ -9,7 +9,7 @@ TB_TILE_PERIOD = $(shell jq -r '.clocks[0].period_ns' $(TB_TILE_DESIGN))
 TB_TILE_RUNS = $(shell jq -r '.bench.plusargs[]' $(TB_TILE_DESIGN) | tr ' ' ',')
 
 # The clock gate's kit cell gets a behavioural model here; sign-off brings its own
-TB_TILE_CELLS := tb/cells/ICGx1_ASAP7_75t_L.v tb/cells/OR2x2_ASAP7_75t_L.v
+TB_TILE_CELLS := tb/cells/ICGx1_ASAP7_75t_L.v tb/cells/OR3x2_ASAP7_75t_L.v
 TB_TILE_FLAGS := --binary --timing -j 3 -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps \
                  --top-module port_tile_tb
 

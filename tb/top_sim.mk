@@ -4,7 +4,7 @@ TB_TOP_DIR := build/tb_top
 TB_TOP_MODEL := $(TB_TOP_DIR)/obj/Vamphibole_tb
 TB_TOP_RTL = $(shell jq -r '.files | join(" ")' design.json)
 TB_TOP_BENCH = $(shell jq -r '.bench.files | join(" ")' design.json)
-TB_TOP_CELLS := tb/cells/ICGx1_ASAP7_75t_L.v tb/cells/AND2x2_ASAP7_75t_L.v tb/cells/OR2x2_ASAP7_75t_L.v
+TB_TOP_CELLS := tb/cells/ICGx1_ASAP7_75t_L.v tb/cells/AND2x2_ASAP7_75t_L.v tb/cells/OR3x2_ASAP7_75t_L.v
 TB_TOP_PERIOD = $(shell jq -r '.clocks[0].period_ns' design.json)
 
 # Kit cells get behavioural models here; sign-off brings its own

@@ -13,7 +13,7 @@ add_pdn_stripe -grid tile -layer M2 -width 0.018 -followpins
 
 # The M2-M5 via stacks block M4, and M6 straps take M6 tracks, so both are
 # kept sparse to leave room for the key, beat and window buses along the strip
-add_pdn_stripe -grid tile -layer M5 -width 0.12 -spacing 0.072 -pitch $::env(TILE_M5_PITCH) -offset $::env(TILE_M5_OFFSET)
+add_pdn_stripe -grid tile -layer M5 -width $::env(TILE_M5_WIDTH) -spacing 0.072 -pitch $::env(TILE_M5_PITCH) -offset $::env(TILE_M5_OFFSET)
 add_pdn_stripe -grid tile -layer M6 -width 0.288 -spacing 0.096 -pitch $::env(TILE_M6_PITCH) -offset $::env(TILE_M6_OFFSET)
 add_pdn_stripe -grid tile -layer M7 -width 0.544 -spacing 0.416 -pitch $::env(TILE_M7_PITCH) -offset $::env(TILE_M7_OFFSET) \
   -extend_to_boundary
