@@ -197,3 +197,14 @@ run's inputs match.
      - 26 markers
      - 41,291 cells
      - `r16 top ECO <r16_amphibole_trig_eco.rst>`_
+   * - r17
+     - port_tile
+     - c80ac24
+     - GDS, sign-off
+     - +2.7 (extracted)
+     - 0
+     - +3.0 (FF)
+     - 0
+     - 0 markers
+     - 31,170 cells
+     - `r17 port tile closure <r17_port_tile_closure.rst>`_

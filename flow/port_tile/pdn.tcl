@@ -1,5 +1,5 @@
-# Tile grid on VDD_PORT and VSS: rails on M1 and M2, sparse M5 straps across
-# the strip and M6 straps along it, and M7 straps across it as the tile's pins
+# Tile grid on VDD_PORT and VSS: rails on M1 and M2, M5 straps across the
+# strip and M6 straps along it, and M7 straps across it as the tile's pins
 
 add_global_connection -net VDD_PORT -pin_pattern {^VDD$} -power
 add_global_connection -net VSS -pin_pattern {^VSS$} -ground
@@ -11,8 +11,9 @@ define_pdn_grid -name tile -voltage_domains Core -pins M7
 add_pdn_stripe -grid tile -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid tile -layer M2 -width 0.018 -followpins
 
-# The M2-M5 via stacks block M4, and M6 straps take M6 tracks, so both are
-# kept sparse to leave room for the key, beat and window buses along the strip
+# M5 is wide rather than dense, since every M5 strap brings a via stack from
+# M2 with its M4 landing on each rail, and M6 takes the rest of the drop on the
+# least used horizontal layer
 add_pdn_stripe -grid tile -layer M5 -width $::env(TILE_M5_WIDTH) -spacing 0.072 -pitch $::env(TILE_M5_PITCH) -offset $::env(TILE_M5_OFFSET)
 add_pdn_stripe -grid tile -layer M6 -width 0.288 -spacing 0.096 -pitch $::env(TILE_M6_PITCH) -offset $::env(TILE_M6_OFFSET)
 add_pdn_stripe -grid tile -layer M7 -width 0.544 -spacing 0.416 -pitch $::env(TILE_M7_PITCH) -offset $::env(TILE_M7_OFFSET) \
