@@ -87,13 +87,17 @@ CTS_SETTINGS := CTS_WIRE_LAYER CTS_ROOT_BUFFER CTS_BUFFERS CTS_CLUSTER_SIZE CTS_
 export ROUTE_LAYER_ADJUSTMENT := 0.15
 export ROUTE_MIN_SETUP_SLACK := -25
 export ROUTE_SETUP_MARGIN := 10
+# One buffer's scan enable net along the strip met 320 ps of slew on global-route
+# parasitics and read 362 ps once routed (run r17), so the route stage's repair
+# keeps a margin (percent), as the top's does
+export ROUTE_SLEW_MARGIN := 25
 # Hold misses of a few ps after global route are left to the routed ECO
 export ROUTE_MIN_HOLD_SLACK := -10
 # Runs r7 and r8 stopped after three passes at about 45,000 markers, which did not
 # fall. Since the read chain and the beat copies (run r13) the router may run on
 # until it converges.
 export DROUTE_END_ITERATION := 24
-ROUTE_SETTINGS := ROUTE_LAYER_ADJUSTMENT ROUTE_MIN_SETUP_SLACK ROUTE_SETUP_MARGIN ROUTE_MIN_HOLD_SLACK DROUTE_END_ITERATION \
+ROUTE_SETTINGS := ROUTE_SLEW_MARGIN ROUTE_LAYER_ADJUSTMENT ROUTE_MIN_SETUP_SLACK ROUTE_SETUP_MARGIN ROUTE_MIN_HOLD_SLACK DROUTE_END_ITERATION \
                   HOLD_MARGIN TNS_END_PERCENT MAX_UTILIZATION
 
 # Final

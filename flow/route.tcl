@@ -31,9 +31,11 @@ report_stage 8_grt
 # 160 ps slower on routed layers than placement estimated, so slew, setup and
 # hold are repaired again, with the changed nets rerouted incrementally.
 # Setup is repaired to ROUTE_SETUP_MARGIN above zero, since the detailed
-# route took up to 10 ps from paths that global route had met (run r13).
+# route took up to 10 ps from paths that global route had met (run r13), and
+# slew to ROUTE_SLEW_MARGIN percent below the limit, since a routed scan enable
+# wire read 13% slower than its global route (run r17).
 global_route -start_incremental
-repair_design
+repair_design -slew_margin $::env(ROUTE_SLEW_MARGIN)
 repair_timing -setup -setup_margin $::env(ROUTE_SETUP_MARGIN) -repair_tns $::env(TNS_END_PERCENT) \
   -max_utilization $::env(MAX_UTILIZATION)
 set_dont_use $::env(SLVT_CELLS)
