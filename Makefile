@@ -118,22 +118,28 @@ $(B)/%.odb: $(B)/%.hash $(LIBS_SS) $(LIBS_FF)
 
 # Views of the placed block for the level above
 VIEWS := $(VIEW_DIR)/$(TOP).lef $(VIEW_DIR)/$(TOP)_ss.lib $(VIEW_DIR)/$(TOP)_ff.lib $(VIEW_DIR)/$(TOP)_tt.lib
+ifneq ($(VIEW_INSERTION_PORTS),)
+VIEWS += $(VIEW_DIR)/$(TOP)_ss.insertion $(VIEW_DIR)/$(TOP)_ff.insertion
+endif
 views: $(VIEWS)
 
 VIEW_INPUTS := $(B)/$(VIEW_STAGE).odb $(if $(filter 9_final,$(VIEW_STAGE)),$(B)/9_final.spef)
 $(VIEW_DIR)/views.hash: $(VIEW_INPUTS) FORCE | $(VIEW_DIR)
 	@$(FLOW_DIR)/stamp.sh $@ $(VIEW_INPUTS) $(FLOW_DIR)/views.tcl $(VIEW_SDC) $(STAGE_FILES) -- \
-	  $(call STAGE_WORDS,VIEW_SDC VIEW_STAGE)
+	  $(call STAGE_WORDS,VIEW_SDC VIEW_STAGE VIEW_INSERTION_PORTS)
 $(VIEW_DIR)/$(TOP).lef: $(VIEW_DIR)/views.hash
 	VIEW_CORNER=lef $(OPENROAD) -no_init -no_splash -exit $(FLOW_DIR)/views.tcl > $(VIEW_DIR)/lef.log 2>&1 || \
 	  (tail -30 $(VIEW_DIR)/lef.log; exit 1)
 $(VIEW_DIR)/$(TOP)_%.lib: $(VIEW_DIR)/views.hash $(LIBS_SS) $(LIBS_FF) $(LIBS_TT)
 	VIEW_CORNER=$* $(OPENROAD) -no_init -no_splash -exit $(FLOW_DIR)/views.tcl > $(VIEW_DIR)/$*.log 2>&1 || \
 	  (tail -30 $(VIEW_DIR)/$*.log; exit 1)
+# The clock insertion to the port registers comes with each corner's view
+$(VIEW_DIR)/$(TOP)_%.insertion: $(VIEW_DIR)/$(TOP)_%.lib
+	@test -s $@ || (echo "no clock insertion in $@: its view's session wrote none"; exit 1)
 
 # The top reads the placed tile through its views, built by the tile's own rules
 ifneq ($(LEVEL),port_tile)
-$(EXTRA_LEFS) $(EXTRA_LIBS_SS) $(EXTRA_LIBS_FF) &: FORCE
+$(EXTRA_LEFS) $(EXTRA_LIBS_SS) $(EXTRA_LIBS_FF) $(TILE_INSERTION_SS) $(TILE_INSERTION_FF) &: FORCE
 	$(TILE_MAKE) views
 $(EXTRA_GDS): FORCE
 	$(TILE_MAKE) gds
@@ -201,8 +207,8 @@ $(B)/8_route.hash: $(B)/7_cts.odb FORCE
 	@$(FLOW_DIR)/stamp.sh $@ $< $(FLOW_DIR)/$(ROUTE_SCRIPT) $(STAGE_FILES) -- $(call STAGE_WORDS,$(ROUTE_SETTINGS))
 $(B)/9_final.hash: $(B)/8_route.odb FORCE
 	@$(FLOW_DIR)/stamp.sh $@ $< $(FLOW_DIR)/final.tcl $(STAGE_FILES) -- $(call STAGE_WORDS,$(FINAL_SETTINGS))
-$(B)/10_eco.hash: $(B)/9_final.odb FORCE
-	@$(FLOW_DIR)/stamp.sh $@ $< $(B)/9_final.spef $(FLOW_DIR)/$(ECO_SCRIPT) $(STAGE_FILES) -- $(call STAGE_WORDS,$(ECO_SETTINGS))
+$(B)/10_eco.hash: $(B)/9_final.odb $(TILE_INSERTION_SS) $(TILE_INSERTION_FF) FORCE
+	@$(FLOW_DIR)/stamp.sh $@ $< $(B)/9_final.spef $(TILE_INSERTION_SS) $(TILE_INSERTION_FF) $(FLOW_DIR)/$(ECO_SCRIPT) $(STAGE_FILES) -- $(call STAGE_WORDS,$(ECO_SETTINGS))
 
 STAGE_SCRIPT_6_scan := scan_stitch.tcl
 STAGE_SCRIPT_7_cts = $(CTS_SCRIPT)

@@ -118,9 +118,10 @@ export ROUTE_LAYER_ADJUSTMENT := 0.15
 # can run on a routed top; the misses stand in signoff/pending
 export ROUTE_MIN_SETUP_SLACK := -500
 export ROUTE_MIN_HOLD_SLACK := -500
-# The first full pass bounds the router at three passes, since the tile's did
-# not converge (run r7) and the top's spine is as dense
-export DROUTE_END_ITERATION := 3
+# The first full pass bounded the router at three passes, since the tile's
+# did not converge (run r7). The tile now routes clean, and three passes left
+# 106 markers at the top (run r15), so the router runs until it converges.
+export DROUTE_END_ITERATION := 24
 ROUTE_SETTINGS := ROUTE_SLEW_MARGIN ROUTE_LAYER_ADJUSTMENT ROUTE_MIN_SETUP_SLACK ROUTE_MIN_HOLD_SLACK DROUTE_END_ITERATION HOLD_MARGIN \
                   SETUP_MARGIN TNS_END_PERCENT MAX_UTILIZATION
 
@@ -144,15 +145,18 @@ export ECO_SLEW_MARGIN := 20
 # the new pin shapes' wiring.
 export ECO_SETUP_MARGIN := 5
 export ECO_SETUP_ITERATIONS := 100
-# Clock insertion from a tile's clk_core pin to its MAC input registers
-# (ps), the mean capture clock delay of the paths from mac_tdata on the
-# routed tile of r13 (304.5 and 176.9; flat timing of r11 gave 320 and 185 for
-# the tile of r8). The in-frame flags are balanced to it.
-export ECO_PORT_INSERTION_SS := 305
-export ECO_PORT_INSERTION_FF := 177
+# The ECO's router starts from the markers of the touched nets' new wires
+# (4,207 in r16, 11,616 in r15 after 1,700 touched nets) and three passes
+# left 5,240 in r15, so it runs until it converges
+export ECO_DROUTE_END_ITERATION := 24
+# Clock insertion from a tile's clk_core pin to its MAC input registers,
+# which the tile's views give for each corner. The in-frame flags are
+# balanced to it.
+export TILE_INSERTION_SS := $(TILE_VIEW_DIR)/port_tile_ss.insertion
+export TILE_INSERTION_FF := $(TILE_VIEW_DIR)/port_tile_ff.insertion
 export ECO_COLUMN_BUFFERS := BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L \
                              BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L
-ECO_SETTINGS := ECO_HOLD_MARGIN ECO_SLEW_MARGIN ECO_SETUP_MARGIN ECO_SETUP_ITERATIONS ECO_PORT_INSERTION_SS \
-                ECO_PORT_INSERTION_FF ECO_COLUMN_BUFFERS SETUP_MARGIN MAX_UTILIZATION DROUTE_END_ITERATION FILL_CELLS \
+ECO_SETTINGS := ECO_HOLD_MARGIN ECO_SLEW_MARGIN ECO_SETUP_MARGIN ECO_SETUP_ITERATIONS \
+                ECO_COLUMN_BUFFERS SETUP_MARGIN MAX_UTILIZATION ECO_DROUTE_END_ITERATION FILL_CELLS \
                 FINAL_IMAGE_RESOLUTION
 EXTRA_GDS := $(TILE_BUILD_DIR)/9_final.gds

@@ -5,6 +5,8 @@ DESIGN_JSON ?= designs/port_tile.json
 SDC_DIR ?= constraints/port_tile
 export SDC_FILES := $(SDC_DIR)/flow.sdc
 export VIEW_SDC := $(SDC_DIR)/view.sdc
+# The views give the clock insertion to the registers behind these inputs
+export VIEW_INSERTION_PORTS := mac_tdata*
 export EXTRA_LEFS :=
 export EXTRA_LIBS_SS :=
 export EXTRA_LIBS_FF :=

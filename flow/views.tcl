@@ -38,3 +38,35 @@ if {$tree} {
   set_propagated_clock [all_clocks]
 }
 write_timing_model -library_name $::env(TOP)_$corner -cell_name $::env(TOP) $views/$::env(TOP)_$corner.lib
+
+# The clock insertion from the block's clock pin to the registers that
+# capture its port inputs, as the mean of their clock pins' arrivals (ps). The
+# top balances the registers that launch into those ports to it (the routed
+# ECO's column clocks). The Liberty view's clock tree paths span every
+# register of the block and read 24 ps short of these at SS (run r16).
+if {$tree && [info exists ::env(VIEW_INSERTION_PORTS)]} {
+  sta::worst_slack_cmd max
+  set times {}
+  foreach end [get_fanout -from [get_ports $::env(VIEW_INSERTION_PORTS)] -endpoints_only -flat] {
+    set inst [$end instance]
+    if {[get_property $end direction] ne "input" || [get_cells -quiet [get_full_name $inst]] eq ""} {
+      continue
+    }
+    set clock_pin [get_pins -quiet [get_full_name $inst]/CLK]
+    if {$clock_pin eq ""} {
+      continue
+    }
+    dict for {clock corners} [::clock_arrival::at_vertex [lindex [$clock_pin vertices] 0] rise] {
+      lappend times [sta::time_sta_ui [lindex [dict values $corners] 0]]
+    }
+  }
+  if {[llength $times] == 0} {
+    puts "Error: no register captures $::env(VIEW_INSERTION_PORTS)"
+    exit 1
+  }
+  set insertion [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+  set out [open $views/$::env(TOP)_$corner.insertion w]
+  puts $out [format %.1f $insertion]
+  close $out
+  puts [format "insertion to the %d registers behind %s: %.1f ps" [llength $times] $::env(VIEW_INSERTION_PORTS) $insertion]
+}

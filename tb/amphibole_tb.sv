@@ -427,6 +427,10 @@ module amphibole_tb;
   endfunction
 
   always @(posedge clk_core) begin : core_check
+    // The scan outputs are held low outside scan mode; the implementation's
+    // SDC leaves their setup untimed on this alone
+    if (!scan_mode && scan_out !== 36'b0)
+      fail($sformatf("scan_out %h outside scan mode", scan_out));
     if (started) begin
       check_trigger(core_edge);
       check_ack(core_edge);

@@ -23,3 +23,12 @@ source [file join [file dirname [info script]] crossings.sdc]
 # fell under the crossings' max delay (-470 ps once the tree existed, run r9),
 # so neither is timed for setup here. Hold stays timed on both.
 set_false_path -setup -from [get_ports {scan_mode scan_en}]
+
+# scan outputs
+# Each scan output is ANDed with scan_mode, so it stays low outside scan mode
+# (the top bench checks this at every clk_core edge), and it shifts at 10 ns,
+# which sign-off times in scan_shift. With scan_mode free here, the paths from
+# the clamps' enable through those gates were timed at the functional clock
+# (-96.8 ps at the final stage of run r15) and drew repair, so their setup is
+# not timed here.
+set_false_path -setup -to [get_ports scan_out*]

@@ -16,6 +16,14 @@ foreach corner {ss ff} {
 report_stage 10_eco_before
 
 # Connections of every net, to find the nets that the repair touches
+# A master's name without its threshold voltage: the kit's R, L and SL
+# flavours of a cell differ only in their implant layers, so a swap between
+# them keeps every pin shape and the net's wires stay valid.
+proc footprint {master} {
+  regsub {_ASAP7_75t_(R|L|SL)$} [$master getName] {} name
+  return $name
+}
+
 proc net_signatures {} {
   set signatures [dict create]
   foreach net [[ord::get_db_block] getNets] {
@@ -25,7 +33,7 @@ proc net_signatures {} {
     set pins {}
     foreach iterm [$net getITerms] {
       set inst [$iterm getInst]
-      lappend pins [list [$inst getName] [[$iterm getMTerm] getName] [$inst getLocation] [[$inst getMaster] getName]]
+      lappend pins [list [$inst getName] [[$iterm getMTerm] getName] [$inst getLocation] [footprint [$inst getMaster]]]
     }
     dict set signatures [$net getName] [lsort $pins]
   }
@@ -80,7 +88,7 @@ proc worst_offset {arrivals targets} {
   return $worst
 }
 
-proc balance_column_clocks {targets masters} {
+proc choose_column_clocks {targets masters} {
   set block [ord::get_db_block]
   set choices {}
   foreach side {left right} {
@@ -151,11 +159,15 @@ proc balance_column_clocks {targets masters} {
       flow_fail columns "no tap for the $side column"
     }
 
-    dict set choices $side [list $driver $buffer $tap_net {*}$chosen]
+    dict set choices $side [list $driver $buffer $tap_net {*}$chosen [mean_arrivals $flop_pins] $flop_pins]
   }
+  return $choices
+}
 
-  # A new connection drops the net's extracted parasitics, and every arrival
-  # below it then reads early, so both sides are chosen before either is made
+# A new connection drops the net's extracted parasitics, and every arrival
+# below it then reads early, so both sides are chosen before either is made,
+# and before any other repair
+proc apply_column_clocks {choices targets} {
   dict for {side choice} $choices {
     lassign $choice driver buffer tap_net net name offset arrivals
     if {$name ne [[$buffer getMaster] getName]} {
@@ -172,6 +184,52 @@ proc balance_column_clocks {targets masters} {
   }
 }
 
+# The columns' taps and buffers are chosen on the unchanged timing, and made
+# last, since their new taps leave the timing of the tree below them without
+# parasitics. The tile's views give the insertion to its MAC registers.
+set tile_pins {}
+dict for {pin corners} [dict get [::clock_arrival::latencies] clk_core] {
+  if {[[[$pin instance] cell] name] eq $::env(TILE_MASTER)} {
+    lappend tile_pins [get_full_name $pin]
+  }
+}
+set insertion {}
+foreach corner {ss ff} {
+  set file $::env(TILE_INSERTION_[string toupper $corner])
+  set time ""
+  if {[file readable $file]} {
+    set channel [open $file]
+    set time [string trim [read $channel]]
+    close $channel
+  }
+  if {![string is double -strict $time]} {
+    flow_fail columns "no clock insertion of the tile at $corner in $file"
+  }
+  dict set insertion $corner $time
+}
+set targets [dict map {corner time} [mean_arrivals $tile_pins] {
+  expr {$time + [dict get $insertion $corner]}
+}]
+set choices [choose_column_clocks $targets $::env(ECO_COLUMN_BUFFERS)]
+
+# A later column clock costs hold on the paths into the flags (r16: -11.0 ps
+# at FF after the balance). Until the new tap is made, the flags' clock pins
+# carry the clock's expected shift as extra hold uncertainty, at the larger of
+# the two corners' shifts, so that the hold repair leaves room for it.
+set shifted {}
+dict for {side choice} $choices {
+  lassign $choice driver buffer tap_net net name offset arrivals before flop_pins
+  set shift 0.0
+  dict for {corner time} $arrivals {
+    set shift [expr {max($shift, $time - [dict get $before $corner])}]
+  }
+  puts [format "column clocks: %s flags shift by up to %.1f ps" $side $shift]
+  if {$shift > 0} {
+    set_clock_uncertainty -hold $shift [get_pins $flop_pins]
+    lappend shifted {*}$flop_pins
+  }
+}
+
 # Slew and hold
 repair_design -slew_margin $::env(ECO_SLEW_MARGIN)
 set_dont_use $::env(SLVT_CELLS)
@@ -180,6 +238,9 @@ repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -setup_margin $::env(SE
 move_tile_output_buffers
 unset_dont_use $::env(SLVT_CELLS)
 set_cell_policy
+if {[llength $shifted]} {
+  set_clock_uncertainty -hold 0 [get_pins $shifted]
+}
 
 # Setup
 # Setup is repaired by sizing and pin swaps alone. These keep every net, so
@@ -190,29 +251,13 @@ set_cell_policy
 # the worst endpoint's paths are repaired, which the merger's loop shares.
 # It runs after the slew and hold repair, because a later repair_design
 # stopped on the resized nets (RSZ-0074, no global route to their pins).
-# Scan outputs are held low outside scan mode and shift at 10 ns, which
-# sign-off times in scan_shift. The flow SDC leaves scan_mode free, so their
-# paths from the clamps' enable would take this repair at the functional
-# clock (-96.8 ps at the final stage of run r15), and they are left out here.
-set_false_path -setup -to [get_ports scan_out*]
 repair_timing -setup -sequence sizeup,swap -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 0 -skip_last_gasp \
   -max_iterations $::env(ECO_SETUP_ITERATIONS) -max_utilization $::env(MAX_UTILIZATION) -verbose
 report_worst_slack -max -digits 1
 report_tns -digits 1
 report_worst_slack -min -digits 1
 
-# The columns are balanced last, since their new taps leave the timing of
-# the tree below them without parasitics
-set tile_pins {}
-dict for {pin corners} [dict get [::clock_arrival::latencies] clk_core] {
-  if {[[[$pin instance] cell] name] eq $::env(TILE_MASTER)} {
-    lappend tile_pins [get_full_name $pin]
-  }
-}
-set targets [dict map {corner time} [mean_arrivals $tile_pins] {
-  expr {$time + $::env(ECO_PORT_INSERTION_[string toupper $corner])}
-}]
-balance_column_clocks $targets $::env(ECO_COLUMN_BUFFERS)
+apply_column_clocks $choices $targets
 
 # Only new and resized cells move in legalization
 set unchanged {}
@@ -253,7 +298,7 @@ global_route -end_incremental -congestion_report_file $build/10_eco.congestion.r
 set_thread_count $::env(THREADS)
 for {set attempt 1} {1} {incr attempt} {
   if {![catch {detailed_route -output_drc $build/10_eco.drc.rpt \
-      -droute_end_iter $::env(DROUTE_END_ITERATION) -verbose 1} message]} {
+      -droute_end_iter $::env(ECO_DROUTE_END_ITERATION) -verbose 1} message]} {
     break
   }
   if {$attempt >= 4 || ![string match *DRT-1231* $message]} {
