@@ -119,7 +119,10 @@ The SDC is in ps and fF, as the ASAP7 libraries are. Every mode derates cells an
 by 5% early and late. Port drivers are BUFx4_ASAP7_75t_R, with 10 fF on the trigger
 outputs and 4 fF on the management outputs. The flow's own SDC leaves ``scan_en`` and
 ``scan_mode`` free, so that placement and repair see functional and shift paths
-together.
+together. It times neither input for setup, and no scan output either: each scan output
+is ANDed with ``scan_mode``, so it is 0 outside scan mode, which the top bench checks at
+every ``clk_core`` edge, and it shifts at 10 ns, which sign-off times in ``scan_shift``.
+Hold stays timed on all of them.
 
 Stage budget
 ------------

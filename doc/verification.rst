@@ -87,6 +87,12 @@ At a reset the bench expects the following.
 Requests sent while a reset is in progress are either idempotent writes or reads, so that
 the model is right whether or not the lost request took effect.
 
+``scan_out`` must be 0 at every ``clk_core`` edge while ``scan_mode`` is low, in every run.
+The implementation's SDC leaves the setup of the scan outputs untimed on this alone
+(Clocks and modes, in the plan). It was seen to fail once: with ``scan_out[31:0]`` ORed with
+``~scan_mode`` in place of ANDed with it, the ``config`` run fails with
+``scan_out 0ffffffff outside scan mode``.
+
 The model refuses stimulus that it cannot judge, and the run then fails with a message
 that starts with ``bench:``. This covers a write that changes ``HOLD``, ``SEQ_CTRL``,
 ``SEQ_TIMEOUT`` or a step register while events are in flight, a read of ``COUNT`` or
@@ -398,7 +404,8 @@ Not covered
 * Timestamps exactly HOLD cycles apart at a tie, a timebase that holds still for more than
   one cycle, and ``HOLD`` below 2, which the integration requirement excludes for a 1 ns
   count.
-* Scan mode and scan chains.
+* Scan mode and scan chains. ``scan_mode`` stays low, and ``scan_out`` is only checked
+  to stay 0.
 
 Port tile bench
 ---------------
