@@ -100,8 +100,10 @@ export CTS_CLUSTER_SIZE := 20
 export CTS_CLUSTER_DIAMETER := 20
 export HOLD_MARGIN := 5
 # Setup is repaired once on ideal clocks before the tree, over the worst
-# endpoints, with room for what global route adds
-export PRE_TREE_SETUP_MARGIN := 60
+# endpoints, with room for what the tree and routing add. With 60 ps the
+# merger's loop read +29.6 ps after the tree and -35.0 ps extracted (run r15),
+# so the margin covers those 65 ps and more.
+export PRE_TREE_SETUP_MARGIN := 100
 export PRE_TREE_TNS_END_PERCENT := 5
 CTS_SCRIPT := amphibole_trig/cts.tcl
 export CTS_BALANCE_TOLERANCE := 15
