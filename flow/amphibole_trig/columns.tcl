@@ -195,3 +195,54 @@ proc move_tile_output_buffers {} {
   }
   puts "tile outputs: $moved hold buffers on $chains nets moved behind their clamps"
 }
+
+# Clamps sit at their tile's pins, as the floorplan plans them. No buffer may
+# sit between a tile output and its clamp, and the tile's output budget allows
+# 10 um of wire there, but the placer draws a clamp towards its loads: the
+# scan outputs' clamps went to the top's scan pins, and tile 4's scan_out[3]
+# had 129 um of unbuffered wire with 352 ps of slew at its clamp (r11, r15).
+# Each clamp farther than the limit (um, pin to cell centre) moves onto its
+# pin, and the next legalization puts it on the nearest free site; its output
+# net may then be buffered.
+proc place_clamps_at_tile_pins {limit} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set moved 0
+  set worst 0.0
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne $::env(TILE_MASTER)} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} {
+        continue
+      }
+      set loads {}
+      foreach load [[$iterm getNet] getITerms] {
+        if {[$load isInputSignal]} {
+          lappend loads $load
+        }
+      }
+      if {[llength $loads] == 0} {
+        continue
+      }
+      if {[llength $loads] != 1} {
+        flow_fail tiles "[[$iterm getNet] getName] has [llength $loads] loads, not one clamp"
+      }
+      set clamp [[lindex $loads 0] getInst]
+      set pin [$iterm getBBox]
+      set pin_x [expr {([$pin xMin] + [$pin xMax]) / 2}]
+      set pin_y [expr {([$pin yMin] + [$pin yMax]) / 2}]
+      lassign [center $clamp] x y
+      set distance [expr {double(abs($x - $pin_x) + abs($y - $pin_y)) / $dbu}]
+      set worst [expr {max($worst, $distance)}]
+      if {$distance <= $limit} {
+        continue
+      }
+      set box [$clamp getBBox]
+      $clamp setLocation [expr {$pin_x - [$box getDX] / 2}] [expr {$pin_y - [$box getDY] / 2}]
+      incr moved
+    }
+  }
+  puts [format "tile outputs: %d clamps moved onto their pins, the farthest was %.1f um away" $moved $worst]
+}

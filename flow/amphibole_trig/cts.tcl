@@ -9,6 +9,9 @@ read_constraints
 set_layers
 set_cell_policy
 
+place_clamps_at_tile_pins $::env(CLAMP_DISTANCE)
+detailed_placement
+
 # The platform estimates clock wire at 51 ohm/um, but the tree is routed on
 # M4 to M6 and mostly on M5, which has 19
 set_wire_rc -clock -layer $::env(CTS_WIRE_LAYER)
@@ -287,6 +290,8 @@ move_tile_output_buffers
 unset_dont_use $::env(SLVT_CELLS)
 set_cell_policy
 
+# Clamps that repair drew off their pins go back before legalization
+place_clamps_at_tile_pins $::env(CLAMP_DISTANCE)
 detailed_placement
 optimize_mirroring
 check_placement -verbose
