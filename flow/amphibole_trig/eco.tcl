@@ -215,7 +215,17 @@ set choices [choose_column_clocks $targets $::env(ECO_COLUMN_BUFFERS)]
 # A later column clock costs hold on the paths into the flags (r16: -11.0 ps
 # at FF after the balance). Until the new tap is made, the flags' clock pins
 # carry the clock's expected shift as extra hold uncertainty, at the larger of
-# the two corners' shifts, so that the hold repair leaves room for it.
+# the two corners' shifts, so that the hold repair leaves room for it. A pin's
+# uncertainty replaces its clock's, so the clock's own is read from the slack
+# at the flag's D pin with and without a pin uncertainty of zero.
+proc hold_slack {pin} {
+  set slack [get_property [get_pins $pin] slack_min]
+  if {![string is double -strict $slack]} {
+    flow_fail columns "no hold slack at $pin ($slack)"
+  }
+  return $slack
+}
+
 set shifted {}
 dict for {side choice} $choices {
   lassign $choice driver buffer tap_net net name offset arrivals before flop_pins
@@ -223,11 +233,17 @@ dict for {side choice} $choices {
   dict for {corner time} $arrivals {
     set shift [expr {max($shift, $time - [dict get $before $corner])}]
   }
-  puts [format "column clocks: %s flags shift by up to %.1f ps" $side $shift]
-  if {$shift > 0} {
-    set_clock_uncertainty -hold $shift [get_pins $flop_pins]
-    lappend shifted {*}$flop_pins
+  if {$shift <= 0} {
+    continue
   }
+  set data [file dirname [lindex $flop_pins 0]]/D
+  set with_clock [hold_slack $data]
+  set_clock_uncertainty -hold 0 [get_pins [lindex $flop_pins 0]]
+  set clock_uncertainty [expr {[hold_slack $data] - $with_clock}]
+  set_clock_uncertainty -hold [expr {$clock_uncertainty + $shift}] [get_pins $flop_pins]
+  lappend shifted {*}$flop_pins
+  puts [format "column clocks: %s flags shift by up to %.1f ps, held as hold uncertainty (%.1f ps from the clock)" \
+    $side $shift $clock_uncertainty]
 }
 
 # Slew and hold
@@ -239,7 +255,7 @@ move_tile_output_buffers
 unset_dont_use $::env(SLVT_CELLS)
 set_cell_policy
 if {[llength $shifted]} {
-  set_clock_uncertainty -hold 0 [get_pins $shifted]
+  unset_clock_uncertainty -hold [get_pins $shifted]
 }
 
 # Setup
