@@ -228,10 +228,10 @@ proc hold_slack {pin} {
 
 set shifted {}
 dict for {side choice} $choices {
-  lassign $choice driver buffer tap_net net name offset arrivals before flop_pins
+  lassign $choice - - - - - - expected present flop_pins
   set shift 0.0
-  dict for {corner time} $arrivals {
-    set shift [expr {max($shift, $time - [dict get $before $corner])}]
+  dict for {corner time} $expected {
+    set shift [expr {max($shift, $time - [dict get $present $corner])}]
   }
   if {$shift <= 0} {
     continue
