@@ -208,7 +208,7 @@ $(B)/8_route.hash: $(B)/7_cts.odb FORCE
 $(B)/9_final.hash: $(B)/8_route.odb FORCE
 	@$(FLOW_DIR)/stamp.sh $@ $< $(FLOW_DIR)/final.tcl $(STAGE_FILES) -- $(call STAGE_WORDS,$(FINAL_SETTINGS))
 $(B)/10_eco.hash: $(B)/9_final.odb $(TILE_INSERTION_SS) $(TILE_INSERTION_FF) FORCE
-	@$(FLOW_DIR)/stamp.sh $@ $< $(B)/9_final.spef $(TILE_INSERTION_SS) $(TILE_INSERTION_FF) $(FLOW_DIR)/$(ECO_SCRIPT) $(STAGE_FILES) -- $(call STAGE_WORDS,$(ECO_SETTINGS))
+	@$(FLOW_DIR)/stamp.sh $@ $< $(B)/9_final.spef $(TILE_INSERTION_SS) $(TILE_INSERTION_FF) $(FLOW_DIR)/$(ECO_SCRIPT) $(ECO_FILES) $(STAGE_FILES) -- $(call STAGE_WORDS,$(ECO_SETTINGS))
 
 STAGE_SCRIPT_6_scan := scan_stitch.tcl
 STAGE_SCRIPT_7_cts = $(CTS_SCRIPT)

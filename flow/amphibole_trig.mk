@@ -139,6 +139,8 @@ FINAL_SETTINGS := FILL_CELLS FINAL_IMAGE_RESOLUTION
 # slew misses are repaired on the extracted top.
 FINAL_STAGE := $(TOP_FINAL_STAGE)
 ECO_SCRIPT := amphibole_trig/eco.tcl
+# The ECO's detailed route runs in sessions of its own
+ECO_FILES := $(FLOW_DIR)/amphibole_trig/eco_route.tcl
 export ECO_HOLD_MARGIN := 5
 # After the route stage's repair with a 10% margin, sign-off still read 12
 # pins up to 350 ps against 320 (r10), so the ECO repairs slew on the

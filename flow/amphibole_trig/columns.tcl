@@ -246,3 +246,24 @@ proc place_clamps_at_tile_pins {limit} {
   }
   puts [format "tile outputs: %d clamps moved onto their pins, the farthest was %.1f um away" $moved $worst]
 }
+
+# Mean clock arrival (ps) at each corner over the given clock pins
+proc clock_arrivals {name} {
+  sta::worst_slack_cmd max
+  set pin [get_pins $name]
+  set arrivals {}
+  dict for {corner time} [dict get [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise] clk_core] {
+    dict set arrivals $corner [sta::time_sta_ui $time]
+  }
+  return $arrivals
+}
+
+proc mean_arrivals {pins} {
+  set times {}
+  foreach pin $pins {
+    dict for {corner time} [clock_arrivals $pin] {
+      dict lappend times $corner $time
+    }
+  }
+  return [dict map {corner values} $times {expr {[tcl::mathop::+ {*}$values] / [llength $values]}}]
+}

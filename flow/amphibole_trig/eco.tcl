@@ -60,26 +60,6 @@ global_route -start_incremental
 # is a setting. The column path has 31 ps of wire, which does not scale with
 # the corner, so the tap and the column buffer are chosen for the smaller of
 # the two corners' offsets.
-proc clock_arrivals {name} {
-  sta::worst_slack_cmd max
-  set pin [get_pins $name]
-  set arrivals {}
-  dict for {corner time} [dict get [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise] clk_core] {
-    dict set arrivals $corner [sta::time_sta_ui $time]
-  }
-  return $arrivals
-}
-
-proc mean_arrivals {pins} {
-  set times {}
-  foreach pin $pins {
-    dict for {corner time} [clock_arrivals $pin] {
-      dict lappend times $corner $time
-    }
-  }
-  return [dict map {corner values} $times {expr {[tcl::mathop::+ {*}$values] / [llength $values]}}]
-}
-
 proc worst_offset {arrivals targets} {
   set worst 0.0
   dict for {corner target} $targets {
@@ -308,56 +288,20 @@ foreach net [$block getNets] {
 puts "eco: $touched nets touched"
 global_route -end_incremental -congestion_report_file $build/10_eco.congestion.rpt
 
-# The router can stop on a pin without an access point (DRT-1231), also on a
-# net that the repair did not touch (run r15). That net loses its wires too,
-# and the route starts again.
-set_thread_count $::env(THREADS)
+# The router runs in sessions of its own on the database with the new global
+# route. It can stop on a pin without an access point (DRT-1231), also on a
+# net that the repair did not touch (runs r15, r19). That net then loses its
+# wires and a new session routes again: a second route in the same session
+# started from 9,912 markers and stayed at 4,410 for 15 passes (run r19).
+write_db $build/10_eco_grt.odb
 for {set attempt 1} {1} {incr attempt} {
-  if {![catch {detailed_route -output_drc $build/10_eco.drc.rpt \
-      -droute_end_iter $::env(ECO_DROUTE_END_ITERATION) -verbose 1} message]} {
+  puts "eco: route attempt $attempt"
+  flush stdout
+  if {![catch {exec openroad -no_init -no_splash -exit $::env(FLOW_DIR)/amphibole_trig/eco_route.tcl >@ stdout 2>@ stderr}]} {
     break
   }
-  if {$attempt >= 4 || ![string match *DRT-1231* $message]} {
-    error $message
+  if {$attempt >= 4 || ![file exists $build/10_eco_retry]} {
+    error "eco: the route failed (attempt $attempt)"
   }
-  flush stdout
-  set log [open $build/10_eco.log]
-  set pins [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} [read $log]]
-  close $log
-  set iterm [$block findITerm [lindex $pins end]]
-  if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
-    error "eco: no net for the pin of DRT-1231, [lindex $pins end]"
-  }
-  set net [$iterm getNet]
-  if {[$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-  }
-  puts "eco: route $attempt stopped on [lindex $pins end], whose net [$net getName] is routed again"
+  file delete $build/10_eco_retry
 }
-
-filler_placement $::env(FILL_CELLS)
-global_connect
-check_placement -verbose
-check_supplies $::env(POWER_NETS) $::env(GROUND_NETS)
-
-write_db $build/10_eco.odb
-write_def $build/10_eco.def
-write_verilog $build/10_eco.v
-
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
-write_spef $build/10_eco.spef
-foreach corner {ss ff} {
-  read_spef -corner $corner $build/10_eco.spef
-}
-foreach side {left right} {
-  set flops [get_pins -of_objects [get_nets clk_column_$side] -filter "direction == input"]
-  set arrivals [mean_arrivals [lmap pin $flops {get_full_name $pin}]]
-  puts "column clocks: $side flags at [dict map {corner time} $arrivals {format %.1f $time}] ps"
-}
-report_clock_skew -digits 1
-report_stage 10_eco
-
-save_image -resolution $::env(FINAL_IMAGE_RESOLUTION) \
-  -display_option {Nets/Power false} -display_option {Nets/Ground false} \
-  $build/10_eco.png
