@@ -118,8 +118,11 @@ $(B)/%.odb: $(B)/%.hash $(LIBS_SS) $(LIBS_FF)
 
 # Views of the placed block for the level above
 VIEWS := $(VIEW_DIR)/$(TOP).lef $(VIEW_DIR)/$(TOP)_ss.lib $(VIEW_DIR)/$(TOP)_ff.lib $(VIEW_DIR)/$(TOP)_tt.lib
+# A view with a clock tree also gives the insertion to the port registers
 ifneq ($(VIEW_INSERTION_PORTS),)
+ifneq ($(filter 7_cts 8_grt 9_final,$(VIEW_STAGE)),)
 VIEWS += $(VIEW_DIR)/$(TOP)_ss.insertion $(VIEW_DIR)/$(TOP)_ff.insertion
+endif
 endif
 views: $(VIEWS)
 
