@@ -9,6 +9,46 @@ read_constraints
 set_layers
 set_cell_policy
 
+# Every output port leaves a port buffer. Global placement puts them in, but
+# scan_out[35:32] leave the kit AND gates that the RTL instantiates, which
+# kept their ports (sign-off's port_buffers, run r19), so each such gate now
+# drives a port buffer of its own.
+proc buffer_gate_outputs {} {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster $::env(PORT_BUFFER_CELL)]
+  set added 0
+  foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {[$bterm getIoType] ne "OUTPUT" || $net eq "NULL"} {
+      continue
+    }
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      }
+    }
+    # Tie cells on constant outputs stay
+    if {$driver eq "" || [regexp {^(BUF|TIE)} [[[$driver getInst] getMaster] getName]]} {
+      continue
+    }
+    if {[llength [$net getITerms]] != 1} {
+      flow_fail ports "[$bterm getName] shares its net with other pins"
+    }
+    set inner [odb::dbNet_create $block port_gate_$added]
+    $driver disconnect
+    $driver connect $inner
+    set buffer [odb::dbInst_create $block $master port_gate_buffer_$added]
+    $buffer setLocation {*}[[$driver getInst] getLocation]
+    $buffer setPlacementStatus PLACED
+    [$buffer findITerm A] connect $inner
+    [$buffer findITerm Y] connect $net
+    incr added
+  }
+  puts "ports: $added gates on output ports now drive a port buffer"
+}
+
+buffer_gate_outputs
 place_clamps_at_tile_pins $::env(CLAMP_DISTANCE)
 detailed_placement
 
