@@ -101,3 +101,27 @@ proc check_supplies {power_nets ground_nets} {
   }
   puts "flow check supplies: $pins supply pins connected"
 }
+
+# The count of markers in a detailed route's report, and the nets that they name.
+# A line that is none of the report's three kinds stops the stage.
+proc marker_nets {report} {
+  set f [open $report]
+  set markers 0
+  set names {}
+  while {[gets $f line] >= 0} {
+    if {[regexp {^\s*violation type: } $line]} {
+      incr markers
+    } elseif {[regexp {^\s*srcs:(.*)$} $line -> srcs]} {
+      foreach src [regexp -all -inline {\S+} $srcs] {
+        if {[regexp {^net:(.+)$} $src -> name]} {
+          lappend names $name
+        }
+      }
+    } elseif {![regexp {^\s*(bbox = .* on Layer |comment: |$)} $line]} {
+      close $f
+      flow_fail markers "unparsed line in $report: $line"
+    }
+  }
+  close $f
+  return [list $markers [lsort -unique $names]]
+}

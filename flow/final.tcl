@@ -2,6 +2,37 @@
 source $::env(FLOW_DIR)/common.tcl
 
 read_db $build/8_route.odb
+
+# The tile's route left 3 spacing markers on M3 between signal wires and the
+# rails after 24 passes (run r18). Every signal net at a marker loses its wires,
+# and the router runs again over its own guides in this session, since a second
+# route in the session of the first stuck at 4,410 markers at the top (run r19).
+# The top's markers go to its routed ECO, which routes again anyway.
+lassign [marker_nets $build/8_route.drc.rpt] markers names
+set block [ord::get_db_block]
+set repaired {}
+foreach name $names {
+  set net [$block findNet $name]
+  if {$net eq "NULL"} {
+    flow_fail markers "no net $name from $build/8_route.drc.rpt"
+  }
+  if {[$net getSigType] in {SIGNAL CLOCK} && [$net getWire] ne "NULL"} {
+    lappend repaired $net
+  }
+}
+puts "final: $markers markers after the route, on [llength $names] nets, [llength $repaired] of them signal nets"
+if {$::env(LEVEL) ne "amphibole_trig" && [llength $repaired] > 0} {
+  foreach net $repaired {
+    puts "final: routing [$net getName] again"
+    odb::dbWire_destroy [$net getWire]
+  }
+  set_thread_count $::env(THREADS)
+  detailed_route -output_drc $build/9_final.drc.rpt \
+    -droute_end_iter $::env(DROUTE_END_ITERATION) -verbose 1
+  lassign [marker_nets $build/9_final.drc.rpt] markers names
+  puts "final: $markers markers after routing the nets again"
+}
+
 read_libraries {ss ff}
 
 # Fill cells only, since decaps added after routing can break spacing to wires
