@@ -208,3 +208,36 @@ run's inputs match.
      - 0 markers
      - 31,170 cells
      - `r17 port tile closure <r17_port_tile_closure.rst>`_
+   * - r18
+     - port_tile
+     - f7ac258 (flow as at 58f32d1)
+     - final stage; sign-off stopped with the session
+     - -0.4
+     - n.a.
+     - +3.7 (FF)
+     - 0
+     - 3 markers
+     - 31,173 cells
+     - `r18 port tile slew margin <r18_port_tile_slew.rst>`_
+   * - r19
+     - amphibole_trig
+     - 4b62ea1 (ECO scripts) on the r15 final stage
+     - routed ECO, partial sign-off
+     - -15.6 (extracted)
+     - -0.65
+     - -5.0 (FF)
+     - 0
+     - 0 markers
+     - 40,767 cells
+     - `r19 top ECO <r19_amphibole_trig_eco.rst>`_
+   * - r20
+     - amphibole_trig
+     - b68b0dd on the r13 tile
+     - detailed route, first pass (ended with the session)
+     - -4.6 (global route)
+     - n.a.
+     - +5.0 (FF)
+     - 0
+     - not reached
+     - 40,488 cells
+     - `r20 top clamps <r20_amphibole_trig_clamps.rst>`_
