@@ -207,7 +207,7 @@ $(B)/7_cts.hash: $(B)/6_scan.odb FORCE
 	@$(FLOW_DIR)/stamp.sh $@ $< $(FLOW_DIR)/$(CTS_SCRIPT) $(STAGE_FILES) -- $(call STAGE_WORDS,$(CTS_SETTINGS))
 ROUTE_SCRIPT ?= route.tcl
 $(B)/8_route.hash: $(B)/7_cts.odb FORCE
-	@$(FLOW_DIR)/stamp.sh $@ $< $(FLOW_DIR)/$(ROUTE_SCRIPT) $(STAGE_FILES) -- $(call STAGE_WORDS,$(ROUTE_SETTINGS))
+	@$(FLOW_DIR)/stamp.sh $@ $< $(FLOW_DIR)/$(ROUTE_SCRIPT) $(ROUTE_FILES) $(STAGE_FILES) -- $(call STAGE_WORDS,$(ROUTE_SETTINGS))
 $(B)/9_final.hash: $(B)/8_route.odb FORCE
 	@$(FLOW_DIR)/stamp.sh $@ $< $(FLOW_DIR)/final.tcl $(STAGE_FILES) -- $(call STAGE_WORDS,$(FINAL_SETTINGS))
 $(B)/10_eco.hash: $(B)/9_final.odb $(TILE_INSERTION_SS) $(TILE_INSERTION_FF) FORCE

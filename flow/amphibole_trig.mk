@@ -118,6 +118,12 @@ ROUTE_SCRIPT := amphibole_trig/route.tcl
 # (run r9), so the route stage's repair keeps a margin (percent)
 export ROUTE_SLEW_MARGIN := 10
 export ROUTE_LAYER_ADJUSTMENT := 0.15
+# Layers without global-route capacity over the tile stacks, and the length
+# (um) of a net's guides on them there above which the ECO lists the net
+# (flow/amphibole_trig/channels.tcl)
+export CHANNEL_BLOCKED_LAYERS := M2
+ROUTE_FILES := $(FLOW_DIR)/amphibole_trig/channels.tcl
+export CHANNEL_GUIDE_LIMIT := 20
 # The first pass routes whatever global route leaves, so that every check
 # can run on a routed top; the misses stand in signoff/pending
 export ROUTE_MIN_SETUP_SLACK := -500
@@ -126,7 +132,7 @@ export ROUTE_MIN_HOLD_SLACK := -500
 # did not converge (run r7). The tile now routes clean, and three passes left
 # 106 markers at the top (run r15), so the router runs until it converges.
 export DROUTE_END_ITERATION := 24
-ROUTE_SETTINGS := ROUTE_SLEW_MARGIN ROUTE_LAYER_ADJUSTMENT ROUTE_MIN_SETUP_SLACK ROUTE_MIN_HOLD_SLACK DROUTE_END_ITERATION HOLD_MARGIN \
+ROUTE_SETTINGS := ROUTE_SLEW_MARGIN ROUTE_LAYER_ADJUSTMENT CHANNEL_BLOCKED_LAYERS ROUTE_MIN_SETUP_SLACK ROUTE_MIN_HOLD_SLACK DROUTE_END_ITERATION HOLD_MARGIN \
                   SETUP_MARGIN TNS_END_PERCENT MAX_UTILIZATION
 
 # Final
@@ -140,16 +146,19 @@ FINAL_SETTINGS := FILL_CELLS FINAL_IMAGE_RESOLUTION
 FINAL_STAGE := $(TOP_FINAL_STAGE)
 ECO_SCRIPT := amphibole_trig/eco.tcl
 # The ECO's detailed route runs in sessions of its own
-ECO_FILES := $(FLOW_DIR)/amphibole_trig/eco_route.tcl
-export ECO_HOLD_MARGIN := 5
+ECO_FILES := $(FLOW_DIR)/amphibole_trig/eco_route.tcl $(FLOW_DIR)/amphibole_trig/channels.tcl
+# The route took up to 10 ps of the hold repair's 5 ps margin on the event
+# buffers' scan inputs (r19: -5.0 ps at FF on 29 endpoints)
+export ECO_HOLD_MARGIN := 15
 # After the route stage's repair with a 10% margin, sign-off still read 12
 # pins up to 350 ps against 320 (r10), so the ECO repairs slew on the
 # extracted parasitics with a margin of 20%.
 export ECO_SLEW_MARGIN := 20
 # Setup on the merger's loop read -34.7 ps on the extracted top against
 # -7.1 ps at global route (r11). Sizing is repaired with a margin (ps) for
-# the new pin shapes' wiring.
-export ECO_SETUP_MARGIN := 5
+# the new pin shapes' wiring, which took 11.0 ps from the estimate in r16 and
+# 22.6 ps in r19.
+export ECO_SETUP_MARGIN := 25
 export ECO_SETUP_ITERATIONS := 100
 # The ECO's router starts from the markers of the touched nets' new wires
 # (4,207 in r16, 11,616 in r15 after 1,700 touched nets) and three passes
@@ -164,5 +173,6 @@ export ECO_COLUMN_BUFFERS := BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4f_ASAP7_75
                              BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L
 ECO_SETTINGS := ECO_HOLD_MARGIN ECO_SLEW_MARGIN ECO_SETUP_MARGIN ECO_SETUP_ITERATIONS \
                 ECO_COLUMN_BUFFERS SETUP_MARGIN MAX_UTILIZATION ECO_DROUTE_END_ITERATION FILL_CELLS \
+                CHANNEL_BLOCKED_LAYERS CHANNEL_GUIDE_LIMIT ROUTE_LAYER_ADJUSTMENT SIGNAL_LAYERS \
                 FINAL_IMAGE_RESOLUTION
 EXTRA_GDS := $(TILE_BUILD_DIR)/9_final.gds

@@ -2,6 +2,7 @@
 # extracted parasitics, then only the touched nets are routed again
 source $::env(FLOW_DIR)/common.tcl
 source $::env(FLOW_DIR)/amphibole_trig/columns.tcl
+source $::env(FLOW_DIR)/amphibole_trig/channels.tcl
 
 read_db $build/9_final.odb
 read_libraries {ss ff}
@@ -50,6 +51,8 @@ foreach inst [$block getInsts] {
   }
 }
 
+set_global_routing_layer_adjustment $::env(SIGNAL_LAYERS) $::env(ROUTE_LAYER_ADJUSTMENT)
+reserve_channel_layers
 global_route -start_incremental
 
 # Column clocks
@@ -239,15 +242,18 @@ if {[llength $shifted]} {
 }
 
 # Setup
-# Setup is repaired by sizing and pin swaps alone. These keep every net, so
-# the extracted parasitics stay valid, whereas a new buffer's net is read from
-# wire-load models (EST-0027) and came out up to 90 ps slower once routed
-# (run r11). Each move updates the whole propagated tree, and a repair over
-# all 148 endpoints within the margin had not ended after 37 minutes, so only
-# the worst endpoint's paths are repaired, which the merger's loop shares.
+# Setup is repaired by threshold swaps, sizing and pin swaps alone. These keep
+# every net, so the extracted parasitics stay valid, whereas a new buffer's net
+# is read from wire-load models (EST-0027) and came out up to 90 ps slower once
+# routed (run r11). A threshold swap comes first, since it also keeps the
+# net's wires, while a resized cell's nets are routed again and took 22.6 ps
+# from the estimate in r19. Each move updates the whole propagated tree, and a
+# repair over all 148 endpoints within the margin had not ended after 37
+# minutes, so only the worst endpoint's paths are repaired, which the merger's
+# loop shares.
 # It runs after the slew and hold repair, because a later repair_design
 # stopped on the resized nets (RSZ-0074, no global route to their pins).
-repair_timing -setup -sequence sizeup,swap -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 0 -skip_last_gasp \
+repair_timing -setup -sequence vt_swap,sizeup,swap -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 0 -skip_last_gasp \
   -max_iterations $::env(ECO_SETUP_ITERATIONS) -max_utilization $::env(MAX_UTILIZATION) -verbose
 report_worst_slack -max -digits 1
 report_tns -digits 1
@@ -271,6 +277,27 @@ foreach inst $unchanged {
     $inst setPlacementStatus PLACED
   }
 }
+
+# Signal nets whose global route runs over a tile stack on a reserved layer,
+# for the log: the route stage reserves them, and the ECO cannot move such a
+# net, since a driver reconnected in this session did not make the
+# incremental global route take the net up again (9 nets of r22's first
+# global route kept their M2 guides)
+set stacks [tile_stacks]
+set channel_nets 0
+foreach net [$block getNets] {
+  if {[$net getSigType] eq "SIGNAL"} {
+    set guides [channel_guides $net $stacks]
+    foreach layer $::env(CHANNEL_BLOCKED_LAYERS) {
+      if {[dict exists $guides $layer] && [dict get $guides $layer] >= $::env(CHANNEL_GUIDE_LIMIT)} {
+        puts "channels: [$net getName] runs over a tile stack on $guides"
+        incr channel_nets
+        break
+      }
+    }
+  }
+}
+puts "channels: $channel_nets nets over the tile stacks on $::env(CHANNEL_BLOCKED_LAYERS)"
 
 # The touched nets lose their wires and are routed again
 set after [net_signatures]

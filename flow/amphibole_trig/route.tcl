@@ -1,6 +1,7 @@
 # Top global and detailed routing, without setup repair after global route
 source $::env(FLOW_DIR)/common.tcl
 source $::env(FLOW_DIR)/amphibole_trig/columns.tcl
+source $::env(FLOW_DIR)/amphibole_trig/channels.tcl
 
 read_db $build/7_cts.odb
 read_libraries {ss ff}
@@ -24,6 +25,7 @@ foreach net [[ord::get_db_block] getNets] {
 # The router stops here on any overflow (GRT-0116), with the congested
 # gcells in the report file.
 set_global_routing_layer_adjustment $::env(SIGNAL_LAYERS) $::env(ROUTE_LAYER_ADJUSTMENT)
+reserve_channel_layers
 global_route -congestion_iterations 100 -congestion_report_file $build/8_route.congestion.rpt -verbose
 estimate_parasitics -global_routing
 report_stage 8_grt
