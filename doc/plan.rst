@@ -398,6 +398,12 @@ reads 51.8% of its rows in use, and 56.9% of the spine's rows before the taps (r
 Every channel stays well within the 10 um allowed. The top owns M1 to M7 outside the tiles
 and M8 and M9 everywhere.
 
+The channels between tiles hold no rows, so a net between a buffer column and the spine
+crosses a stack with no repeater, about 200 um. On M2 (46 ohm/um) such a net read 547 ps
+of slew at sign-off (run r19), so the route stage and the routed ECO give M2 no
+global-route capacity over the stacks, and these nets take M4 (20 ohm/um) or M6 (12 ohm/um)
+(``CHANNEL_BLOCKED_LAYERS``, run r22).
+
 Pins
 ~~~~
 
