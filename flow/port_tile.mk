@@ -96,12 +96,16 @@ export ROUTE_SLEW_MARGIN := 25
 # Hold misses of a few ps after global route are left to the routed ECO
 export ROUTE_MIN_HOLD_SLACK := -10
 # Runs r7 and r8 stopped after three passes at about 45,000 markers, which did not
-# fall. Since the read chain and the beat copies (run r13) the router may run on
-# until it converges.
-export DROUTE_END_ITERATION := 24
+# fall. Since the read chain and the beat copies (run r13) the router converges,
+# but slowly: in r21 its passes took 3 to 9 minutes each up to the tenth (596
+# markers), then 11 to 30 minutes each on one thread, and r18 still ended with 3
+# markers after 25 passes. The route now stops after the tenth pass, and the
+# final stage routes the nets at the markers again in a session of its own,
+# with the same number of passes.
+export DROUTE_END_ITERATION := 9
 ROUTE_SETTINGS := ROUTE_SLEW_MARGIN ROUTE_LAYER_ADJUSTMENT ROUTE_MIN_SETUP_SLACK ROUTE_SETUP_MARGIN ROUTE_MIN_HOLD_SLACK DROUTE_END_ITERATION \
                   HOLD_MARGIN TNS_END_PERCENT MAX_UTILIZATION
 
 # Final
 export FINAL_IMAGE_RESOLUTION := 0.1
-FINAL_SETTINGS := FILL_CELLS FINAL_IMAGE_RESOLUTION
+FINAL_SETTINGS := FILL_CELLS FINAL_IMAGE_RESOLUTION DROUTE_END_ITERATION
