@@ -1,7 +1,7 @@
 # Channels between the tiles
 # The tiles' views block M1 to M7, and the channels between them hold no rows,
 # so a net between a buffer column and the spine runs about 200 um with no
-# repeater. Global route put 8 of the 18 such nets on M2 (run r22), whose
+# repeater. Global route put 9 of the 18 such nets on M2 (run r22), whose
 # resistance is 46 ohm/um against 20 on M4 and 12 on M6, and sign-off read
 # 547 ps of slew at the end of one in r19. Over each tile stack, the layers of
 # CHANNEL_BLOCKED_LAYERS get no global-route capacity, so these nets take the
