@@ -137,7 +137,9 @@ ROUTE_SETTINGS := ROUTE_SLEW_MARGIN ROUTE_LAYER_ADJUSTMENT CHANNEL_BLOCKED_LAYER
 
 # Final
 export FINAL_IMAGE_RESOLUTION := 0.25
-FINAL_SETTINGS := FILL_CELLS FINAL_IMAGE_RESOLUTION
+# The top's router markers go to its routed ECO (flow/final.tcl)
+export FINAL_MARKER_REPAIR := 0
+FINAL_SETTINGS := FILL_CELLS FINAL_IMAGE_RESOLUTION FINAL_MARKER_REPAIR
 
 # Routed ECO
 # Hold at FF read a few ps worse on the extracted layout than on the global

@@ -4,10 +4,13 @@ source $::env(FLOW_DIR)/common.tcl
 read_db $build/8_route.odb
 
 # The tile's route left 3 spacing markers on M3 between signal wires and the
-# rails after 24 passes (run r18). Every signal net at a marker loses its wires,
-# and the router runs again over its own guides in this session, since a second
-# route in the session of the first stuck at 4,410 markers at the top (run r19).
-# The top's markers go to its routed ECO, which routes again anyway.
+# rails after 24 passes (run r18). With FINAL_MARKER_REPAIR, every signal net at
+# a marker loses its wires, and the router runs again over its own guides in
+# this session, since a second route in the session of the first stuck at
+# 4,410 markers at the top (run r19). It is off: in r21 that route stopped in
+# its first pass on a pin without an access point (DRT-1231) on a net that the
+# repair had not touched, and it needs the top ECO's retry in sessions of
+# their own. The top's markers go to its routed ECO.
 lassign [marker_nets $build/8_route.drc.rpt] markers names
 set block [ord::get_db_block]
 set repaired {}
@@ -21,7 +24,7 @@ foreach name $names {
   }
 }
 puts "final: $markers markers after the route, on [llength $names] nets, [llength $repaired] of them signal nets"
-if {$::env(LEVEL) ne "amphibole_trig" && [llength $repaired] > 0} {
+if {$::env(FINAL_MARKER_REPAIR) && [llength $repaired] > 0} {
   foreach net $repaired {
     puts "final: routing [$net getName] again"
     odb::dbWire_destroy [$net getWire]

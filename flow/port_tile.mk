@@ -98,14 +98,16 @@ export ROUTE_MIN_HOLD_SLACK := -10
 # Runs r7 and r8 stopped after three passes at about 45,000 markers, which did not
 # fall. Since the read chain and the beat copies (run r13) the router converges,
 # but slowly: in r21 its passes took 3 to 9 minutes each up to the tenth (596
-# markers), then 11 to 30 minutes each on one thread, and r18 still ended with 3
-# markers after 25 passes. The route now stops after the tenth pass, and the
-# final stage routes the nets at the markers again in a session of its own,
-# with the same number of passes.
-export DROUTE_END_ITERATION := 9
+# markers), then 11 to 30 minutes each, and r18 still ended with 3 markers after
+# 25 passes. A route stopped after the tenth pass and a final stage that routes
+# the marker nets again (FINAL_MARKER_REPAIR) stopped on DRT-1231 in r21.
+export DROUTE_END_ITERATION := 24
 ROUTE_SETTINGS := ROUTE_SLEW_MARGIN ROUTE_LAYER_ADJUSTMENT ROUTE_MIN_SETUP_SLACK ROUTE_SETUP_MARGIN ROUTE_MIN_HOLD_SLACK DROUTE_END_ITERATION \
                   HOLD_MARGIN TNS_END_PERCENT MAX_UTILIZATION
 
 # Final
 export FINAL_IMAGE_RESOLUTION := 0.1
-FINAL_SETTINGS := FILL_CELLS FINAL_IMAGE_RESOLUTION DROUTE_END_ITERATION
+# The final stage's marker repair (flow/final.tcl), off until it retries in
+# sessions of its own after DRT-1231 (run r21)
+export FINAL_MARKER_REPAIR := 0
+FINAL_SETTINGS := FILL_CELLS FINAL_IMAGE_RESOLUTION DROUTE_END_ITERATION FINAL_MARKER_REPAIR
