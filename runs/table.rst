@@ -241,3 +241,25 @@ run's inputs match.
      - not reached
      - 40,488 cells
      - `r20 top clamps <r20_amphibole_trig_clamps.rst>`_
+   * - r21
+     - port_tile
+     - af75d00, then ef276ff
+     - route stage (stopped after 17 passes, then 10); final stage stopped on DRT-1231
+     - +11.0 (global route)
+     - 0
+     - +8.8 (FF)
+     - 0
+     - 596 markers after 10 passes
+     - 31,173 cells
+     - `r21 port tile markers <r21_port_tile_markers.rst>`_
+   * - r22
+     - amphibole_trig
+     - 48d890e on the r21 tile's global-route views
+     - routed ECO (third route session)
+     - -29.5 (extracted, after the ECO; -46.6 before it)
+     - -0.88
+     - +0.6 (FF)
+     - 0
+     - 0 markers
+     - 41,829 cells
+     - `r22 top channels <r22_amphibole_trig_channels.rst>`_
