@@ -55,3 +55,9 @@ min = 2.0
 [[goal]]
 figure = "bench_max_trigger_latency_cycles"
 max = 16
+
+# Outline frozen at RTL freeze: two stacks of four tiles beside the spine
+# (459.216 x 172.800 um = 79,352.5 um2)
+[[goal]]
+figure = "die_area_um2"
+max = 79353

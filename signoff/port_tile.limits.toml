@@ -20,3 +20,9 @@ name = ["*"]
 modes = ["scan_shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.3]
+
+# Outline frozen at RTL freeze: a 5:1 strip at 57% starting utilization
+# (197.10 x 39.42 um = 7,769.7 um2)
+[[goal]]
+figure = "die_area_um2"
+max = 7770
