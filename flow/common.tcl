@@ -62,6 +62,12 @@ proc set_layers {} {
 
 proc set_cell_policy {} {
   set_dont_use $::env(PLACE_DONT_USE)
+
+  # Pin access padding
+  set padding [env_list PLACE_PAD_MASTERS]
+  if {[llength $padding] > 0} {
+    set_placement_padding -masters $padding -left $::env(PLACE_PAD_SITES) -right $::env(PLACE_PAD_SITES)
+  }
 }
 
 proc microns {value} {

@@ -54,10 +54,18 @@ export PORT_BUFFER_CELL := BUFx2_ASAP7_75t_L
 export PLACE_DENSITY := 0.65
 export GPL_MODES := -timing_driven -routability_driven
 export CELL_PAD := 0
+# Of the 596 router markers left after the tenth pass of run r21, 258 touched
+# an AO32x1, 155 an AO33x2 and 104 an AO221x1, nearly all in the header
+# extractor's byte multiplexers at the MAC end, where the cell density was
+# only 0.49 but the pins were 18% denser than along the rest of the strip.
+# These many-input cells get one free site on each side for pin access.
+export PLACE_PAD_MASTERS := AO32x1_* AO33x2_* AO221x1_* AO222x2_* OA33x2_* OR5x1_* OR4x1_*
+export PLACE_PAD_SITES := 1
 export SETUP_MARGIN := 0
 export TNS_END_PERCENT := 100
 export MAX_UTILIZATION := 80
-PLACE_SETTINGS := PORT_BUFFER_CELL GPL_MODES PLACE_DENSITY CELL_PAD SETUP_MARGIN TNS_END_PERCENT MAX_UTILIZATION
+PLACE_SETTINGS := PORT_BUFFER_CELL GPL_MODES PLACE_DENSITY CELL_PAD PLACE_PAD_MASTERS PLACE_PAD_SITES SETUP_MARGIN \
+                  TNS_END_PERCENT MAX_UTILIZATION
 
 # Picture
 export IMAGE_RESOLUTION := 0.1
@@ -67,7 +75,11 @@ export SCAN_CHAINS := 4
 # Name patterns of synchronizer first stages. The tile has none, since every
 # input comes from clk_core registers in the top.
 export SCAN_SYNC_FIRST_STAGES :=
-SCAN_SETTINGS := SCAN_CHAINS SCAN_SYNC_FIRST_STAGES PORT_BUFFER_CELL
+# Enable tree: leaf groups of 48 flops (about 50 fF of pins), 8 buffers per
+# upper level, and a trunk repeater every 40 um from the pin. At placement its
+# worst slew read 121 ps at SS, where placement's repair had left 285 ps.
+export SCAN_ENABLE_TREE := 48 8 BUFx8_ASAP7_75t_L 40
+SCAN_SETTINGS := SCAN_CHAINS SCAN_SYNC_FIRST_STAGES SCAN_ENABLE_TREE PORT_BUFFER_CELL
 
 # Clock tree
 export CTS_WIRE_LAYER := M5
@@ -89,10 +101,12 @@ CTS_SETTINGS := CTS_WIRE_LAYER CTS_ROOT_BUFFER CTS_BUFFERS CTS_CLUSTER_SIZE CTS_
 export ROUTE_LAYER_ADJUSTMENT := 0.15
 export ROUTE_MIN_SETUP_SLACK := -25
 export ROUTE_SETUP_MARGIN := 10
-# One buffer's scan enable net along the strip met 320 ps of slew on global-route
-# parasitics and read 362 ps once routed (run r17), so the route stage's repair
-# keeps a margin (percent), as the top's does
-export ROUTE_SLEW_MARGIN := 25
+# The scan enable, whose slew the margin of 25% below the limit was set for
+# (runs r17 and r18), now has its own tree, so the repair works to the limit
+export ROUTE_SLEW_MARGIN := 0
+# The enable tree's slew at global route, 25% below the 320 ps limit, since a
+# routed enable wire read 13% slower than its global route (run r17)
+export SCAN_ENABLE_SLEW_LIMIT := 240
 # Hold misses of a few ps after global route are left to the routed ECO
 export ROUTE_MIN_HOLD_SLACK := -10
 # Runs r7 and r8 stopped after three passes at about 45,000 markers, which did not
@@ -102,7 +116,7 @@ export ROUTE_MIN_HOLD_SLACK := -10
 # 25 passes. A route stopped after the tenth pass and a final stage that routes
 # the marker nets again (FINAL_MARKER_REPAIR) stopped on DRT-1231 in r21.
 export DROUTE_END_ITERATION := 24
-ROUTE_SETTINGS := ROUTE_SLEW_MARGIN ROUTE_LAYER_ADJUSTMENT ROUTE_MIN_SETUP_SLACK ROUTE_SETUP_MARGIN ROUTE_MIN_HOLD_SLACK DROUTE_END_ITERATION \
+ROUTE_SETTINGS := ROUTE_SLEW_MARGIN SCAN_ENABLE_TREE SCAN_ENABLE_SLEW_LIMIT ROUTE_LAYER_ADJUSTMENT ROUTE_MIN_SETUP_SLACK ROUTE_SETUP_MARGIN ROUTE_MIN_HOLD_SLACK DROUTE_END_ITERATION \
                   HOLD_MARGIN TNS_END_PERCENT MAX_UTILIZATION
 
 # Final

@@ -26,6 +26,16 @@ global_route -congestion_iterations 100 -congestion_report_file $build/8_route.c
 estimate_parasitics -global_routing
 report_stage 8_grt
 
+# Scan enable tree at global route
+if {[env_list SCAN_ENABLE_TREE] ne ""} {
+  source $::env(FLOW_DIR)/fanout_tree.tcl
+  set slew [tree_worst_slew $::env(SCAN_ENABLE)]
+  puts [format "scan enable tree: worst slew %.1f ps at global route, limit %s ps" $slew $::env(SCAN_ENABLE_SLEW_LIMIT)]
+  if {$slew > $::env(SCAN_ENABLE_SLEW_LIMIT)} {
+    flow_fail route [format "scan enable slew %.1f ps at global route" $slew]
+  }
+}
+
 # Repair on global-route parasitics
 # Long nets along the strip (the register read-back, for one) read 100 to
 # 160 ps slower on routed layers than placement estimated, so slew, setup and

@@ -235,6 +235,15 @@ foreach chain [lsort -integer [dict keys $orders]] {
 }
 puts [format "scan stitch: %.0f um of chain wire, Manhattan between cell centres" $length]
 
+# Scan enable tree
+# Placement's repair left one buffer driving 86 enable pins 100 um along the
+# strip, at 362 ps of slew once routed (run r17), so the enable gets a tree
+# built from the flops' locations
+if {[env_list SCAN_ENABLE_TREE] ne ""} {
+  source $::env(FLOW_DIR)/fanout_tree.tcl
+  build_fanout_tree $::env(SCAN_ENABLE) {*}$::env(SCAN_ENABLE_TREE)
+}
+
 detailed_placement
 check_placement -verbose
 global_connect
