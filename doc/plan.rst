@@ -45,9 +45,11 @@ block, and everything else is the top.
        clamps (``iso_clamp``), tile clock gates, event buffers (``event_buffer``),
        merger (``event_merge``), sequencer (``trigger_seq``), trigger output
        (``trigger_out``), power controller (``power_ctrl``)
-     - 18,000
+     - 40,000 (18,000 in the requirements)
 
-That is about 234,000 placed cells. VSS is common to both domains. The two rails are at
+That is about 8 x 27,000 + 40,000 = 256,000 placed cells, against the requirements'
+estimate of about 235,000. The top's figure was corrected at RTL freeze, as explained in
+`Size of the top`_. VSS is common to both domains. The two rails are at
 the same voltage, so there are no level shifters. The clamps are ordinary AND gates on
 VDD, one on every tile output, so a clamped tile shows 0 on every output. The tile
 therefore reports its state as ``cfg_configured`` (active high, reset to 0), and a
@@ -368,14 +370,14 @@ Die
 The top places the tiles in two stacks of four beside a central spine. The left stack is
 placed as drawn (R0) and the right stack mirrored (MY), so that every tile's inner edge
 faces the spine. Ports 0 to 3 are the left stack and 4 to 7 the right, each numbered from
-the bottom. A column of top rows along each outer die edge holds the MAC port buffers and
+the top. A column of top rows along each outer die edge holds the MAC port buffers and
 the in-frame flags, and the spine holds everything else. Clamps, tile clock gates and the
 event input registers sit at each tile's inner edge, and the merger and sequencer in the
 middle of the spine.
 
 Tiles in a stack touch only at their long edges, where no signal pins are, so the
 channels between them need only a few rows. The spine's width comes from the top's
-cells. About 1,600 of the 18,000 are port buffers in the outer columns, and the rest,
+cells. About 1,600 of the first estimate's 18,000 are port buffers in the outer columns, and the rest,
 about 2,600 um2, need about 4,600 um2 at 57%, or about 29 um over the stack's height.
 
 ==========================================  ==============  ==============
@@ -594,11 +596,53 @@ PATTERNS    Placed cells per tile     Source
 8           26,008                    placement, run r5
 ==========  ========================  =============
 
+Size of the top
+~~~~~~~~~~~~~~~
+
+The top has no size parameter. The requirements estimated it at about 18,000 cells, and
+with every unit at full size it came out at more than twice that: 38,165 cells after
+synthesis and 39,984 after placement in run r11. Its planned size is therefore about
+40,000 own cells, and the whole design about 8 x 27,000 + 40,000 = 256,000 cells against
+the requirements' 235,000. With the tile as placed in run r21 (26,978 cells) the total is
+about 255,800. Nothing is padded or cut to meet either estimate.
+
+The split by unit below is the synthesis unit report of run r22 (``1_synth.units.txt``),
+a second mapping that keeps the hierarchy. Its units add up to 40,358 cells, a little
+more than the flat synthesis of the same run (38,425), because each unit is optimized on
+its own. For example, the four clamps on each tile's ``ev_flow`` stay in the unit report,
+while the flat synthesis removes them since nothing reads them.
+
+=============================================================  ========
+Unit                                                           Cells
+=============================================================  ========
+event buffers (``event_buffer``)                               12,833
+merger (``event_merge``)                                       12,388
+sequencer (``trigger_seq``)                                    6,516
+top registers (``top_regs``)                                   3,486
+request and response FIFOs (``cdc_fifo``, two)                 2,720
+configuration router (``cfg_router``)                          822
+clamps (``iso_clamp``, eight)                                  816
+management interface (``mgmt_if``)                             344
+trigger output (``trigger_out``)                               157
+power controller (``power_ctrl``)                              157
+in-frame flags, reset synchronizers, tile clock gates, and     119
+the scan output gates at the top level
+**total**                                                      **40,358**
+=============================================================  ========
+
+The event buffers and the merger are two thirds of the top. The merger needs the 56 head
+to next-head compares of the second-winner rule on top of the 28 head pairs, and the
+buffers' slot multiplexers are split in two levels so that the pop is the only late
+select. Every flop maps to a DFFHQNx1, whose only output is inverted and which has no
+enable, so each register brings its inverter and, with an enable, a hold multiplexer.
+Synchronizers are counted with the unit that contains them.
+
 RTL freeze
 ----------
 
 The RTL of both levels is frozen at ``PATTERNS`` = 8 with the outlines above: a tile of
-197.10 x 39.42 um and a die of 459.216 x 172.800 um. The floorplans take these outlines from
+197.10 x 39.42 um and a die of 459.216 x 172.800 um. The top's planned size is corrected
+at the freeze from 18,000 to about 40,000 own cells (`Size of the top`_). The floorplans take these outlines from
 ``TILE_OUTLINE`` and ``SPINE_WIDTH`` since then, so later changes fill the same strip and
 spine. The last change before the freeze
 moved the tile's register read-back onto the registered request address (run r4 and
