@@ -4,8 +4,9 @@ Design review
 The plan was reviewed against the requirements before design work started, by working
 concrete cases through it: ordinary operation, limits, errors and mode changes, and the
 budgets for area, pins, timing, clocks and power. Each row is a case that failed, with
-its severity, the fix (or the reason for none) and the test or run that covers it. Runs of the testbenches are named
-by their ``+test`` argument. Later changes to the architecture are reviewed the same way
+its severity, the fix (or the reason for none) and the test or run that covers it. Runs of
+the testbenches are named by their ``+test`` argument, the netlist runs and their bad
+cases by their make target and case name, and flow runs by their record in ``runs/``. Later changes to the architecture are reviewed the same way
 and added here.
 
 .. list-table::
@@ -88,7 +89,10 @@ and added here.
      - high
      - Every clock gate is enabled by its functional enable or by the reset. The tile's
        minimum reset length counts the gate's cycle of latency.
-     - tile bench ``reset``; the four-state reset run is not built yet
+     - tile bench ``reset``; four-state run ``fourstate-reset`` (every output known after
+       the resets and the power-up, and ``CTRL`` of every tile read as 0 with the
+       unconfigured bit set) and its case ``tile_configured_unreset``; netlist power run
+       case ``tile_enable_kept``
    * - R9
      - VDD_PORT off and clamps on, then ``rst_core_n`` pulsed alone. The power
        controller came out of reset running, opened the clamps onto unpowered tiles and
@@ -97,8 +101,10 @@ and added here.
      - The power controller's reset state is the off state, which it leaves only by the
        power-up path.
      - top bench ``reset_core`` (the controller restarts through power-up after every
-       core reset); a core reset with the rail off and the four-state run with every
-       tile output unknown are not built yet
+       core reset); four-state run ``fourstate-tile-x``, which leaves reset with rail good
+       low and every tile output unknown, and sees no unknown past a clamp. A pulse of
+       ``rst_core_n`` alone while the rail is off is not run, since the four-state runs
+       release both resets once at the start.
    * - R10
      - The requirements order power-down as clocks, clamps, reset and power-up as the
        reverse. The plan clamped first and started the clocks first, so the netlist run
@@ -108,8 +114,10 @@ and added here.
        tile clocks run for 16 cycles and stop, then reset, clamps and clocks are
        released in that order. The event buffers ignore a tile whose clock is stopped,
        since its ``ev_valid`` may be frozen high.
-     - top bench ``power`` (order of ``STATUS`` states and unconfigured tiles); the
-       netlist power-sequence run, which sees the order itself, is not built yet
+     - top bench ``power`` (order of ``STATUS`` states and unconfigured tiles); netlist
+       power run ``power-netlist``, which sees the clock stop, clamps, resets and
+       acknowledge in order at the cells, and its cases ``clamp_with_clock``,
+       ``reset_with_clamps`` and ``clock_kept``
    * - R11
      - A stage of about 30 cells at SS. LVT cells take 24 to 66 ps, about 33 ps on
        average, so 30 levels take about 990 ps against about 750 ps available, a miss of
@@ -135,7 +143,10 @@ and added here.
      - Every abort and rail fault goes through stopping to the off state and leaves it
        only by the full power-up path, with the rail-good count and the clock burst
        under reset. ``pwr_off_ack`` stays low on that path.
-     - top bench ``power``
+     - top bench ``power`` (a request that falls during stopping, rail good falling while
+       running and while the tiles are clocked in reset); ``power-netlist`` (rail good
+       falling while running); ``fourstate-tile-x`` (rail good falling during clocking
+       in reset)
    * - R14
      - A condition with threshold 50,000 that hits every minimum frame at line rate
        (148.8 million frames a second) wraps its 32-bit counter after 2^32 / 148.8e6,
@@ -149,8 +160,8 @@ and added here.
      - high
      - The tile drives ``cfg_configured``, active high and reset to 0, and the top
        inverts it after the clamp into ``STATUS.UNCONFIGURED``.
-     - top bench ``power`` and ``config``; the four-state run with every tile output
-       unknown is not built yet
+     - top bench ``power`` and ``config``; ``fourstate-tile-x`` (``STATUS`` 0xFF and 0x2FF
+       with every tile output unknown); netlist power run case ``clamp_bypass``
    * - R16
      - A reset of ``clk_core`` alone could flush requests that ``mgmt_req_tready`` had
        already accepted and withdraw a response already presented on ``mgmt_rsp_*``.
@@ -215,10 +226,11 @@ and added here.
        0.5 mA per column (planning estimate), the drop is about 12 mV, 1.9% at 0.63 V,
        over the top's 1.8% before the rest of its path.
      - medium
-     - Two M8 VDD straps over every tile, eight per stack, which brings this part to
-       about 3 mV.
-     - top static IR, run r14: with four straps over every tile the columns drop at
-       most 6.4 mV on VDD, the spine's own drop included
+     - Two M8 VDD straps over every tile, eight per stack, about 3 mV. Since run r14
+       there are four over every tile, 16 per stack, about 1.6 mV.
+     - top static IR, run r14: with four straps over every tile the worst VDD drop in the
+       whole top is 1.19% (8.3 mV), at clock buffers in the spine; sign-off's ``ir`` of
+       run r19 gives 1.20%. The columns' own share is not reported apart.
    * - R23
      - A testbench holds a reset for 68 ``clk_core`` periods, which is 63.99 ns and can
        span only 19 ``clk_mgmt`` edges.
