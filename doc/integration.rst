@@ -3,13 +3,61 @@ Integration notes
 
 amphibole-trig is a hard block with two supplies. Eight port tiles on VDD_PORT take the
 receive streams of the chip's eight 100GbE MACs, and a top on VDD merges their events
-into a trigger for the capture controller. VDD_PORT is switched off at its regulator by
-the chip's power controller while the analyzer idles, through a handshake with the
-block. This note gives what the chip needs to connect, power, clock, configure and test
-it. The behaviour at every port is specified in *Ports and registers*.
+into a trigger for the capture controller. The chip's power controller switches VDD_PORT
+off at its regulator while the analyzer idles, through a handshake with the block. The
+behaviour at every port is specified in *Ports and registers*, and the power handshake in
+*Power sequencing of VDD_PORT*.
 
-Supplies
---------
+Die and pins
+------------
+
+The die is 459.216 x 172.800 um, the outline frozen at RTL freeze and held by the
+specification's limit on the die area. The tiles stand in two stacks of four beside a
+central spine that holds the top's own logic. A column of top rows along each outer edge
+holds the MAC port buffers and the in-frame flags. Ports 0 to 3 are the left stack and 4 to
+7 the right, each numbered from the top, and each port's MAC pins sit on the die edge
+level with its tile. The positions below were read from the floorplan of run r22 and are
+fixed by the floorplan script.
+
+===========  ===========  ======================  ======================  ==============
+Tile         Orientation  x (um)                  y (um)                  MAC pins
+===========  ===========  ======================  ======================  ==============
+0, 4         R0, MY       5.508 to 202.608,       131.760 to 171.180      left, right
+                          256.608 to 453.708
+1, 5         R0, MY       as above                88.560 to 127.980       left, right
+2, 6         R0, MY       as above                45.360 to 84.780        left, right
+3, 7         R0, MY       as above                2.160 to 41.580         left, right
+===========  ===========  ======================  ======================  ==============
+
+The spine runs from x = 202.608 to 256.608 um.
+
+=================  ==============================================  ======================  =========
+Pin group          Pins                                            Edge and place          Layer
+=================  ==============================================  ======================  =========
+MAC                ``mac<p>_tvalid``, ``tdata[127:0]``,            left (ports 0 to 3)     M4
+                   ``tkeep[15:0]``, ``tlast``, ``tuser[47:0]``,    and right (4 to 7),
+                   194 per port                                    beside the tile
+trigger            ``trig_valid``, ``trig_vector[7:0]``,           top, x = 223.4 to       M5
+                   ``trig_timestamp[39:0]``, 49 in all, grouped    228.0 um
+                   in name order
+management         ``mgmt_req_*`` and ``mgmt_rsp_*``, 134          bottom, spine           M5
+clocks, resets     ``clk_core`` (x = 229.584 um), ``clk_mgmt``,    bottom, spine           M5
+                   ``rst_core_n``, ``rst_mgmt_n``
+power handshake    ``pwr_off_req``, ``pwr_rail_good``,             bottom, spine           M5
+                   ``pwr_off_ack``
+test               ``scan_en``, ``scan_mode``, ``scan_in[35:0]``,  bottom, spine           M5, M7
+                   ``scan_out[35:0]``
+=================  ==============================================  ======================  =========
+
+The bottom edge carries 215 pins between x = 202.6 and 256.6 um. The pin placer assigns
+them within that range, on M5 and M7 (in r22, 16 of the ``scan_in`` bits went to M7), so
+the exact positions come with the LEF and the pin order of the hand-off.
+
+The block routes signals on M2 to M7 and uses M8 and M9 over its whole area for its power
+grid, so no chip route crosses it.
+
+Supplies and bumps
+------------------
 
 =============  ==========  ===========================================================
 Supply         Domain      Holds
@@ -21,115 +69,143 @@ VDD_PORT       PD_PORT     the eight port tiles
 VSS            both        common ground
 =============  ==========  ===========================================================
 
-VDD and VDD_PORT are at the same voltage, so there are no level shifters. VDD must be on
-whenever the block is used. Every tile output passes an AND clamp on VDD in the top, so
-nothing from an unpowered tile reaches the top. The UPF describes both domains, their
-power states (both on, and VDD_PORT off) and the isolation on every tile output, placed
-in the top and implemented by the clamp instances.
+VDD and VDD_PORT run at the same voltage (0.63 V at SS, 0.70 V at TT and 0.77 V at FF in the
+UPF's port states), so there are no level shifters. VDD must be on whenever the block is
+used. Every tile output passes an AND clamp on VDD in the top, so nothing from an unpowered
+tile reaches the top.
 
-Power sequencing
-----------------
+The block's power pins are its M9 straps, fed from the chip's bumps on a 50 um grid. The
+grid must be placed with its first bump 25 um in from the block's lower left corner in both
+directions, which gives bump rows at y = 25, 75 and 125 um and columns at x = 25 to 425 um.
+VDD_PORT and VSS alternate in a checkerboard over the stacks, and the column at x = 225 um,
+over the spine, carries VDD, VSS and VDD from the bottom. The map is generated by the flow
+(``flow/bumps.tcl``) into ``signoff/amphibole_trig.bumps.toml``, which also lists the M9
+strap crossings under each bump that sign-off uses as feed points.
 
-This section is for the owner of the chip's power controller. The block's side of the
-handshake is three signals.
+::
 
-=================  =====  ===============================================================
-Signal             Dir    Use
-=================  =====  ===============================================================
-``pwr_off_req``    in     Asynchronous. High asks to switch VDD_PORT off, and low asks
-                          for it back.
-``pwr_rail_good``  in     Asynchronous. High while VDD_PORT is within its limits.
-``pwr_off_ack``    out    From a ``clk_core`` register, so synchronize it on your side.
-                          High when VDD_PORT may be switched off.
-=================  =====  ===============================================================
+   y \ x (um)  25        75        125       175       225       275       325       375       425
+   125         VDD_PORT  VSS       VDD_PORT  VSS       VDD       VSS       VDD_PORT  VSS       VDD_PORT
+    75         VSS       VDD_PORT  VSS       VDD_PORT  VSS       VDD_PORT  VSS       VDD_PORT  VSS
+    25         VDD_PORT  VSS       VDD_PORT  VSS       VDD       VSS       VDD_PORT  VSS       VDD_PORT
 
-To switch VDD_PORT off:
+=========  =================  =====  =====
+Net        Over the stacks    Spine  Total
+=========  =================  =====  =====
+VDD_PORT   12                        12
+VSS        12                 1      13
+VDD                           2      2
+=========  =================  =====  =====
 
-#. Raise ``pwr_off_req``.
-#. Wait for ``pwr_off_ack`` to go high. Meanwhile the block stops sending configuration
-   to the tiles, lets an outstanding tile access finish or time out (at most 32
-   ``clk_core`` cycles), stops the tile clocks, turns the clamps on and resets the
-   tiles.
-#. Switch VDD_PORT off. ``pwr_rail_good`` may then fall, and the block ignores it.
+The top tiles of both stacks (ports 0 and 4) lie between y = 131.8 and 171.2 um, above the
+last bump row, and get their current through M9 and M8 from the row at y = 125 um. The MAC
+buffer columns have no VDD bump and are fed by four M8 VDD straps over every tile from the
+spine.
 
-To switch it on again:
+IR drop budget
+~~~~~~~~~~~~~~
 
-#. Switch VDD_PORT on, and raise ``pwr_rail_good`` once the rail is within its limits.
-#. Lower ``pwr_off_req``, before or after the first step. ``pwr_off_ack`` falls a few
-   cycles after the block sees the request low.
-#. When ``pwr_rail_good`` has been high for 64 consecutive ``clk_core`` cycles, the block
-   runs the tile clocks for 16 cycles in reset, then releases reset, clamps and clocks.
-   The tiles run about 90 ``clk_core`` cycles after both inputs are settled, which
-   software sees as ``STATUS.RUNNING``.
+The requirement is a static drop within 3% on each net at 1.25 times the workload power,
+which is eight ports at line rate with minimum frames and every condition hitting. Static
+drop scales with current, so at the workload power the drop may be 3% / 1.25 = 2.4%. The
+block uses all of it, split per net between the levels, since a tile's cells see the top's
+drop at the tile's pins plus the tile's own.
 
-The owner must follow these rules.
+==========  ======  =====  =========================
+Net         Tile    Top    Sum at the workload power
+==========  ======  =====  =========================
+VDD_PORT    0.6%    1.8%   2.4%
+VSS         0.6%    1.8%   2.4%
+VDD                 1.8%   1.8%
+==========  ======  =====  =========================
 
-* Keep VDD_PORT on until ``pwr_off_ack`` is high.
-* Do not raise ``pwr_off_req`` again until ``pwr_off_ack`` is low.
-* Keep ``clk_core`` running for the whole sequence, because the handshake is clocked by
-  it.
-* Raise ``pwr_rail_good`` only for a rail that is within its limits. A glitch low
-  restarts the count of 64 cycles, or powers the tiles down if they are running.
+The drops are measured from the M9 straps under the bumps. Nothing of the 3% is left for
+the package, the bumps or the chip's grid above them, so the chip must deliver each
+supply at its nominal voltage at the bumps, and any drop in front of them comes on top of
+the block's budget.
 
-A request that falls before ``pwr_off_ack`` has risen does not abort the stop. The block
-completes it, keeps ``pwr_off_ack`` low and brings the tiles back by the full power-up
-path, so VDD_PORT must simply stay on. A fall of ``pwr_rail_good`` while the tiles are up
-turns the clamps on at once and stops the tiles, and they come back by themselves once
-the rail has been good for 64 cycles again, as long as the request is low. After a reset
-of ``clk_core`` the block starts with the tiles off, clamped and in reset, and brings them
-up by the same path when the request is low and the rail is good.
+The last measured figures are 0.32% on VDD_PORT and 0.27% on VSS in the tile (sign-off of
+run r17), and 1.20% on VDD, 1.17% on VSS and 0.92% on VDD_PORT in the top (sign-off of run
+r19, the ``ir`` check only). The two runs used different tile layouts, so their sum has not
+been checked. Sign-off's power check gave 80.16 mW at TT for the whole block on the
+workload run (r19).
 
-After every power-up the tiles are unconfigured. Their registers, counters and flow
-tracker are back at reset values, ``STATUS.UNCONFIGURED`` (top register 0x00, bits 7:0)
-has a bit set for each tile, and every response from a tile carries the ``UNCONFIGURED``
-bit. Software must wait for ``STATUS.RUNNING``, since a request to a tile before then gets
-status 2 (tile off). It then rewrites each tile's conditions, patterns and thresholds with
-their enable bits last, and sets ``CTRL.ENABLE``, which clears the tile's bit in
-``STATUS.UNCONFIGURED``. The top's own registers are on VDD and keep their values. The
-sequencer also keeps its state across a power-down, so software that wants a clean start
-clears and sets ``SEQ_CTRL.ENABLE``.
+Clocks
+------
 
-Clocks and resets
------------------
+================  ===================  ===========================================================
+Clock             Requirement          Clocks
+================  ===================  ===========================================================
+``clk_core``      1.0625 GHz (941 ps)  tiles, event path, sequencer, router, top registers, power
+                                       controller
+``clk_mgmt``      312.5 MHz (3.2 ns)   management interface, asynchronous to ``clk_core``
+scan shift        100 MHz              both clocks, through the same ports
+================  ===================  ===========================================================
 
-================  ==============================  ==========================================
-Input             Requirement                     Note
-================  ==============================  ==========================================
-``clk_core``      1.0625 GHz (941 ps)             tiles, event path, sequencer, power
-                                                  controller
-``clk_mgmt``      312.5 MHz (3.2 ns)              management interface, asynchronous to
-                                                  ``clk_core``
-``rst_core_n``    low for at least 64 ns          asynchronous, active low
-``rst_mgmt_n``    low for at least 64 ns          asynchronous, active low
-================  ==============================  ==========================================
+The two functional clocks are asynchronous and may have any phase relation. Each tile gets
+``clk_core`` through a clock gate in the top, and the top's tree treats each tile's clock
+pin as a sink with the tile's own insertion. The block's port budgets count from the mean
+arrival of the clock at the block's own port registers, which are the tiles' MAC input
+registers and the in-frame flags for the MAC streams. The chip's clock tree must balance
+the MACs' launching registers and the capture controller's registers against that
+arrival.
 
-The two clocks are asynchronous and may have any phase relation. Both must run while
-either reset is asserted. 64 ns spans at least 68 ``clk_core`` and 20 ``clk_mgmt`` edges.
-The two resets may be asserted alone or together, in any order and at any time. What each
-one clears is in *Ports and registers*, section Clocks and resets. In short, a reset of
-``clk_core`` alone also takes the tiles through their off state and the power-up path, so
-they need reconfiguring,
-and a reset of ``clk_mgmt`` alone loses only the management requests in flight.
+The arrivals that the runs have recorded are these. They are figures of routed but not
+signed-off layouts, and the hand-off Liberty views will carry the insertion of every port
+register at SS, TT and FF.
 
-The block's port budgets count from the mean ``clk_core`` or ``clk_mgmt`` arrival at its
-own port registers, whose insertion delay the Liberty views give. The chip's clock trees
-must balance the MACs' launching registers and the capture controller's registers
-against that arrival.
+================================================  ==========  ==========  =========================
+From the ``clk_core`` pin to                      SS          FF          Source
+================================================  ==========  ==========  =========================
+the tiles' MAC input registers                    507.6 ps    293.9 ps    run r22, as the ECO took
+                                                                          it from the tile's
+                                                                          global-route views
+the in-frame flags, left and right column         535.1 and   329.2 and   run r22, after the ECO
+                                                  490.8 ps    293.3 ps
+spread over all port registers                    33.8 ps                 run r19, ``port-skew``
+================================================  ==========  ==========  =========================
 
-=========================  ==========  =================================================
+The insertion to the registers behind the trigger outputs and the management streams has
+not been recorded in a run and comes with the hand-off views.
+
+Resets
+------
+
+================  =============================================  ==========================
+Input             Minimum length                                 Note
+================  =============================================  ==========================
+``rst_core_n``    64 ns, and at least 68 ``clk_core`` and 20     asynchronous, active low
+                  ``clk_mgmt`` edges
+``rst_mgmt_n``    the same                                       asynchronous, active low
+================  =============================================  ==========================
+
+Both clocks must run while either reset is low. The two resets may be asserted alone or
+together, in any order and at any time. What each one clears is in *Ports and registers*,
+section Clocks and resets. In short, a reset of ``clk_core`` alone also takes the tiles
+through their off state and the power-up path, so they need reconfiguring, and a reset of
+``clk_mgmt`` alone loses only the management requests in flight.
+
+Port budgets and loads
+----------------------
+
+=========================  ==========  ==============================================================
 Ports                      Clock       Budget outside the block
-=========================  ==========  =================================================
-``mac<p>_*``               clk_core    the MAC's path to the pin may take 376 ps
-``trig_*``                 clk_core    the path from the pin to the capture controller,
-                                       setup included, may take 470 ps
-``mgmt_req_*``,            clk_mgmt    1.6 ns each way
+=========================  ==========  ==============================================================
+``mac<p>_*``               clk_core    input delay 376 ps: the MAC's path to the pin may take 376 ps
+``trig_*``                 clk_core    output delay 470 ps: the path from the pin to the capture
+                                       controller, setup included, may take 470 ps
+``mgmt_req_*``,            clk_mgmt    1.6 ns for inputs and outputs alike
 ``mgmt_rsp_*``
-``pwr_*``, ``rst_*``       none        synchronized inside the block
-=========================  ==========  =================================================
+``scan_*``                 both        30% of the period in each direction
+``pwr_*``, ``rst_*``       none        synchronized inside the block, each bounded to one
+                                       ``clk_core`` period from its pin
+=========================  ==========  ==============================================================
 
 The block's timing assumes a BUFx4_ASAP7_75t_R driving each input, 10 fF on each trigger
-output (the first wire segment towards the capture controller, which the chip must
-repeat) and 4 fF on the management outputs.
+output (the first wire segment towards the distant capture controller, which the chip must
+repeat), and 4 fF on the management outputs, ``pwr_off_ack`` and the scan outputs. Every
+minimum delay is 0. The trigger outputs and ``pwr_off_ack`` come straight from registers,
+and the MAC inputs reach only registers.
 
 MAC streams and timestamps
 --------------------------
@@ -139,21 +215,25 @@ Each MAC drives an AXI4-Stream without ``tready`` (128-bit ``tdata``, ``tkeep``,
 stall it. The stream rules, such as ``tkeep`` on the last beat and no FCS in the stream,
 are in *Ports and registers*, section MAC receive stream.
 
-The block merges events from the eight ports in timestamp order, with equal timestamps
-going to the lowest port. It can do that only if the MACs' timestamps meet these
-requirements.
+The block merges the events of the eight ports in timestamp order, with equal timestamps
+going to the lowest port. It needs the MACs' timestamps to meet these requirements.
 
 * All eight MACs stamp from one timebase of 40 bits or more, in ``tuser[39:0]``.
-* The timebase advances at most once per ``clk_core`` cycle and at least once every two
-  cycles. A 1 ns count meets this.
+* The timebase advances by at most one count per ``clk_core`` cycle and at least once in
+  every two cycles. A 1 ns count meets this.
 * The MACs' delays from their stamping point to the block's MAC pins differ by at most
-  one ``clk_core`` cycle.
+  ``HOLD`` - 1 cycles, one cycle with ``HOLD`` at its default of 2. ``HOLD`` is the number
+  of cycles that an event waits in its buffer before it may leave (top register 0x01).
 
-These hold with ``HOLD`` at its default of 2. For a timebase that advances at least once
-every m cycles, and delays that differ by up to s cycles, ``HOLD`` must be at least
-m + s - 1, and each cycle above 2 adds one cycle of trigger latency. With the default,
-``trig_valid`` rises at most 16 ``clk_core`` cycles after the edge that samples a frame's
-last beat, when the event meets no other.
+For a timebase that advances at least once every m cycles and delays that differ by up
+to s cycles, ``HOLD`` must be at least m + s - 1. Each cycle of ``HOLD`` above 2 adds a cycle
+of trigger latency. With the default, ``trig_valid`` rises at most 16 ``clk_core`` cycles
+after the edge that samples a frame's last beat, when the event meets no other.
+
+Timestamps are compared modulo 2^40, which orders two stamps correctly while they are less
+than 2^39 counts apart. A 1 ns timebase wraps every 2^40 ns, about 18.3 minutes, and the
+block handles the wrap by itself. Sequencer windows are 32-bit and the quiet timeout
+(``SEQ_TIMEOUT``) is a 32-bit count of cycles, so no compare ever spans half the wrap.
 
 Management interface
 --------------------
@@ -175,6 +255,23 @@ is 0x0530_0101_0000_1208, with status 0, the ``UNCONFIGURED`` bit (40) set, and
 request in flight when a reset starts gets no response. Software should therefore time
 out on its own side after a reset and resend.
 
+Power handshake
+---------------
+
+The chip's power controller asks for VDD_PORT off with ``pwr_off_req`` and switches the
+rail off only once the block answers with ``pwr_off_ack``. The block stops the tile
+clocks, turns the clamps on and resets the tiles before it answers, 8 ``clk_core`` edges
+after the request when no tile access is outstanding. ``pwr_rail_good`` tells the block
+when the rail is back, and the tiles run again about 89 cycles after the request falls.
+The edge-by-edge sequence, the owner's rules, aborts and rail faults are in *Power
+sequencing of VDD_PORT*.
+
+After every power-up the tiles are unconfigured. ``STATUS.UNCONFIGURED`` (top register
+0x00, bits 7:0) has a bit set for each tile, every response from a tile carries the
+``UNCONFIGURED`` bit, and a request to a tile before ``STATUS.RUNNING`` gets status 2.
+Software rewrites each tile's conditions, patterns and thresholds with their enable bits
+last and sets ``CTRL.ENABLE``. The top's registers are on VDD and keep their values.
+
 Scan
 ----
 
@@ -182,81 +279,40 @@ Scan
 Port              Width   Use
 ================  ======  ================================================================
 ``scan_en``       1       shift enable
-``scan_mode``     1       test mode, which turns the clamps off, opens the tile clocks and
+``scan_mode``     1       test mode, which opens the tile clocks and the clamps and
                           releases the tile resets
 ``scan_in``       36      chain inputs
-``scan_out``      36      chain outputs
+``scan_out``      36      chain outputs, 0 while ``scan_mode`` is low
 ================  ======  ================================================================
 
 Bit 4t + c is chain c of tile t (t from 0 to 7, c from 0 to 3), bits 32 to 34 are the
-top's ``clk_core`` chains and bit 35 its ``clk_mgmt`` chain. Every chain stays in one
-clock domain. Shift runs at up to 100 MHz on both clocks with ``scan_en`` and
-``scan_mode`` at 1. Capture runs with ``scan_mode`` at 1 and ``scan_en`` at 0. Functional
-use holds both at 0. Because ``scan_mode`` overrides the power controller, VDD_PORT must
-be on during test. The ASAP7 scan flop has only an inverted output, so data inverts at
-every flop, and the chain order and lengths come with the scan-inserted netlist.
+top's ``clk_core`` chains and bit 35 its ``clk_mgmt`` chain. Every chain stays in one clock
+domain. The flow swaps every flop for a scan flop and stitches the chains by location, so
+their lengths follow the layout. The lengths of the last stitched databases are below, 52,273
+scan flops in all.
 
-Pins and bumps
---------------
+=====================  ========================  ===========================================
+Chains                 Flops per chain           Source
+=====================  ========================  ===========================================
+0 to 31, tile chains   1,488, 1,488, 1,488 and   scan stitch of the tile in run r21, 5,949
+                       1,485 for c = 0 to 3      flops per tile
+32 to 34, clk_core     1,464, 1,464 and 1,462    scan stitch of the top in run r22
+35, clk_mgmt           291                       scan stitch of the top in run r22
+=====================  ========================  ===========================================
 
-The die is about 430 x 160 um at the first estimate, with two stacks of four tiles beside
-a central spine. Ports 0 to 3 are the left stack and 4 to 7 the right, each numbered from
-the bottom.
-
-=====================================  ======================================================
-Edge                                   Pins
-=====================================  ======================================================
-left, beside tiles 0 to 3              ``mac0_*`` to ``mac3_*``, each beside its tile, on M4
-                                       and M6
-right, beside tiles 4 to 7             ``mac4_*`` to ``mac7_*``, likewise
-top, at the spine                      ``trig_valid``, ``trig_vector``, ``trig_timestamp``
-bottom, at the spine                   ``mgmt_*``, ``pwr_*``, ``clk_core``, ``clk_mgmt``,
-                                       ``rst_*``, ``scan_*``, on M5 and M7
-=====================================  ======================================================
-
-The block routes signals up to M7 and uses M8 and M9 for power over its whole area, so no
-chip route crosses it. Its power pins are M9 straps under the chip's 50 um bump grid. The
-block must be placed with a bump 25 um in from its lower left corner in both directions,
-which puts three bump rows over the stacks and one bump column on the spine. VDD_PORT and
-VSS alternate in a checkerboard over the stacks, and the spine column carries VDD, VSS,
-VDD from the bottom.
-
-=========  =====
-Net        Bumps
-=========  =====
-VDD_PORT   12
-VSS        13
-VDD        2
-=========  =====
-
-These counts are for the first-estimate die and change with it.
-
-Hand-off views
---------------
-
-The Makefile builds the following views for chip integration. None of them exists yet. The
-flow reaches placement first, and the views are written from the routed database once it
-has passed sign-off.
-
-=========================  ==========================================================  ==========
-View                       Content                                                     Status
-=========================  ==========================================================  ==========
-GDS                        the block with its eight tiles                              not built
-LEF                        abstract with pins in their order, M9 power pins and        not built
-                           routing obstructions
-Liberty                    timing view at SS (0.63 V, 100 C) and at FF                 not built
-netlist                    Verilog of the top and the tile, scan inserted              not built
-SPEF                       parasitics of the top and the tile, at each corner          not built
-SDC                        one per mode: ``func``, ``port_off``, ``scan_shift``        not built
-UPF                        both domains, power states and isolation                    not built
-=========================  ==========================================================  ==========
+Shift runs at up to 100 MHz on both clocks with ``scan_en`` and ``scan_mode`` at 1, so one
+load of the longest chain takes 14.9 us. Capture runs with ``scan_mode`` at 1 and
+``scan_en`` at 0, and functional use holds both at 0. Because ``scan_mode`` overrides the
+power controller, VDD_PORT must be on during test. The ASAP7 scan flop has only an
+inverted output, so data inverts at every flop, and the chain order comes with the
+scan-inserted netlist of the hand-off.
 
 Power intent
 ------------
 
-The top's UPF (``upf/amphibole_trig.upf``, IEEE 1801-2009) describes the block as
-the chip sees it, and ``upf/port_tile.upf`` describes a tile alone, with its whole
-scope in PD_PORT on its ``VDD_PORT`` and ``VSS`` pins. The top's file holds:
+The top's UPF (``upf/amphibole_trig.upf``, IEEE 1801-2009) describes the block as the chip
+sees it, and ``upf/port_tile.upf`` describes a tile alone, with its whole scope in PD_PORT
+on its ``VDD_PORT`` and ``VSS`` pins. The top's file holds:
 
 ======================  ===========================================================
 Item                    Content
@@ -281,13 +337,21 @@ to follow any change of the tile's outputs, for example of ``PATTERNS``. Tile in
 need no isolation, because an unpowered tile only takes current from the pins that the
 top drives.
 
+The flow's power grid stage takes the domains and the supply connections from the UPF.
+OpenROAD's ``read_upf`` accepts only part of UPF 2.0 (no supply ports or nets and no
+``-include_scope``), so the stage evaluates the file in a Tcl interpreter of its own that
+records only those commands. No tool of the flow reads the isolation, and the sign-off
+command does not judge UPF or which supply a cell is on. The clamps are covered by the
+check below and by the four-state simulation with every tile output unknown.
+
 Checking the UPF against the netlist
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 ``scripts/check_upf.py`` reads both UPF files with a Tcl interpreter and the top's
-synthesized netlist, in which the tile is a black box. It stops at any UPF command or
-option that it does not know. Each result is a line starting with ``ok``, ``note`` or
-``FAIL``, and it exits with 1 on a failure and with 2 when an input is missing.
+netlist, in which the tile is a black box. It stops at any UPF command or option that it
+does not know. Each result is a line starting with ``ok``, ``note`` or ``FAIL``, and it
+exits with 1 on a failure and with 2 when an input is missing. ``make upf-check`` runs it
+on the top's final netlist.
 
 .. code-block:: sh
 
@@ -314,8 +378,10 @@ Line              Fails unless
 
 The hierarchical names in the UPF (``u_clamp_0/gen_bit[5]/u_and``) are matched to the
 flat names that Yosys writes (``u_clamp_0.gen_bit[5].u_and``). The check follows nets
-through ``assign`` statements but not through buffers, so it is meant for the
-synthesized netlist and not yet for a placed one.
+through ``assign`` statements but not through buffers, so a buffer that the flow puts
+between a tile pin and its clamp fails it. That happened in run r10, where hold repair put
+605 buffers on 449 tile outputs. Since r11 the flow moves such buffers behind the clamps,
+and the check passes on the routed ECO netlist of r11.
 
 ``scripts/check_upf_cases.sh`` first requires the good files to pass and then applies
 each sed script in ``tests/cases/upf/`` to a copy of the top's UPF (``*.upf.sed``),
@@ -324,19 +390,30 @@ names the failure that it must cause. The cases include a tile left out of PD_PO
 the clamps of one tile put into PD_PORT, a tile output that bypasses its clamp, a top
 cell that reads a tile output ahead of its clamp, a clamp enabled by ``scan_mode``, a
 wrong isolation signal, clamp value or instance map, a missing supply net, a missing
-``PORT_OFF`` state and an unknown command.
+``PORT_OFF`` state and an unknown command. On the synthesized top the check passes and
+all 15 cases fail with their expected lines. Of the 816 tile outputs, 784 reach their
+clamps. The other 32 are ``ev_flow`` of every tile, which the top does not use, so
+synthesis removed their clamps and the pins drive nothing. The check reports them as a
+note and accepts a missing clamp only on a pin with no load.
 
-On the current ``build/amphibole_trig/1_synth.v`` the check passes, and all 15 cases
-fail with their expected lines. Of the 816 tile outputs, 784 reach their clamps. The
-other 32 are ``ev_flow`` of every tile, which the top does not use, so synthesis
-removed their clamps and the pins drive nothing. The check reports them as a note and
-accepts a missing clamp only on a pin with no load.
+Hand-off views
+--------------
 
-The UPF is not yet read by the flow. OpenROAD's ``read_upf`` sources the file as Tcl
-and knows only part of the standard, so on the floorplan database it stops at the
-first line with ``invalid command name "upf_version"``. With the commands that it
-lacks skipped, it also refuses ``create_power_domain -include_scope`` and
-``set_isolation -isolation_power_net``, and accepts PD_PORT, the isolation strategy
-without its supply and instance options, and the level shifter strategy. The sign-off
-command does not judge UPF or which supply a cell is on, so the clamps are covered by
-this check and by the four-state simulation with every tile output unknown.
+``make handoff`` builds the views for chip integration into ``build/handoff/``, with a
+manifest of the files. No hand-off set has been built yet, and the block is not signed
+off, so the figures in this note come from the runs named with them.
+
+=========================  ==============================================================
+View                       Content
+=========================  ==============================================================
+GDS                        the block with its eight tiles
+netlists                   Verilog of the top and the tile, scan inserted
+LEF                        abstract of the block with its pins, M9 power pins and
+                           routing obstructions
+Liberty                    timing views at SS (0.63 V, 100 C), TT and FF
+SPEF                       parasitics of the top and the tile
+SDC                        one per mode: ``func``, ``port_off``, ``scan_shift``
+UPF                        both files, with domains, power states and isolation
+pin order                  the signal pins in their order along each edge
+bump map                   the bumps with their nets and positions, as in the table above
+=========================  ==============================================================

@@ -289,8 +289,8 @@ state, and the tiles come back only by the full power-up path with its rail-good
 and the clock burst under reset. ``pwr_off_ack`` stays low on that path. The controller's
 own reset state is the off state, so a reset of ``clk_core`` alone never opens the clamps
 onto an unpowered tile. The states and their exits are listed in *Ports and registers*,
-section Power sequence, and the rules for the power controller's owner in *Integration
-notes*.
+section Power sequence, and the rules for the power controller's owner in *Power
+sequencing of VDD_PORT*.
 
 Timestamps and HOLD
 -------------------
