@@ -191,14 +191,14 @@ Port budgets and loads
 =========================  ==========  ==============================================================
 Ports                      Clock       Budget outside the block
 =========================  ==========  ==============================================================
-``mac<p>_*``               clk_core    input delay 376 ps: the MAC's path to the pin may take 376 ps
-``trig_*``                 clk_core    output delay 470 ps: the path from the pin to the capture
-                                       controller, setup included, may take 470 ps
+``mac<p>_*``               clk_core    input delay 376 ps, from the MAC's launching edge to the pin
+``trig_*``                 clk_core    output delay 470 ps, from the pin to the capture controller's
+                                       register, its setup included
 ``mgmt_req_*``,            clk_mgmt    1.6 ns for inputs and outputs alike
 ``mgmt_rsp_*``
 ``scan_*``                 both        30% of the period in each direction
-``pwr_*``, ``rst_*``       none        synchronized inside the block, each bounded to one
-                                       ``clk_core`` period from its pin
+``pwr_*``, ``rst_*``       none        synchronized inside the block, with one ``clk_core`` period
+                                       allowed between each pin and its register
 =========================  ==========  ==============================================================
 
 The block's timing assumes a BUFx4_ASAP7_75t_R driving each input, 10 fF on each trigger
