@@ -412,7 +412,7 @@ Pins
 =====================================  ==================================================
 Edge                                   Pins
 =====================================  ==================================================
-left and right, beside each tile       ``mac<p>_*`` of that tile's port, on M4 and M6
+left and right, beside each tile       ``mac<p>_*`` of that tile's port, on M4
 top, at the spine                      ``trig_valid``, ``trig_vector``, ``trig_timestamp``
 bottom, at the spine                   ``mgmt_*``, ``pwr_*``, clocks, resets, ``scan_*``
 =====================================  ==================================================
