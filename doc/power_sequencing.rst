@@ -161,12 +161,13 @@ Abort
 A request that falls before ``pwr_off_ack`` rises does not shorten the power-down. The
 controller finishes stopping, since the tiles may already have lost their clocks, and at
 its end takes the synchronized request into ``pwr_off_ack``, which is then low. At the next
-edge it leaves off for waiting and brings the tiles back by the full power-up path, 86
-edges later if the rail is good. VDD_PORT must stay on throughout.
+edge it leaves off for waiting and brings the tiles back by the full power-up path, running
+again 86 edges after it entered waiting if the rail is good. VDD_PORT must stay on
+throughout.
 
 A request that falls within 2 cycles of the end of stopping can still be seen high there.
-``pwr_off_ack`` then rises for one or two cycles before the controller sees the request
-low, drops it and starts the power-up. This is the acknowledge after a withdrawn request
+``pwr_off_ack`` then rises for one or two cycles (one more with a late synchronizer)
+before the controller sees the request low, drops it and starts the power-up. This is the acknowledge after a withdrawn request
 that the rules above tell the power controller to ignore.
 
 Request during the power-up
@@ -201,7 +202,8 @@ A fall while the tiles are running, with no tile access outstanding:
 ================================  ===========================================================
 State when rail good falls        What follows
 ================================  ===========================================================
-running                           clamps at edge 3, clocks at 4, reset at 8, then waiting. A
+running                           clamps at edge 3, clocks stopped at 4, ``rst_n`` at 8, then
+                                  waiting. A
                                   tile access outstanding gets no answer through the clamps,
                                   so it times out with status 3 and the clocks stop up to 34
                                   edges later.
@@ -274,5 +276,6 @@ the RTL and checked in a short simulation of ``power_ctrl`` alone, which is not 
 
 Not run on a netlist: an abort. Not run at all: a request raised while the tiles are
 clocked in reset or released, a fall of rail good during stopping or releasing, and a tile
-access outstanding at a rail fault, whose status 3 the top bench accepts but never forces. The timing of the rail monitor against the real
-collapse of VDD_PORT is outside the block and is not checked.
+access outstanding at a rail fault, whose status 3 the top bench accepts but never forces.
+The timing of the rail monitor against the real collapse of VDD_PORT is outside the block
+and is not checked.
