@@ -49,8 +49,8 @@ block, and everything else is the top.
 
 That is about 8 x 27,000 + 40,000 = 256,000 placed cells, against the requirements'
 estimate of about 235,000. The top's figure was corrected at RTL freeze, as explained in
-`Size of the top`_. VSS is common to both domains. The two rails are at
-the same voltage, so there are no level shifters. The clamps are ordinary AND gates on
+`Size of the top`_. VSS is common to both domains. The two rails are at the same voltage,
+so there are no level shifters. The clamps are ordinary AND gates on
 VDD, one on every tile output, so a clamped tile shows 0 on every output. The tile
 therefore reports its state as ``cfg_configured`` (active high, reset to 0), and a
 clamped or powered-off tile reads as unconfigured.
@@ -377,8 +377,9 @@ middle of the spine.
 
 Tiles in a stack touch only at their long edges, where no signal pins are, so the
 channels between them need only a few rows. The spine's width comes from the top's
-cells. About 1,600 of the first estimate's 18,000 are port buffers in the outer columns, and the rest,
-about 2,600 um2, need about 4,600 um2 at 57%, or about 29 um over the stack's height.
+cells. About 1,600 of the first estimate's 18,000 are port buffers in the outer columns,
+and the rest, about 2,600 um2, need about 4,600 um2 at 57%, or about 29 um over the
+stack's height.
 
 ==========================================  ==============  ==============
 Part                                        Width (um)      Height (um)
@@ -630,11 +631,12 @@ the scan output gates at the top level
 **total**                                                      **40,358**
 =============================================================  ========
 
-The event buffers and the merger are two thirds of the top. The merger needs the 56 head
+The event buffers and the merger are nearly two thirds of the top. The merger needs the 56 head
 to next-head compares of the second-winner rule on top of the 28 head pairs, and the
 buffers' slot multiplexers are split in two levels so that the pop is the only late
 select. Every flop maps to a DFFHQNx1, whose only output is inverted and which has no
-enable, so each register brings its inverter and, with an enable, a hold multiplexer.
+enable, so the registers bring inverters and, where they have an enable, hold
+multiplexers.
 Synchronizers are counted with the unit that contains them.
 
 RTL freeze
@@ -642,8 +644,8 @@ RTL freeze
 
 The RTL of both levels is frozen at ``PATTERNS`` = 8 with the outlines above: a tile of
 197.10 x 39.42 um and a die of 459.216 x 172.800 um. The top's planned size is corrected
-at the freeze from 18,000 to about 40,000 own cells (`Size of the top`_). The floorplans take these outlines from
-``TILE_OUTLINE`` and ``SPINE_WIDTH`` since then, so later changes fill the same strip and
+at the freeze from 18,000 to about 40,000 own cells (`Size of the top`_). The floorplans
+take these outlines from ``TILE_OUTLINE`` and ``SPINE_WIDTH`` since then, so later changes fill the same strip and
 spine. The last change before the freeze
 moved the tile's register read-back onto the registered request address (run r4 and
 *Port tile design*, Register port). From here an RTL change needs a reason from a report,
