@@ -7,11 +7,16 @@ export THREADS LEVEL
 FLOW_DIR := flow
 export FLOW_DIR
 TILE_BUILD_DIR ?= build/port_tile
-# The top reads the tile's views from TILE_VIEW_DIR, built from TILE_VIEW_STAGE.
-# These are the routed views that sign-off reads too, since a top balanced to
-# the global-route views was 27 ps off the routed tile's insertion (run r9).
-TILE_VIEW_STAGE ?= 9_final
-TILE_VIEW_DIR ?= $(TILE_BUILD_DIR)/views
+# The top's stages up to its final stage read the tile's views of its clock
+# tree stage (TILE_VIEW_STAGE, TILE_VIEW_DIR), so that the top is built while
+# the tile routes. Its routed ECO, GDS and sign-off read the routed tile's
+# views (TILE_FINAL_VIEW_DIR): a top balanced to the global-route views was 27
+# ps off the routed tile's insertion (run r9), and the ECO balances the column
+# clocks to the routed one.
+TILE_VIEW_STAGE ?= 7_cts
+TILE_VIEW_DIR ?= $(TILE_BUILD_DIR)/views_cts
+TILE_FINAL_VIEW_DIR := $(TILE_BUILD_DIR)/views
+export TILE_FINAL_VIEW_DIR
 TILE_DESIGN_JSON ?= designs/port_tile.json
 TILE_SDC_DIR ?= constraints/port_tile
 TOP_BUILD_DIR ?= build/amphibole_trig
@@ -54,7 +59,11 @@ TILE_MAKE = $(MAKE) LEVEL=port_tile BUILD_DIR=$(TILE_BUILD_DIR) DESIGN_JSON=$(TI
 
 tile:
 	$(TILE_MAKE) gds image
-	$(TILE_MAKE) views VIEW_STAGE=9_final VIEW_DIR=$(TILE_BUILD_DIR)/views
+	$(TILE_MAKE) views VIEW_STAGE=9_final VIEW_DIR=$(TILE_FINAL_VIEW_DIR)
+
+# The tile through its tree stage, with the views that the top starts from
+tile-early:
+	$(TILE_MAKE) views
 
 top: tile
 	$(MAKE) LEVEL=amphibole_trig BUILD_DIR=$(TOP_BUILD_DIR) place image
@@ -140,10 +149,14 @@ $(VIEW_DIR)/$(TOP)_%.lib: $(VIEW_DIR)/views.hash $(LIBS_SS) $(LIBS_FF) $(LIBS_TT
 $(VIEW_DIR)/$(TOP)_%.insertion: $(VIEW_DIR)/$(TOP)_%.lib
 	@test -s $@ || (echo "no clock insertion in $@: its view's session wrote none"; exit 1)
 
-# The top reads the placed tile through its views, built by the tile's own rules
+# The top reads the tile through its views, built by the tile's own rules
 ifneq ($(LEVEL),port_tile)
-$(EXTRA_LEFS) $(EXTRA_LIBS_SS) $(EXTRA_LIBS_FF) $(TILE_INSERTION_SS) $(TILE_INSERTION_FF) &: FORCE
+$(EXTRA_LEFS) $(EXTRA_LIBS_SS) $(EXTRA_LIBS_FF) &: FORCE
 	$(TILE_MAKE) views
+$(TILE_FINAL_VIEWS) &: FORCE
+	$(TILE_MAKE) views VIEW_STAGE=9_final VIEW_DIR=$(TILE_FINAL_VIEW_DIR)
+$(B)/10_eco.odb: export EXTRA_LIBS_SS := $(TILE_FINAL_VIEW_DIR)/port_tile_ss.lib
+$(B)/10_eco.odb: export EXTRA_LIBS_FF := $(TILE_FINAL_VIEW_DIR)/port_tile_ff.lib
 $(EXTRA_GDS): FORCE
 	$(TILE_MAKE) gds
 endif
@@ -210,8 +223,8 @@ $(B)/8_route.hash: $(B)/7_cts.odb FORCE
 	@$(FLOW_DIR)/stamp.sh $@ $< $(FLOW_DIR)/$(ROUTE_SCRIPT) $(ROUTE_FILES) $(STAGE_FILES) -- $(call STAGE_WORDS,$(ROUTE_SETTINGS))
 $(B)/9_final.hash: $(B)/8_route.odb FORCE
 	@$(FLOW_DIR)/stamp.sh $@ $< $(FLOW_DIR)/final.tcl $(STAGE_FILES) -- $(call STAGE_WORDS,$(FINAL_SETTINGS))
-$(B)/10_eco.hash: $(B)/9_final.odb $(TILE_INSERTION_SS) $(TILE_INSERTION_FF) FORCE
-	@$(FLOW_DIR)/stamp.sh $@ $< $(B)/9_final.spef $(TILE_INSERTION_SS) $(TILE_INSERTION_FF) $(FLOW_DIR)/$(ECO_SCRIPT) $(ECO_FILES) $(STAGE_FILES) -- $(call STAGE_WORDS,$(ECO_SETTINGS))
+$(B)/10_eco.hash: $(B)/9_final.odb $(TILE_FINAL_VIEWS) FORCE
+	@$(FLOW_DIR)/stamp.sh $@ $< $(B)/9_final.spef $(TILE_FINAL_VIEWS) $(FLOW_DIR)/$(ECO_SCRIPT) $(ECO_FILES) $(STAGE_FILES) -- $(call STAGE_WORDS,$(ECO_SETTINGS))
 
 STAGE_SCRIPT_6_scan := scan_stitch.tcl
 STAGE_SCRIPT_7_cts = $(CTS_SCRIPT)
@@ -261,25 +274,51 @@ OWN_CHECKS := upf-check bumps fourstate-reset fourstate-tile-x fourstate-cases s
               power-netlist power-cases ir-sum slvt-share utilization reports-cases flat-timing port-skew flat-cases
 .PHONY: signoff signoff-tile signoff-top upf-check $(OWN_CHECKS:%=own-%)
 
+# The tile goes through its tree stage first, and the top is then built to its
+# final stage on those views while the tile routes. The tile's sign-off runs
+# beside the top's routed ECO and GDS. Thread counts are pinned, since the
+# router's result depends on them.
+TILE_THREADS ?= 8
+TOP_THREADS ?= 6
+SIGNOFF_STEP = @echo "$(1) $$(date +%s)" >> build/signoff/times.txt
+
 signoff:
-	$(MAKE) top-gds
 	@mkdir -p build/signoff
-	@rm -f build/signoff/own.txt
-	-$(MAKE) signoff-tile
+	@rm -f build/signoff/own.txt build/signoff/times.txt
+	$(call SIGNOFF_STEP,start)
+	$(MAKE) tile-early THREADS=$(TILE_THREADS)
+	$(call SIGNOFF_STEP,tile-early)
+	$(MAKE) -j2 signoff-tile-build signoff-top-build
+	$(call SIGNOFF_STEP,levels-final)
+	-$(MAKE) -j2 signoff-tile signoff-top-eco
+	$(call SIGNOFF_STEP,tile-signoff-top-eco)
 	-$(MAKE) signoff-top
+	$(call SIGNOFF_STEP,top-signoff)
 	@for check in $(OWN_CHECKS); do \
 	  if $(MAKE) $$check $(ROUTED_NETLISTS) > build/signoff/$$check.log 2>&1; then echo "pass  $$check" >> build/signoff/own.txt; \
 	  else echo "FAIL  $$check (build/signoff/$$check.log)" >> build/signoff/own.txt; fi; \
 	done
+	$(call SIGNOFF_STEP,own-checks)
 	@echo "signoff: tile  $$(tail -n 1 build/signoff/port_tile.log)"
 	@echo "signoff: top   $$(tail -n 1 build/signoff/amphibole_trig.log)"
 	@cat build/signoff/own.txt
+	@sh scripts/build_times.sh
 	@! grep -q "^FAIL" build/signoff/own.txt && grep -q "SIGNOFF \(PASS\|OPEN\)" build/signoff/port_tile.log && \
 	  grep -q "SIGNOFF \(PASS\|OPEN\)" build/signoff/amphibole_trig.log
 
+.PHONY: tile-early signoff-tile-build signoff-top-build signoff-top-eco
+signoff-tile-build:
+	$(MAKE) tile THREADS=$(TILE_THREADS)
+signoff-top-build:
+	$(MAKE) LEVEL=amphibole_trig BUILD_DIR=$(TOP_BUILD_DIR) final 'TILE_MAKE=:' THREADS=$(TOP_THREADS)
+signoff-top-eco:
+	$(MAKE) LEVEL=amphibole_trig BUILD_DIR=$(TOP_BUILD_DIR) gds 'TILE_MAKE=:' THREADS=$(TOP_THREADS)
+
 signoff-tile:
+	@mkdir -p build/signoff
 	signoff run signoff/port_tile.toml -j $(SIGNOFF_JOBS) --out build/signoff/port_tile 2>&1 | tee build/signoff/port_tile.log
 signoff-top:
+	@mkdir -p build/signoff
 	signoff run signoff/amphibole_trig.toml -j $(SIGNOFF_JOBS) --out build/signoff/amphibole_trig 2>&1 | \
 	  tee build/signoff/amphibole_trig.log
 

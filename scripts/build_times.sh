@@ -1,0 +1,31 @@
+#!/bin/sh
+# Wall time of each step of `make signoff` and of each flow stage, from
+# build/signoff/times.txt and the stages' logs (GNU time's elapsed line)
+set -eu
+
+times=${1:-build/signoff/times.txt}
+if [ ! -s "$times" ]; then
+    echo "build_times: no step times in $times" >&2
+    exit 1
+fi
+
+echo "step                       minutes"
+awk 'NR == 1 { last = $2; next }
+     { printf "%-26s %7.1f\n", $1, ($2 - last) / 60; last = $2 }
+     END { if (NR < 2) exit 1 }' "$times"
+
+# Elapsed times print as h:mm:ss or m:ss.ss
+echo
+echo "level            stage          minutes"
+for level in port_tile amphibole_trig; do
+    for log in build/$level/*.log; do
+        [ -f "$log" ] || continue
+        line=$(grep -h 'Elapsed (wall clock) time' "$log" | tail -n 1)
+        [ -n "$line" ] || continue
+        stage=$(basename "$log" .log)
+        echo "$line" | awk -v level="$level" -v stage="$stage" '{
+            n = split($NF, part, ":")
+            seconds = part[n] + 60 * part[n - 1] + (n > 2 ? 3600 * part[n - 2] : 0)
+            printf "%-16s %-14s %7.1f\n", level, stage, seconds / 60 }'
+    done
+done
