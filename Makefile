@@ -254,17 +254,23 @@ $(TOP_BUILD_DIR)/bumps.toml: $(TOP_BUILD_DIR)/3_pdn.odb $(FLOW_DIR)/bumps.tcl
 # `signoff` on each, then the project's own checks. Every step runs, and the
 # summary lists those that failed.
 -include tb/fourstate.mk tb/scan.mk tb/power.mk scripts/reports.mk scripts/flat.mk
+include flow/handoff.mk
 
 SIGNOFF_JOBS ?= 6
 ROUTED_NETLISTS := TOP_NETLIST=$(TOP_BUILD_DIR)/$(TOP_FINAL_STAGE).v TILE_NETLIST=$(TILE_BUILD_DIR)/9_final.v
 OWN_CHECKS := upf-check bumps fourstate-reset fourstate-tile-x fourstate-cases scan-tile scan-top scan-cases \
-              power-netlist power-cases ir-sum slvt-share utilization reports-cases flat-timing port-skew flat-cases
+              power-netlist power-cases ir-sum slvt-share utilization reports-cases flat-timing port-skew flat-cases \
+              handoff-check handoff-cases
 .PHONY: signoff signoff-tile signoff-top upf-check $(OWN_CHECKS:%=own-%)
 
 signoff:
 	$(MAKE) top-gds
 	@mkdir -p build/signoff
 	@rm -f build/signoff/own.txt
+# The hand-off views come first, since sign-off compares the committed pin
+# order and bump map with them
+	@if $(MAKE) handoff > build/signoff/handoff.log 2>&1; then echo "pass  handoff" >> build/signoff/own.txt; \
+	else echo "FAIL  handoff (build/signoff/handoff.log)" >> build/signoff/own.txt; fi
 	-$(MAKE) signoff-tile
 	-$(MAKE) signoff-top
 	@for check in $(OWN_CHECKS); do \
