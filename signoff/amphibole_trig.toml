@@ -113,3 +113,16 @@ reason = "request bits 51 to 40 are reserved and ignored, and tlast is ignored s
 what = "constant_output"
 names = ["mgmt_rsp_tdata[41]", "mgmt_rsp_tdata[42]", "mgmt_rsp_tdata[43]", "mgmt_rsp_tdata[44]", "mgmt_rsp_tdata[45]", "mgmt_rsp_tdata[46]", "mgmt_rsp_tdata[47]", "mgmt_rsp_tdata[51]", "mgmt_rsp_tlast"]
 reason = "response bits 47 to 41 are reserved as 0, STATUS (bits 51 to 48) takes only the codes 0 to 4, so bit 51 is always 0, and every response beat has tlast set (specification, Management requests and responses)"
+
+# Pin order, bump map and contents of the hand-off, written by make handoff
+[[rebuilt]]
+committed = "doc/handoff/amphibole_trig.pins"
+built = "build/handoff/pins/amphibole_trig.pins"
+
+[[rebuilt]]
+committed = "doc/handoff/amphibole_trig.bumps"
+built = "build/handoff/bumps/amphibole_trig.bumps"
+
+[[rebuilt]]
+committed = "doc/handoff/contents.txt"
+built = "build/handoff/contents.txt"

@@ -58,3 +58,8 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the flow swaps every flop for its scan twin after the floorplan and stitches the chains after placement"
+
+# Pin order for chip integration, written by make handoff
+[[rebuilt]]
+committed = "doc/handoff/port_tile.pins"
+built = "build/handoff/pins/port_tile.pins"
