@@ -16,9 +16,11 @@ STA ?= sta
 HANDOFF_OPENROAD = $(OPENROAD) -no_init -no_splash -exit
 
 # Files taken as they are, each as FILE=SOURCE
-HANDOFF_COPIES := gds/port_tile.gds=$(HANDOFF_TILE).gds gds/amphibole_trig.gds=$(HANDOFF_TOP).gds \
-                  netlist/port_tile.v=$(HANDOFF_TILE).v netlist/amphibole_trig.v=$(HANDOFF_TOP).v \
-                  spef/port_tile.spef=$(HANDOFF_TILE).spef spef/amphibole_trig.spef=$(HANDOFF_TOP).spef \
+# The top's come first, since they have no rule here: where they are missing,
+# make stops before it starts any stage of the tile.
+HANDOFF_COPIES := gds/amphibole_trig.gds=$(HANDOFF_TOP).gds gds/port_tile.gds=$(HANDOFF_TILE).gds \
+                  netlist/amphibole_trig.v=$(HANDOFF_TOP).v netlist/port_tile.v=$(HANDOFF_TILE).v \
+                  spef/amphibole_trig.spef=$(HANDOFF_TOP).spef spef/port_tile.spef=$(HANDOFF_TILE).spef \
                   lef/port_tile.lef=$(TILE_VIEW_DIR)/port_tile.lef \
                   $(foreach corner,$(HANDOFF_CORNERS),lib/port_tile_$(corner).lib=$(TILE_VIEW_DIR)/port_tile_$(corner).lib) \
                   upf/amphibole_trig.upf=upf/amphibole_trig.upf upf/port_tile.upf=upf/port_tile.upf
@@ -132,5 +134,9 @@ HANDOFF_COMMITTED := doc/handoff/port_tile.pins=pins/port_tile.pins doc/handoff/
 handoff-check: $(H)/manifest.txt
 	sh flow/handoff/compare.sh $(foreach entry,$(HANDOFF_COMMITTED),$(word 1,$(subst =, ,$(entry))) $(H)/$(word 2,$(subst =, ,$(entry))))
 
-handoff-cases: | $(HANDOFF_WORK)
-	HANDOFF_CASES_DIR=$(HANDOFF_WORK)/cases PYTHON_EXE=$(PYTHON_EXE) BUMP_GRID='$(BUMP_GRID)' sh tests/cases/handoff/run.sh
+# Bad inputs, each of which must fail. Some of them edit the views just built.
+handoff-cases: $(H)/manifest.txt $(LIBS_SS) | $(HANDOFF_WORK)
+	HANDOFF_CASES_DIR=$(HANDOFF_WORK)/cases HANDOFF_DIR=$(H) HANDOFF_WORK=$(HANDOFF_WORK) \
+	HANDOFF_TOP_DB=$(HANDOFF_TOP).odb HANDOFF_TOP_SPEF=$(HANDOFF_TOP).spef HANDOFF_TILE_DB=$(HANDOFF_TILE).odb \
+	HANDOFF_TILE_SPEF=$(HANDOFF_TILE).spef TILE_VIEW_DIR=$(TILE_VIEW_DIR) LIBS_SS='$(LIBS_SS)' \
+	PYTHON_EXE=$(PYTHON_EXE) OPENROAD=$(OPENROAD) STA=$(STA) BUMP_GRID='$(BUMP_GRID)' sh tests/cases/handoff/run.sh

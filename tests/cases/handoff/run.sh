@@ -1,10 +1,12 @@
 #!/bin/sh
-# Bump map, manifest and the committed copies' comparison on every case here, each against its expect line
+# Pin order, bump map, manifest and the committed copies' comparison on every case here, each against its expect line
 set -u
 
 cases=tests/cases/handoff
 out=${HANDOFF_CASES_DIR:-build/handoff-work/cases}
 python=${PYTHON_EXE:-python3}
+openroad="${OPENROAD:-openroad} -no_init -no_splash -threads 1 -exit"
+sta="${STA:-sta} -no_init -no_splash -threads 1 -exit"
 grid=${BUMP_GRID:---pitch 50 --first 25 --pad-half 8}
 committed=doc/handoff/port_tile.pins
 rm -rf "$out"
@@ -47,6 +49,19 @@ for case_file in "$cases"/bumps_*.toml signoff/amphibole_trig.bumps.toml; do
     judge "$name" "$expect" $? "$out/$name.log"
 done
 
+# pin order of a small placed design
+for case_file in "$cases"/pins_*.tcl; do
+    name=$(basename "$case_file" .tcl)
+    [ "$name" = pins_tiny ] && continue
+    if ! CASE=$case_file CASE_DB=$out/$name.odb $openroad tests/cases/handoff/pins_tiny.tcl > "$out/$name.build.log" 2>&1; then
+        echo "FAIL $name: the case's database was not built (see $out/$name.build.log)"
+        failed=$((failed + 1))
+        continue
+    fi
+    HANDOFF_DB=$out/$name.odb HANDOFF_PINS=$out/$name.pins $openroad flow/handoff/pins.tcl > "$out/$name.log" 2>&1
+    judge "$name" "$(expectation "$case_file")" $? "$out/$name.log"
+done
+
 # stale committed pin order
 if [ ! -f "$committed" ]; then
     echo "FAIL no $committed to build the cases from"
@@ -83,6 +98,54 @@ mkdir -p "$out/manifest_empty/gds"
 "$python" flow/handoff/manifest.py --dir "$out/manifest_empty" --run case --commit 0000000 \
     gds/port_tile.gds=none > "$out/manifest_empty.log" 2>&1
 judge manifest_empty "missing or empty" $? "$out/manifest_empty.log"
+
+# joined netlist of both levels, from the flat timing cases' small tile and top
+for case_file in "$cases"/flat_link_*.sed; do
+    name=$(basename "$case_file" .sed)
+    cat tests/cases/flat/tile.v tests/cases/flat/top.v | sed -f "$case_file" > "$out/$name.v"
+    HANDOFF_FLAT=$out/$name.v HANDOFF_LIBS=$LIBS_SS HANDOFF_TOP=amphibole_trig HANDOFF_TILE=port_tile HANDOFF_TILE_COUNT=2 \
+        HANDOFF_PHYSICAL_CELLS="$TAP_CELL $FILL_CELLS" $sta flow/handoff/flat_link.tcl > "$out/$name.log" 2>&1
+    judge "$name" "$(expectation "$case_file")" $? "$out/$name.log"
+done
+
+# The remaining cases edit the views of the last make handoff, and fail where there are none
+views_missing=""
+for file in "$HANDOFF_DIR/sdc/amphibole_trig_func.sdc" "$HANDOFF_WORK/func.read.sdc" "$HANDOFF_TOP_DB" "$HANDOFF_TOP_SPEF" \
+    "$HANDOFF_TILE_DB" "$HANDOFF_TILE_SPEF" "$TILE_VIEW_DIR/port_tile_ss.lib"; do
+    [ -f "$file" ] || views_missing="$views_missing $file"
+done
+if [ -n "$views_missing" ]; then
+    echo "FAIL the cases on the hand-off views can't run, missing:$views_missing"
+    failed=$((failed + 1))
+else
+    # self-contained constraints, read alone
+    for case_file in "$cases"/sdc_*.sed; do
+        name=$(basename "$case_file" .sed)
+        sed -f "$case_file" "$HANDOFF_DIR/sdc/amphibole_trig_func.sdc" > "$out/$name.sdc"
+        HANDOFF_DB=$HANDOFF_TOP_DB HANDOFF_OUT=$out/$name.sdc HANDOFF_AS_READ=$HANDOFF_WORK/func.read.sdc \
+            HANDOFF_AS_CHECKED=$out/$name.checked.sdc EXTRA_LIBS_SS=$TILE_VIEW_DIR/port_tile_ss.lib \
+            $openroad flow/handoff/sdc_check.tcl > "$out/$name.log" 2>&1
+        judge "$name" "$(expectation "$case_file")" $? "$out/$name.log"
+    done
+
+    # inlining
+    for case_file in "$cases"/sdc_*.sdc; do
+        name=$(basename "$case_file" .sdc)
+        HANDOFF_SDC=$case_file HANDOFF_DB=$HANDOFF_TOP_DB HANDOFF_SPEF=$HANDOFF_TOP_SPEF HANDOFF_OUT=$out/$name.out.sdc \
+            HANDOFF_AS_READ=$out/$name.read.sdc EXTRA_LIBS_SS=$TILE_VIEW_DIR/port_tile_ss.lib \
+            $openroad flow/handoff/sdc.tcl > "$out/$name.log" 2>&1
+        judge "$name" "$(expectation "$case_file")" $? "$out/$name.log"
+    done
+
+    # parasitics of a Liberty view
+    for case_file in "$cases"/liberty_*.awk; do
+        name=$(basename "$case_file" .awk)
+        awk -f "$case_file" "$HANDOFF_TILE_SPEF" > "$out/$name.spef"
+        HANDOFF_CORNER=ss HANDOFF_DB=$HANDOFF_TILE_DB HANDOFF_SPEF=$out/$name.spef HANDOFF_SDC=constraints/port_tile/view.sdc \
+            HANDOFF_LIB=$out/$name.lib EXTRA_LIBS_SS= $openroad flow/handoff/liberty.tcl > "$out/$name.log" 2>&1
+        judge "$name" "$(expectation "$case_file")" $? "$out/$name.log"
+    done
+fi
 
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ] && [ "$passed" -gt 0 ]
