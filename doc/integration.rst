@@ -199,20 +199,27 @@ every flop, and the chain order and lengths come with the scan-inserted netlist.
 Pins and bumps
 --------------
 
-The die is about 430 x 160 um at the first estimate, with two stacks of four tiles beside
-a central spine. Ports 0 to 3 are the left stack and 4 to 7 the right, each numbered from
-the bottom.
+The die is 459.216 x 172.800 um, with two stacks of four tiles beside a central spine.
+Ports 0 to 3 are the left stack and 4 to 7 the right, each numbered from the top, so
+``mac0_*`` and ``mac4_*`` are at the die's upper corners and ``mac3_*`` and ``mac7_*``
+at its lower ones.
 
 =====================================  ======================================================
 Edge                                   Pins
 =====================================  ======================================================
 left, beside tiles 0 to 3              ``mac0_*`` to ``mac3_*``, each beside its tile, on M4
-                                       and M6
 right, beside tiles 4 to 7             ``mac4_*`` to ``mac7_*``, likewise
-top, at the spine                      ``trig_valid``, ``trig_vector``, ``trig_timestamp``
+top, at the spine                      ``trig_valid``, ``trig_vector``, ``trig_timestamp``,
+                                       on M5
 bottom, at the spine                   ``mgmt_*``, ``pwr_*``, ``clk_core``, ``clk_mgmt``,
                                        ``rst_*``, ``scan_*``, on M5 and M7
 =====================================  ======================================================
+
+Every pin's edge, layer and position is in the pin order, ``doc/handoff/amphibole_trig.pins``
+for the block and ``doc/handoff/port_tile.pins`` for a tile, both written from the routed
+databases. The first MAC pin of the left stack, for example, reads::
+
+   left   M4         0.120      2.988 input  mac3_tdata[0]
 
 The block routes signals up to M7 and uses M8 and M9 for power over its whole area, so no
 chip route crosses it. Its power pins are M9 straps under the chip's 50 um bump grid. The
@@ -229,27 +236,139 @@ VSS        13
 VDD        2
 =========  =====
 
-These counts are for the first-estimate die and change with it.
+The bump map, ``doc/handoff/amphibole_trig.bumps``, gives each bump's row, column, centre
+and net, and the M9 straps under it that sign-off feeds.
 
 Hand-off views
 --------------
 
-The Makefile builds the following views for chip integration. None of them exists yet. The
-flow reaches placement first, and the views are written from the routed database once it
-has passed sign-off.
+``make handoff`` writes the views for chip integration into ``build/handoff/``, from the
+tile's final stage (``9_final``) and its views and from the top's routed ECO (``10_eco``)
+and its GDS. Its rules depend on those files by make's usual rules, so after ``make
+signoff`` it rebuilds nothing of the flow. ``make signoff`` itself runs it after the GDS
+and before the sign-off runs, because sign-off compares the committed pin order and bump
+map with the ones just written. Without the top's routed files it stops at once, since
+they have no rule in its make.
 
-=========================  ==========================================================  ==========
-View                       Content                                                     Status
-=========================  ==========================================================  ==========
-GDS                        the block with its eight tiles                              not built
-LEF                        abstract with pins in their order, M9 power pins and        not built
-                           routing obstructions
-Liberty                    timing view at SS (0.63 V, 100 C) and at FF                 not built
-netlist                    Verilog of the top and the tile, scan inserted              not built
-SPEF                       parasitics of the top and the tile, at each corner          not built
-SDC                        one per mode: ``func``, ``port_off``, ``scan_shift``        not built
-UPF                        both domains, power states and isolation                    not built
-=========================  ==========================================================  ==========
+================  ======================================  ======================================
+View              Files                                   Written from
+================  ======================================  ======================================
+GDS               ``gds/port_tile.gds``,                  the GDS rule of each level; the top's
+                  ``gds/amphibole_trig.gds``              has the tiles merged
+netlist           ``netlist/port_tile.v``,                the final stages' netlists
+                  ``netlist/amphibole_trig.v``
+PG netlist        ``netlist/*.pg.v``                      each routed database, with ``VDD``,
+                                                          ``VDD_PORT`` and ``VSS`` on every
+                                                          cell and tile
+joined netlist    ``netlist/amphibole_trig_flat.v``       the tile's module ahead of the top,
+                                                          which must link with eight tiles
+LEF               ``lef/port_tile.lef``,                  the tile's own view, and the same
+                  ``lef/amphibole_trig.lef``              script (``flow/views.tcl``) on the
+                                                          top
+Liberty           ``lib/port_tile_{ss,tt,ff}.lib``,       the tile's own views, and one session
+                  ``lib/amphibole_trig_{ss,tt,ff}.lib``   per corner on the top
+SPEF              ``spef/port_tile.spef``,                the final stages' extraction
+                  ``spef/amphibole_trig.spef``
+SDC               ``sdc/amphibole_trig_func.sdc``,        the top's constraints of each mode,
+                  ``_port_off.sdc``, ``_scan_shift.sdc``  made self-contained
+UPF               ``upf/amphibole_trig.upf``,             ``upf/``
+                  ``upf/port_tile.upf``
+pin order         ``pins/*.pins``                         each routed database
+bump map          ``bumps/amphibole_trig.bumps``          the power grid's feed points
+================  ======================================  ======================================
+
+``manifest.txt`` lists every file with its level, view, corner or mode, size, SHA-256
+and source, under the run's name (``make handoff RUN_NAME=<run>``, else "not named") and
+the commit that it was built from, marked ``+changes`` where tracked files differed from
+it. ``contents.txt`` is the same list without those figures.
+
+The tile's Liberty views are the ones that the top's flow and sign-off read. The top's
+are written the same way, on the extracted parasitics with the clock tree propagated, and
+each corner in a session of its own, because with several corners loaded every view
+takes the slow corner's clock-to-output. Both levels' views come from constraints without
+a driving cell on the inputs (``constraints/port_tile/view.sdc`` and
+``constraints/amphibole_trig/view.sdc``), since ``write_timing_model`` would count the
+driver into every input arc. They keep ``scan_en`` and ``scan_mode`` free, so the scan
+arcs stay in the view, and their clocks are at the functional periods. A top view fails
+where a loaded net has no parasitics. In development, ``trig_valid`` came out of
+``clk_core`` after 621 ps at SS, 460 ps at TT and 369 ps at FF into the table's least load
+(1.44 fF), the tree's insertion included. ``write_timing_model`` lists the supply pins
+(``VDD``, ``VDD_PORT``, ``VSS``) as plain inputs without ``pg_pin`` groups, in the tile's
+views as well, so a tool that needs those groups must add them.
+
+ASAP7 has one set of extraction rules (``rcx_patterns.rules``), and the flow extracts
+once per level and reads that SPEF at every corner, as sign-off does. The hand-off
+therefore has one SPEF per level, valid at SS, TT and FF.
+
+The SDC files are the top's own constraint files with every sourced file inlined. The
+port budgets count from the mean clock arrival at the block's port registers, which the
+constraints get from a helper of the sign-off installation. That helper is not inlined.
+Each of its results is resolved on the routed top into the register clock pin that it
+names, for example::
+
+   set core_outside [list -clock clk_core -reference_pin [get_pins {u_buffers.gen_port\[4\].slot_bitmap\[21\]$_DFF_P_/CLK}]]
+
+A second session reads the self-contained file alone, and ``write_sdc`` must then give the
+same constraints as the source files gave in the first session. In development this held
+in every mode (5,490 lines in ``func`` and ``scan_shift``, 6,274 in ``port_off``).
+
+Committed copies
+~~~~~~~~~~~~~~~~
+
+The pin order of both levels, the bump map and the contents list are committed in
+``doc/handoff/``. Both sign-off configurations list them under ``[[rebuilt]]``, and
+``make handoff-check`` compares them with the ones just built, so a stale copy fails.
+After a change that moves a pin or a bump, the new file from ``build/handoff/`` is copied
+over the committed one once the change is understood.
+
+``make handoff-cases`` runs the cases in ``tests/cases/handoff/``, each of which must pass
+or fail with the message on its first line. The bad ones are a pin moved inside the die
+and a pin without a shape on a small placed design, a stale and a short pin order, a
+missing built copy, feed points off the bump grid, two nets under one bump, bump counts
+that disagree or are missing, an unreadable feed point file, a Liberty file without its
+corner and an empty view in the manifest, a joined netlist without the tile's module or
+with it renamed, a self-contained SDC with a changed MAC budget or with the helper still
+sourced, a file sourced through a variable, and a tile SPEF without the clock net. The
+last four read the databases and views of the last ``make handoff``, and fail where there
+are none.
+
+What was built
+~~~~~~~~~~~~~~
+
+The final databases do not exist yet, so ``make handoff`` has run once, in development,
+on earlier ones: the top of run r22 after its routed ECO, and the tile's routed database
+of run r21 (its route stopped after ten passes with 596 markers, and no final stage), with
+the tile's views of r21's global route. For the tile, the DEF, netlist and SPEF were written
+from that database with the final stage's extraction rules, and its GDS by the tile's GDS
+rule. None of these databases has passed sign-off, so none of these files is for
+integration. All 25 cases passed, and so did the rebuilt check of both sign-off
+configurations (``signoff run --only rebuilt``), which failed on a bump map with one bump
+moved.
+
+===================================  =========
+File                                 Size (MB)
+===================================  =========
+``gds/amphibole_trig.gds``           129.1
+``gds/port_tile.gds``                56.2
+``netlist/amphibole_trig.v``         11.7
+``netlist/amphibole_trig.pg.v``      16.8
+``netlist/amphibole_trig_flat.v``    16.0
+``netlist/port_tile.v``              4.3
+``netlist/port_tile.pg.v``           5.4
+``lef/amphibole_trig.lef``           0.30
+``lef/port_tile.lef``                0.063
+``lib/amphibole_trig_*.lib``         1.09 each
+``lib/port_tile_*.lib``              0.25 each
+``spef/amphibole_trig.spef``         85.7
+``spef/port_tile.spef``              77.3
+``sdc/amphibole_trig_*.sdc``         0.005 to 0.007
+``pins/amphibole_trig.pins``         0.10
+``pins/port_tile.pins``              0.020
+``bumps/amphibole_trig.bumps``       0.002
+``upf/*.upf``                        0.003 together
+===================================  =========
+
+The whole folder took 4 min 9 s with two jobs of one thread each, and came to 407 MB.
 
 Power intent
 ------------
