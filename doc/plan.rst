@@ -368,7 +368,7 @@ Die
 The top places the tiles in two stacks of four beside a central spine. The left stack is
 placed as drawn (R0) and the right stack mirrored (MY), so that every tile's inner edge
 faces the spine. Ports 0 to 3 are the left stack and 4 to 7 the right, each numbered from
-the bottom. A column of top rows along each outer die edge holds the MAC port buffers and
+the top. A column of top rows along each outer die edge holds the MAC port buffers and
 the in-frame flags, and the spine holds everything else. Clamps, tile clock gates and the
 event input registers sit at each tile's inner edge, and the merger and sequencer in the
 middle of the spine.
