@@ -1,5 +1,4 @@
-# The whole block's netlist links with every tile to its module and every
-# other cell to the kit's Liberty
+# Joined netlist of both levels, linked against the kit's Liberty
 suppress_msg 1212
 foreach lib $::env(HANDOFF_LIBS) {
   read_liberty $lib
@@ -7,7 +6,8 @@ foreach lib $::env(HANDOFF_LIBS) {
 read_verilog $::env(HANDOFF_FLAT)
 link_design $::env(HANDOFF_TOP)
 
-# Taps and fill have no Liberty and no pins
+# Every tile links to its module, every other cell to the kit, and taps and
+# fill have no Liberty and no pins
 set unlinked {}
 set physical 0
 foreach instance [get_cells -hierarchical *] {

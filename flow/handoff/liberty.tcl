@@ -1,8 +1,8 @@
-# Liberty view of a routed level at one corner, on its extracted parasitics.
-# Each corner gets a session of its own, since with several corners loaded
-# every view takes the slow corner's clock-to-output.
+# Liberty view of a routed level at one corner
 source $::env(FLOW_DIR)/common.tcl
 
+# One corner a session, since with several loaded every view takes the slow
+# corner's clock-to-output
 set corner $::env(HANDOFF_CORNER)
 read_db $::env(HANDOFF_DB)
 read_libraries $corner

@@ -1,6 +1,4 @@
-# One mode's constraints made self-contained for the chip: every sourced file
-# inlined and each mean clock arrival resolved on the routed database. The
-# constraints as read are written beside it for flow/handoff/sdc_check.tcl.
+# One mode's constraints made self-contained for the chip
 source $::env(FLOW_DIR)/common.tcl
 
 set sdc $::env(HANDOFF_SDC)
@@ -11,11 +9,13 @@ set ::clock_tree_built 1
 read_spef $::env(HANDOFF_SPEF)
 read_sdc_checked $sdc
 set_propagated_clock [all_clocks]
+
+# The constraints as read, for flow/handoff/sdc_check.tcl
 write_sdc -no_timestamp $::env(HANDOFF_AS_READ)
 
 # An object in the arrival's options is written as a query of its name
 proc object_word {word} {
-  if {![regexp {^_[0-9a-f]+_p_(Pin|Port|Clock)$} $word -> type]} {
+  if {![regexp {^_[0-9a-f]+_p_(\w+)$} $word -> type]} {
     return [list $word]
   }
   set name [string map {[ \\[ ] \\]} [get_full_name $word]]
@@ -23,9 +23,12 @@ proc object_word {word} {
     Pin {return "\[get_pins {$name}\]"}
     Port {return "\[get_ports {$name}\]"}
     Clock {return "\[get_clocks {$name}\]"}
+    default {error "no query for an object of type $type ($name)"}
   }
 }
 
+# Sourced files inlined. The sign-off helper stays out, and each mean clock
+# arrival that it gives is resolved on the routed top into its reference pin.
 proc inline {path out} {
   set file [open $path]
   set lines [split [string trimright [read $file] "\n"] "\n"]

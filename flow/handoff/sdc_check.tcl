@@ -1,5 +1,4 @@
-# The self-contained constraints, read alone, must give the constraints that
-# the project's own files give
+# Self-contained constraints read alone, against their source
 source $::env(FLOW_DIR)/common.tcl
 
 read_db $::env(HANDOFF_DB)
@@ -8,6 +7,7 @@ read_sdc_checked $::env(HANDOFF_OUT)
 set_propagated_clock [all_clocks]
 write_sdc -no_timestamp $::env(HANDOFF_AS_CHECKED)
 
+# The helper would hide an arrival left unresolved
 if {[info commands at_mean_arrival] ne ""} {
   error "the session has the arrival helper, so the check would not show a missing definition"
 }
