@@ -290,7 +290,8 @@ a driving cell on the inputs (``constraints/port_tile/view.sdc`` and
 ``constraints/amphibole_trig/view.sdc``), since ``write_timing_model`` would count the
 driver into every input arc. They keep ``scan_en`` and ``scan_mode`` free, so the scan
 arcs stay in the view, and their clocks are at the functional periods. A top view fails
-where a loaded net has no parasitics. In development, ``trig_valid`` came out of
+where its constraints, as read, set a driving cell or where a loaded net has no
+parasitics. In development, ``trig_valid`` came out of
 ``clk_core`` after 621 ps at SS, 460 ps at TT and 369 ps at FF into the table's least load
 (1.44 fF), the tree's insertion included. ``write_timing_model`` lists the supply pins
 (``VDD``, ``VDD_PORT``, ``VSS``) as plain inputs without ``pg_pin`` groups, in the tile's
@@ -328,9 +329,9 @@ missing built copy, feed points off the bump grid, two nets under one bump, bump
 that disagree or are missing, an unreadable feed point file, a Liberty file without its
 corner and an empty view in the manifest, a joined netlist without the tile's module or
 with it renamed, a self-contained SDC with a changed MAC budget or with the helper still
-sourced, a file sourced through a variable, and a tile SPEF without the clock net. The
-last four read the databases and views of the last ``make handoff``, and fail where there
-are none.
+sourced, a file sourced through a variable, a tile SPEF without the clock net, and view
+constraints with a driving cell. The last five read the databases and views of the last
+``make handoff``, and fail where there are none.
 
 What was built
 ~~~~~~~~~~~~~~
@@ -341,7 +342,7 @@ of run r21 (its route stopped after ten passes with 596 markers, and no final st
 the tile's views of r21's global route. For the tile, the DEF, netlist and SPEF were written
 from that database with the final stage's extraction rules, and its GDS by the tile's GDS
 rule. None of these databases has passed sign-off, so none of these files is for
-integration. All 25 cases passed, and so did the rebuilt check of both sign-off
+integration. All 26 cases passed, and so did the rebuilt check of both sign-off
 configurations (``signoff run --only rebuilt``), which failed on a bump map with one bump
 moved.
 

@@ -90,7 +90,7 @@ $(H)/lib/amphibole_trig_%.lib: $(HANDOFF_TOP).odb $(HANDOFF_TOP).spef constraint
     $(TILE_VIEW_DIR)/port_tile_%.lib flow/handoff/liberty.tcl $(LIBS_SS) $(LIBS_TT) $(LIBS_FF) | $(HANDOFF_WORK)
 	@mkdir -p $(@D)
 	HANDOFF_CORNER=$* HANDOFF_DB=$(HANDOFF_TOP).odb HANDOFF_SPEF=$(HANDOFF_TOP).spef HANDOFF_SDC=constraints/amphibole_trig/view.sdc \
-	HANDOFF_LIB=$@ EXTRA_LIBS_SS=$(TILE_VIEW_DIR)/port_tile_ss.lib EXTRA_LIBS_TT=$(TILE_VIEW_DIR)/port_tile_tt.lib \
+	HANDOFF_LIB=$@ HANDOFF_AS_READ=$(HANDOFF_WORK)/view_$*.sdc EXTRA_LIBS_SS=$(TILE_VIEW_DIR)/port_tile_ss.lib EXTRA_LIBS_TT=$(TILE_VIEW_DIR)/port_tile_tt.lib \
 	EXTRA_LIBS_FF=$(TILE_VIEW_DIR)/port_tile_ff.lib $(HANDOFF_OPENROAD) flow/handoff/liberty.tcl \
 	  > $(HANDOFF_WORK)/amphibole_trig_$*.log 2>&1 || (tail -20 $(HANDOFF_WORK)/amphibole_trig_$*.log; exit 1)
 

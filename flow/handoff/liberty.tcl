@@ -13,6 +13,16 @@ read_sdc_checked $::env(HANDOFF_SDC)
 read_spef $::env(HANDOFF_SPEF)
 set_propagated_clock [all_clocks]
 
+# write_timing_model would count a driver on the inputs into every arc, so
+# none may be set by the constraints or by any file that they source
+write_sdc -no_timestamp $::env(HANDOFF_AS_READ)
+set file [open $::env(HANDOFF_AS_READ)]
+set drivers [regexp -all -line {^set_(driving_cell|drive) } [read $file]]
+close $file
+if {$drivers > 0} {
+  error "$::env(HANDOFF_SDC) sets $drivers driving cells or drives, which the view would count into its arcs"
+}
+
 # A loaded net without parasitics would be timed as ideal. Drivers of nets
 # without loads (unread inputs, spare outputs) have no wire to extract.
 set text ""

@@ -142,7 +142,15 @@ else
         name=$(basename "$case_file" .awk)
         awk -f "$case_file" "$HANDOFF_TILE_SPEF" > "$out/$name.spef"
         HANDOFF_CORNER=ss HANDOFF_DB=$HANDOFF_TILE_DB HANDOFF_SPEF=$out/$name.spef HANDOFF_SDC=constraints/port_tile/view.sdc \
-            HANDOFF_LIB=$out/$name.lib EXTRA_LIBS_SS= $openroad flow/handoff/liberty.tcl > "$out/$name.log" 2>&1
+            HANDOFF_LIB=$out/$name.lib HANDOFF_AS_READ=$out/$name.read.sdc EXTRA_LIBS_SS= \
+            $openroad flow/handoff/liberty.tcl > "$out/$name.log" 2>&1
+        judge "$name" "$(expectation "$case_file")" $? "$out/$name.log"
+    done
+    for case_file in "$cases"/liberty_*.sdc; do
+        name=$(basename "$case_file" .sdc)
+        HANDOFF_CORNER=ss HANDOFF_DB=$HANDOFF_TILE_DB HANDOFF_SPEF=$HANDOFF_TILE_SPEF HANDOFF_SDC=$case_file \
+            HANDOFF_LIB=$out/$name.lib HANDOFF_AS_READ=$out/$name.read.sdc EXTRA_LIBS_SS= \
+            $openroad flow/handoff/liberty.tcl > "$out/$name.log" 2>&1
         judge "$name" "$(expectation "$case_file")" $? "$out/$name.log"
     done
 fi
