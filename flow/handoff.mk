@@ -2,6 +2,8 @@
 
 HANDOFF_DIR ?= build/handoff
 HANDOFF_WORK ?= build/handoff-work
+# The tile's last stage. Before a final stage exists, its routed database
+# (8_route) may stand in, with a DEF, netlist, SPEF and GDS written beside it.
 TILE_FINAL_STAGE ?= 9_final
 # The manifest names the run and the commit that it was built from
 RUN_NAME ?=
