@@ -303,9 +303,9 @@ therefore has one SPEF per level, valid at SS, TT and FF.
 
 The SDC files are the top's own constraint files with every sourced file inlined. The
 port budgets count from the mean clock arrival at the block's port registers, which the
-constraints get from a helper of the sign-off installation. That helper is not inlined.
-Each of its results is resolved on the routed top into the register clock pin that it
-names, for example::
+constraints get from a Tcl library of the sign-off installation (``/opt/signoff/sdc.tcl``).
+That library is not inlined. Each of its results is resolved on the routed top into the
+register clock pin that it names, for example::
 
    set core_outside [list -clock clk_core -reference_pin [get_pins {u_buffers.gen_port\[4\].slot_bitmap\[21\]$_DFF_P_/CLK}]]
 
@@ -328,8 +328,8 @@ and a pin without a shape on a small placed design, a stale and a short pin orde
 missing built copy, feed points off the bump grid, two nets under one bump, bump counts
 that disagree or are missing, an unreadable feed point file, a Liberty file without its
 corner and an empty view in the manifest, a joined netlist without the tile's module or
-with it renamed, a self-contained SDC with a changed MAC budget or with the helper still
-sourced, a file sourced through a variable, a tile SPEF without the clock net, and view
+with it renamed, a self-contained SDC with a changed MAC budget or with the sign-off library
+still sourced, a file sourced through a variable, a tile SPEF without the clock net, and view
 constraints with a driving cell. The last five read the databases and views of the last
 ``make handoff``, and fail where there are none.
 

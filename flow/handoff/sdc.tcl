@@ -27,7 +27,7 @@ proc object_word {word} {
   }
 }
 
-# Sourced files inlined. The sign-off helper stays out, and each mean clock
+# Sourced files inlined. The sign-off library stays out, and each mean clock
 # arrival that it gives is resolved on the routed top into its reference pin.
 proc inline {path out} {
   set file [open $path]

@@ -7,9 +7,9 @@ read_sdc_checked $::env(HANDOFF_OUT)
 set_propagated_clock [all_clocks]
 write_sdc -no_timestamp $::env(HANDOFF_AS_CHECKED)
 
-# The helper would hide an arrival left unresolved
+# The sign-off library would hide an arrival left unresolved
 if {[info commands at_mean_arrival] ne ""} {
-  error "the session has the arrival helper, so the check would not show a missing definition"
+  error "the session has the sign-off library's at_mean_arrival, so the check would not show an arrival left unresolved"
 }
 set read [open $::env(HANDOFF_AS_READ)]
 set checked [open $::env(HANDOFF_AS_CHECKED)]
