@@ -267,11 +267,13 @@ $(TOP_BUILD_DIR)/bumps.toml: $(TOP_BUILD_DIR)/3_pdn.odb $(FLOW_DIR)/bumps.tcl
 # `signoff` on each, then the project's own checks. Every step runs, and the
 # summary lists those that failed.
 -include tb/fourstate.mk tb/scan.mk tb/power.mk scripts/reports.mk scripts/flat.mk
+include flow/handoff.mk
 
 SIGNOFF_JOBS ?= 6
 ROUTED_NETLISTS := TOP_NETLIST=$(TOP_BUILD_DIR)/$(TOP_FINAL_STAGE).v TILE_NETLIST=$(TILE_BUILD_DIR)/9_final.v
 OWN_CHECKS := upf-check bumps fourstate-reset fourstate-tile-x fourstate-cases scan-tile scan-top scan-cases \
-              power-netlist power-cases ir-sum slvt-share utilization reports-cases flat-timing port-skew flat-cases
+              power-netlist power-cases ir-sum slvt-share utilization reports-cases flat-timing port-skew flat-cases \
+              handoff-check handoff-cases
 .PHONY: signoff signoff-tile signoff-top upf-check $(OWN_CHECKS:%=own-%)
 
 # The tile goes through its tree stage first, and the top is then built to its
@@ -290,8 +292,13 @@ signoff:
 	$(call SIGNOFF_STEP,tile-early)
 	$(MAKE) -j2 signoff-tile-build signoff-top-build
 	$(call SIGNOFF_STEP,levels-final)
-	-$(MAKE) -j2 signoff-tile signoff-top-eco
+	-$(MAKE) -j2 signoff-tile-handoff signoff-top-eco
 	$(call SIGNOFF_STEP,tile-signoff-top-eco)
+# The hand-off views come before the top's sign-off, since sign-off compares
+# the committed pin order and bump map with them
+	@if $(MAKE) handoff > build/signoff/handoff.log 2>&1; then echo "pass  handoff" >> build/signoff/own.txt; \
+	else echo "FAIL  handoff (build/signoff/handoff.log)" >> build/signoff/own.txt; fi
+	$(call SIGNOFF_STEP,handoff)
 	-$(MAKE) signoff-top
 	$(call SIGNOFF_STEP,top-signoff)
 	@for check in $(OWN_CHECKS); do \
@@ -306,9 +313,12 @@ signoff:
 	@! grep -q "^FAIL" build/signoff/own.txt && grep -q "SIGNOFF \(PASS\|OPEN\)" build/signoff/port_tile.log && \
 	  grep -q "SIGNOFF \(PASS\|OPEN\)" build/signoff/amphibole_trig.log
 
-.PHONY: tile-early signoff-tile-build signoff-top-build signoff-top-eco
+.PHONY: tile-early signoff-tile-build signoff-top-build signoff-top-eco signoff-tile-handoff
 signoff-tile-build:
 	$(MAKE) tile THREADS=$(TILE_THREADS)
+signoff-tile-handoff:
+	$(MAKE) $(H)/pins/port_tile.pins
+	$(MAKE) signoff-tile
 signoff-top-build:
 	$(MAKE) LEVEL=amphibole_trig BUILD_DIR=$(TOP_BUILD_DIR) final 'TILE_MAKE=:' THREADS=$(TOP_THREADS)
 signoff-top-eco:
