@@ -6,7 +6,7 @@ SDC_DIR ?= constraints/amphibole_trig
 export SDC_FILES := $(SDC_DIR)/flow.sdc
 
 # Tile views from the tile's own build
-LEVEL_STAGE_FILES := $(FLOW_DIR)/amphibole_trig/columns.tcl
+LEVEL_STAGE_FILES := $(FLOW_DIR)/amphibole_trig/columns.tcl $(FLOW_DIR)/amphibole_trig/chains.tcl
 export TILE_MASTER := port_tile
 export EXTRA_LEFS := $(TILE_VIEW_DIR)/port_tile.lef
 export EXTRA_LIBS_SS := $(TILE_VIEW_DIR)/port_tile_ss.lib
@@ -109,7 +109,7 @@ CTS_SCRIPT := amphibole_trig/cts.tcl
 # A clamp farther than this (um) from its tile pin moves onto the pin
 export CLAMP_DISTANCE := 10
 export CTS_BALANCE_TOLERANCE := 15
-CTS_SETTINGS := CLAMP_DISTANCE PRE_TREE_SETUP_MARGIN PRE_TREE_TNS_END_PERCENT CTS_BALANCE_TOLERANCE CTS_WIRE_LAYER CTS_ROOT_BUFFER CTS_BUFFERS CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER HOLD_MARGIN \
+CTS_SETTINGS := SCAN_CHAIN_MAP SCAN_SYNC_FIRST_STAGES TILE_INSERTION_SS CLAMP_DISTANCE PRE_TREE_SETUP_MARGIN PRE_TREE_TNS_END_PERCENT CTS_BALANCE_TOLERANCE CTS_WIRE_LAYER CTS_ROOT_BUFFER CTS_BUFFERS CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER HOLD_MARGIN \
                 SETUP_MARGIN TNS_END_PERCENT MAX_UTILIZATION
 
 # Routing
@@ -149,9 +149,14 @@ FINAL_STAGE := $(TOP_FINAL_STAGE)
 ECO_SCRIPT := amphibole_trig/eco.tcl
 # The ECO's detailed route runs in sessions of its own
 ECO_FILES := $(FLOW_DIR)/amphibole_trig/eco_route.tcl $(FLOW_DIR)/amphibole_trig/channels.tcl
-# The route took up to 10 ps of the hold repair's 5 ps margin on the event
-# buffers' scan inputs (r19: -5.0 ps at FF on 29 endpoints)
-export ECO_HOLD_MARGIN := 15
+# The hold repair keeps room for the setup repair after it, whose threshold
+# swaps took 4.4 ps of hold in r22 (15.0 to 10.6 ps). What the route seemed to
+# take on top of that (r19: -5.0 ps at FF from a 5 ps margin, r22: +0.6 from
+# 15) came from the left column's new tap below the tree's first split, which
+# the ECO made after its repair: 202 of the 207 endpoints under 15 ps in r22's
+# extracted ECO sit below that net, and the other 5 read 14.9 ps or more.
+# Taps now stay on the trunk, so 5 ps is enough.
+export ECO_HOLD_MARGIN := 5
 # After the route stage's repair with a 10% margin, sign-off still read 12
 # pins up to 350 ps against 320 (r10), so the ECO repairs slew on the
 # extracted parasitics with a margin of 20%.

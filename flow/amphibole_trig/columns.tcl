@@ -40,22 +40,83 @@ proc pin_arrival {name} {
   return [sta::time_sta_ui [lindex $times 0]]
 }
 
-proc spine_mean {} {
-  set times {}
-  dict for {pin corners} [dict get [::clock_arrival::latencies] clk_core] {
-    if {[[[$pin instance] cell] name] ne $::env(TILE_MASTER)} {
-      lappend times [sta::time_sta_ui [lindex [dict values $corners] 0]]
+# Registers clocked through a clock net, counted down through the tree's
+# buffers and gates, the columns' own drivers aside
+proc registers_below {net} {
+  set count 0
+  set pending [list $net]
+  while {[llength $pending]} {
+    set pending [lassign $pending current]
+    foreach iterm [$current getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {[string match clkbuf_column_* [$inst getName]]} {
+        continue
+      }
+      if {[string match SDF* $master]} {
+        incr count
+      } elseif {[regexp {^(BUF|ICG)} $master]} {
+        foreach out [$inst getITerms] {
+          if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
+            lappend pending [$out getNet]
+          }
+        }
+      }
     }
   }
-  return [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+  return $count
 }
 
-# Each column's driver at the spine's edge takes its input from the net above
-# the nearest leaf buffer whose arrival, plus the column path's own delay as
-# the present parasitics give it, comes nearest the spine registers' mean.
-proc tap_column_clocks {} {
+# The nets above a leaf buffer that clock every register below the highest
+# of them, from the leaf's input net upwards. A column driver on such a net
+# delays the whole spine alike. Taken on a net below the tree's first split,
+# its load delayed only that half: in r22's ECO the left driver moved onto
+# clknet_1_1_0_clk_core_regs after the hold repair, and every register below
+# it came about 11 ps later at FF, which took the repair's hold margin at the
+# scan and clamped inputs there and 15 ps of setup from the merger's loop.
+proc trunk_nets {leaf} {
+  set nets {}
+  set net [[$leaf findITerm A] getNet]
+  for {set level 0} {$level < 24} {incr level} {
+    set source [net_driver $net]
+    if {$source eq ""} {
+      break
+    }
+    lappend nets [list $net [registers_below $net]]
+    if {[$source findITerm A] eq "NULL"} {
+      break
+    }
+    set net [[$source findITerm A] getNet]
+  }
+  set all [tcl::mathfunc::max {*}[lmap entry $nets {lindex $entry 1}]]
+  return [lmap entry [lsearch -all -inline -index 1 -integer $nets $all] {lindex $entry 0}]
+}
+
+proc nearest_leaf {x y} {
+  set leaf ""
+  set best 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![string match clkbuf_leaf_*clk_core_regs [$inst getName]]} {
+      continue
+    }
+    lassign [center $inst] leaf_x leaf_y
+    set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
+    if {$leaf eq "" || $distance < $best} {
+      set leaf $inst
+      set best $distance
+    }
+  }
+  return $leaf
+}
+
+# Each column's driver at the spine's edge takes its input from the trunk net
+# whose arrival, plus the column path's own delay as the present parasitics
+# give it, comes nearest the target (ps, first corner).
+proc tap_column_clocks {target} {
   set block [ord::get_db_block]
-  set target [spine_mean]
   set changed 0
   foreach side {left right} {
     set driver [$block findInst clkbuf_column_${side}_edge]
@@ -76,49 +137,25 @@ proc tap_column_clocks {} {
     set tap_net [[$driver findITerm A] getNet]
     set path [expr {[pin_arrival [$flop getName]/CLK] - [pin_arrival [[net_driver $tap_net] getName]/Y]}]
 
-    lassign [center $driver] driver_x driver_y
-    set leaf ""
-    set best 0
-    foreach inst [$block getInsts] {
-      if {![string match clkbuf_leaf_*clk_core_regs [$inst getName]]} {
-        continue
-      }
-      lassign [center $inst] x y
-      set distance [expr {abs($x - $driver_x) + abs($y - $driver_y)}]
-      if {$leaf eq "" || $distance < $best} {
-        set leaf $inst
-        set best $distance
-      }
-    }
+    set leaf [nearest_leaf {*}[center $driver]]
     if {$leaf eq ""} {
       flow_fail columns "no leaf buffer of the register tree near the $side column"
     }
-
-    # Up the tree from the leaf, to the net nearest the target
     set chosen ""
     set chosen_error 0
-    set net [[$leaf findITerm A] getNet]
-    for {set level 0} {$level < 24} {incr level} {
-      set source [net_driver $net]
-      if {$source eq ""} {
-        break
-      }
-      set error [expr {abs([pin_arrival [$source getName]/Y] + $path - $target)}]
+    foreach net [trunk_nets $leaf] {
+      set error [expr {abs([pin_arrival [[net_driver $net] getName]/Y] + $path - $target)}]
       if {$chosen eq "" || $error < $chosen_error} {
         set chosen $net
         set chosen_error $error
       }
-      if {[$source findITerm A] eq "NULL"} {
-        break
-      }
-      set net [[$source findITerm A] getNet]
     }
     if {$chosen ne $tap_net} {
       [$driver findITerm A] disconnect
       [$driver findITerm A] connect $chosen
       incr changed
     }
-    puts [format "outer columns: %s column path %.1f ps, tapped at %s (was %s), %.1f ps from the spine mean of %.1f ps" \
+    puts [format "outer columns: %s column path %.1f ps, tapped at %s (was %s), %.1f ps from the target of %.1f ps" \
       $side $path [$chosen getName] [$tap_net getName] $chosen_error $target]
   }
   return $changed
@@ -266,4 +303,34 @@ proc mean_arrivals {pins} {
     }
   }
   return [dict map {corner values} $times {expr {[tcl::mathop::+ {*}$values] / [llength $values]}}]
+}
+
+# The tile's clock insertion (ps) to its MAC registers at a corner, from its views
+proc tile_insertion {corner} {
+  set file $::env(TILE_INSERTION_[string toupper $corner])
+  set time ""
+  if {[file readable $file]} {
+    set channel [open $file]
+    set time [string trim [read $channel]]
+    close $channel
+  }
+  if {![string is double -strict $time]} {
+    flow_fail columns "no clock insertion of the tile at $corner in $file"
+  }
+  return $time
+}
+
+# Mean arrival (ps) of the tiles' MAC registers at each corner: the tile
+# pins' arrival plus the tile's own insertion
+proc tile_register_arrivals {} {
+  set tile_pins {}
+  dict for {pin corners} [dict get [::clock_arrival::latencies] clk_core] {
+    if {[[[$pin instance] cell] name] eq $::env(TILE_MASTER)} {
+      lappend tile_pins [get_full_name $pin]
+    }
+  }
+  if {[llength $tile_pins] == 0} {
+    flow_fail columns "no tile clock pins on clk_core"
+  }
+  return [dict map {corner time} [mean_arrivals $tile_pins] {expr {$time + [tile_insertion $corner]}}]
 }

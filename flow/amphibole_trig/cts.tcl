@@ -2,6 +2,7 @@
 # repair at SS and FF
 source $::env(FLOW_DIR)/common.tcl
 source $::env(FLOW_DIR)/amphibole_trig/columns.tcl
+source $::env(FLOW_DIR)/amphibole_trig/chains.tcl
 
 read_db $build/6_scan.odb
 read_libraries {ss ff}
@@ -224,9 +225,6 @@ dict for {side flops} $column_flops {
 }
 detailed_placement
 estimate_parasitics -placement
-
-tap_column_clocks
-estimate_parasitics -placement
 report_clock_skew -digits 1
 report_clock_latency -digits 1
 
@@ -299,6 +297,24 @@ for {set round 0} {$round < 8} {incr round} {
   estimate_parasitics -placement
 }
 set late [tile_balance $insertion]
+
+# Column taps
+# The flags take MAC inputs beside the tiles' MAC registers, so each column is
+# tapped for those registers' mean arrival at SS, and only once the chain in
+# front of the spine has its final length, since the tiles' clock does not
+# pass through it. The placement estimate of the column path read 60.7 ps
+# slower than the extracted one in r22 (167.6 against 106.9 ps), which the
+# ECO's taps and sizes take up.
+tap_column_clocks [lindex [dict values [tile_register_arrivals]] 0]
+estimate_parasitics -placement
+
+# Chain order
+set chains {}
+foreach {domain index} $::env(SCAN_CHAIN_MAP) {
+  lappend chains $index
+}
+order_chains_by_tree $chains $::env(SCAN_SYNC_FIRST_STAGES)
+estimate_parasitics -placement
 report_clock_skew -digits 1
 report_clock_latency -digits 1
 

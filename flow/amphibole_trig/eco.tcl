@@ -61,8 +61,9 @@ global_route -start_incremental
 # to those registers gives. The tile view's clock tree paths span every tile
 # register and read 24 ps short of the MAC registers at SS, so the insertion
 # is a setting. The column path has 31 ps of wire, which does not scale with
-# the corner, so the tap and the column buffer are chosen for the smaller of
-# the two corners' offsets.
+# the corner, so the tap and the sizes of the column's driver and buffer are
+# chosen for the smaller of the two corners' offsets. Only trunk nets serve as
+# taps (trunk_nets).
 proc worst_offset {arrivals targets} {
   set worst 0.0
   dict for {corner target} $targets {
@@ -87,56 +88,43 @@ proc choose_column_clocks {targets masters} {
       }
     }
     set tap_net [[$driver findITerm A] getNet]
-    set tap_arrivals [clock_arrivals [[net_driver $tap_net] getName]/Y]
 
-    # Column path from the present tap, for each buffer size
-    set original [$buffer getMaster]
+    # Column path from the present tap, for each size of the driver and the
+    # column buffer
+    set sizes {}
+    foreach inst [list $driver $buffer] {
+      lappend sizes [$inst getMaster]
+    }
     set paths {}
-    foreach name $masters {
-      $buffer swapMaster [[ord::get_db] findMaster $name]
-      set flops [mean_arrivals $flop_pins]
-      dict set paths $name [dict map {corner time} $flops {expr {$time - [dict get $tap_arrivals $corner]}}]
+    foreach driver_name $masters {
+      $driver swapMaster [[ord::get_db] findMaster $driver_name]
+      foreach buffer_name $masters {
+        $buffer swapMaster [[ord::get_db] findMaster $buffer_name]
+        set flops [mean_arrivals $flop_pins]
+        set tap_arrivals [clock_arrivals [[net_driver $tap_net] getName]/Y]
+        dict set paths [list $driver_name $buffer_name] \
+          [dict map {corner time} $flops {expr {$time - [dict get $tap_arrivals $corner]}}]
+      }
     }
-    $buffer swapMaster $original
+    $driver swapMaster [lindex $sizes 0]
+    $buffer swapMaster [lindex $sizes 1]
 
-    lassign [center $driver] driver_x driver_y
-    set leaf ""
-    set best 0
-    foreach inst [$block getInsts] {
-      if {![string match clkbuf_leaf_*clk_core_regs [$inst getName]]} {
-        continue
-      }
-      lassign [center $inst] x y
-      set distance [expr {abs($x - $driver_x) + abs($y - $driver_y)}]
-      if {$leaf eq "" || $distance < $best} {
-        set leaf $inst
-        set best $distance
-      }
-    }
+    set leaf [nearest_leaf {*}[center $driver]]
     if {$leaf eq ""} {
       flow_fail columns "no leaf buffer of the register tree near the $side column"
     }
 
-    # Up the tree from the leaf, every net with every size
+    # Every trunk net with every pair of sizes
     set chosen ""
-    set net [[$leaf findITerm A] getNet]
-    for {set level 0} {$level < 24} {incr level} {
-      set source [net_driver $net]
-      if {$source eq ""} {
-        break
-      }
-      set source_arrivals [clock_arrivals [$source getName]/Y]
-      dict for {name path} $paths {
+    foreach net [trunk_nets $leaf] {
+      set source_arrivals [clock_arrivals [[net_driver $net] getName]/Y]
+      dict for {names path} $paths {
         set arrivals [dict map {corner time} $path {expr {$time + [dict get $source_arrivals $corner]}}]
         set offset [worst_offset $arrivals $targets]
         if {$chosen eq "" || $offset < [lindex $chosen 2]} {
-          set chosen [list $net $name $offset $arrivals]
+          set chosen [list $net $names $offset $arrivals]
         }
       }
-      if {[$source findITerm A] eq "NULL"} {
-        break
-      }
-      set net [[$source findITerm A] getNet]
     }
     if {$chosen eq ""} {
       flow_fail columns "no tap for the $side column"
@@ -152,16 +140,18 @@ proc choose_column_clocks {targets masters} {
 # and before any other repair
 proc apply_column_clocks {choices targets} {
   dict for {side choice} $choices {
-    lassign $choice driver buffer tap_net net name offset arrivals
-    if {$name ne [[$buffer getMaster] getName]} {
-      $buffer swapMaster [[ord::get_db] findMaster $name]
+    lassign $choice driver buffer tap_net net names offset arrivals
+    foreach inst [list $driver $buffer] name $names {
+      if {$name ne [[$inst getMaster] getName]} {
+        $inst swapMaster [[ord::get_db] findMaster $name]
+      }
     }
     if {$net ne $tap_net} {
       [$driver findITerm A] disconnect
       [$driver findITerm A] connect $net
     }
     puts [format "column clocks: %s column tapped at %s (was %s) with %s, flags expected at %s ps against %s" \
-      $side [$net getName] [$tap_net getName] $name \
+      $side [$net getName] [$tap_net getName] [join $names " and "] \
       [join [dict values [dict map {corner time} $arrivals {format "%s %.1f" $corner $time}]] ", "] \
       [join [dict values [dict map {corner time} $targets {format "%s %.1f" $corner $time}]] ", "]]
   }
@@ -170,29 +160,7 @@ proc apply_column_clocks {choices targets} {
 # The columns' taps and buffers are chosen on the unchanged timing, and made
 # last, since their new taps leave the timing of the tree below them without
 # parasitics. The tile's views give the insertion to its MAC registers.
-set tile_pins {}
-dict for {pin corners} [dict get [::clock_arrival::latencies] clk_core] {
-  if {[[[$pin instance] cell] name] eq $::env(TILE_MASTER)} {
-    lappend tile_pins [get_full_name $pin]
-  }
-}
-set insertion {}
-foreach corner {ss ff} {
-  set file $::env(TILE_INSERTION_[string toupper $corner])
-  set time ""
-  if {[file readable $file]} {
-    set channel [open $file]
-    set time [string trim [read $channel]]
-    close $channel
-  }
-  if {![string is double -strict $time]} {
-    flow_fail columns "no clock insertion of the tile at $corner in $file"
-  }
-  dict set insertion $corner $time
-}
-set targets [dict map {corner time} [mean_arrivals $tile_pins] {
-  expr {$time + [dict get $insertion $corner]}
-}]
+set targets [tile_register_arrivals]
 set choices [choose_column_clocks $targets $::env(ECO_COLUMN_BUFFERS)]
 
 # A later column clock costs hold on the paths into the flags (r16: -11.0 ps

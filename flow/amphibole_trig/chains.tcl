@@ -1,0 +1,238 @@
+# Scan chain order by clock tree, for the top's tree stage
+
+# Stitching by location runs before the tree, so consecutive flops of a chain
+# often hang on different leaf buffers, and a QN to SI net with no logic then
+# meets the skew between two branches that part near the root (r22: 680 of the
+# top's scan inputs under 15 ps of hold at FF, 649 of them across leaves).
+# Once the tree stands, each chain keeps its flops but takes them in the
+# tree's depth-first order, so that neighbours share a leaf buffer and a
+# crossing between leaves mostly joins two siblings. Among siblings the branch
+# whose flops see the clock later comes first, so that a crossing launches
+# late and captures early.
+
+proc clock_source {inst} {
+  foreach name {CLK A} {
+    set iterm [$inst findITerm $name]
+    if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
+      return [net_driver [$iterm getNet]]
+    }
+  }
+  return ""
+}
+
+# Clock arrival (ps) at a pin, of its first clock at the first corner
+proc pin_clock_arrival {name} {
+  set pin [get_pins $name]
+  set clocks [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise]
+  if {[dict size $clocks] == 0} {
+    flow_fail chains "no clock arrives at $name"
+  }
+  return [sta::time_sta_ui [lindex [dict values [lindex [dict values $clocks] 0]] 0]]
+}
+
+# The flops of a chain in order, from its port buffer to its last flop
+proc chain_flops {chain} {
+  set block [ord::get_db_block]
+  set start [$block findInst scan_input_$chain]
+  if {$start eq "NULL"} {
+    flow_fail chains "no port buffer scan_input_$chain"
+  }
+  set flops {}
+  set net [[$start findITerm Y] getNet]
+  while {1} {
+    set next ""
+    set pending [list $net]
+    set seen 0
+    while {[llength $pending] && $next eq "" && $seen < 16} {
+      set pending [lassign $pending current]
+      incr seen
+      foreach iterm [$current getITerms] {
+        if {![$iterm isInputSignal]} {
+          continue
+        }
+        set inst [$iterm getInst]
+        if {[[$iterm getMTerm] getName] eq "SI" && [string match SDF* [[$inst getMaster] getName]]} {
+          set next $inst
+          break
+        }
+        if {[regexp {^(BUF|HB)} [[$inst getMaster] getName]]} {
+          lappend pending [[$inst findITerm Y] getNet]
+        }
+      }
+    }
+    if {$next eq ""} {
+      break
+    }
+    if {$next in $flops} {
+      flow_fail chains "chain $chain loops at [$next getName]"
+    }
+    lappend flops $next
+    set net [[$next findITerm QN] getNet]
+    if {$net eq "NULL"} {
+      flow_fail chains "[$next getName] in chain $chain has no QN net"
+    }
+  }
+  return $flops
+}
+
+proc chain_length {flops} {
+  set length 0
+  set previous ""
+  foreach inst $flops {
+    lassign [center $inst] x y
+    if {$previous ne ""} {
+      lassign $previous x0 y0
+      incr length [expr {abs($x - $x0) + abs($y - $y0)}]
+    }
+    set previous [list $x $y]
+  }
+  return [microns $length]
+}
+
+proc order_chains_by_tree {chains first_stage_patterns} {
+  set before 0.0
+  set after 0.0
+  foreach chain $chains {
+    set flops [chain_flops $chain]
+    if {[llength $flops] == 0} {
+      flow_fail chains "chain $chain has no flops"
+    }
+    set before [expr {$before + [chain_length $flops]}]
+    sta::worst_slack_cmd max
+
+    # Tree above each flop, and the mean clock arrival at the flops below
+    # each clock node
+    set children [dict create]
+    set leaves [dict create]
+    set sum [dict create]
+    set count [dict create]
+    set roots {}
+    foreach inst $flops {
+      set node [clock_source $inst]
+      if {$node eq ""} {
+        flow_fail chains "[$inst getName] in chain $chain has no clock driver"
+      }
+      dict lappend leaves $node $inst
+      set arrival [pin_clock_arrival [$inst getName]/CLK]
+      set child ""
+      for {set depth 0} {$node ne "" && $depth < 64} {incr depth} {
+        dict incr count $node
+        dict set sum $node [expr {([dict exists $sum $node] ? [dict get $sum $node] : 0.0) + $arrival}]
+        if {$child ne "" && !([dict exists $children $node] && $child in [dict get $children $node])} {
+          dict lappend children $node $child
+        }
+        set child $node
+        set node [clock_source $node]
+      }
+      if {$child ni $roots} {
+        lappend roots $child
+      }
+    }
+
+    # Depth first, later branches first, flops of a leaf in their old order
+    set order {}
+    set stack {}
+    foreach root $roots {
+      lappend stack $root
+    }
+    while {[llength $stack]} {
+      set node [lindex $stack end]
+      set stack [lrange $stack 0 end-1]
+      if {[dict exists $leaves $node]} {
+        lappend order {*}[dict get $leaves $node]
+      }
+      if {[dict exists $children $node]} {
+        set ranked {}
+        foreach child [dict get $children $node] {
+          lappend ranked [list $child [expr {[dict get $sum $child] / [dict get $count $child]}]]
+        }
+        # The stack pops the last, so the earliest child goes in first
+        foreach entry [lsort -real -increasing -index 1 $ranked] {
+          lappend stack [lindex $entry 0]
+        }
+      }
+    }
+    if {[llength $order] != [llength $flops]} {
+      flow_fail chains "chain $chain: [llength $order] flops ordered of [llength $flops]"
+    }
+
+    # A synchronizer's first stage must not drive a scan output
+    foreach pattern $first_stage_patterns {
+      if {[string match $pattern [[lindex $order end] getName]]} {
+        set order [concat [lrange $order 0 end-2] [list [lindex $order end] [lindex $order end-1]]]
+        break
+      }
+    }
+
+    # Each flop's SI moves to the QN net of the flop before it, and the last
+    # QN net takes over the scan output's connection
+    set block [ord::get_db_block]
+    set in_net [[[$block findInst scan_input_$chain] findITerm Y] getNet]
+    set old_last [[lindex $flops end] findITerm QN]
+    set sources [list $in_net]
+    foreach inst [lrange $order 0 end-1] {
+      lappend sources [[$inst findITerm QN] getNet]
+    }
+    foreach inst $order source $sources {
+      set si [$inst findITerm SI]
+      if {[$si getNet] ne $source} {
+        $si disconnect
+        $si connect $source
+      }
+    }
+    set last_net [[[lindex $order end] findITerm QN] getNet]
+    if {[lindex $order end] ne [lindex $flops end]} {
+      # Only the scan output's own load follows the last flop
+      foreach iterm [scan_output_loads $chain [$old_last getNet]] {
+        $iterm disconnect
+        $iterm connect $last_net
+      }
+    }
+    set after [expr {$after + [chain_length $order]}]
+    puts [format "chains: chain %d, %d flops under %d clock drivers, last %s" $chain [llength $order] \
+      [dict size $leaves] [[lindex $order end] getName]]
+  }
+  puts [format "chains: %.0f um of chain wire before, %.0f um after (Manhattan between cell centres)" $before $after]
+}
+
+# The input pins on a chain's last QN net that lead to its scan output port,
+# directly, through a buffer or through the RTL's gate
+proc scan_output_loads {chain net} {
+  set port [[ord::get_db_block] findBTerm "scan_out\[$chain\]"]
+  if {$port eq "NULL"} {
+    flow_fail chains "no port scan_out\[$chain\]"
+  }
+  set port_net [$port getNet]
+  set found {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    set pending [list $inst]
+    for {set depth 0} {$depth < 8 && [llength $pending]} {incr depth} {
+      set pending [lassign $pending current]
+      foreach out [$current getITerms] {
+        if {![$out isOutputSignal] || [$out getNet] eq "NULL"} {
+          continue
+        }
+        if {[$out getNet] eq $port_net} {
+          lappend found $iterm
+          set pending {}
+          break
+        }
+        if {[regexp {^(BUF|AND|HB)} [[$current getMaster] getName]]} {
+          foreach load [[$out getNet] getITerms] {
+            if {[$load isInputSignal]} {
+              lappend pending [$load getInst]
+            }
+          }
+        }
+      }
+    }
+  }
+  if {[llength $found] == 0} {
+    flow_fail chains "the last flop of chain $chain does not reach scan_out\[$chain\]"
+  }
+  return $found
+}
