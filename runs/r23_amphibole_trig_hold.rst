@@ -1,0 +1,210 @@
+r23 top: hold misses by class, on r22's databases
+=================================================
+
+r22's ECO met hold at FF (+0.6 ps) with 1,004 hold buffers at a 15 ps margin, 45 minutes
+of repair on one thread and 32 ps of setup lost on the route. This record sorts the hold
+endpoints of r22's routed top by cause and gives the fixes of the commit that adds it. No
+flow stage ran. Everything below comes from study sessions (OpenROAD, one thread each,
+scripts not committed) on r22's databases: ``9_final`` with its SPEF (before the ECO) and
+``10_eco`` with its SPEF (after it), the tile's global-route views that r22 read, and one
+mode and one corner per session as sign-off reads them: the kit's FF Liberty (LVT, SLVT and
+the RVT buffers, as the flow's ``read_libraries ff`` loads them), the tile's FF view, the
+mode's SDC with ``clock_tree_built`` set, and propagated clocks.
+
+Classes
+-------
+
+Hold endpoints under 15 ps at FF on ``9_final``, by class. ``func`` has every class.
+``scan_shift`` and ``port_off`` have the same endpoints less the clamps (881), since the
+scan inputs keep their hold check in every mode::
+
+   func: worst slack min -1.3, 1052 hold endpoints under 15.0 ps
+
+.. list-table::
+   :header-rows: 1
+
+   * - Class
+     - Endpoints under 15 ps
+     - Worst (ps)
+     - Under 5 ps
+     - Cause
+   * - Scan inputs (``SI``)
+     - 680 (374 in the event buffers)
+     - -1.3
+     - 19
+     - QN to SI with no cell, launch and capture on different leaf buffers
+   * - Clamped tile outputs into the event input registers
+     - 171 (``func`` only)
+     - +6.3
+     - 0
+     - two cells after the tile's own output path, captured on the late leaves at the tiles' inner edges
+   * - Management request inputs (other)
+     - 199
+     - +4.5
+     - 4
+     - port to register through a port buffer and one gate, captured 8.7 ps after the reference register
+   * - Crossings
+     - 1
+     - +13.4
+     - 0
+     - ``mgmt_req_tvalid`` into the request FIFO's pointer source
+   * - The top's own register-to-register paths
+     - 1
+     - +14.5
+     - 0
+     - ``first_port[2]`` into ``u_sequencer.delta_a_port[2]``
+   * - In-frame flags
+     - 0
+     - +53.7 (worst at a flag)
+     -
+     - (made a class by the ECO's column tap, below)
+   * - Tile inputs
+     - 0
+     - +26.2 (``mac4_tdata[8]``)
+     -
+     -
+
+The 1,004 buffers of r22's ECO went to the same classes: 715 on scan inputs (400 into the
+event buffers), 171 on the clamped tile outputs, 9 on the flags' data inputs and 109
+elsewhere, nearly all on the management request inputs.
+
+Scan inputs
+-----------
+
+The chains are stitched by location after global placement, before the tree exists, so
+neighbours in a chain hang on different leaf buffers, often on opposite halves of the
+register tree. The QN to SI net has no cell (617 of the 680), and the credit for common
+clock path ends at ``clkbuf_0_clk_core_regs``. The worst::
+
+   u_buffers.gen_port[7].slot_age[14]  CLK 290.2 (early, below clkbuf_1_0_0)  QN->SI 35.8
+   next_time[127]                      CLK 336.9 (late, below clkbuf_1_1_0)
+      8.0 uncertainty, -24.9 reconvergence, 7.3 hold           -1.3 slack (VIOLATED)
+
+649 of the 680 endpoints launch and capture on different leaves. The other 31 share a
+leaf and still read under 15 ps, since a QN to SI net with no cell has little more than
+the clock-to-output delay (about 35 ps at FF) against 8 ps of uncertainty and 5 to 8 ps of
+hold time, so a 15 ps margin buffers well-ordered neighbours too.
+
+Fix: the tree stage orders each of the top's chains by its clock tree once the tree
+stands (``flow/amphibole_trig/chains.tcl``). A chain keeps its flops and takes them in
+the tree's depth-first order, neighbours on one leaf kept in their stitched order, and
+among siblings the branch whose flops see the clock later goes first, so a crossing
+launches late and captures early. Applied to ``9_final`` in a study session, without new
+routing (the changed SI nets lose their extracted wire, which reads 5 to 7 ps short)::
+
+   chains: chain 32, 1464 flops under 86 clock drivers, last u_frame_3.in_frame$_SDFFCE_PN0P_
+   chains: chain 35, 291 flops under 15 clock drivers, last mgmt_rsp_tdata\[36\]$_SDFFE_PN0P_
+   chains: 37749 um of chain wire before, 19221 um after (Manhattan between cell centres)
+
+.. list-table::
+   :header-rows: 1
+
+   * - Scan inputs at FF
+     - As stitched
+     - Ordered by tree
+   * - Under 15 ps
+     - 680
+     - 263 (162 of them on one leaf, reading low for the missing wire)
+   * - Under 5 ps
+     - 19
+     - 8
+   * - Worst
+     - -1.3
+     - -45.2 (``scan_in[34]`` into the first flop, now on a late leaf)
+
+Three of the 8 are the scan input ports into each chain's first flop, which is now the
+latest, and get a hold buffer each. The last flop of each chain stays off a synchronizer's
+first stage as before. Note that the flow SDC's checks and the scan shift simulation see
+the same chains, only in another order.
+
+The ECO's column tap
+--------------------
+
+The ECO chooses the columns' taps before its hold repair and makes them after it, since a
+new connection drops the net's extracted parasitics. In r22 the left column's driver
+(``BUFx24``) moved from ``clk_core_regs`` onto ``clknet_1_1_0_clk_core_regs``, one of the
+two nets below the register tree's first split. Its load delayed every register below that
+net, and the hold repair never saw it (FF, late arrival at the output)::
+
+   clkbuf_3_4_0_clk_core_regs   9_final 278.7   10_eco 289.9   (below the new tap)
+   clkbuf_1_1_0_clk_core_regs   9_final 257.4   10_eco 254.4
+
+Of the 207 endpoints under 15 ps on ``10_eco``, 202 are captured below that net, and the
+other 5 read 14.9 ps or more, so the extracted route otherwise kept the estimate. The scan
+inputs left under 15 ps came 11.4 ps later at capture (median) and 2.4 ps earlier at
+launch, the clamped inputs 10.7 ps later. The same load cost setup on the merger's loop at
+SS::
+
+   head_time[56] -> first_time[1]   launch 567.9 -> 577.7   capture 495.5 -> 490.0
+                                    slack -22.7 (9_final) -> -29.5 (10_eco), after sizing
+
+The tap also missed its aim: the flags were expected at 514.1 ps (SS) and 311.5 ps (FF)
+and came out at 535.1 and 329.2 against targets of 507.6 and 293.9.
+
+Fix: the tree stage and the ECO take a column's tap only from the trunk, the nets that
+clock every register below the highest of them (``trunk_nets`` in
+``flow/amphibole_trig/columns.tcl``), where a new load delays the whole spine alike. On
+r22 these are ``clknet_0_clk_core_regs``, ``clk_core_regs`` and the delay chain. The ECO
+now chooses the size of the column's driver along with the column buffer's, for a later
+column from the same tap. The tree stage taps the columns after the balance against the
+tiles, for the tiles' MAC registers (the same target as the ECO), in place of the spine's
+mean before the balance. On ``9_final`` at SS the trunk alone leaves the left column 29.4 ps
+early and the right one 23.9 ps::
+
+   outer columns: left column path 104.1 ps, tapped at clknet_0_clk_core_regs (was clk_core_regs), 29.4 ps from the target of 507.6 ps
+   outer columns: right column path 109.6 ps, tapped at clknet_0_clk_core_regs (was clknet_0_clk_core_regs), 23.9 ps from the target of 507.6 ps
+
+The placement estimate of the column path read 60.7 ps slower than the extracted one in
+r22 (167.6 ps at the tree stage against 106.9 ps on ``9_final``, SS), so the tree stage's
+tap lands early and the ECO's sizes make up what they can.
+
+Clamped tile outputs and management inputs
+------------------------------------------
+
+Both are short paths whose nets the ECO does not touch, so the extracted figures hold. The
+clamped inputs read +6.3 ps at worst on ``9_final`` and +4.5 ps on ``10_eco`` only because
+of the tap above. The event input registers sit at the tiles' inner edges on the late
+leaves (332 ps against a spine mean of 310.3 ps at FF), and the spine itself runs 16.4 ps
+(FF) and 21.7 ps (SS) after the tiles' MAC registers, since the tree stage balances it to
+the middle of the tile view's clock tree paths (289.0 ps at SS) instead of the MAC
+registers' insertion (268.4 ps). That balance was left as it is: moving the spine earlier
+would take the same amount from the MAC inputs into the tiles (+26.2 ps at FF today) and
+shift every port budget.
+
+The management request inputs carry no margin need beyond the clock's own 8 ps::
+
+   mgmt_req_tdata[18] (in, at core_rst_mgmt_n CLK 54.2)  input1575 BUFx2  _63686_ AO21  80.8 arrival
+   u_request_fifo.words[18] CLK 62.9, 8.0 uncertainty, 5.5 hold                          4.5 slack (MET)
+
+Margins
+-------
+
+``ECO_HOLD_MARGIN`` falls from 15 to 5 ps. The ECO's setup repair after its hold repair
+took 4.4 ps of hold in r22 (15.0 ps after the hold repair, 10.6 ps after sizing), and the
+rest of what the route seemed to take, in r19 (-5.0 ps at FF from a 5 ps margin) and r22,
+was the tap below the first split. The flags keep their hold room for the columns' planned
+shift as before.
+
+Expected on the next run
+------------------------
+
+These figures are estimates from the paths of r22 and have not been run through the flow.
+At a 5 ps margin, on ``9_final`` with the chains ordered by tree, 8 scan inputs and 4
+management inputs are under the margin and no clamped input is, so the ECO should insert
+about 12 hold buffers plus those for the flags' planned shift (9 in r22), in place of
+1,004. The tree and route stages repair hold at their own 5 ps margin before that. The
+15 ps of setup that the tap took from the merger's loop should not recur. How much of the
+other 17 ps lost from the ECO's estimate to its extracted route came from the 1,004 buffers'
+new wires has not been traced.
+
+Not run
+-------
+
+* No flow stage ran with these scripts, and the tree stage's chain order and column taps
+  were tried only on r22's routed top, not on a placed one with estimated parasitics.
+* The ECO's driver and buffer sizing for the columns was started in a study session on
+  ``9_final`` with both corners and its outcome is not recorded here.
+* No sign-off, flat timing or scan shift simulation ran.
+* The merger's loop launches late and captures early across the two halves of the register
+  tree (72 ps at SS on ``9_final`` for its worst path); that is a placement matter for the
+  merger, left out here.
