@@ -57,6 +57,7 @@ proc chain_flops {chain} {
         }
         if {[regexp {^(BUF|HB)} [[$inst getMaster] getName]]} {
           lappend pending [[$inst findITerm Y] getNet]
+          lappend ::chain_buffers $inst
         }
       }
     }
@@ -90,6 +91,7 @@ proc chain_length {flops} {
 }
 
 proc order_chains_by_tree {chains first_stage_patterns} {
+  set ::chain_buffers {}
   set before 0.0
   set after 0.0
   foreach chain $chains {
@@ -193,6 +195,29 @@ proc order_chains_by_tree {chains first_stage_patterns} {
       [dict size $leaves] [[lindex $order end] getName]]
   }
   puts [format "chains: %.0f um of chain wire before, %.0f um after (Manhattan between cell centres)" $before $after]
+
+  # Buffers that repair put on the old QN to SI nets and that now drive nothing
+  set removed 0
+  set buffers [lsort -unique $::chain_buffers]
+  for {set changed 1} {$changed} {} {
+    set changed 0
+    set kept {}
+    foreach inst $buffers {
+      set out [[$inst findITerm Y] getNet]
+      if {$out eq "NULL" || ([llength [$out getBTerms]] == 0 && [llength [$out getITerms]] == 1)} {
+        odb::dbInst_destroy $inst
+        if {$out ne "NULL"} {
+          odb::dbNet_destroy $out
+        }
+        incr removed
+        set changed 1
+      } else {
+        lappend kept $inst
+      }
+    }
+    set buffers $kept
+  }
+  puts "chains: $removed buffers left without a load removed"
 }
 
 # The input pins on a chain's last QN net that lead to its scan output port,
