@@ -144,11 +144,9 @@ and came out at 535.1 and 329.2 against targets of 507.6 and 293.9.
 Fix: the tree stage and the ECO take a column's tap only from the trunk, the nets that
 clock every register below the highest of them (``trunk_nets`` in
 ``flow/amphibole_trig/columns.tcl``), where a new load delays the whole spine alike. On
-r22 these are ``clknet_0_clk_core_regs``, ``clk_core_regs`` and the delay chain. The ECO
-now chooses the size of the column's driver along with the column buffer's, for a later
-column from the same tap. The tree stage taps the columns after the balance against the
-tiles, for the tiles' MAC registers (the same target as the ECO), in place of the spine's
-mean before the balance. On ``9_final`` at SS the trunk alone leaves the left column 29.4 ps
+r22 these are ``clknet_0_clk_core_regs``, ``clk_core_regs`` and the delay chain. The tree
+stage taps the columns after the balance against the tiles, for the tiles' MAC registers
+(the same target as the ECO), in place of the spine's mean before the balance. On ``9_final`` at SS the trunk alone leaves the left column 29.4 ps
 early and the right one 23.9 ps::
 
    outer columns: left column path 104.1 ps, tapped at clknet_0_clk_core_regs (was clk_core_regs), 29.4 ps from the target of 507.6 ps
@@ -156,7 +154,7 @@ early and the right one 23.9 ps::
 
 The placement estimate of the column path read 60.7 ps slower than the extracted one in
 r22 (167.6 ps at the tree stage against 106.9 ps on ``9_final``, SS), so the tree stage's
-tap lands early and the ECO's sizes make up what they can.
+tap lands early and the ECO's buffer sizes make up what they can.
 
 Clamped tile outputs and management inputs
 ------------------------------------------

@@ -61,9 +61,8 @@ global_route -start_incremental
 # to those registers gives. The tile view's clock tree paths span every tile
 # register and read 24 ps short of the MAC registers at SS, so the insertion
 # is a setting. The column path has 31 ps of wire, which does not scale with
-# the corner, so the tap and the sizes of the column's driver and buffer are
-# chosen for the smaller of the two corners' offsets. Only trunk nets serve as
-# taps (trunk_nets).
+# the corner, so the tap and the column buffer are chosen for the smaller of
+# the two corners' offsets. Only trunk nets serve as taps (trunk_nets).
 proc worst_offset {arrivals targets} {
   set worst 0.0
   dict for {corner target} $targets {
@@ -88,41 +87,32 @@ proc choose_column_clocks {targets masters} {
       }
     }
     set tap_net [[$driver findITerm A] getNet]
+    set tap_arrivals [clock_arrivals [[net_driver $tap_net] getName]/Y]
 
-    # Column path from the present tap, for each size of the driver and the
-    # column buffer
-    set sizes {}
-    foreach inst [list $driver $buffer] {
-      lappend sizes [$inst getMaster]
-    }
+    # Column path from the present tap, for each buffer size
+    set original [$buffer getMaster]
     set paths {}
-    foreach driver_name $masters {
-      $driver swapMaster [[ord::get_db] findMaster $driver_name]
-      foreach buffer_name $masters {
-        $buffer swapMaster [[ord::get_db] findMaster $buffer_name]
-        set flops [mean_arrivals $flop_pins]
-        set tap_arrivals [clock_arrivals [[net_driver $tap_net] getName]/Y]
-        dict set paths [list $driver_name $buffer_name] \
-          [dict map {corner time} $flops {expr {$time - [dict get $tap_arrivals $corner]}}]
-      }
+    foreach name $masters {
+      $buffer swapMaster [[ord::get_db] findMaster $name]
+      set flops [mean_arrivals $flop_pins]
+      dict set paths $name [dict map {corner time} $flops {expr {$time - [dict get $tap_arrivals $corner]}}]
     }
-    $driver swapMaster [lindex $sizes 0]
-    $buffer swapMaster [lindex $sizes 1]
+    $buffer swapMaster $original
 
     set leaf [nearest_leaf {*}[center $driver]]
     if {$leaf eq ""} {
       flow_fail columns "no leaf buffer of the register tree near the $side column"
     }
 
-    # Every trunk net with every pair of sizes
+    # Every trunk net with every size
     set chosen ""
     foreach net [trunk_nets $leaf] {
       set source_arrivals [clock_arrivals [[net_driver $net] getName]/Y]
-      dict for {names path} $paths {
+      dict for {name path} $paths {
         set arrivals [dict map {corner time} $path {expr {$time + [dict get $source_arrivals $corner]}}]
         set offset [worst_offset $arrivals $targets]
         if {$chosen eq "" || $offset < [lindex $chosen 2]} {
-          set chosen [list $net $names $offset $arrivals]
+          set chosen [list $net $name $offset $arrivals]
         }
       }
     }
@@ -140,18 +130,16 @@ proc choose_column_clocks {targets masters} {
 # and before any other repair
 proc apply_column_clocks {choices targets} {
   dict for {side choice} $choices {
-    lassign $choice driver buffer tap_net net names offset arrivals
-    foreach inst [list $driver $buffer] name $names {
-      if {$name ne [[$inst getMaster] getName]} {
-        $inst swapMaster [[ord::get_db] findMaster $name]
-      }
+    lassign $choice driver buffer tap_net net name offset arrivals
+    if {$name ne [[$buffer getMaster] getName]} {
+      $buffer swapMaster [[ord::get_db] findMaster $name]
     }
     if {$net ne $tap_net} {
       [$driver findITerm A] disconnect
       [$driver findITerm A] connect $net
     }
     puts [format "column clocks: %s column tapped at %s (was %s) with %s, flags expected at %s ps against %s" \
-      $side [$net getName] [$tap_net getName] [join $names " and "] \
+      $side [$net getName] [$tap_net getName] $name \
       [join [dict values [dict map {corner time} $arrivals {format "%s %.1f" $corner $time}]] ", "] \
       [join [dict values [dict map {corner time} $targets {format "%s %.1f" $corner $time}]] ", "]]
   }
