@@ -1,8 +1,8 @@
 r23 top: hold misses by class, on r22's databases
 =================================================
 
-r22's ECO met hold at FF (+0.6 ps) with 1,004 hold buffers at a 15 ps margin, 45 minutes
-of repair on one thread and 32 ps of setup lost on the route. This record sorts the hold
+r22's ECO met hold at FF (+0.6 ps) with 1,004 hold buffers at a 15 ps margin, 36 to 47
+minutes of repair on one thread and 32 ps of setup lost on the route. This record sorts the hold
 endpoints of r22's routed top by cause and gives the fixes of the commit that adds it. No
 flow stage ran. Everything below comes from study sessions (OpenROAD, one thread each,
 scripts not committed) on r22's databases: ``9_final`` with its SPEF (before the ECO) and
@@ -57,7 +57,7 @@ scan inputs keep their hold check in every mode::
      - 0
      - +53.7 (worst at a flag)
      -
-     - (made a class by the ECO's column tap, below)
+     - a class only inside the ECO, through its hold room for the columns' shift (below)
    * - Tile inputs
      - 0
      - +26.2 (``mac4_tdata[8]``)
@@ -66,7 +66,9 @@ scan inputs keep their hold check in every mode::
 
 The 1,004 buffers of r22's ECO went to the same classes: 715 on scan inputs (400 into the
 event buffers), 171 on the clamped tile outputs, 9 on the flags' data inputs and 109
-elsewhere, nearly all on the management request inputs.
+elsewhere: 86 on the management request inputs, most of the rest on the flags' MAC inputs,
+which the ECO's hold room for the left column's planned shift (70.3 ps) put under the
+margin.
 
 Scan inputs
 -----------
@@ -113,9 +115,21 @@ routing (the changed SI nets lose their extracted wire, which reads 5 to 7 ps sh
      - -45.2 (``scan_in[34]`` into the first flop, now on a late leaf)
 
 Three of the 8 are the scan input ports into each chain's first flop, which is now the
-latest, and get a hold buffer each. The last flop of each chain stays off a synchronizer's
-first stage as before. Note that the flow SDC's checks and the scan shift simulation see
-the same chains, only in another order.
+latest and whose new wire from the port buffer had no parasitics here. The last flop of
+each chain stays off a synchronizer's first stage as before.
+
+The same procedure on r22's tree stage (``7_cts``), in a session like the stage's own
+(both corners, placement parasitics, the flow SDC), after its hold repair::
+
+   7_cts as built: scan inputs under 0: 0, under 5: 4, under 15: 761; worst hold 3.4
+   chains: 37749 um of chain wire before, 18318 um after (Manhattan between cell centres)
+   chains: 110 buffers left without a load removed
+   7_cts with chains in tree order, chain buffers removed: scan inputs under 0: 0, under 5: 0, under 15: 157; worst hold 4.5
+   [INFO RSZ-0032] Inserted 2 hold buffers.
+
+So the 110 hold buffers that the tree stage had put on chain nets are not needed once the
+chains follow the tree, and a hold repair at the stage's 5 ps margin then adds 2 buffers,
+on other endpoints.
 
 The ECO's column tap
 --------------------
@@ -136,7 +150,7 @@ launch, the clamped inputs 10.7 ps later. The same load cost setup on the merger
 SS::
 
    head_time[56] -> first_time[1]   launch 567.9 -> 577.7   capture 495.5 -> 490.0
-                                    slack -22.7 (9_final) -> -29.5 (10_eco), after sizing
+                                    slack -22.7 (9_final) -> -29.5 (10_eco, after the ECO's sizing)
 
 The tap also missed its aim: the flags were expected at 514.1 ps (SS) and 311.5 ps (FF)
 and came out at 535.1 and 329.2 against targets of 507.6 and 293.9.
@@ -146,8 +160,17 @@ clock every register below the highest of them (``trunk_nets`` in
 ``flow/amphibole_trig/columns.tcl``), where a new load delays the whole spine alike. On
 r22 these are ``clknet_0_clk_core_regs``, ``clk_core_regs`` and the delay chain. The tree
 stage taps the columns after the balance against the tiles, for the tiles' MAC registers
-(the same target as the ECO), in place of the spine's mean before the balance. On ``9_final`` at SS the trunk alone leaves the left column 29.4 ps
-early and the right one 23.9 ps::
+(the same target as the ECO), in place of the spine's mean before the balance. The ECO's
+choice on ``9_final`` with both corners, from the trunk alone::
+
+   left: tap clknet_0_clk_core_regs (was clk_core_regs), BUFx2_ASAP7_75t_L, worst offset 20.2,
+         expected ss 487.4 ff 291.5, present ss 443.8 ff 273.1
+   right: tap clknet_0_clk_core_regs (unchanged), BUFx2_ASAP7_75t_L, worst offset 10.5,
+         expected ss 497.1 ff 296.1, present ss 482.9 ff 294.1
+
+against targets of 507.6 ps (SS) and 293.9 ps (FF). r22's tap below the split had
+expected 17.6 ps and came out 35.3 ps off at FF. The tree stage's own tap on ``9_final`` at
+SS lands 29.4 ps early on the left and 23.9 ps on the right::
 
    outer columns: left column path 104.1 ps, tapped at clknet_0_clk_core_regs (was clk_core_regs), 29.4 ps from the target of 507.6 ps
    outer columns: right column path 109.6 ps, tapped at clknet_0_clk_core_regs (was clknet_0_clk_core_regs), 23.9 ps from the target of 507.6 ps
@@ -160,8 +183,8 @@ Clamped tile outputs and management inputs
 ------------------------------------------
 
 Both are short paths whose nets the ECO does not touch, so the extracted figures hold. The
-clamped inputs read +6.3 ps at worst on ``9_final`` and +4.5 ps on ``10_eco`` only because
-of the tap above. The event input registers sit at the tiles' inner edges on the late
+clamped inputs read +6.3 ps at worst on ``9_final``. The ECO buffered all 171 to 15 ps, and
+the tap above took them back to +4.5 ps. The event input registers sit at the tiles' inner edges on the late
 leaves (332 ps against a spine mean of 310.3 ps at FF), and the spine itself runs 16.4 ps
 (FF) and 21.7 ps (SS) after the tiles' MAC registers, since the tree stage balances it to
 the middle of the tile view's clock tree paths (289.0 ps at SS) instead of the MAC
@@ -169,7 +192,8 @@ registers' insertion (268.4 ps). That balance was left as it is: moving the spin
 would take the same amount from the MAC inputs into the tiles (+26.2 ps at FF today) and
 shift every port budget.
 
-The management request inputs carry no margin need beyond the clock's own 8 ps::
+The management request inputs need no margin of their own either. Their nets stay as
+routed, and the worst reads::
 
    mgmt_req_tdata[18] (in, at core_rst_mgmt_n CLK 54.2)  input1575 BUFx2  _63686_ AO21  80.8 arrival
    u_request_fifo.words[18] CLK 62.9, 8.0 uncertainty, 5.5 hold                          4.5 slack (MET)
@@ -181,28 +205,56 @@ Margins
 took 4.4 ps of hold in r22 (15.0 ps after the hold repair, 10.6 ps after sizing), and the
 rest of what the route seemed to take, in r19 (-5.0 ps at FF from a 5 ps margin) and r22,
 was the tap below the first split. The flags keep their hold room for the columns' planned
-shift as before.
+shift as before (43.6 ps on the left with the trunk taps, 70.3 ps in r22).
+
+The ECO's slew and hold repair, run on ``9_final`` with the trunk taps and both corners,
+one thread, and the chains as r22 stitched them::
+
+   margin 15 ps: [INFO RSZ-0046] Found 1057 endpoints with hold violations.
+   margin 5 ps:  [INFO RSZ-0046] Found 25 endpoints with hold violations.
+                 [INFO RSZ-0032] Inserted 24 hold buffers.
+                 eco hold test: margin 5 took 457 s
+
+.. list-table::
+   :header-rows: 1
+
+   * - ECO on r22's final stage
+     - r22 (15 ps, tap below the split)
+     - Study (5 ps, trunk taps)
+   * - Endpoints to repair
+     - 1,061
+     - 25
+   * - Hold buffers
+     - 1,004
+     - 24
+   * - Hold repair time, one thread
+     - 36 to 47 min (polled)
+     - 7.6 min from the column choice to the end of the hold repair
+   * - Left flags' hold room
+     - 70.3 ps
+     - 43.6 ps
 
 Expected on the next run
 ------------------------
 
-These figures are estimates from the paths of r22 and have not been run through the flow.
-At a 5 ps margin, on ``9_final`` with the chains ordered by tree, 8 scan inputs and 4
-management inputs are under the margin and no clamped input is, so the ECO should insert
-about 12 hold buffers plus those for the flags' planned shift (9 in r22), in place of
-1,004. The tree and route stages repair hold at their own 5 ps margin before that. The
-15 ps of setup that the tap took from the merger's loop should not recur. How much of the
-other 17 ps lost from the ECO's estimate to its extracted route came from the 1,004 buffers'
-new wires has not been traced.
+These are estimates from r22's databases and have not been run through the flow. With the
+chains in tree order as well, the scan inputs should draw no ECO buffers, which leaves the
+ECO about 24 or fewer, against 1,004, and the tree stage about 110 fewer than r22's 610. The
+15 ps of setup that the tap took from the merger's loop should not recur. The rest of r22's
+loss from the ECO's estimate to its extracted route (about 17 ps) has not been traced. The
+ECOs of r16 and r19 (73 hold buffers) lost 11.0 and 22.6 ps there, and we expect the next
+run to fall in that range.
 
 Not run
 -------
 
-* No flow stage ran with these scripts, and the tree stage's chain order and column taps
-  were tried only on r22's routed top, not on a placed one with estimated parasitics.
-* The ECO's driver and buffer sizing for the columns was started in a study session on
-  ``9_final`` with both corners and its outcome is not recorded here.
-* No sign-off, flat timing or scan shift simulation ran.
+* No flow stage ran with these scripts. The chain order was tried on r22's tree stage and
+  final stage, the trunk taps and the 5 ps margin on its final stage, each in a session of
+  its own that wrote nothing back.
+* The ECO's repair at 15 ps with the trunk taps was started only to count its endpoints.
+* No sign-off, flat timing, port skew or scan shift simulation ran. The columns' flags stay
+  up to 20 ps from the tiles' MAC registers by the ECO's estimate, within the 30 ps that
+  the port skew check allows, but the estimate missed by 18 ps in r22.
 * The merger's loop launches late and captures early across the two halves of the register
-  tree (72 ps at SS on ``9_final`` for its worst path); that is a placement matter for the
-  merger, left out here.
+  tree (72 ps at SS on ``9_final`` for its worst path). That is a placement matter for the
+  merger and is left out here.
