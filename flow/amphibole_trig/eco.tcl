@@ -62,7 +62,7 @@ global_route -start_incremental
 # register and read 24 ps short of the MAC registers at SS, so the insertion
 # is a setting. The column path has 31 ps of wire, which does not scale with
 # the corner, so the tap and the column buffer are chosen for the smaller of
-# the two corners' offsets.
+# the two corners' offsets. Only trunk nets serve as taps (trunk_nets).
 proc worst_offset {arrivals targets} {
   set worst 0.0
   dict for {corner target} $targets {
@@ -99,33 +99,15 @@ proc choose_column_clocks {targets masters} {
     }
     $buffer swapMaster $original
 
-    lassign [center $driver] driver_x driver_y
-    set leaf ""
-    set best 0
-    foreach inst [$block getInsts] {
-      if {![string match clkbuf_leaf_*clk_core_regs [$inst getName]]} {
-        continue
-      }
-      lassign [center $inst] x y
-      set distance [expr {abs($x - $driver_x) + abs($y - $driver_y)}]
-      if {$leaf eq "" || $distance < $best} {
-        set leaf $inst
-        set best $distance
-      }
-    }
+    set leaf [nearest_leaf {*}[center $driver]]
     if {$leaf eq ""} {
       flow_fail columns "no leaf buffer of the register tree near the $side column"
     }
 
-    # Up the tree from the leaf, every net with every size
+    # Every trunk net with every size
     set chosen ""
-    set net [[$leaf findITerm A] getNet]
-    for {set level 0} {$level < 24} {incr level} {
-      set source [net_driver $net]
-      if {$source eq ""} {
-        break
-      }
-      set source_arrivals [clock_arrivals [$source getName]/Y]
+    foreach net [trunk_nets $leaf] {
+      set source_arrivals [clock_arrivals [[net_driver $net] getName]/Y]
       dict for {name path} $paths {
         set arrivals [dict map {corner time} $path {expr {$time + [dict get $source_arrivals $corner]}}]
         set offset [worst_offset $arrivals $targets]
@@ -133,10 +115,6 @@ proc choose_column_clocks {targets masters} {
           set chosen [list $net $name $offset $arrivals]
         }
       }
-      if {[$source findITerm A] eq "NULL"} {
-        break
-      }
-      set net [[$source findITerm A] getNet]
     }
     if {$chosen eq ""} {
       flow_fail columns "no tap for the $side column"
@@ -170,29 +148,7 @@ proc apply_column_clocks {choices targets} {
 # The columns' taps and buffers are chosen on the unchanged timing, and made
 # last, since their new taps leave the timing of the tree below them without
 # parasitics. The tile's views give the insertion to its MAC registers.
-set tile_pins {}
-dict for {pin corners} [dict get [::clock_arrival::latencies] clk_core] {
-  if {[[[$pin instance] cell] name] eq $::env(TILE_MASTER)} {
-    lappend tile_pins [get_full_name $pin]
-  }
-}
-set insertion {}
-foreach corner {ss ff} {
-  set file $::env(TILE_INSERTION_[string toupper $corner])
-  set time ""
-  if {[file readable $file]} {
-    set channel [open $file]
-    set time [string trim [read $channel]]
-    close $channel
-  }
-  if {![string is double -strict $time]} {
-    flow_fail columns "no clock insertion of the tile at $corner in $file"
-  }
-  dict set insertion $corner $time
-}
-set targets [dict map {corner time} [mean_arrivals $tile_pins] {
-  expr {$time + [dict get $insertion $corner]}
-}]
+set targets [tile_register_arrivals]
 set choices [choose_column_clocks $targets $::env(ECO_COLUMN_BUFFERS)]
 
 # A later column clock costs hold on the paths into the flags (r16: -11.0 ps
