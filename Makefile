@@ -151,12 +151,14 @@ $(VIEW_DIR)/$(TOP)_%.insertion: $(VIEW_DIR)/$(TOP)_%.lib
 
 # The top reads the tile through its views, built by the tile's own rules
 ifneq ($(LEVEL),port_tile)
-$(EXTRA_LEFS) $(EXTRA_LIBS_SS) $(EXTRA_LIBS_FF) &: FORCE
+$(EXTRA_LEFS) $(EXTRA_LIBS_SS) $(EXTRA_LIBS_FF) $(TILE_INSERTION_SS) $(TILE_INSERTION_FF) &: FORCE
 	$(TILE_MAKE) views
 $(TILE_FINAL_VIEWS) &: FORCE
 	$(TILE_MAKE) views VIEW_STAGE=9_final VIEW_DIR=$(TILE_FINAL_VIEW_DIR)
 $(B)/10_eco.odb: export EXTRA_LIBS_SS := $(TILE_FINAL_VIEW_DIR)/port_tile_ss.lib
 $(B)/10_eco.odb: export EXTRA_LIBS_FF := $(TILE_FINAL_VIEW_DIR)/port_tile_ff.lib
+$(B)/10_eco.odb: export TILE_INSERTION_SS := $(TILE_FINAL_VIEW_DIR)/port_tile_ss.insertion
+$(B)/10_eco.odb: export TILE_INSERTION_FF := $(TILE_FINAL_VIEW_DIR)/port_tile_ff.insertion
 $(EXTRA_GDS): FORCE
 	$(TILE_MAKE) gds
 endif
@@ -216,8 +218,8 @@ backend: gds
 $(B)/6_scan.hash: $(B)/5_place.odb FORCE
 	@$(FLOW_DIR)/stamp.sh $@ $< $(FLOW_DIR)/scan_stitch.tcl $(STAGE_FILES) -- $(call STAGE_WORDS,$(SCAN_SETTINGS))
 CTS_SCRIPT ?= cts.tcl
-$(B)/7_cts.hash: $(B)/6_scan.odb FORCE
-	@$(FLOW_DIR)/stamp.sh $@ $< $(FLOW_DIR)/$(CTS_SCRIPT) $(STAGE_FILES) -- $(call STAGE_WORDS,$(CTS_SETTINGS))
+$(B)/7_cts.hash: $(B)/6_scan.odb $(CTS_FILES) FORCE
+	@$(FLOW_DIR)/stamp.sh $@ $< $(FLOW_DIR)/$(CTS_SCRIPT) $(CTS_FILES) $(STAGE_FILES) -- $(call STAGE_WORDS,$(CTS_SETTINGS))
 ROUTE_SCRIPT ?= route.tcl
 $(B)/8_route.hash: $(B)/7_cts.odb FORCE
 	@$(FLOW_DIR)/stamp.sh $@ $< $(FLOW_DIR)/$(ROUTE_SCRIPT) $(ROUTE_FILES) $(STAGE_FILES) -- $(call STAGE_WORDS,$(ROUTE_SETTINGS))

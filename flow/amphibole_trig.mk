@@ -106,6 +106,7 @@ export HOLD_MARGIN := 5
 export PRE_TREE_SETUP_MARGIN := 100
 export PRE_TREE_TNS_END_PERCENT := 5
 CTS_SCRIPT := amphibole_trig/cts.tcl
+CTS_FILES = $(FLOW_DIR)/amphibole_trig/chains.tcl $(TILE_INSERTION_SS) $(TILE_INSERTION_FF)
 # A clamp farther than this (um) from its tile pin moves onto the pin
 export CLAMP_DISTANCE := 10
 export CTS_BALANCE_TOLERANCE := 15
@@ -174,11 +175,12 @@ export ECO_DROUTE_END_ITERATION := 24
 # Clock insertion from a tile's clk_core pin to its MAC input registers,
 # which the tile's views give for each corner. The in-frame flags are
 # balanced to it.
-export TILE_INSERTION_SS := $(TILE_FINAL_VIEW_DIR)/port_tile_ss.insertion
-export TILE_INSERTION_FF := $(TILE_FINAL_VIEW_DIR)/port_tile_ff.insertion
-# The ECO times the top against the routed tile's views
-TILE_FINAL_VIEWS := $(TILE_INSERTION_SS) $(TILE_INSERTION_FF) $(TILE_FINAL_VIEW_DIR)/port_tile_ss.lib \
-                    $(TILE_FINAL_VIEW_DIR)/port_tile_ff.lib
+# The tree stage reads them from the views that the top starts from, and the
+# ECO, which times the top against the routed tile's views, from those.
+export TILE_INSERTION_SS := $(TILE_VIEW_DIR)/port_tile_ss.insertion
+export TILE_INSERTION_FF := $(TILE_VIEW_DIR)/port_tile_ff.insertion
+TILE_FINAL_VIEWS := $(TILE_FINAL_VIEW_DIR)/port_tile_ss.insertion $(TILE_FINAL_VIEW_DIR)/port_tile_ff.insertion \
+                    $(TILE_FINAL_VIEW_DIR)/port_tile_ss.lib $(TILE_FINAL_VIEW_DIR)/port_tile_ff.lib
 export ECO_COLUMN_BUFFERS := BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L \
                              BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L
 ECO_SETTINGS := ECO_HOLD_MARGIN ECO_SLEW_MARGIN ECO_SETUP_MARGIN ECO_SETUP_ITERATIONS \
