@@ -171,6 +171,10 @@ module amphibole_tb;
   longint    last_beat_edge [PORTS];
   longint    frames_sent = 0;
   bit        paused [PORTS];
+  longint    core_resets = 0;
+  longint    tx_resets [PORTS];
+  int        tx_tail [PORTS];
+  longint    tails_parsed = 0;
 
   // Trigger checking
   trigger_t expected [longint];
@@ -258,6 +262,22 @@ module amphibole_tb;
   // MAC drivers and the model, one step per clk_core cycle. Inputs change at the falling
   // edge and are sampled at the next rising edge, which is edge n.
 
+  function automatic frame_t frame_rest(input frame_t data, input int from);
+    frame_t result = new[data.size() - from];
+    foreach (result[i])
+      result[i] = data[from + i];
+    return result;
+  endfunction
+
+  function automatic frame_t joined(input frame_t head, input frame_t rest);
+    frame_t result = new[head.size() + rest.size()];
+    foreach (head[i])
+      result[i] = head[i];
+    foreach (rest[i])
+      result[head.size() + i] = rest[i];
+    return result;
+  endfunction
+
   function automatic void drive_port(input int p, input longint n);
     beat_t beat;
     int accept_end;
@@ -268,6 +288,8 @@ module amphibole_tb;
       tx_item[p] = mac_queue[p].pop_front();
       tx_beat[p] = 0;
       tx_accept[p] = model.tile_accepts(p);
+      tx_resets[p] = core_resets;
+      tx_tail[p] = 0;
     end
 
     if (tx_item[p] == null || (tx_beat[p] > 0 && tx_item[p].bubble > 0 && $urandom_range(99) < tx_item[p].bubble)
@@ -284,6 +306,15 @@ module amphibole_tb;
       if (position >= 0 && position < BEAT_BYTES)
         filler[8 * position +: 8] = tx_item[p].spill[j];
     end
+    // A core reset clears the port's in-frame flag. The first beat after it decides: a
+    // tile that is already running parses the rest as a frame of its own, and any other
+    // tile skips the rest once it is released, since the flag is then set.
+    if (tx_resets[p] != core_resets && rst_core_n) begin
+      tx_resets[p] = core_resets;
+      tx_tail[p] = tx_beat[p];
+      tx_accept[p] = model.tile_accepts(p);
+    end
+
     beat = frame_beat(tx_item[p].data, tx_beat[p], filler);
     stamp = port_skew[p] != 0 ? timebase_before : timebase_now;
     if (tx_item[p].stamped)
@@ -298,8 +329,14 @@ module amphibole_tb;
       accept_end = model.tile_accepts(p);
       if (tx_accept[p] == 2 || accept_end == 2)
         fail($sformatf("bench: frame on port %0d ends next to a power transition", p));
-      if (tx_accept[p] == 1 && accept_end == 1)
-        model.deliver(p, tx_item[p].data, stamp, n);
+      if (tx_accept[p] == 1 && accept_end == 1) begin
+        if (tx_tail[p] == 0)
+          model.deliver(p, tx_item[p].data, stamp, n);
+        else begin
+          model.deliver(p, frame_rest(tx_item[p].data, BEAT_BYTES * tx_tail[p]), stamp, n);
+          tails_parsed++;
+        end
+      end
       last_beat_edge[p] = n;
       frames_sent++;
       tx_item[p] = null;
@@ -826,6 +863,7 @@ module amphibole_tb;
         pending[i].expected = model.respond(pending[i].beat, pending[i].accepted, core_edge, -1);
     open_reset_band();
     rst_core_n = 1'b0;
+    core_resets++;
     model.core_reset(core_edge + 1);
     trigger_reset(core_edge + 1);
   endtask
@@ -1517,6 +1555,7 @@ module amphibole_tb;
     require_hits(18'hFF);
     read_counts(18'hFF);
     key_sweep();
+    tracker_phase();
     finish_run();
   endtask
 
@@ -1563,10 +1602,12 @@ module amphibole_tb;
     wait_mac_idle();
   endtask
 
-  task automatic test_tracker();
+  // Runs at the end of the headers run, since sign-off allows the top twelve runs
+  task automatic tracker_phase();
+    quiet_path();
+    timebase_ns = 1'b0;
     foreach (port_skew[p])
       port_skew[p] = (p + 1) % 2;
-    bring_up();
     for (int p = 0; p < PORTS; p++) begin
       cond_word(p, 0, 3, 32'd6, 32'hFF);
       write_reg(4'(p), ADDR_COND_ENABLE, 32'h0000_0101);
@@ -1592,7 +1633,6 @@ module amphibole_tb;
     tracker_batch(40);
     require_hits(GAP_BIT | RETRANSMISSION_BIT | 18'h1);
     read_counts(GAP_BIT | RETRANSMISSION_BIT | 18'h1);
-    finish_run();
   endtask
 
   // Sequencer: condition k of every tile hits UDP destination port 1000 + k
@@ -2230,6 +2270,152 @@ module amphibole_tb;
     end
   endtask
 
+  // Ties and near ties at the HOLD boundary. Each trial ends once the model's buffers are
+  // empty, and a record that expires the step puts a sequence left at step 1 or 2 back
+  // to step 0, so that every trial starts from the same state.
+
+  longint tie_trials = 0;
+  longint tie_later_first = 0;
+  longint tie_joint = 0;
+  longint tie_second_held = 0;
+  int     tie_holds [5] = '{2, 3, 15, 1, 0};
+
+  function automatic bit buffers_empty();
+    foreach (model.buffer[p])
+      if (model.buffer[p].size() != 0)
+        return 1'b0;
+    return 1'b1;
+  endfunction
+
+  task automatic drain_trial();
+    int cycles = 0;
+    while (!mac_idle() || !buffers_empty()) begin
+      @(posedge clk_core);
+      if (++cycles > 200)
+        fail("bench: the records of a tie trial do not leave the merger");
+    end
+    if (model.step != 0) begin
+      send_stamped($urandom_range(PORTS - 1), short_tagged(3), model.match + 40'h2_0000_0000, core_edge + 6);
+      while (!mac_idle() || !buffers_empty())
+        @(posedge clk_core);
+      if (model.step != 0)
+        fail("bench: an expiring record left the sequencer at a step above 0");
+    end
+    wait_core(2);
+  endtask
+
+  // Two records of ports a and b, b entering distance cycles after a and stamped delta
+  // counts from it. The lower port's record takes condition 0 and the higher port's
+  // condition 1, so a trigger means that the lower port went first.
+  task automatic tie_pair(input int a, input int b, input int distance, input int delta);
+    longint t = core_edge + 8;
+    logic [39:0] stamp = random_stamp();
+    longint merged = model.merged;
+    longint merged_before;
+    send_stamped(a, short_tagged(a < b ? 0 : 1), stamp, t);
+    send_stamped(b, short_tagged(b < a ? 0 : 1), stamp + 40'(delta), t + distance);
+    while (model.merged < merged + 2) begin
+      merged_before = model.merged;
+      @(posedge clk_core);
+      if (model.merged == merged_before + 2)
+        tie_joint++;
+      if (core_edge > t + distance + 80)
+        fail("bench: a tie pair does not leave the merger");
+    end
+    tie_trials++;
+    if ((model.step == 0) == (b < a))
+      tie_later_first++;
+    drain_trial();
+  endtask
+
+  // Port a's first record is the oldest and leaves first, in the cycle in which port b's
+  // record has waited wait_b cycles and port a's second record enters second_at cycles
+  // after that departure (negative: before it). Only a record older than port a's second
+  // record, when it is there, may leave with the first.
+  task automatic tie_second(input int a, input int b, input int wait_b, input int second_at, input int delta);
+    int hold = int'(model.hold);
+    longint t = core_edge + 10;
+    logic [39:0] stamp = random_stamp();
+    longint merged = model.merged;
+    send_stamped(a, short_tagged(2), stamp - 40'd8, t);
+    send_stamped(b, short_tagged(b < a ? 0 : 1), stamp + 40'(delta), t + hold - wait_b);
+    send_stamped(a, short_tagged(a < b ? 0 : 1), stamp, t + hold + second_at);
+    while (model.merged == merged) begin
+      @(posedge clk_core);
+      if (core_edge > t + 3 * hold + 80)
+        fail("bench: the first record of a second-winner trial does not leave the merger");
+    end
+    tie_trials++;
+    if (model.merged == merged + 1 && wait_b >= hold)
+      tie_second_held++;
+    drain_trial();
+  endtask
+
+  // Two different ports, b below a when lower_later is set
+  task automatic pick_ports(input bit lower_later, output int a, output int b);
+    int low = $urandom_range(PORTS - 2);
+    int high = $urandom_range(low + 1, PORTS - 1);
+    a = lower_later ? high : low;
+    b = lower_later ? low : high;
+  endtask
+
+  task automatic tie_round(input int hold);
+    int a;
+    int b;
+    int delta;
+    quiet_path();
+    write_reg(TARGET_TOP, TOP_HOLD, 32'(hold));
+    steps_of(18'h1, 8'hFF, 18'h2, 8'hFF, 32'hFFFF_FFFF);
+
+    // Pairs HOLD - 1, HOLD and HOLD + 1 cycles apart, for both port orders
+    for (int distance = (hold > 0 ? hold - 1 : 0); distance <= hold + 1; distance++)
+      for (int relation = 0; relation < 3; relation++)
+        for (int order = 0; order < 2; order++)
+          repeat (3) begin
+            pick_ports(order == 1, a, b);
+            delta = relation == 0 ? 0 : relation == 1 ? -1 : 1;
+            tie_pair(a, b, distance, delta);
+          end
+
+    // Second winners behind a first one that has a record behind it
+    quiet_path();
+    sequencer_enable(1'b0);
+    set_step(0, 18'h4, 8'hFF, 32'h0);
+    set_step(1, 18'h1, 8'hFF, 32'hFFFF_FFFF);
+    set_step(2, 18'h2, 8'hFF, 32'hFFFF_FFFF);
+    end_steps(3);
+    sequencer_enable(1'b1);
+    settle_mgmt();
+    for (int wait_b = (hold > 0 ? hold - 1 : 0); wait_b <= hold + 1; wait_b++)
+      for (int second_at = -1; second_at <= 1; second_at++)
+        if (hold + second_at >= 3)
+          for (int relation = 0; relation < 3; relation++)
+            for (int order = 0; order < 2; order++) begin
+              pick_ports(order == 1, a, b);
+              delta = relation == 0 ? 0 : relation == 1 ? -1 : 1;
+              tie_second(a, b, wait_b, second_at, delta);
+            end
+    $display("[%0t] HOLD %0d: %0d tie trials so far, %0d with the later record first, %0d pairs in one cycle, %0d second winners held back",
+             $realtime, hold, tie_trials, tie_later_first, tie_joint, tie_second_held);
+  endtask
+
+  task automatic test_ties();
+    bring_up();
+    condition_tiles();
+
+    // The first output fixes the bench's pipeline offset
+    single_step(18'h1);
+    send_at(0, tagged_frame(0), core_edge + 20);
+    quiet_path();
+
+    foreach (tie_holds[i])
+      tie_round(tie_holds[i]);
+    quiet_path();
+    write_reg(TARGET_TOP, TOP_HOLD, 32'd2);
+    settle_mgmt();
+    finish_run();
+  endtask
+
   // Configuration through the crossing
 
   function automatic logic [7:0] some_tile_address();
@@ -2517,10 +2703,76 @@ module amphibole_tb;
     poll_power_up();
     check_unconfigured();
 
+    // Rail good falls during stopping, while the router waits for a tile read, and during
+    // releasing; a request withdrawn during stopping with a tile read outstanding
+    standard_setup();
+    traffic_check();
+    for (int trial = 0; trial < 4; trial++)
+      rail_fall_stopping(trial);
+    for (int offset = -1; offset <= 5; offset++)
+      rail_fall_releasing(offset);
+    for (int width = 1; width <= 3; width++)
+      abort_with_read(width);
+
     // Correct triggers after reconfiguration
     standard_setup();
     traffic_check();
     finish_run();
+  endtask
+
+  // The synchronized fall reaches the controller while it drains a tile read. The read is
+  // answered with its data or times out, and pwr_off_ack rises in the off state only
+  // because the request is still high.
+  task automatic rail_fall_stopping(input int trial);
+    read_only(4'($urandom_range(PORTS - 1)), ADDR_INFO);
+    wait_core(4 + $urandom_range(8));
+    power_request = 1'b1;
+    wait_core(trial);
+    power_rail = 1'b0;
+    wait_core(30);
+    read_only(TARGET_TOP, TOP_STATUS);
+    power_down();
+    read_only(TARGET_TOP, TOP_STATUS);
+    settle_mgmt();
+    wait_core(40);
+    drop_request();
+    read_only(TARGET_TOP, TOP_STATUS);
+    settle_mgmt();
+    power_rail = 1'b1;
+    poll_power_up();
+    check_unconfigured();
+  endtask
+
+  // Releasing lasts a few cycles, so the fall is placed from the model's state. The
+  // synchronizer adds two cycles, so offsets -1 to 5 reach the controller in releasing.
+  task automatic rail_fall_releasing(input int offset);
+    power_down();
+    drop_request();
+    while (!(model.power == POWER_CLOCKING && model.power_count >= 15))
+      @(posedge clk_core);
+    wait_core(offset + 1);
+    power_rail = 1'b0;
+    wait_core(30);
+    read_only(TARGET_TOP, TOP_STATUS);
+    settle_mgmt();
+    wait_core(60);
+    power_rail = 1'b1;
+    poll_power_up();
+    check_unconfigured();
+  endtask
+
+  task automatic abort_with_read(input int width);
+    read_only(4'($urandom_range(PORTS - 1)), ADDR_CTRL);
+    wait_core($urandom_range(12));
+    power_request = 1'b1;
+    wait_core(width);
+    power_request = 1'b0;
+    wait_core(40);
+    settle_mgmt();
+    poll_power_up();
+    check_unconfigured();
+    standard_setup();
+    traffic_check();
   endtask
 
   // Resets in mid-traffic
@@ -2622,6 +2874,56 @@ module amphibole_tb;
     end
   endtask
 
+  // Every port stops inside a frame and rst_core_n is pulsed. Ports whose MAC goes on
+  // during the power-up have the rest skipped by their tile. Ports whose MAC waits until the
+  // tiles are running and configured again have the rest parsed as a frame of its own. On
+  // odd ports that rest is a UDP frame behind a non-IPv4 prefix, and on even ports the
+  // whole frame is UDP while the rest is payload, so that condition 1 (UDP) tells which
+  // part a tile parsed.
+  task automatic cut_frames(input bit early_half);
+    frame_t data;
+    frame_t prefix;
+    int beats [PORTS];
+    bit early [PORTS];
+    for (int p = 0; p < PORTS; p++) begin
+      early[p] = early_half ? p >= 4 : 1'b0;
+      beats[p] = 1 + $urandom_range(2);
+      if (p % 2 == 0)
+        data = udp_frame({8'd10, 8'd4, 8'(p), 8'd200}, 32'h0A05_0001, 16'd53, 16'd53,
+                         random_bytes(BEAT_BYTES * beats[p] + 20 + $urandom_range(60)));
+      else begin
+        prefix = overlay(random_bytes(BEAT_BYTES * beats[p]), 12, be16(16'h88B5));
+        data = joined(prefix, udp_frame({8'd10, 8'd4, 8'(p), 8'd201}, 32'h0A05_0001, 16'd53, 16'd53,
+                                        random_bytes(18 + $urandom_range(40))));
+      end
+      send_paused(p, data, beats[p]);
+    end
+    for (int p = 0; p < PORTS; p++)
+      while (tx_item[p] == null || tx_beat[p] != tx_item[p].pause)
+        @(posedge clk_core);
+    wait_core(8);
+    reset_pulse(1'b1, 1'b0);
+    wait_core(10);
+    foreach (early[p])
+      if (early[p])
+        paused[p] = 1'b0;
+    wait_running();
+    standard_tiles();
+    single_step(18'h2);
+    settle_mgmt();
+    wait_core(30);
+    foreach (paused[p])
+      paused[p] = 1'b0;
+    wait_mac_idle();
+
+    // The next frame on each port is parsed whole
+    for (int p = 0; p < PORTS; p++)
+      send(p, udp_frame({8'd10, 8'd4, 8'(p), 8'd202}, 32'h0A05_0001, 16'd53, 16'd53, random_bytes(18)));
+    wait_mac_idle();
+    read_counts(18'h3);
+    standard_setup();
+  endtask
+
   task automatic test_reset(input bit core, input bit mgmt, input int iterations);
     int span;
     timebase_ns = $urandom_range(1);
@@ -2633,6 +2935,12 @@ module amphibole_tb;
     $display("request round trip %0d clk_core cycles, resets swept over %0d cycles", round_trip, span);
     for (int i = 0; i < iterations; i++)
       reset_iteration(i, span, core, mgmt);
+    if (core && !mgmt) begin
+      cut_frames(1'b0);
+      cut_frames(1'b1);
+      if (tails_parsed != 12)
+        fail($sformatf("bench: %0d frame rests parsed after core resets, 12 planned", tails_parsed));
+    end
     traffic_check();
     finish_run();
   endtask
@@ -2644,8 +2952,8 @@ module amphibole_tb;
       "latency": test_latency();
       "patterns": test_patterns();
       "headers": test_headers();
-      "tracker": test_tracker();
       "sequencer": test_sequencer();
+      "ties": test_ties();
       "config": test_config();
       "power": test_power();
       "reset_core": test_reset(1'b1, 1'b0, 40);
@@ -2670,6 +2978,8 @@ module amphibole_tb;
       tx_item[p] = null;
       tx_beat[p] = 0;
       tx_accept[p] = 0;
+      tx_resets[p] = 0;
+      tx_tail[p] = 0;
       last_beat_edge[p] = -1;
       booked[p] = 0;
       mac_tvalid[p] = 1'b0;

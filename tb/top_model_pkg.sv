@@ -293,7 +293,7 @@ package top_model_pkg;
               enter(POWER_STOPPING, cycle);
           end
           POWER_STOPPING: begin
-            if (power_count == 3)
+            if (!rail || power_count == 3)
               clamped = 1'b1;
             if (power_count >= 5) begin
               clamped = 1'b1;
