@@ -185,6 +185,7 @@ module power_tb;
   // Controls are sampled at the falling edge of clk_core, so each sample shows the
   // state after the rising edge numbered by cycle.
   logic monitor_on = 1'b0;
+  logic [3:0] history [0:65535];
   logic clock_on;
   logic clamp_on;
   logic reset_on;
@@ -249,6 +250,13 @@ module power_tb;
       clamp_on = clamp_now;
       reset_on = reset_now;
       ack_on = pwr_off_ack;
+      history[cycle] = {ack_on, reset_on, clamp_on, clock_on};
+
+      // A clamped tile shows 0 on every clamp output, whatever its own state
+      if (clamp_on)
+        for (int t = 0; t < 8; t++)
+          if (clamp_out[t] !== {CLAMP_GATES{1'b0}})
+            fail($sformatf("clamp outputs of tile %0d not 0 while clamped: %b", t, clamp_out[t]));
 
       // no forwarded request and nothing unknown at a clamped tile's boundary
       if (clamp_on || reset_on) begin
@@ -276,11 +284,17 @@ module power_tb;
     end
   end
 
-  always @(negedge clk_mgmt) begin
+  // The request task drives its inputs at this edge too, so the outputs are read 100 ps
+  // later, once the zero-delay netlist has settled. Read at the edge itself, they showed
+  // an unknown that was gone within the same time step.
+  always @(negedge clk_mgmt) begin : management_outputs
+    logic [66:0] outputs;
+    #0.1;
     if (monitor_on) begin
-      if ($isunknown({mgmt_req_tready, mgmt_rsp_tvalid, mgmt_rsp_tlast, mgmt_rsp_tdata}))
-        fail($sformatf("unknown management output: tready %b tvalid %b tlast %b tdata %h",
-                       mgmt_req_tready, mgmt_rsp_tvalid, mgmt_rsp_tlast, mgmt_rsp_tdata));
+      outputs = {mgmt_req_tready, mgmt_rsp_tvalid, mgmt_rsp_tlast, mgmt_rsp_tdata};
+      if ($isunknown(outputs))
+        fail($sformatf("unknown management output: tready %b tvalid %b tlast %b tdata %b", outputs[66],
+                       outputs[65], outputs[64], outputs[63:0]));
     end
   end
 
@@ -358,6 +372,64 @@ module power_tb;
     expect_step(CLOCK, 1'b1, 2, 2);
   endtask
 
+  // After a fall of rail good at the pins before edge fall: the clamps on 2 to 4 cycles
+  // later if they were off, and on from then; clocks that were running stop and the tile
+  // resets follow 4 cycles later; nothing restarts; pwr_off_ack only with the request high
+  // and only once the resets are asserted.
+  task automatic check_fault(input string name, input int fall, input logic request_high);
+    logic [3:0] state;
+    int clamp_cycle;
+    int clock_cycle;
+    int reset_cycle;
+    int ack_cycle;
+    string steps;
+
+    core_cycles(60);
+    clamp_cycle = -1;
+    clock_cycle = -1;
+    reset_cycle = -1;
+    ack_cycle = -1;
+    for (int c = fall - 1; c <= cycle - 1; c++) begin
+      state = history[c];
+      if (c >= fall && state[CLAMP] && !history[c - 1][CLAMP])
+        clamp_cycle = c;
+      if (c >= fall && !state[CLOCK] && history[c - 1][CLOCK])
+        clock_cycle = c;
+      if (c >= fall && state[RESET] && !history[c - 1][RESET])
+        reset_cycle = c;
+      if (c >= fall && state[ACK] && !history[c - 1][ACK])
+        ack_cycle = c;
+      if (c >= fall + 4 && !state[CLAMP])
+        fail($sformatf("%s: clamps off %0d cycles after rail good fell", name, c - fall));
+      if (c >= fall + 4 && state[CLOCK] && !history[c - 1][CLOCK])
+        fail($sformatf("%s: tile clocks started %0d cycles after rail good fell", name, c - fall));
+      if (c >= fall + 4 && !state[RESET] && history[c - 1][RESET])
+        fail($sformatf("%s: tile resets released %0d cycles after rail good fell", name, c - fall));
+      if (state[ACK] && !request_high)
+        fail($sformatf("%s: pwr_off_ack high %0d cycles after rail good fell, with the request low", name,
+                       c - fall));
+    end
+    if (clamp_cycle >= 0 && clamp_cycle - fall < 2)
+      fail($sformatf("%s: clamps on %0d cycles after rail good fell, before its synchronizer", name,
+                     clamp_cycle - fall));
+    if (history[cycle - 1][CLOCK] || !history[cycle - 1][RESET] || !history[cycle - 1][CLAMP])
+      fail($sformatf("%s: not in the off state at the end: clocks %b clamps %b resets %b", name,
+                     history[cycle - 1][CLOCK], history[cycle - 1][CLAMP], history[cycle - 1][RESET]));
+    if (clock_cycle >= 0 && reset_cycle - clock_cycle != 4)
+      fail($sformatf("%s: tile resets asserted %0d cycles after the clocks stopped, expected 4", name,
+                     reset_cycle - clock_cycle));
+    if (clock_cycle < 0 && history[fall - 1][CLOCK])
+      fail($sformatf("%s: tile clocks running at the fall and never stopped", name));
+    if (request_high && (ack_cycle < reset_cycle || ack_cycle - (reset_cycle < 0 ? fall : reset_cycle) > 1))
+      fail($sformatf("%s: pwr_off_ack rose at cycle %0d, tile resets at %0d", name, ack_cycle, reset_cycle));
+    steps = "";
+    for (int c = fall - 2; c <= cycle - 1; c++)
+      for (int kind = CLOCK; kind <= ACK; kind++)
+        if (history[c][kind] !== history[c - 1][kind])
+          steps = {steps, $sformatf(", %s %0d", step_name(kind, history[c][kind]), c - fall)};
+    $display("- %s: steps from the fall%s", name, steps);
+  endtask
+
   task automatic check_tiles_reset(input string name);
     if (reset_pulses != 16)
       fail($sformatf("%s: %0d tile clock edges with reset and clamps asserted, 16 expected", name, reset_pulses));
@@ -369,6 +441,7 @@ module power_tb;
 
   // management requests
   logic [6:0] tag = 7'd0;
+  logic [3:0] last_status;
 
   task automatic request(input logic write, input logic [3:0] target, input logic [7:0] address,
                          input logic [31:0] data, input logic [3:0] status, input logic unconfigured,
@@ -405,6 +478,9 @@ module power_tb;
     if (response[63:52] !== beat[63:52] || response[39:32] !== address || response[47:41] !== 7'd0 ||
         mgmt_rsp_tlast !== 1'b1)
       fail($sformatf("response %h does not echo request %h", response, beat));
+    // An unknown expected status accepts the read done (0) or timed out (3)
+    if ($isunknown(status) && (response[51:48] === 4'd0 || response[51:48] === 4'd3))
+      status = response[51:48];
     if (response[51:48] !== status)
       fail($sformatf("request %h: status %0d, expected %0d", beat, response[51:48], status));
     if (unconfigured !== 1'bx && response[40] !== unconfigured)
@@ -412,6 +488,7 @@ module power_tb;
     if (response[31:0] !== (write || status != 4'd0 ? 32'd0 : rdata))
       fail($sformatf("request %h: read data %h, expected %h", beat, response[31:0],
                      write || status != 4'd0 ? 32'd0 : rdata));
+    last_status = status;
   endtask
 
   task automatic write_top(input logic [7:0] address, input logic [31:0] data);
@@ -696,6 +773,99 @@ module power_tb;
     read_top(8'h00, status_word(8'hFF, 3'd4));
     configure_tiles();
     check_trigger("trigger after the rail fault", 1'b1);
+
+    // abort: the request falls during stopping, with a tile read in flight as it rises.
+    // The stop runs to the off state without an acknowledge, and the full power-up follows.
+    first_entry = log_count;
+    fork
+      request(1'b0, 4'(KEY_TILE), 8'h00, 32'd0, 4'd0, 1'b0, 32'd1);
+      begin
+        do
+          @(negedge clk_core);
+        while (tile_request[KEY_TILE] !== 1'b1);
+        pwr_off_req = 1'b1;
+        origin = cycle;
+        core_cycles(3);
+        pwr_off_req = 1'b0;
+      end
+    join
+    reset_pulses = 0;
+    expect_step(CLOCK, 1'b0, 2, 8);
+    expect_step(CLAMP, 1'b1, 2, 2);
+    expect_step(RESET, 1'b1, 2, 2);
+    expect_power_up(64, 72);
+    check_steps("abort", first_entry, origin, 300);
+    check_tiles_reset("power-up after the abort");
+    read_top(8'h00, status_word(8'hFF, 3'd4));
+    request(1'b0, 4'(KEY_TILE), 8'h00, 32'd0, 4'd0, 1'b1, 32'd0);
+    check_trigger("frames after the abort", 1'b0);
+    configure_tiles();
+    check_trigger("trigger after the abort", 1'b1);
+
+    // rail fault during stopping: the request rises as a tile read reaches its tile and rail
+    // good falls one cycle later, so the controller sees the fall while it stops
+    first_entry = log_count;
+    fork
+      request(1'b0, 4'(PATTERN_TILE), 8'h05, 32'd0, 4'dx, 1'bx, 32'd1);
+      begin
+        do
+          @(negedge clk_core);
+        while (tile_request[PATTERN_TILE] !== 1'b1);
+        pwr_off_req = 1'b1;
+        @(negedge clk_core);
+        pwr_rail_good = 1'b0;
+        origin = cycle;
+      end
+    join
+    check_fault("rail fault during stopping", origin + 1, 1'b1);
+    $display("- rail fault during stopping: the tile read in flight got status %0d", last_status);
+    rail_off();
+    read_top(8'h00, status_word(8'hFF, 3'd0));
+    first_entry = log_count;
+    @(negedge clk_core);
+    pwr_rail_good = 1'b1;
+    core_cycles(20);
+    @(negedge clk_core);
+    pwr_off_req = 1'b0;
+    origin = cycle;
+    reset_pulses = 0;
+    expect_step(ACK, 1'b0, 2, 4);
+    expect_power_up(64, 66);
+    check_steps("power-up after the fault in stopping", first_entry, origin, 200);
+    check_tiles_reset("power-up after the fault in stopping");
+
+    // rail fault during releasing, before and after the clamps are released
+    for (int offset = 1; offset <= 3; offset++) begin
+      @(negedge clk_core);
+      pwr_rail_good = 1'b0;
+      core_cycles(8);
+      rail_off();
+      core_cycles(20);
+      first_entry = log_count;
+      @(negedge clk_core);
+      pwr_rail_good = 1'b1;
+      origin = cycle;
+      reset_pulses = 0;
+      while (reset_pulses < 16 || clock_on)
+        core_cycles(1);
+      core_cycles(offset - 1);
+      @(negedge clk_core);
+      pwr_rail_good = 1'b0;
+      check_fault($sformatf("rail fault %0d cycles into releasing", offset), cycle + 1, 1'b0);
+      rail_off();
+      read_top(8'h00, status_word(8'hFF, 3'd1));
+      first_entry = log_count;
+      @(negedge clk_core);
+      pwr_rail_good = 1'b1;
+      origin = cycle;
+      reset_pulses = 0;
+      expect_power_up(66, 70);
+      check_steps($sformatf("power-up after the fault %0d cycles into releasing", offset), first_entry, origin, 200);
+      check_tiles_reset($sformatf("power-up after the fault %0d cycles into releasing", offset));
+    end
+    read_top(8'h00, status_word(8'hFF, 3'd4));
+    configure_tiles();
+    check_trigger("trigger after the faults in releasing", 1'b1);
 
     $display("- at the end: %0d flops of tile 0 and %0d of tile %0d unknown, of %0d", unknown_registers(0),
              unknown_registers(KEY_TILE), KEY_TILE, TILE_FLOPS);

@@ -95,6 +95,13 @@ def main():
             lines.append(f"assign clamp_pins[{t}][{index}] = dut.{escaped(name)}.B;")
     lines.append("")
 
+    lines.append("// clamp outputs, which the top sees")
+    lines.append("wire [CLAMP_GATES-1:0] clamp_out [0:7];")
+    for t in range(TILES):
+        for index, (bit, name) in enumerate(sorted(clamps[t])):
+            lines.append(f"assign clamp_out[{t}][{index}] = dut.{escaped(name)}.Y;")
+    lines.append("")
+
     lines.append("// tile clock gate enables, tile clocks and resets")
     lines.append("wire [7:0] gate_enable;")
     lines.append("wire [7:0] tile_clock;")

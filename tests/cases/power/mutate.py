@@ -25,6 +25,16 @@ CASES = {
                      "trigger after configuration: first output vector 00000010"),
     "tile_enable_kept": ("tile", "CTRL.ENABLE of the tile is not cleared by reset",
                          "power-up after reset: tile outputs after reset"),
+    "clamp_removed": ("top", "clamp gate of ev_bitmap[5] of tile 3 replaced by an OR gate",
+                      "clamp outputs of tile 3 not 0 while clamped"),
+    "ack_on_abort": ("top", "pwr_off_ack raised in the off state after a request withdrawn during stopping",
+                     "abort step 4: expected tile clocks started"),
+    "abort_skips_reset": ("top", "tile resets held released after a request withdrawn during stopping",
+                          "abort step 3: expected tile resets asserted"),
+    "clamp_late_stopping": ("top", "a fall of rail good during stopping clamps only at the stop step",
+                            "rail fault during stopping: clamps off"),
+    "clamp_late_releasing": ("top", "clamps released on schedule during releasing whatever rail good does",
+                             "rail fault 1 cycles into releasing: clamps off"),
 }
 
 
@@ -102,8 +112,8 @@ class Netlist:
             if not found:
                 sys.exit(f"mutate: no module {self.module}")
             # declarations go after the header, since a net must be declared before use
-            declarations = [line for line in self.lines if line.lstrip().startswith("wire ")]
-            statements = [line for line in self.lines if not line.lstrip().startswith("wire ")]
+            declarations = [line for line in self.lines if line.lstrip().startswith(("wire ", "reg "))]
+            statements = [line for line in self.lines if not line.lstrip().startswith(("wire ", "reg "))]
             header = text.index(";", found.start()) + 1
             insert = found.end() - len("endmodule")
             text = (text[:header] + "\n" + "\n".join(declarations) + text[header:insert]
@@ -147,6 +157,61 @@ def main():
         output = top.pin(name, "Y")
         top.rewire(name, "Y", "power_case_unused")
         top.lines += ["  wire power_case_unused;", f"  assign {output} = {data};"]
+    elif case == "clamp_removed":
+        # bits 83 to 100 of a tile's clamped outputs are ev_bitmap; an OR gate passes its
+        # data while the enable is low
+        name = "u_clamp_3.gen_bit[88].u_and"
+        top.pin(name, "Y")
+        pattern = re.compile(r"\bAND2x2_ASAP7_75t_[LR](\s+" + re.escape("\\" + name) + r" )")
+        if len(pattern.findall(top.text)) != 1:
+            sys.exit(f"mutate: clamp gate {name} is not one AND2x2 cell")
+        top.text = pattern.sub(r"OR2x2_ASAP7_75t_L\1", top.text)
+    elif case in ("ack_on_abort", "abort_skips_reset"):
+        # A request that rises with the clamps off and falls before the tile resets is
+        # withdrawn; the flag holds until the clamps are off again.
+        reset = top.pin("u_tile_0", "rst_n")
+        top.lines += [
+            "  reg power_case_armed = 1'b0;",
+            "  reg power_case_withdrawn = 1'b0;",
+            "  always @(posedge clk_core) begin",
+            f"    if (pwr_off_req && {clamp_enable}) power_case_armed <= 1'b1;",
+            f"    else if (!{reset}) power_case_armed <= 1'b0;",
+            f"    if (power_case_armed && !pwr_off_req && {reset}) power_case_withdrawn <= 1'b1;",
+            f"    else if ({clamp_enable} && !power_case_armed) power_case_withdrawn <= 1'b0;",
+            "  end",
+        ]
+        if case == "ack_on_abort":
+            _, name, pin = top.driver("pwr_off_ack")
+            top.rewire(name, pin, "power_case_ack")
+            top.lines += ["  wire power_case_ack;",
+                          f"  assign pwr_off_ack = power_case_ack | (power_case_withdrawn & ~{reset});"]
+        else:
+            tiles = [f"u_tile_{t}" for t in range(8)]
+            top.gate(tiles, "rst_n", lambda old: f"{old} | power_case_withdrawn")
+    elif case == "clamp_late_stopping":
+        # with the request high, the clamps wait for the stop step, 2 cycles after the clocks stop
+        top.lines += [
+            "  reg [1:0] power_case_stopped = 2'd0;",
+            "  always @(posedge clk_core)",
+            f"    power_case_stopped <= {gate_enable} ? 2'd0 : power_case_stopped == 2'd2 ? 2'd2 : power_case_stopped + 2'd1;",
+        ]
+        top.gate(clamps, "B", lambda old: f"{old} | (pwr_off_req & ({gate_enable} | power_case_stopped < 2'd2))")
+    elif case == "clamp_late_releasing":
+        # from the release of the tile resets until the clocks start, the clamps open 2 cycles
+        # after the release whatever rail good does
+        reset = top.pin("u_tile_0", "rst_n")
+        top.lines += [
+            "  reg power_case_reset = 1'b0;",
+            "  reg [1:0] power_case_released = 2'd0;",
+            "  reg power_case_window = 1'b0;",
+            "  always @(posedge clk_core) begin",
+            f"    power_case_reset <= {reset};",
+            f"    if ({reset} && !power_case_reset) power_case_window <= 1'b1;",
+            f"    else if ({gate_enable}) power_case_window <= 1'b0;",
+            "    power_case_released <= !power_case_window ? 2'd0 : power_case_released == 2'd2 ? 2'd2 : power_case_released + 2'd1;",
+            "  end",
+        ]
+        top.gate(clamps, "B", lambda old: f"{old} | (power_case_window & power_case_released == 2'd2)")
     elif case == "trigger_swap":
         for bit in (0, 1):
             _, name, pin = top.driver(f"trig_vector[{bit}]")
