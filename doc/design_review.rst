@@ -174,8 +174,11 @@ and added here.
      - medium
      - A fall of the synchronized ``pwr_rail_good`` turns the clamps on in the cycle it
        is seen in every state in which they are off, not only in running.
-     - top bench ``power``, with rail good falling while running and while the tiles
-       are clocked in reset; a fall during stopping and releasing is not yet tested
+     - top bench ``power``, with rail good falling while running, while the tiles are
+       clocked in reset, during stopping with a tile read in flight and at seven points
+       around releasing; the netlist run of the power sequence (``make power-netlist``),
+       which sees the clamps come on 2 cycles after the fall during stopping and
+       releasing, with bad netlists whose clamps wait for the stop step
    * - R19
      - Port 3 (stamp T) enters its buffer in cycle e and port 1 (stamp T) in cycle
        e + 3, which the timestamp rule allows, since it asks only for "no older" from
@@ -187,8 +190,10 @@ and added here.
        timebase must advance at most once per ``clk_core`` cycle and at least once every
        two (a 1 ns count does), and the MACs' paths from stamping point to tile pin must
        differ by at most HOLD - 1 cycles.
-     - top bench ``sequencer`` (ties one cycle apart on a 1 ns count, one cycle of MAC
-       skew) and ``saturate``; stamps exactly HOLD cycles apart are not yet tested
+     - top bench ``ties`` (equal and near-equal stamps on two ports HOLD - 1, HOLD and
+       HOLD + 1 cycles apart, and second winners behind a first winner, at ``HOLD`` 2, 3,
+       15, 1 and 0), ``sequencer`` (ties one cycle apart on a 1 ns count, one cycle of MAC
+       skew) and ``saturate``
    * - R20
      - Run ``saturate`` offers exactly 2 events a cycle. With a 1 ns timebase, a lower
        port's record that arrives one cycle after an equal-stamped record of a higher
@@ -208,7 +213,10 @@ and added here.
      - None. Resetting the flag to 1 would bring back R1 after every chip reset. The
        tail gives at most one event, from a meaningless key, and the reference model
        must parse it the same way.
-     - no test yet; the top bench's resets do not pause a MAC inside a frame
+     - top bench ``reset_core``, in which every MAC stops inside a frame across a core
+       reset and goes on after the tiles are configured again (the rest is parsed as a
+       frame, by the tile and the model alike) or during the power-up (the rest is
+       skipped)
    * - R22
      - The MAC buffer columns have no VDD bump and were fed by "a few" M8 straps across
        a 197 um stack. With two straps of 1.6 um at about 0.4 ohm per square and about
@@ -235,8 +243,8 @@ and added here.
      - low
      - No bypass. An assertion in ``flow_tracker`` checks the spacing, and *Port tile
        design* explains the timing.
-     - tile bench ``tracker`` and top bench ``tracker`` (back-to-back frames of one
-       flow at one beat per cycle)
+     - tile bench ``tracker`` and the tracker rounds of top bench ``headers``
+       (back-to-back frames of one flow at one beat per cycle)
 
 Recomputed without a fault: the tile outline (about 39 x 195 um at 57%), the pin counts
 on both tile edges and on the die's edges, two events a cycle for eight ports of minimum

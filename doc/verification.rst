@@ -98,9 +98,18 @@ that starts with ``bench:``. This covers a write that changes ``HOLD``, ``SEQ_CT
 ``SEQ_TIMEOUT`` or a step register while events are in flight, a read of ``COUNT`` or
 ``DROPS`` while they can change, a frame that ends next to a power transition, an event
 that reaches the sequencer within 4 cycles of the quiet timeout, and a record that meets a
-full buffer in the cycle its head leaves. The workload, patterns, headers and tracker runs
-also fail if their stimulus left any intended condition without a hit on any tile, and the
-workload fails when a counter preloaded next to saturation was not hit twice more.
+full buffer in the cycle its head leaves. The workload, patterns and headers runs also fail
+if their stimulus left any intended condition without a hit on any tile, and the workload
+fails when a counter preloaded next to saturation was not hit twice more.
+
+A core reset clears the MAC in-frame flags, so the bench follows a frame that a core reset
+cuts. The first beat of such a frame after ``rst_core_n`` rises decides its fate. If the
+model's power controller is running then and the tile is configured, the tile parses the
+rest of the frame from that beat on as a frame of its own, and the model is given those
+bytes alone. Otherwise the flag is set again by that beat, the tile skips the rest when it
+leaves its reset, and the model is given nothing. A first beat within the power window of
+a transition is refused like any other frame there. ``reset_core`` fails unless exactly the
+12 rests that it plans were parsed.
 
 Runs
 ~~~~
@@ -166,7 +175,7 @@ follows a core reset before their first access.
        every condition of every tile, the second round inverted, with the key that
        differs in every unmasked bit and one near miss for every masked bit.
      -
-   * - ``+test=tracker``
+   * - ``+test=headers``, tracker rounds at the end
      - TCP flows at one beat per cycle: back-to-back frames of one flow, alternating
        flows, 20 flows on 16 entries, two flows with one hash, gaps, retransmissions,
        SYN and FIN, non-TCP frames in between, and gap and retransmission thresholds.
@@ -205,6 +214,19 @@ follows a core reset before their first access.
        window and propagates it for up to 20 bits. Each train must leave the merger in
        its planned cycles and end in its planned state.
      -
+   * - ``+test=ties``
+     - Two records on two ports that enter their buffers HOLD - 1, HOLD and HOLD + 1
+       cycles apart, with equal stamps and with the later one a count older or younger,
+       each order of the ports three times, at ``HOLD`` 2, 3, 15, 1 and 0. The lower
+       port's record takes condition 0 and the other condition 1, and a two-step sequence
+       shows which one left first and in which cycle. Then second winners: a first
+       winner leaves in the cycle in which another port's record has waited HOLD - 1,
+       HOLD or HOLD + 1 cycles, and the record behind the first winner enters one cycle
+       before that departure, with it or one cycle after it, with the same three stamp
+       relations and both port orders. A three-step sequence shows the order of all
+       three. A record that expires the step returns the sequencer to step 0 after each
+       trial.
+     -
    * - ``+test=config``
      - Accesses in the first cycle after the resets (status 2 from tiles still off),
        the reset value of every top register, every unlisted top address (status 1),
@@ -222,14 +244,25 @@ follows a core reset before their first access.
        stopping; frames that start while the tiles are unconfigured and end after
        ``CTRL.ENABLE`` is set, which must give no event; a fall of rail good while
        running and while the tiles are clocked in reset; a new request as soon as the
-       acknowledge is low; correct triggers after each reconfiguration.
+       acknowledge is low; correct triggers after each reconfiguration. Then a fall of
+       rail good during stopping, 0 to 3 cycles after a request that rose with a tile read
+       in flight (the read gets status 0 or 3), a fall at each of seven cycles around
+       releasing, placed from the model's state, and three aborts (the request high for 1,
+       2 and 3 cycles) with a tile read in flight, each followed by the power-up, the
+       tiles unconfigured and, after the aborts, a trigger check.
      -
    * - ``+test=reset_core +seed=1``
      - 40 resets of ``rst_core_n`` alone at 64 ns (68 and 20 edges), in mid-traffic with
        requests queued and random response stalls, each started a given number of
        ``clk_core`` cycles after a request was accepted, swept over the request's round
        trip plus 8 cycles; an access in the first ``clk_mgmt`` cycle after each reset;
-       reconfiguration and checked triggers after each.
+       reconfiguration and checked triggers after each. Then twice every MAC stops inside a
+       frame and ``rst_core_n`` is pulsed. The first time every MAC waits until the tiles
+       are running and configured again, so each tile parses the rest of its frame as a
+       frame of its own. The second time ports 4 to 7 go on 10 cycles after the reset, and
+       their tiles skip the rest. On odd ports the rest is a UDP frame behind a non-IPv4
+       prefix, and on even ports the whole frame is UDP while the rest is payload, so the
+       UDP condition and its count show which part was parsed.
      -
    * - ``+test=reset_mgmt +seed=2``
      - The same with ``rst_mgmt_n`` alone. The event path runs on and its triggers are
@@ -401,9 +434,15 @@ Not covered
 * A clock gate that opens more often than needed cannot be seen where nothing reads the
   extra loads, as at the request and read registers of a tile, which are used only in the
   cycle after a request strobe.
-* Timestamps exactly HOLD cycles apart at a tie, a timebase that holds still for more than
-  one cycle, and ``HOLD`` below 2, which the integration requirement excludes for a 1 ns
-  count.
+* A timebase that holds still for more than one cycle. ``ties`` places its stamps itself
+  and so judges ``HOLD`` below 2 for the merger alone, which the integration requirement
+  excludes for a 1 ns count.
+* Second winners at ``HOLD`` 0 and 1, and at ``HOLD`` 2 with the record behind the first
+  winner already in its buffer. The condition that shows the order needs a UDP frame of
+  three beats, so two records of one port enter their buffer at least 3 cycles apart.
+* A fall of rail good during stopping or releasing shows at the top's pins only through
+  ``STATUS``, the acknowledge and the responses, since the tiles of this bench stay
+  powered. The netlist run of the power sequence checks the clamps.
 * Scan mode and scan chains. ``scan_mode`` stays low, and ``scan_out`` is only checked
   to stay 0.
 
@@ -804,7 +843,10 @@ must be known, and no tile may see a request strobe.
 
 The run never reaches releasing or running, because an X tile shows X past open clamps,
 which is what it models. For the same reason status 3 (tile timeout) is not seen. Only a
-forwarded request can time out, and requests are forwarded only in the running state.
+forwarded request can time out, and requests are forwarded only in the running state. A
+power-down from running with every tile output unknown is covered by the netlist run of the
+power sequence, which makes every tile register unknown once the clamps are on and checks
+every clamp output in every cycle while they stay on.
 
 Bad cases
 ~~~~~~~~~
@@ -937,7 +979,8 @@ Power sequence on the netlists
 Verilog, four-state, with the kit's cell models. The bench (``tb/power/power_tb.sv``) takes
 the design through reset and power-up, configures two tiles and the sequencer over the
 management stream, checks a trigger, powers VDD_PORT down and up again, reconfigures, and
-repeats the cycle through a rail fault. The expected behaviour is taken from Ports and
+repeats the cycle through a rail fault while running, an aborted power-down, a rail fault
+during stopping and three during releasing. The expected behaviour is taken from Ports and
 registers (sections Power sequence, Management requests and responses, Top registers and
 Event path). The netlists are make variables, so the routed ones replace the defaults:
 
@@ -1050,6 +1093,31 @@ a small range.
      - rail good high
      - clocks start 66 to 70 cycles later, the release as after reset, reconfiguration and
        the trigger
+   * - Abort
+     - ``pwr_off_req`` raised in the cycle that a read strobe reaches tile 2, low again 3
+       cycles later
+     - the read is answered with status 0; clocks stop 2 to 8 cycles after the request,
+       clamps 2 later, resets 2 later, no acknowledge, then the power-up with its clocks
+       64 to 72 cycles after the resets; tiles unconfigured; no trigger before the
+       configuration, the trigger after it
+   * - Rail fault during stopping
+     - ``pwr_off_req`` raised in the cycle that a read strobe reaches tile 5, rail good
+       low one cycle later; rail good high and the request low after the acknowledge
+     - the fault rules below, with the acknowledge 0 or 1 cycle after the resets; the read
+       gets status 0 with its data or status 3; the power-up as after the first power-down
+   * - Rail fault during releasing
+     - after a rail fault while running, rail good high and, 1, 2 and 3 cycles after the
+       clocks stop at the end of the 16 cycles in reset, low again; then high
+     - the fault rules below with no acknowledge; ``STATUS`` 0x2FF; the power-up after
+       each; the trigger after the last
+
+A rail fault is judged from the controls of every cycle, counted from the edge that
+first samples rail good low, since the stop steps that follow depend on the state in which
+the fall is seen. The clamps must come on 2 to 4 cycles after the fall if they were off and
+stay on. Tile clocks that were running must stop, and the tile resets must follow 4 cycles
+after that (2 cycles to the clamp step and 2 more). Nothing may start or be released again
+until rail good returns, and the run must end in the off state. ``pwr_off_ack`` may rise only
+with the request high, 0 or 1 cycle after the resets.
 
 In every ``clk_core`` cycle the bench also checks that:
 
@@ -1058,7 +1126,10 @@ In every ``clk_core`` cycle the bench also checks that:
 * the clock gate enables, clamp gates and resets of all eight tiles agree;
 * a tile clock gives an edge exactly when its gate enable was high in the cycle before;
 * while the clamps or resets are on, no ``cfg_req_valid`` reaches a tile and the tile chains
-  on ``scan_out[31:0]`` are 0.
+  on ``scan_out[31:0]`` are 0;
+* while the clamps are on, the output of every clamp gate (``Y``) of every tile is 0, which
+  with the tile state lost covers the power-down and the off state with every tile output
+  unknown.
 
 The management outputs are checked for X at every falling edge of ``clk_mgmt``. A failed
 check ends the run with one ``power-netlist FAIL`` line, and a passed run ends with one
@@ -1102,26 +1173,57 @@ its cells fails the target.
    * - ``tile_enable_kept``
      - in the tile, ``CTRL.ENABLE`` holds its value through reset
      - tile outputs after reset, ``cfg_configured`` unknown
+   * - ``clamp_removed``
+     - the clamp gate of ``ev_bitmap[5]`` of tile 3 made an OR gate, which passes its data
+       while clamped
+     - clamp outputs of tile 3 not 0 while clamped
+   * - ``ack_on_abort``
+     - ``pwr_off_ack`` also high with the tile resets asserted after a request that fell
+       before them
+     - abort step 4, acknowledge in place of the power-up
+   * - ``abort_skips_reset``
+     - tile resets held released after a request that fell before them
+     - abort step 3, no tile resets
+   * - ``clamp_late_stopping``
+     - with the request high, clamps held off until 2 cycles after the clocks stop
+     - rail fault during stopping, clamps off 4 cycles after the fall
+   * - ``clamp_late_releasing``
+     - from the release of the tile resets until the clocks start, clamps off 2 cycles
+       after the release whatever rail good does
+     - rail fault 1 cycle into releasing, clamps off after the fall
+
+The last four add registers to the netlist, written as behavioural Verilog by the
+generator, because each one changes the sequence only after a request that fell early or
+inside the few cycles of releasing.
 
 Not covered
 ~~~~~~~~~~~
 
-* Aborts: a request that falls during stopping, a request that rises while waiting for rail
-  good, and a fall of rail good during clocking or releasing.
-* A tile request outstanding when rail good falls (status 3), the router's timeout, and a
-  request that reaches the router during the few cycles of stopping.
+* A request that rises while waiting for rail good, and a fall of rail good during clocking
+  in reset (the four-state run with unknown tiles has one).
+* A tile request that times out (status 3) when rail good falls, and the router's timeout.
+  With powered tiles a read is answered 2 cycles after its strobe, before the synchronized
+  fall of rail good can clamp the response, so the rail fault during stopping sees status
+  0. A request that reaches the router during the few cycles of stopping is not placed
+  either.
 * A core or management reset during the sequence, and ``scan_mode``.
 * A frame cut by the tile reset (``mac_in_frame``), since every frame here ends while the
   tiles are off.
 * The rail-good synchronizer window. The bench takes the tile state away only after the
   clamps are on, which assumes the rail-good monitor trips at least 3 cycles before the tile
-  logic fails.
+  logic fails. Inside that window the sequence goes on as if the rail were good. In the
+  faults 1 and 2 cycles into releasing the clamps open on schedule 1 cycle and 0 cycles
+  after the fall and close again 2 cycles after it, and in the fault 3 cycles into releasing
+  the tile clocks start 1 cycle after the fall with the clamps open.
 * Timing. The run has no SDF, and the only delay is the 20 ps of the flop wrappers.
 
 Results
 ~~~~~~~
 
-Times are wall clock on a shared machine and vary by about a third with its load.
+Times are wall clock on a shared machine and vary by about a third with its load. The
+synthesized netlists were built from the current RTL. The routed ones are the top's
+``10_eco.v`` of run r22 and the tile's netlist written by OpenROAD (``write_verilog``) from
+the ``8_route.odb`` of run r21, whose synthesis inputs hash the same as the current RTL's.
 
 .. list-table::
    :header-rows: 1
@@ -1135,19 +1237,44 @@ Times are wall clock on a shared machine and vary by about a third with its load
    * - ``1_synth.v`` of both levels
      - ``power-netlist``
      - pass
-     - 2,223
-     - 33 s
-     - 55 s
+     - 4,311
+     - 48 s
+     - 170 s
+   * - routed (r22 top, r21 tile)
+     - ``power-netlist``
+     - pass
+     - 4,311
+     - 61 s
+     - 191 s
    * - ``1_synth.v`` of both levels
-     - ``power-cases -j 3``
-     - 8 of 8 caught
-     - 198 to 841 per case
-     - 3 min 7 s for all
+     - ``power-cases -j 2``
+     - 13 of 13 caught
+     - 104 to 3,235 per case
+     - 11 min for all
      -
 
-Trigger latency was 14 cycles for both frames, against the limit of 16. After each power-up
-825 to 866 of the 5,445 flops of the idle tile 0 were still unknown, and none of them reached
-an output. The routed netlists have not been run yet.
+Both pairs of netlists gave the same steps in every phase. The fault phases print the
+controls that changed, counted from the edge that first samples rail good low:
+
+.. code-block:: none
+
+   - rail fault during stopping: steps from the fall, clamps on 2, tile clocks stopped 3, tile resets asserted 7, pwr_off_ack rise 7
+   - rail fault during stopping: the tile read in flight got status 0
+   - rail fault 1 cycles into releasing: steps from the fall, tile resets released -1, clamps off 1, clamps on 2, tile resets asserted 7
+   - rail fault 2 cycles into releasing: steps from the fall, tile resets released -2, clamps off 0, clamps on 2, tile resets asserted 7
+   - rail fault 3 cycles into releasing: steps from the fall, clamps off -1, tile clocks started 1, clamps on 2, tile clocks stopped 3, tile resets asserted 7
+   - abort: 8 steps in order, from cycle 2235 to 2326
+
+The clamps come on 2 cycles after every fall, in stopping with the tile clocks still
+running. Trigger latency was 14 cycles for every trigger, against the limit of 16. After
+each power-up 825 to 866 of the 5,949 flops of the idle tile 0 were still unknown, and none
+of them reached an output.
+
+The first run of the new phases failed on ``unknown management output`` in the read of
+``STATUS`` after the fault 1 cycle into releasing, with every bit of the printed outputs
+known. The check sampled the outputs at the falling edge of ``clk_mgmt``, where the request
+task also drives its inputs, and a second evaluation in the same time step found nothing
+unknown. The check now reads the outputs 100 ps after that edge.
 
 IR sum, SLVT share and utilization
 ----------------------------------
