@@ -288,8 +288,8 @@ Results
 ~~~~~~~
 
 On the current RTL every run passes in Verilator 5.046. Times are wall clock for the run
-alone, without the build. A watchdog ends a run after 80 us of simulated time, or 150 us
-for the reset runs.
+alone, without the build, from one ``make sim-top``. A watchdog ends a run after 80 us of
+simulated time, or 150 us for the reset runs.
 
 .. list-table::
    :header-rows: 1
@@ -303,80 +303,111 @@ for the reset runs.
    * - ``+test=workload``
      - pass
      - 11.6 us
-     - 1.6 s
+     - 1.3 s
      - 5,911
      - 874
    * - ``+test=saturate``
      - pass
      - 3.6 us
-     - 0.5 s
+     - 0.3 s
      - 5,301
      - 53
    * - ``+test=latency``
      - pass
      - 1.7 us
-     - 0.3 s
+     - 0.2 s
      - 28
      - 27
    * - ``+test=patterns``
      - pass
-     - 8.9 us
-     - 0.8 s
-     - 846
-     - 1,037
+     - 14.5 us
+     - 1.6 s
+     - 2,894
+     - 1,475
    * - ``+test=headers``
      - pass
-     - 14.8 us
-     - 1.3 s
-     - 949
-     - 1,489
-   * - ``+test=tracker``
-     - pass
-     - 1.8 us
-     - 0.2 s
-     - 960
-     - 90
+     - 16.3 us
+     - 1.4 s
+     - 1,196
+     - 1,576
    * - ``+test=sequencer``
      - pass
-     - 39.3 us
-     - 3.8 s
-     - 9,614
-     - 480
+     - 52.6 us
+     - 4.1 s
+     - 15,901
+     - 995
+   * - ``+test=ties``
+     - pass
+     - 11.8 us
+     - 0.9 s
+     - 991
+     - 264
    * - ``+test=config``
      - pass
      - 18.0 us
-     - 1.5 s
+     - 1.4 s
      - 8
      - 2,602
    * - ``+test=power``
      - pass
-     - 25.5 us
-     - 2.1 s
-     - 737
-     - 3,253
+     - 34.5 us
+     - 2.7 s
+     - 1,315
+     - 3,734
    * - ``+test=reset_core +seed=1``
      - pass
-     - 41.6 us
-     - 3.6 s
-     - 951
-     - 1,840
+     - 43.9 us
+     - 3.8 s
+     - 971
+     - 2,052
    * - ``+test=reset_mgmt +seed=2``
      - pass
      - 8.2 us
-     - 0.8 s
+     - 0.7 s
      - 3,945
      - 106
    * - ``+test=reset_both +seed=3``
      - pass
      - 40.6 us
-     - 3.4 s
+     - 3.6 s
      - 1,066
      - 1,838
 
+``ties`` prints a line after each ``HOLD`` value. Over the run 360 trials gave 96 in which
+the later record left first, 99 pairs that left in one cycle and 18 second winners held
+back by the record behind the first winner (none at ``HOLD`` 2, where that record always
+enters after the departure). ``reset_core`` parsed the 12 planned rests of cut frames as
+frames of their own.
+
+The checks that the new parts of ``ties`` and ``reset_core`` add were each seen to fail on
+a copy of the RTL with one edit, built in the build folder and not kept. Only the runs
+named were run on each copy.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edit
+     - Runs that fail
+     - Runs that pass
+   * - the merger counts a head as beating another only once it has waited ``HOLD``
+       cycles (the rule before R19)
+     - ``ties``, ``sequencer``, ``saturate``
+     -
+   * - a buffer shows a record to the merger only from the cycle after it enters
+     - ``ties``, ``sequencer``
+     - ``saturate``
+   * - the core reset leaves the MAC in-frame flags as they are
+     - ``reset_core``, in the cut frames (the tile skips a rest that the model parses)
+     -
+
+The first run of ``ties`` hung in zero time: its port picker looked for a port below
+port 0. The tracker rounds moved into ``headers`` so that ``ties`` fits the twelve runs that
+sign-off allows.
+
 The pattern-end rounds and the window trains were measured as runs of their own (0.7 s and
 1.6 s, 441 and 662 responses), and then folded into the ``patterns`` and ``sequencer``
-runs, since sign-off allows the top at most 12 bench runs. The figures of those two runs
-in the table above are from before the fold. All runs take about 21.6 s together. The sign-off mutant check draws 30 mutants over
+runs, since sign-off allows the top at most 12 bench runs. All runs take about 21.9 s
+together. The sign-off mutant check draws 30 mutants over
 all modules of the top and 20 more as a control. Before the pattern-end rounds and
 the window trains were added it caught 25 of the 30 on the RTL of r13, and with them it
 catches 28 (93%). Each of the three that the new runs catch was also applied to a copy of
@@ -937,22 +968,22 @@ compile included.
      - pass
      - 600
      - 20
-     - 61 s
+     - 116 s
    * - ``fourstate-tile-x``
      - pass
      - 1,800
      - 84
-     - 23 s
+     - 47 s
    * - ``fourstate-cases``
      - pass, 9 of 9 cases fail as expected
      -
      -
-     - 248 s
+     - 279 s
 
-The reset run also passed with the tile netlist written from the tile's database after
-global routing (stitched chains, clock tree buffers and SLVT cells) in place of
-``1_synth.v``, in 92 s. The routed netlists of both levels (``9_final.v``) have not been
-run yet.
+Both runs also pass on routed netlists: the top's ``10_eco.v`` of run r22 and the tile's
+netlist written by OpenROAD from the ``8_route.odb`` of run r21, with stitched chains, clock
+tree buffers and SLVT cells (111 s and 50 s). The same netlists pass the netlist run of the
+power sequence.
 
 Not covered
 ~~~~~~~~~~~
@@ -964,9 +995,8 @@ Not covered
   together, once.
 * Scan mode and shift. ``scan_mode`` and ``scan_en`` stay at 0. In the synthesized
   netlists the chains are not stitched and ``scan_out`` comes from tie cells. With
-  stitched chains ``scan_out`` shows the last flop of each chain. That flop was known
-  after reset with the tile's netlist after global routing, but the top's own chains
-  have not been run stitched.
+  stitched chains ``scan_out`` shows the last flop of each chain. Those flops were known
+  after reset on the routed netlists of both levels.
 * Open clamps with an unknown tile, and status 3, as explained above. The tile inputs
   driven by the top are not checked, since the tile is off.
 * Internal nets of the top other than the clamp outputs. A register without reset that
