@@ -429,14 +429,23 @@ The window tests of ``sequencer`` never give the third, because their groups lea
 merger with idle cycles between them, and their random stamps seldom give the second at
 the window's end. The two mutants that survive change nothing that the top's ports show.
 
+With ``ties`` in place of the separate tracker run and the extended ``power`` and
+``reset_core``, sign-off's bench, mutants and coverage checks of the top
+(``--only lock,design,bench,mutants,coverage``) pass on the current RTL. The twelve runs
+take 22.6 s of simulation there. The mutant check catches 28 of 30 (93.3%) and all 20 of
+the control draw, and the same two mutants below survive. Coverage is 99.58% of lines (717
+of 720) and 99.65% of branches (285 of 286). The only miss is the router's timeout branch
+(``cfg_router.sv``, lines 154 to 156), which no run with powered tiles reaches.
+
 * The clamp of bit 5 of tile 4's ``ev_bitmap`` held open (bit 88 of the tile's clamped
   outputs). The bitmap has a meaning only with ``ev_valid`` (Ports and registers, Counters
   and the event record), a record enters a buffer only with a captured ``ev_valid``
   (Ports and registers, Event path), and ``ev_valid`` keeps its own clamp. While the clamp is on, the leaked
   bit therefore reaches only the buffer's input register and slots without a record,
   whose bitmaps the merger never selects, and in scan mode the clamps are open anyway.
-  Only the four-state run with every tile output unknown (``fourstate-tile-x``), which
-  probes every clamp output, can see it.
+  Only the netlist runs that probe every clamp output can see it: the four-state run with
+  every tile output unknown (``fourstate-tile-x``) and the power-sequence run, whose bad
+  netlist ``clamp_removed`` has such a clamp on tile 3.
 * The test pin of the clock gate in front of tile 1's request registers held at 1. Those
   registers then load in every cycle in which the tile clock runs. The write decode, the
   register clock gates, the counter write data and the read path into the response

@@ -1602,7 +1602,7 @@ module amphibole_tb;
     wait_mac_idle();
   endtask
 
-  // Runs at the end of the headers run, since sign-off allows the top twelve runs
+  // Part of the headers run, since sign-off allows the top at most twelve runs
   task automatic tracker_phase();
     quiet_path();
     timebase_ns = 1'b0;
