@@ -1295,7 +1295,7 @@ the ``8_route.odb`` of run r21, whose synthesis inputs hash the same as the curr
 Both pairs of netlists gave the same steps in every phase. The fault phases print the
 controls that changed, counted from the edge that first samples rail good low:
 
-.. code-block:: none
+.. code-block:: text
 
    - rail fault during stopping: steps from the fall, clamps on 2, tile clocks stopped 3, tile resets asserted 7, pwr_off_ack rise 7
    - rail fault during stopping: the tile read in flight got status 0
