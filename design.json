@@ -22,6 +22,7 @@
     "rtl/cfg_router.sv",
     "rtl/top_regs.sv",
     "rtl/event_buffer.sv",
+    "rtl/stamp_order.sv",
     "rtl/event_merge.sv",
     "rtl/trigger_seq.sv",
     "rtl/trigger_out.sv",

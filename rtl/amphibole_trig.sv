@@ -744,7 +744,7 @@ module amphibole_trig
   logic [7:0][39:0]        head_time;
   logic [7:0][EV_BITS-1:0] head_bitmap;
   logic [7:0]              next_valid;
-  logic [7:0][39:0]        next_time;
+  logic [7:0][2:0][39:0]   candidate_time;
 
   event_buffer u_buffers (
     .clk           (clk_core),
@@ -760,7 +760,7 @@ module amphibole_trig
     .head_time     (head_time),
     .head_bitmap   (head_bitmap),
     .next_valid    (next_valid),
-    .next_time     (next_time),
+    .candidate_time(candidate_time),
     .drop_clear    (drop_clear),
     .drop_count    (drop_count)
   );
@@ -775,23 +775,23 @@ module amphibole_trig
   logic [EV_BITS-1:0]  second_bitmap;
 
   event_merge u_merge (
-    .clk          (clk_core),
-    .reset        (core_reset),
-    .head_valid   (head_valid),
-    .head_ready   (head_ready),
-    .head_time    (head_time),
-    .head_bitmap  (head_bitmap),
-    .next_valid   (next_valid),
-    .next_time    (next_time),
-    .pop          (pop),
-    .first_valid  (first_valid),
-    .first_port   (first_port),
-    .first_time   (first_time),
-    .first_bitmap (first_bitmap),
-    .second_valid (second_valid),
-    .second_port  (second_port),
-    .second_time  (second_time),
-    .second_bitmap(second_bitmap)
+    .clk           (clk_core),
+    .reset         (core_reset),
+    .head_valid    (head_valid),
+    .head_ready    (head_ready),
+    .head_time     (head_time),
+    .head_bitmap   (head_bitmap),
+    .next_valid    (next_valid),
+    .candidate_time(candidate_time),
+    .pop           (pop),
+    .first_valid   (first_valid),
+    .first_port    (first_port),
+    .first_time    (first_time),
+    .first_bitmap  (first_bitmap),
+    .second_valid  (second_valid),
+    .second_port   (second_port),
+    .second_time   (second_time),
+    .second_bitmap (second_bitmap)
   );
 
   logic        trig_valid_next;

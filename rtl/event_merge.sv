@@ -1,42 +1,33 @@
 // Merges the heads of the eight event buffers in timestamp order, up to two records a
-// cycle. Every cycle we compare all 28 pairs of heads and every head with the other
-// ports' next-heads, modulo 2^40 and with equal stamps going to the lower port. The
-// oldest head leaves once it has waited HOLD cycles, and the next oldest leaves with it
-// if it has waited too and is older than the record behind the first. Both winners are
-// registered, the first ahead of the second. This is the loop that sets the top's
-// clock: heads, compare, rank, pop and the buffer shift, so each part is kept flat.
+// cycle. The order of every pair of heads, and of every head against the other ports'
+// next-heads, is held in registers. It is compared a cycle ahead for each place that
+// the pops can move a port to (its head, next-head or the record behind), and this
+// cycle's pops pick the right compare, so the loop through rank, pop and buffer shift
+// has no wide logic in it. The oldest ready head leaves first, and the next oldest
+// leaves with it if it is ready and older than the record behind the first.
 module event_merge
   import trig_pkg::*;
 (
-  input  logic                    clk,
-  input  logic                    reset,
+  input  logic                       clk,
+  input  logic                       reset,
 
-  input  logic [7:0]              head_valid,
-  input  logic [7:0]              head_ready,
-  input  logic [7:0][39:0]        head_time,
-  input  logic [7:0][EV_BITS-1:0] head_bitmap,
-  input  logic [7:0]              next_valid,
-  input  logic [7:0][39:0]        next_time,
-  output logic [7:0]              pop,
+  input  logic [7:0]                 head_valid,
+  input  logic [7:0]                 head_ready,
+  input  logic [7:0][39:0]           head_time,
+  input  logic [7:0][EV_BITS-1:0]    head_bitmap,
+  input  logic [7:0]                 next_valid,
+  input  logic [7:0][2:0][39:0]      candidate_time,
+  output logic [7:0]                 pop,
 
-  output logic                    first_valid,
-  output logic [2:0]              first_port,
-  output logic [39:0]             first_time,
-  output logic [EV_BITS-1:0]      first_bitmap,
-  output logic                    second_valid,
-  output logic [2:0]              second_port,
-  output logic [39:0]             second_time,
-  output logic [EV_BITS-1:0]      second_bitmap
+  output logic                       first_valid,
+  output logic [2:0]                 first_port,
+  output logic [39:0]                first_time,
+  output logic [EV_BITS-1:0]         first_bitmap,
+  output logic                       second_valid,
+  output logic [2:0]                 second_port,
+  output logic [39:0]                second_time,
+  output logic [EV_BITS-1:0]         second_bitmap
 );
-
-  // lowest bit under node n of a heap with leaves 64 to 127
-  function automatic int first_bit(input int n);
-    int node;
-    node = n;
-    while (node < 64)
-      node = 2 * node;
-    first_bit = node - 64;
-  endfunction
 
   function automatic logic [2:0] encode(input logic [7:0] one_hot);
     encode = {|(one_hot & 8'hF0), |(one_hot & 8'hCC), |(one_hot & 8'hAA)};
@@ -44,9 +35,10 @@ module event_merge
 
   // pairwise order
   // ahead[i][j]: head i leaves before head j. before_next[i][j]: head i leaves before
-  // the record behind head j. Each pair of heads is compared in one direction only and
-  // the other is its inverse, so the order stays strict even for stamps exactly 2^39
-  // apart.
+  // the record behind head j. Only the lower port's side of a pair is compared and the
+  // other side is its inverse, so equal stamps go to the lower port and the order stays
+  // strict even for stamps exactly 2^39 apart. Order bits of an empty place are
+  // don't-cares, because the rank reads them only behind head_valid and next_valid.
   logic [7:0][7:0] ahead;
   logic [7:0][7:0] before_next;
 
@@ -55,74 +47,42 @@ module event_merge
       if (i == j) begin : gen_diagonal
         assign ahead[i][j] = 1'b0;
         assign before_next[i][j] = 1'b0;
+      end else if (i > j) begin : gen_upper
+        assign ahead[i][j] = !ahead[j][i];
       end else begin : gen_pair
-        // compare 0: head against head, compare 1: head against next-head
-        logic [1:0] in_order;
+        // Candidate k of a port is the record that will be in its place k + pop after
+        // this cycle's load, so a port's next head is candidate pop and its next
+        // next-head candidate 1 + pop. in_order[k][m]: candidate k of port i is not
+        // younger than candidate m of port j. Pair (2, 2) is never needed.
+        logic [2:0][2:0] in_order;
 
-        if (i > j) begin : gen_unused
-          assign in_order[0] = 1'b0;
-        end
-
-        for (genvar t = 0; t < 2; t++) begin : gen_compare
-          if (t == 1 || i < j) begin : gen_tree
-            logic [39:0] a;
-            logic [39:0] b;
-
-            if (t == 0) begin : gen_heads
-              assign a = head_time[i];
-              assign b = head_time[j];
-            end else if (i < j) begin : gen_next_lower
-              assign a = head_time[i];
-              assign b = next_time[j];
-            end else begin : gen_next_upper
-              assign a = next_time[j];
-              assign b = head_time[i];
+        for (genvar k = 0; k < 3; k++) begin : gen_lower_place
+          for (genvar m = 0; m < 3; m++) begin : gen_upper_place
+            if (k < 2 || m < 2) begin : gen_compare
+              stamp_order u_order (
+                .a       (candidate_time[i][k]),
+                .b       (candidate_time[j][m]),
+                .a_first (in_order[k][m])
+              );
+            end else begin : gen_unused
+              assign in_order[k][m] = 1'b0;
             end
-
-            // {a > b, a == b} of the low 39 bits as a tree of (greater, equal) pairs,
-            // heap-numbered with bit k at leaf 64 + k. The 8-bit groups (nodes 8 to
-            // 12) and the root are kept, because synthesis otherwise folds the tree
-            // into a chain of 39 gates.
-            logic [127:1] greater;
-            logic [127:1] equal;
-
-            for (genvar k = 0; k < 64; k++) begin : gen_leaf
-              if (k < 39) begin : gen_bit
-                assign greater[64 + k] = a[k] & ~b[k];
-                assign equal[64 + k] = ~(a[k] ^ b[k]);
-              end else begin : gen_pad
-                assign greater[64 + k] = 1'b0;
-                assign equal[64 + k] = 1'b1;
-              end
-            end
-
-            for (genvar n = 1; n < 64; n++) begin : gen_node
-              if (first_bit(2 * n + 1) < 39) begin : gen_join
-                (* keep = (n == 1 || (n >= 8 && n < 16)) *) logic node_greater;
-                (* keep = (n == 1 || (n >= 8 && n < 16)) *) logic node_equal;
-
-                assign node_greater = greater[2 * n + 1] | (equal[2 * n + 1] & greater[2 * n]);
-                assign node_equal = equal[2 * n + 1] & equal[2 * n];
-                assign greater[n] = node_greater;
-                assign equal[n] = node_equal;
-              end else begin : gen_lower
-                assign greater[n] = greater[2 * n];
-                assign equal[n] = equal[2 * n];
-              end
-            end
-
-            // a is not younger than b, modulo 2^40
-            assign in_order[t] = (a[39] ^ b[39]) ? (greater[1] | equal[1]) : !greater[1];
           end
         end
 
-        if (i < j) begin : gen_lower
-          assign ahead[i][j] = in_order[0];
-          assign before_next[i][j] = in_order[1];
-        end else begin : gen_upper
-          assign ahead[i][j] = !ahead[j][i];
-          assign before_next[i][j] = !in_order[1];
+        logic head_order;
+        logic lower_order;
+        logic upper_order;
+
+        always_ff @(posedge clk) begin
+          head_order <= in_order[pop[i]][pop[j]];
+          lower_order <= in_order[pop[i]][1 + pop[j]];
+          upper_order <= !in_order[1 + pop[i]][pop[j]];
         end
+
+        assign ahead[i][j] = head_order;
+        assign before_next[i][j] = lower_order;
+        assign before_next[j][i] = upper_order;
       end
     end
   end
