@@ -744,7 +744,8 @@ module amphibole_trig
   logic [7:0][39:0]        head_time;
   logic [7:0][EV_BITS-1:0] head_bitmap;
   logic [7:0]              next_valid;
-  logic [7:0][2:0][39:0]   candidate_time;
+  logic [7:0][39:0]        next_time;
+  logic [7:0][1:0][39:0]   candidate_time;
 
   event_buffer u_buffers (
     .clk           (clk_core),
@@ -760,6 +761,7 @@ module amphibole_trig
     .head_time     (head_time),
     .head_bitmap   (head_bitmap),
     .next_valid    (next_valid),
+    .next_time     (next_time),
     .candidate_time(candidate_time),
     .drop_clear    (drop_clear),
     .drop_count    (drop_count)
@@ -782,6 +784,7 @@ module amphibole_trig
     .head_time     (head_time),
     .head_bitmap   (head_bitmap),
     .next_valid    (next_valid),
+    .next_time     (next_time),
     .candidate_time(candidate_time),
     .pop           (pop),
     .first_valid   (first_valid),

@@ -1,9 +1,9 @@
 // Event buffers, one per port: an input register at the tile's inner edge and four
 // slots that shift towards the head. Slot 0 is the head and slot 1 the next-head. The
-// merger compares the first three slots as they will be after this cycle's load, before
-// the pop, so a pop only shifts registers. Each record counts the cycles it has waited,
-// and a record that finds four records in the buffer after this cycle's pop is dropped
-// and counted.
+// merger also compares the first two slots as they will be after this cycle's load,
+// before the pop, so a pop only shifts registers. Each record counts the cycles it has
+// waited, and a record that finds four records in the buffer after this cycle's pop is
+// dropped and counted.
 module event_buffer
   import trig_pkg::*;
 (
@@ -22,7 +22,8 @@ module event_buffer
   output logic [7:0][39:0]        head_time,
   output logic [7:0][EV_BITS-1:0] head_bitmap,
   output logic [7:0]              next_valid,
-  output logic [7:0][2:0][39:0]   candidate_time,
+  output logic [7:0][39:0]        next_time,
+  output logic [7:0][1:0][39:0]   candidate_time,
 
   input  logic [7:0]              drop_clear,
   output logic [7:0][31:0]        drop_count
@@ -133,7 +134,8 @@ module event_buffer
     assign head_time[p] = slot_time[0];
     assign head_bitmap[p] = slot_bitmap[0];
     assign next_valid[p] = slot_valid[1];
-    assign candidate_time[p] = loaded_time[2:0];
+    assign next_time[p] = slot_time[1];
+    assign candidate_time[p] = loaded_time[1:0];
   end
 
 endmodule

@@ -1,10 +1,10 @@
 // Merges the heads of the eight event buffers in timestamp order, up to two records a
-// cycle. The order of every pair of heads, and of every head against the other ports'
-// next-heads, is held in registers. It is compared a cycle ahead for each place that
-// the pops can move a port to (its head, next-head or the record behind), and this
-// cycle's pops pick the right compare, so the loop through rank, pop and buffer shift
-// has no wide logic in it. The oldest ready head leaves first, and the next oldest
-// leaves with it if it is ready and older than the record behind the first.
+// cycle. The order of every pair of heads is held in registers. It is compared a cycle
+// ahead on each record that the pops can bring to a port's head, and this cycle's pops
+// pick the right result, so the rank of the first record starts from registers. Heads
+// are still compared with the other ports' next-heads within the cycle, for the second
+// record, which leaves only if it is the oldest of the rest, is ready, and is older than
+// the record behind the first.
 module event_merge
   import trig_pkg::*;
 (
@@ -16,7 +16,8 @@ module event_merge
   input  logic [7:0][39:0]           head_time,
   input  logic [7:0][EV_BITS-1:0]    head_bitmap,
   input  logic [7:0]                 next_valid,
-  input  logic [7:0][2:0][39:0]      candidate_time,
+  input  logic [7:0][39:0]           next_time,
+  input  logic [7:0][1:0][39:0]      candidate_time,
   output logic [7:0]                 pop,
 
   output logic                       first_valid,
@@ -34,11 +35,12 @@ module event_merge
   endfunction
 
   // pairwise order
-  // ahead[i][j]: head i leaves before head j. before_next[i][j]: head i leaves before
-  // the record behind head j. Only the lower port's side of a pair is compared and the
-  // other side is its inverse, so equal stamps go to the lower port and the order stays
-  // strict even for stamps exactly 2^39 apart. Order bits of an empty place are
-  // don't-cares, because the rank reads them only behind head_valid and next_valid.
+  // ahead[i][j]: head i leaves before head j, held in registers. before_next[i][j]:
+  // head i leaves before the record behind head j, compared in this cycle. Only the
+  // lower port's side of a pair is compared and the other side is its inverse, so
+  // equal stamps go to the lower port and the order stays strict even for stamps
+  // exactly 2^39 apart. Order bits of an empty place are don't-cares, because the rank
+  // reads them only behind head_valid and next_valid.
   logic [7:0][7:0] ahead;
   logic [7:0][7:0] before_next;
 
@@ -48,41 +50,44 @@ module event_merge
         assign ahead[i][j] = 1'b0;
         assign before_next[i][j] = 1'b0;
       end else if (i > j) begin : gen_upper
-        assign ahead[i][j] = !ahead[j][i];
-      end else begin : gen_pair
-        // Candidate k of a port is the record that will be in its place k + pop after
-        // this cycle's load, so a port's next head is candidate pop and its next
-        // next-head candidate 1 + pop. in_order[k][m]: candidate k of port i is not
-        // younger than candidate m of port j. Pair (2, 2) is never needed.
-        logic [2:0][2:0] in_order;
+        logic next_first;
 
-        for (genvar k = 0; k < 3; k++) begin : gen_lower_place
-          for (genvar m = 0; m < 3; m++) begin : gen_upper_place
-            if (k < 2 || m < 2) begin : gen_compare
-              stamp_order u_order (
-                .a       (candidate_time[i][k]),
-                .b       (candidate_time[j][m]),
-                .a_first (in_order[k][m])
-              );
-            end else begin : gen_unused
-              assign in_order[k][m] = 1'b0;
-            end
+        stamp_order u_next_order (
+          .a       (next_time[j]),
+          .b       (head_time[i]),
+          .a_first (next_first)
+        );
+
+        assign ahead[i][j] = !ahead[j][i];
+        assign before_next[i][j] = !next_first;
+      end else begin : gen_pair
+        stamp_order u_next_order (
+          .a       (head_time[i]),
+          .b       (next_time[j]),
+          .a_first (before_next[i][j])
+        );
+
+        // Candidate k of a port is the record in its slot k after this cycle's load,
+        // before the pop, so its next head is candidate pop. in_order[k][m]:
+        // candidate k of port i is not younger than candidate m of port j.
+        logic [1:0][1:0] in_order;
+
+        for (genvar k = 0; k < 2; k++) begin : gen_lower_place
+          for (genvar m = 0; m < 2; m++) begin : gen_upper_place
+            stamp_order u_order (
+              .a       (candidate_time[i][k]),
+              .b       (candidate_time[j][m]),
+              .a_first (in_order[k][m])
+            );
           end
         end
 
         logic head_order;
-        logic lower_order;
-        logic upper_order;
 
-        always_ff @(posedge clk) begin
+        always_ff @(posedge clk)
           head_order <= in_order[pop[i]][pop[j]];
-          lower_order <= in_order[pop[i]][1 + pop[j]];
-          upper_order <= !in_order[1 + pop[i]][pop[j]];
-        end
 
         assign ahead[i][j] = head_order;
-        assign before_next[i][j] = lower_order;
-        assign before_next[j][i] = upper_order;
       end
     end
   end
