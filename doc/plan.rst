@@ -371,7 +371,11 @@ faces the spine. Ports 0 to 3 are the left stack and 4 to 7 the right, each numb
 the bottom. A column of top rows along each outer die edge holds the MAC port buffers and
 the in-frame flags, and the spine holds everything else. Clamps, tile clock gates and the
 event input registers sit at each tile's inner edge, and the merger and sequencer in the
-middle of the spine.
+middle of the spine. Global placement keeps the merger, the sequencer and the buffers'
+head and next-head registers, with every gate in front of these registers, in a region
+there, between two bands of 9.72 um along the tiles for the rest of
+the buffers. The region is lifted once global placement has run, so later stages see no
+fence.
 
 Tiles in a stack touch only at their long edges, where no signal pins are, so the
 channels between them need only a few rows. The spine's width comes from the top's
@@ -651,3 +655,19 @@ Changes after the freeze:
        the chain, about 470 ps, into ``cfg_rsp_rdata`` (run r13 sign-off).
      - 224 OR3x2 in 7 stages in place of 480 OR2x2 in 15, and an OR of patterns 0 and 1 at
        the chain's head. The response still comes exactly two cycles after the request.
+   * - The merger holds the order of every pair of heads in registers. It compares, a
+       cycle ahead, each record that the pops can bring to a port's head (the head or
+       the next-head after the load) with those of every other port, and the pops pick
+       the results (``event_merge``, ``event_buffer``). Heads are still compared with
+       next-heads within the cycle, for the second record. The compares are carry trees
+       of (generate, propagate) pairs (``stamp_order``).
+     - Setup on the merger's loop failed on the extracted top in every routed run: -34.7
+       ps in r11, -15.6 ps in r19, and -46.6 ps after the route and -29.5 ps after the
+       ECO in r22, with r16's sizing at -5.2 ps. In r22 the worst path ran from
+       ``head_time`` through the 40-bit compare and the rank into ``first_bitmap``, 21
+       levels against the budget of 22. The route took 22.6 to 65 ps from the estimate
+       (r15, r19, r22), so sizing alone could not close it.
+     - 112 compares for the next cycle and 56 within it, in place of 84 within the cycle.
+       Flat synthesis gives 43,328 cells and 5,344 um2 (38,433 and 4,723 before).
+       Latency stays at 14 cycles, and two events a cycle still leave at saturation.
+       Placement figures are in *Top design*, Size and timing.

@@ -43,9 +43,10 @@ Units
      - core
      - event input registers, eight buffers of four records, drop counters
    * - ``u_merge``
-     - ``event_merge``
+     - ``event_merge``, ``stamp_order``
      - core
-     - pairwise compares, rank, pops and the two registered winners
+     - registered order of the heads and its compares for the next cycle, head to
+       next-head compares, rank, pops and the two registered winners
    * - ``u_sequencer``
      - ``trigger_seq``
      - core
@@ -128,7 +129,9 @@ Event buffers
 ~~~~~~~~~~~~~
 
 Each port has four slots. Slot 0 is the head and slot 1 the next-head, and both go
-straight from their registers into the merger's compares. The input register takes
+straight from their registers into the merger. The merger also reads the first two
+slots as they will be after this cycle's load (``candidate_time``). The input register
+takes
 ``ev_valid`` only in a cycle in which the tile's clock ran (``tile_clock_ran``, the
 clock enable delayed by one edge), because a tile whose clock is stopped can hold
 ``ev_valid`` high.
@@ -155,18 +158,31 @@ a is not younger than b when
 * the bits 39 differ and ``a[38:0] >= b[38:0]``, or
 * the bits 39 are equal and ``a[38:0] <= b[38:0]``.
 
-This is bit 39 of ``a - b``, or a equal to b, without the subtraction. Each compare is
-written as a tree of (greater, equal) pairs over the 39 low bits. Yosys's synthesis
-script runs a generic ABC pass before mapping, and that pass folds such trees back into
-chains (a 40-bit Sklansky adder synthesized alone comes out 75 gates deep). So the
-nodes of the 8-bit groups and the root carry the ``keep`` attribute, ABC maps each
-8-bit group and the top of the tree on its own, and a compare takes 7 to 8 cells.
+This is bit 39 of ``a - b``, or a equal to b, without the subtraction. ``stamp_order``
+forms the carry of ``a[38:0] + ~b[38:0]`` as a tree of (generate, propagate) pairs. The
+root's generate is ``a > b`` and generate or propagate is ``a >= b``, so one tree gives
+both. Yosys's synthesis script runs a generic ABC pass before mapping, and that pass
+folds such trees back into chains (a 40-bit Sklansky adder synthesized alone comes out 75
+gates deep). So the 4-bit groups carry the ``keep`` attribute, and a compare maps to
+about 7 cells and 11 um2.
 
-Every cycle the merger compares the eight heads in all 28 pairs, each pair once with
-the lower port as a and its inverse for the other direction, so equal stamps go to the
-lower port and the order stays strict. It also compares every head with every other
-port's next-head (56 compares), with the tie again going to the lower port. A head
-leaves first when it is valid, ready and beaten by no valid head. A head i leaves
+The order of the heads is held in registers. For each pair of ports i < j, ``ahead[i][j]``
+says that head i leaves before head j, and ``ahead[j][i]`` is its inverse, so equal
+stamps go to the lower port and the order stays strict even for stamps exactly 2^39
+apart. The 28 bits are computed one cycle ahead. For every port the buffer gives two
+candidates, the records that will sit in slots 0 and 1 after this cycle's load and
+before its pop, and after the pop the port's head is candidate ``pop``. The merger
+compares the candidates of each pair of ports in all four combinations, 112 compares,
+and this cycle's pops pick one result for each pair.
+
+Every head is also compared in the cycle itself with every other port's next-head (56
+compares, again with the tie to the lower port), giving ``before_next[i][j]``. These
+feed only the second record's rule. Precomputing them as well would take the record
+behind the next-head as a third candidate and 224 compares in all, which the spine
+could not hold (see `Size and timing`_). An empty place gives a meaningless order bit,
+which the rank reads only behind ``head_valid`` or ``next_valid``.
+
+A head leaves first when it is valid, ready and beaten by no valid head. A head i leaves
 second when it is valid and ready, a first record leaves, and exactly one valid head j
 beats it, where j is ready and has no next-head or i beats that next-head. When j beats
 i and i beats all the rest, j is the oldest, so the second condition need not wait for
@@ -176,11 +192,16 @@ loaded without it, since they are read only behind ``second_valid``.
 Take ports 0 and 1 with runt frames: port 0 holds 100 and 101, port 1 holds 103, all
 ready. Port 0's head leaves first. Port 1's head would be second, but port 0's next-head
 (101) beats it, so only one record leaves. In the next cycle 101 and 103 leave together.
+Their order was picked by the first cycle's pops: port 0 popped and port 1 did not, so
+``ahead[0][1]`` came from port 0's candidate 1 (101) against port 1's candidate 0 (103).
 
 The winners are registered with their port number, the first ahead of the second, so
 two records of one port never leave in one cycle. The merger's loop runs from the head
-registers through the compares, the rank, the pop and the buffer's last mux back into
-the head registers. It is the top's critical path (see `Size and timing`_).
+and next-head registers through one head to next-head compare, the second record's
+rank and the pop into the buffer's last mux and the pick of the order bits. The first
+record's rank starts from the order registers, so the first winner's mux hangs off a
+short path. The compares for the next cycle start from the buffer's registers, pass the
+load mux and meet the late pop only in the pick.
 
 Sequencer
 ~~~~~~~~~
@@ -260,8 +281,8 @@ check stage samples the enable with the events.
 ``trig_timestamp`` is forced to 0 whenever ``trig_valid`` is 0.
 
 The subtracters are Sklansky prefix adders and the window compares are trees of
-(greater, equal) pairs, as in the merger. Every other adder level and the 4-bit groups
-and root of each window compare carry ``keep``, for the same reason. The check stage is
+(greater, equal) pairs. Every other adder level and the 4-bit groups and root of each
+window compare carry ``keep``, for the same reason as in the merger. The check stage is
 the deepest part of the sequencer, a subtraction and a window compare in series.
 
 Management and configuration
@@ -429,3 +450,46 @@ The merger sets the clock, as planned. About a quarter of its path is fan-out: a
 bit feeds 14 compares and both winner muxes, and the pop reaches about 250 slot flops.
 Nothing was timed after clock tree synthesis or routing, and hold was only looked at
 as placement reports it (8.6 ps at FF).
+
+Merger with registered head order
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The figures above are from RTL freeze. With the head order in registers, flat synthesis
+gives 43,328 cells in 5,344 um2 (38,433 and 4,723 um2 with the merger of RTL freeze, on
+the same script). The spine's own cells then no longer fit its rows at a placement
+density of 0.65, and the placer put about 900 of them into the outer buffer columns,
+where the loop read -290.6 ps. At 0.74 they stay in the spine.
+
+The floorplan also fences the loop for global placement: the merger, the sequencer and
+the buffers' head and next-head registers, with the gates in front of them (28,756
+cells, 3,450 um2), go into a region of 32.40 x 152.11 um in the middle of the spine. The
+bands beside it keep the rest of each buffer at its tile. A first fence without the head
+registers read -97.0 ps before the timing repair, worse than no fence (-39.5 ps), most
+likely because it pulled the compares away from the head registers that feed them.
+
+The table compares the placed top before and after the change, both read with the
+tile's global-route views, at SS with the flow's derate and uncertainty. The repair
+stops at zero slack on the worst path, so the line before the repair shows the
+structure best.
+
+==================================================  ======================  ======================
+Path                                                Before (cells, ps)      After (cells, ps)
+==================================================  ======================  ======================
+merger, heads to the first winner                   20, +10.5               16, +85.9
+merger, heads to the second winner                  22, +4.3                20, +2.4
+merge loop, back to head and next-head              21 to 22, +0.6 to +1.5  21 to 23, +10.0 to +15.5
+merge loop, to slots 2 and 3                        22, +6.2                19, +10.7
+merge loop, to the order registers                  none                    21, +21.3
+worst setup before the timing repair                -62.5 (4,077 ends)      -13.7 (11 ends)
+total negative slack before the timing repair       -97.9 ns                -75.2 ps
+cells resized by the timing repair                  175                     3
+==================================================  ======================  ======================
+
+The first record's rank now starts from registers, and its winner path lost four cells.
+The loop still holds one 40-bit compare, from a head or next-head register through the
+head to next-head order and the second record's rank into the pop, so it is not much
+shorter in cells, and after the repair its paths count the repair's buffers. Its margin
+at placement is 10 to 21 ps, short of the 22.6 to 65 ps that the route took from the
+estimate in r15, r19 and r22. Precomputing the head to next-head order as well (224 compares) would leave only
+the rank and the pop in the loop, but it put the top at 67.1% of the rows after global
+placement, and detailed placement failed on cells spilled over the left stack.

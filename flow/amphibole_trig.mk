@@ -27,6 +27,14 @@ export EDGE_BAND := 0
 # The spine width that 57% of the top's cells gave at RTL freeze (run r5),
 # kept since then so that the die keeps its outline
 export SPINE_WIDTH := 51.84
+# The merger, the sequencer and the buffers' head and next-head registers go
+# into one region in the middle of the spine, between two bands along its
+# edges for the rest of the event buffers. The buffers took 1,730 um2 at RTL
+# freeze, 216 um2 a port beside a 39.42 um tile edge, or 9.6 um of rows at
+# 57%, so each band is 9.72 um (180 sites). The region holds the cluster's
+# cells at 70%, under the placement density.
+export CLUSTER_SIDE_BAND := 9.72
+export CLUSTER_UTILIZATION := 0.70
 export CLOCK_PORT := clk_core
 export SCAN_ENABLE := scan_en
 export PIN_LAYER_H := M4
@@ -39,7 +47,7 @@ export MACRO_HALO_Y := 1.08
 export SIGNAL_LAYERS := M2-M7
 export CLOCK_LAYERS := M4-M7
 FLOORPLAN_SETTINGS := TILE_MASTER CORE_UTILIZATION CORE_MARGIN_X CORE_MARGIN_Y BUFFER_COLUMN TILE_CHANNEL EDGE_BAND \
-                      SPINE_WIDTH CLOCK_PORT SCAN_ENABLE PIN_LAYER_H PIN_LAYER_V PIN_LAYERS_BOTTOM PIN_MIN_TRACKS \
+                      SPINE_WIDTH CLUSTER_SIDE_BAND CLUSTER_UTILIZATION CLOCK_PORT SCAN_ENABLE PIN_LAYER_H PIN_LAYER_V PIN_LAYERS_BOTTOM PIN_MIN_TRACKS \
                       TAP_DISTANCE MACRO_HALO_X MACRO_HALO_Y
 
 # Power grid
@@ -61,7 +69,11 @@ PDN_SETTINGS := TOP_M5_PITCH TOP_M6_PITCH TOP_M7_PITCH TOP_M8_PITCH TOP_M9_PITCH
 
 # Placement
 export PORT_BUFFER_CELL := BUFx2_ASAP7_75t_L
-export PLACE_DENSITY := 0.65
+# The top's movable cells come to 6,052 um2 at global placement and 6,487 um2
+# after its timing-driven growth, 73% of the spine's 8,846 um2 of rows. At
+# 0.65 the placer pushed some 900 cells into the outer buffer columns, 200 um
+# from their logic.
+export PLACE_DENSITY := 0.74
 # The tiles cover most of the core and block M1 to M7, and the routability
 # estimate then reads nearly every gcell as overflowed and inflates cells
 # until the placer diverges, so the top places for timing only.

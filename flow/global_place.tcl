@@ -13,6 +13,16 @@ buffer_ports -inputs -outputs -buffer_cell $::env(PORT_BUFFER_CELL)
 
 global_placement {*}$::env(GPL_MODES) -density $::env(PLACE_DENSITY) -pad_left $::env(CELL_PAD) -pad_right $::env(CELL_PAD)
 
+# A level's fences steer global placement only. They go now, so that legalization
+# and the buffers of later stages are free to use every row.
+set block [ord::get_db_block]
+foreach group [$block getGroups] {
+  odb::dbGroup_destroy $group
+}
+foreach region [$block getRegions] {
+  odb::dbRegion_destroy $region
+}
+
 global_connect
 estimate_parasitics -placement
 

@@ -25,9 +25,18 @@ foreach inst [$block getInsts] {
   set d [[$inst findITerm D] getNet]
   set clock [[$inst findITerm CLK] getNet]
   set qn [[$inst findITerm QN] getNet]
+  set region [$inst getRegion]
+  set group [$inst getGroup]
   odb::dbInst_destroy $inst
 
   set scan [odb::dbInst_create $block $twin $name]
+  # The twin keeps the flop's placement region and group
+  if {$region ne "NULL"} {
+    $region addInst $scan
+  }
+  if {$group ne "NULL"} {
+    $group addInst $scan
+  }
   [$scan findITerm D] connect $d
   [$scan findITerm SI] connect $d
   [$scan findITerm SE] connect $scan_enable
