@@ -131,9 +131,8 @@ Event buffers
 Each port has four slots. Slot 0 is the head and slot 1 the next-head, and both go
 straight from their registers into the merger. The merger also reads the first two
 slots as they will be after this cycle's load (``candidate_time``). The input register
-takes
-``ev_valid`` only in a cycle in which the tile's clock ran (``tile_clock_ran``, the
-clock enable delayed by one edge), because a tile whose clock is stopped can hold
+takes ``ev_valid`` only in a cycle in which the tile's clock ran (``tile_clock_ran``,
+the clock enable delayed by one edge), because a tile whose clock is stopped can hold
 ``ev_valid`` high.
 
 The merger's pop arrives late in the cycle, so the buffer prepares everything else
@@ -480,7 +479,7 @@ merger, heads to the second winner                  22, +4.3                20, 
 merge loop, back to head and next-head              21 to 22, +0.6 to +1.5  21 to 23, +10.0 to +15.5
 merge loop, to slots 2 and 3                        22, +6.2                19, +10.7
 merge loop, to the order registers                  none                    21, +21.3
-worst setup before the timing repair                -62.5 (4,077 ends)      -13.7 (11 ends)
+worst setup before the timing repair                -62.5 (4,077 failing)   -13.7 (11 failing)
 total negative slack before the timing repair       -97.9 ns                -75.2 ps
 cells resized by the timing repair                  175                     3
 ==================================================  ======================  ======================
@@ -490,6 +489,8 @@ The loop still holds one 40-bit compare, from a head or next-head register throu
 head to next-head order and the second record's rank into the pop, so it is not much
 shorter in cells, and after the repair its paths count the repair's buffers. Its margin
 at placement is 10 to 21 ps, short of the 22.6 to 65 ps that the route took from the
-estimate in r15, r19 and r22. Precomputing the head to next-head order as well (224 compares) would leave only
-the rank and the pop in the loop, but it put the top at 67.1% of the rows after global
-placement, and detailed placement failed on cells spilled over the left stack.
+estimate in r15, r19 and r22, so the loop is not yet expected to meet after the route.
+Precomputing the head to next-head order as well (224 compares) would leave only the
+rank and the pop in the loop, but it put the top at 67.1% of the rows after global
+placement, and detailed placement failed on cells spilled over the left stack. Nothing
+was run past placement with the new merger.
