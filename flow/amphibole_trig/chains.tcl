@@ -90,7 +90,40 @@ proc chain_length {flops} {
   return [microns $length]
 }
 
-proc order_chains_by_tree {chains first_stage_patterns} {
+# A long jump between neighbours loads the launching flop's QN, which also
+# drives its functional fan-out: in a first try on r22's tree stage, the
+# merger's next_time[266] drove 270 um of chain wire to the left column and
+# its loop path read -186 ps at SS until repair buffered the net. Each jump
+# longer than the limit (um) gets a buffer of its own beside the launching
+# flop.
+proc buffer_long_jumps {order limit master_name} {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster $master_name]
+  if {$master eq "NULL"} {
+    flow_fail chains "no cell $master_name"
+  }
+  set added 0
+  foreach previous [lrange $order 0 end-1] inst [lrange $order 1 end] {
+    lassign [center $previous] x0 y0
+    lassign [center $inst] x1 y1
+    if {[microns [expr {abs($x1 - $x0) + abs($y1 - $y0)}]] <= $limit} {
+      continue
+    }
+    set name chain_jump_[$previous getName]
+    set buffer [odb::dbInst_create $block $master [string map {\\ {} [ _ ] _} $name]]
+    $buffer setLocation {*}[$previous getLocation]
+    $buffer setPlacementStatus PLACED
+    set net [odb::dbNet_create $block [$buffer getName]]
+    [$buffer findITerm A] connect [[$previous findITerm QN] getNet]
+    [$buffer findITerm Y] connect $net
+    [$inst findITerm SI] disconnect
+    [$inst findITerm SI] connect $net
+    incr added
+  }
+  return $added
+}
+
+proc order_chains_by_tree {chains first_stage_patterns jump_limit jump_buffer} {
   set ::chain_buffers {}
   set before 0.0
   set after 0.0
@@ -191,8 +224,9 @@ proc order_chains_by_tree {chains first_stage_patterns} {
       }
     }
     set after [expr {$after + [chain_length $order]}]
-    puts [format "chains: chain %d, %d flops under %d clock drivers, last %s" $chain [llength $order] \
-      [dict size $leaves] [[lindex $order end] getName]]
+    set jumps [buffer_long_jumps $order $jump_limit $jump_buffer]
+    puts [format "chains: chain %d, %d flops under %d clock drivers, %d jumps over %s um buffered, last %s" $chain \
+      [llength $order] [dict size $leaves] $jumps $jump_limit [[lindex $order end] getName]]
   }
   puts [format "chains: %.0f um of chain wire before, %.0f um after (Manhattan between cell centres)" $before $after]
 

@@ -304,7 +304,7 @@ set late [tile_balance $insertion]
 # front of the spine has its final length, since the tiles' clock does not
 # pass through it. The placement estimate of the column path read 60.7 ps
 # slower than the extracted one in r22 (167.6 against 106.9 ps), which the
-# ECO's taps and sizes take up.
+# ECO's tap and buffer size take up.
 tap_column_clocks [lindex [dict values [tile_register_arrivals]] 0]
 estimate_parasitics -placement
 
@@ -313,7 +313,7 @@ set chains {}
 foreach {domain index} $::env(SCAN_CHAIN_MAP) {
   lappend chains $index
 }
-order_chains_by_tree $chains $::env(SCAN_SYNC_FIRST_STAGES)
+order_chains_by_tree $chains $::env(SCAN_SYNC_FIRST_STAGES) $::env(CHAIN_JUMP_LIMIT) $::env(CHAIN_JUMP_BUFFER)
 estimate_parasitics -placement
 report_clock_skew -digits 1
 report_clock_latency -digits 1
