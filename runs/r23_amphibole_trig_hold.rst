@@ -3,8 +3,8 @@ r23 top: hold misses by class, on r22's databases
 
 r22's ECO met hold at FF (+0.6 ps) with 1,004 hold buffers at a 15 ps margin, 36 to 47
 minutes of repair on one thread and 32 ps of setup lost on the route. This record sorts the hold
-endpoints of r22's routed top by cause and gives the fixes of the commit that adds it. No
-flow stage ran. Everything below comes from study sessions (OpenROAD, one thread each,
+endpoints of r22's routed top by cause and gives the fixes of the commit that adds it. Apart
+from one run of the tree stage, everything below comes from study sessions (OpenROAD, one thread each,
 scripts not committed) on r22's databases: ``9_final`` with its SPEF (before the ECO) and
 ``10_eco`` with its SPEF (after it), the tile's global-route views that r22 read, and one
 mode and one corner per session as sign-off reads them: the kit's FF Liberty (LVT, SLVT and
@@ -131,6 +131,58 @@ So the 110 hold buffers that the tree stage had put on chain nets are not needed
 chains follow the tree, and a hold repair at the stage's 5 ps margin then adds 2 buffers,
 on other endpoints.
 
+The tree stage with these scripts
+---------------------------------
+
+The tree stage of commit 8a3330e ran on r22's scan stage (``6_scan``) in a build folder of
+its own, with the views that r22 read, on 2 threads (32 min 35 s). Its own lines::
+
+   tile balance: spine registers 530.4 ps, tile registers 534.8 ps (pins plus 289.0)
+   outer columns: left column path 167.6 ps, tapped at clk_core_regs (was clknet_4_8__leaf_clk_core_regs), 3.4 ps from the target of 514.1 ps
+   outer columns: right column path 165.0 ps, tapped at clk_core_regs (was clknet_4_13__leaf_clk_core_regs), 0.9 ps from the target of 514.1 ps
+   chains: chain 34, 1462 flops under 84 clock drivers, 6 jumps over 50 um buffered, last u_frame_4.in_frame$_SDFFCE_PN0P_
+   chains: 37749 um of chain wire before, 19128 um after (Manhattan between cell centres)
+   [INFO RSZ-0032] Inserted 545 hold buffers.
+   tile outputs: 384 hold buffers on 384 nets moved behind their clamps
+
+A first run without the jump buffers read -186.4 ps of setup at SS after the tree:
+``next_time[266]``, which launches the merger's loop, drove 48.6 fF (270 um of chain wire
+to the left column) with 607.9 ps of slew. Its repair buffered the net and ended as the
+second run did. Hold buffers of the stage, by the class of the endpoint they serve:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Tree stage
+     - r22
+     - This commit
+   * - Scan inputs
+     - 90
+     - 7
+   * - Clamped tile outputs
+     - 437
+     - 463
+   * - Management request inputs
+     - 36
+     - 29
+   * - In-frame flags
+     - 25
+     - 22
+   * - Other
+     - 26
+     - 28
+   * - Setup at SS after the tree, before repair
+     - +22.0
+     - +2.4
+   * - Setup at SS / hold at FF at the end of the stage
+     - +25.0 / +3.4
+     - +7.7 / +4.2
+
+The chains no longer draw hold buffers, but the stage lost 17 ps of setup on its estimate.
+Its worst path starts at ``head_time[298]``, whose next flop in its chain was 1.4 um away
+and is now 24 um away, under the 50 um limit. The longer QN nets of the ordered chains
+cost the merger's loop here, and the limit or a rule by setup slack needs another run.
+
 The ECO's column tap
 --------------------
 
@@ -184,13 +236,22 @@ Clamped tile outputs and management inputs
 
 Both are short paths whose nets the ECO does not touch, so the extracted figures hold. The
 clamped inputs read +6.3 ps at worst on ``9_final``. The ECO buffered all 171 to 15 ps, and
-the tap above took them back to +4.5 ps. The event input registers sit at the tiles' inner edges on the late
-leaves (332 ps against a spine mean of 310.3 ps at FF), and the spine itself runs 16.4 ps
-(FF) and 21.7 ps (SS) after the tiles' MAC registers, since the tree stage balances it to
-the middle of the tile view's clock tree paths (289.0 ps at SS) instead of the MAC
-registers' insertion (268.4 ps). That balance was left as it is: moving the spine earlier
-would take the same amount from the MAC inputs into the tiles (+26.2 ps at FF today) and
-shift every port budget.
+the tap above took them back to +4.5 ps. They are also the largest class of the tree stage
+(437 buffers in r22, 463 here) and took 103 of the route stage's 159 in r22 (the scan
+inputs took 48). The event input
+registers sit at the tiles' inner edges on the late leaves (332 ps against a spine mean of
+310.3 ps at FF), and the spine itself runs 16.4 ps (FF) and 21.7 ps (SS) after the tiles'
+MAC registers, since the tree stage balances it to the middle of the tile view's clock tree
+paths (289.0 ps at SS) instead of the MAC registers' insertion (268.4 ps). With one delay
+buffer fewer ahead of the spine, on ``9_final`` at FF::
+
+   spine 4382 mean 295.3 min 288.3 max 303.7
+   u_tile_4/mac_tdata[8] (port_tile)     279.4  291.5   12.1 (MET)
+   clamped tile outputs under 15 ps: 0 (171 before); tile inputs under 15 ps: 35, worst +12.1
+
+That balance was left as it is for now. The column taps hang below the delay chain, so the
+flags would move 15 ps (FF) and about 22 ps (SS) earlier with the spine, and the trunk taps
+already leave the left column 20.2 ps early by the ECO's estimate.
 
 The management request inputs need no margin of their own either. Their nets stay as
 routed, and the worst reads::
@@ -237,20 +298,22 @@ one thread, and the chains as r22 stitched them::
 Expected on the next run
 ------------------------
 
-These are estimates from r22's databases and have not been run through the flow. With the
-chains in tree order as well, the scan inputs should draw no ECO buffers, which leaves the
-ECO about 24 or fewer, against 1,004, and the tree stage about 110 fewer than r22's 610. The
-15 ps of setup that the tap took from the merger's loop should not recur. The rest of r22's
-loss from the ECO's estimate to its extracted route (about 17 ps) has not been traced. The
-ECOs of r16 and r19 (73 hold buffers) lost 11.0 and 22.6 ps there, and we expect the next
-run to fall in that range.
+These are estimates from r22's databases and from the tree stage above, and have not been
+run through the route and the ECO. The tree stage puts in about 545 hold buffers (r22:
+610), nearly all on the clamped tile outputs. With the chains in tree order, the scan
+inputs should draw no ECO buffers, which leaves the ECO about 24 or fewer, against 1,004.
+The 15 ps of setup that the tap took from the merger's loop should not recur, but the tree
+stage's 17 ps loss on the loop from the longer QN nets may reach the route. The rest of
+r22's loss from the ECO's estimate to its extracted route (about 17 ps) has not been
+traced. The ECOs of r16 and r19 (73 hold buffers) lost 11.0 and 22.6 ps there, and we
+expect the next run to fall in that range.
 
 Not run
 -------
 
-* No flow stage ran with these scripts. The chain order was tried on r22's tree stage and
-  final stage, the trunk taps and the 5 ps margin on its final stage, each in a session of
-  its own that wrote nothing back.
+* Only the tree stage ran with these scripts, on r22's scan stage. The route, final stage
+  and ECO did not, and the trunk taps and the 5 ps margin were tried on r22's final stage
+  in study sessions that wrote nothing back.
 * The ECO's repair at 15 ps with the trunk taps was started only to count its endpoints.
 * No sign-off, flat timing, port skew or scan shift simulation ran. The columns' flags stay
   up to 20 ps from the tiles' MAC registers by the ECO's estimate, within the 30 ps that
