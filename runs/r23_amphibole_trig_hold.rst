@@ -2,14 +2,14 @@ r23 top: hold misses by class, on r22's databases
 =================================================
 
 r22's ECO met hold at FF (+0.6 ps) with 1,004 hold buffers at a 15 ps margin, 36 to 47
-minutes of repair on one thread and 32 ps of setup lost on the route. This record sorts the hold
-endpoints of r22's routed top by cause and gives the fixes of the commit that adds it. Apart
-from one run of the tree stage, everything below comes from study sessions (OpenROAD, one thread each,
-scripts not committed) on r22's databases: ``9_final`` with its SPEF (before the ECO) and
-``10_eco`` with its SPEF (after it), the tile's global-route views that r22 read, and one
-mode and one corner per session as sign-off reads them: the kit's FF Liberty (LVT, SLVT and
-the RVT buffers, as the flow's ``read_libraries ff`` loads them), the tile's FF view, the
-mode's SDC with ``clock_tree_built`` set, and propagated clocks.
+minutes of repair on one thread and 32 ps of setup lost on the route. This record sorts the
+hold endpoints of r22's routed top by cause and gives the fixes of the commit that adds it.
+Apart from one run of the tree stage, everything below comes from study sessions (OpenROAD,
+one thread each, scripts not committed) on r22's databases: ``9_final`` with its SPEF
+(before the ECO) and ``10_eco`` with its SPEF (after it), the tile's global-route views that
+r22 read, and one mode and one corner per session as sign-off reads them. That is the kit's
+FF Liberty (LVT, SLVT and the RVT buffers, as the flow's ``read_libraries ff`` loads them),
+the tile's FF view, the mode's SDC with ``clock_tree_built`` set, and propagated clocks.
 
 Classes
 -------
@@ -300,7 +300,7 @@ Expected on the next run
 
 These are estimates from r22's databases and from the tree stage above, and have not been
 run through the route and the ECO. The tree stage puts in about 545 hold buffers (r22:
-610), nearly all on the clamped tile outputs. With the chains in tree order, the scan
+610), 463 of them on the clamped tile outputs. With the chains in tree order, the scan
 inputs should draw no ECO buffers, which leaves the ECO about 24 or fewer, against 1,004.
 The 15 ps of setup that the tap took from the merger's loop should not recur, but the tree
 stage's 17 ps loss on the loop from the longer QN nets may reach the route. The rest of
