@@ -56,22 +56,25 @@ walks through the steps below. The times come from the growth of the session's
      - under 1 min
      - under 1 min
    * - Paths from each input and to each output, after the exceptions
-     - not finished when this was written
-     - not finished when this was written
+     - 57 min
+     - 57 min 30 s
    * - Port registers, and the end of the session
-     - not finished when this was written
-     - not finished when this was written
+     - under 30 s
+     - under 30 s
    * - Whole audit session
-     - not finished when this was written
-     - not finished when this was written
+     - 1 h 47 min 40 s
+     - 1 h 51 min
+   * - Whole run, as sign-off reports it
+     - 6,842 s
+     - 7,042 s
 
 Nearly all of the time is spent in the two passes over the ports. For each input the
 session asks OpenSTA for the paths from that one port (``find_timing_paths -path_delay
 min_max -from PORT``), once before and once after the exceptions are applied. Outputs
 cost nothing, since a search ``-to`` a port only filters the endpoints that are already
-timed. Each input search took 1.5 to 1.6 s before the exceptions and about 2.4 s after
-them. The session's log counts the searches as it goes, because OpenSTA warns once per
-search that finds a path between the two asynchronous clocks::
+timed. Each input search took 1.5 to 1.6 s before the exceptions and about 2.0 s after
+them. The session's log shows little else than a warning for searches that find a path
+between the two asynchronous clocks (1,001 such lines in each mode)::
 
    [WARNING STA-1010] No common period was found between clocks clk_core and clk_mgmt.
 
@@ -149,7 +152,50 @@ the SDC, the SDC was left as it is. The times before and after are the same run.
 Results
 -------
 
-The runs had not finished when this was written.
+Both modes gave the same items. ``exceptions`` passes, and every measured item of
+``clocks`` passes. The other failures come from the single-mode copies of the
+configuration, as the audits' own text says::
+
+   PASS  exceptions   3 of 3 items passed, 6842 s
+   FAIL  clocks       8 of 9 items passed, 6842 s
+           fail pending/port_skew/*: nothing fails under the pending row amphibole_trig:clocks:port_skew/*: remove the row
+   FAIL  constrained  11 of 12 items passed, 6842 s
+           fail held: 2 resets or [[inserted]] enables keep one value in every mode (free them, or add the other [[mode]]): scan_en, scan_mode
+           note: held at one value in every mode, so the other is never timed: scan_en, scan_mode
+           note: timed by set_max_delay alone, with no port budget: pwr_off_ack, pwr_off_req, pwr_rail_good, rst_core_n, rst_mgmt_n
+   FAIL  sdc          11 of 12 items passed, 6843 s
+           fail unmatched: 3 tighter limits bind nothing (optional = true where only some variants have it): [[timing.clock]] port_off matches no mode, [[timing.clock]] scan_shift matches no mode, [[timing.port]] port_off matches no mode
+   figures: timed_endpoints=11350 exceptions=9 excepted_endpoints=276 max_delays_ns=0.941
+
+.. list-table::
+   :header-rows: 1
+
+   * - Audit
+     - ``func``
+     - ``port_off``
+   * - ``exceptions``
+     - pass, 3 of 3 (9 exceptions over 276 endpoints)
+     - pass, 3 of 3 (10 exceptions over 276 endpoints)
+   * - ``clocks``
+     - 8 of 9. Port skew at SS 38.5 ps against 47.05 ps (``u_frame_6.in_frame``, 0 of 59
+       port registers over), clock slew 57.5 ps against 60 ps at TT. The failing item is
+       the pending row ``amphibole_trig:clocks:port_skew/*``, under which nothing fails
+     - the same
+   * - ``constrained``
+     - 11 of 12. ``held`` fails on ``scan_en`` and ``scan_mode``, since without
+       ``scan_shift`` the run sees them held at 0 in every mode
+     - the same
+   * - ``sdc``
+     - 11 of 12. ``unmatched`` fails on the locked ``[[timing.clock]]`` and
+       ``[[timing.port]]`` entries of the two modes left out
+     - the same, with a note that ``flow.sdc`` names ``func.sdc``, which this copy
+       does not list
+
+So the in-frame flags now meet port skew at every corner, where r11 read 83.9 ps, and the
+row in ``signoff/pending`` can go once a whole run of all three modes confirms it. The
+``held`` and ``unmatched`` failures are expected to go with ``scan_shift`` and the full
+list of modes in place, as in r11, where ``constrained`` and ``sdc`` passed, but this was
+not run here.
 
 Not run
 -------
