@@ -70,9 +70,8 @@ walks through the steps below. The times come from the growth of the session's
 
 Nearly all of the time is spent in the two passes over the ports. For each input the
 session asks OpenSTA for the paths from that one port (``find_timing_paths -path_delay
-min_max -from PORT``), once before and once after the exceptions are applied. Outputs
-cost nothing, since a search ``-to`` a port only filters the endpoints that are already
-timed. Each input search took 1.5 to 1.6 s before the exceptions and about 2.0 s after
+min_max -from PORT``), once before and once after the exceptions are applied. A search
+``-to`` an output took under 5 ms. Each input search took 1.5 to 1.6 s before the exceptions and about 2.0 s after
 them. The session's log shows little else than a warning for searches that find a path
 between the two asynchronous clocks (1,001 such lines in each mode)::
 
@@ -83,14 +82,13 @@ Cause
 
 A search from one port took a tenth to a twentieth of a full arrival search in every
 set-up we tried, so its cost follows the size of the timer's whole search state rather
-than the port's fan-out. With on-chip variation and propagated clocks,
-clock reconvergence pessimism removal (CRPR) is on, and as soon as the clock network
-carries an early and a late derate, OpenSTA keeps a clock info for every launching clock
-pin, and a pin's arrivals multiply with the launching registers in its fan-in, instead of
-one for each clock edge. We read the
-timer's own counters in a session of our own on the same database, with the SS
-parasitics and ``func.sdc`` as sign-off reads them, then turned CRPR off in the same
-session (``sta::set_crpr_enabled 0``):
+than the port's fan-out. With on-chip variation and propagated clocks, clock
+reconvergence pessimism removal (CRPR) is on, and as soon as the clock network carries
+an early and a late derate, OpenSTA keeps a clock info for every launching clock pin.
+A pin's arrivals then multiply with the launching registers in its fan-in, instead of one
+for each clock edge. We read the timer's own counters in a session of our own on the same
+database, with the SS parasitics and ``func.sdc`` as sign-off reads them, then turned
+CRPR off in the same session (``sta::set_crpr_enabled 0``):
 
 .. list-table:: OpenSTA's search state, ``func`` at SS
    :header-rows: 1
@@ -117,9 +115,9 @@ propagated clocks and on-chip variation alone gave 124 to 254 ms a search, and a
 early and late derate on data paths only did not change it. Adding the same derate on
 clock paths raised the search to about 3.0 s and the full search from 4.4 s to 29.3 s.
 Turning CRPR off brought them back to 0.1 s and 1.8 s. Cell and net derates of 5% early
-and late on every path are what the specification's on-chip variation asks for, and what
-the ``sdc`` audit checks, so this cost comes with the required constraints and not from
-anything the SDC adds.
+and late on every path are the on-chip variation that the specification's targets assume
+and that the ``sdc`` audit checks, so this cost comes with the required constraints and
+not from anything the SDC adds.
 
 The other suspects were timed in the same way and cost little:
 
@@ -142,12 +140,13 @@ The other suspects were timed in the same way and cost little:
 The top's flat netlist holds the tiles as macros, so no pattern in the SDC runs over the
 tiles' own pins. The clock-wide exceptions did not change the number of tags or arrivals
 (9,386 clock infos and 12,153,723 arrivals without them), so splitting them would not
-shorten the port passes. A search after the exceptions was slower than before them, but
-that pass ran while the machine's load was highest, and we did not time the two on an
-idle machine.
+shorten the port passes. A search after the exceptions took about a third longer than one
+before them, and we did not find out whether the exceptions or the machine's load made
+the difference.
 
 Since the cause lies in how the audit searches and how the timer handles CRPR, and not in
-the SDC, the SDC was left as it is. The times before and after are the same run.
+the SDC, the SDC was left as it is, and the times above stand for it both before and
+after this study.
 
 Results
 -------
@@ -202,5 +201,5 @@ Not run
 
 Mode ``scan_shift`` was not run, since its audit session alone takes well over an hour.
 No whole run of the unmodified configuration was made, so the ``record`` and ``goals``
-checks and the verdict of a full sign-off were not produced. The step times of a search
-after the exceptions were not compared with those before them on an idle machine.
+checks and the verdict of a full sign-off were not produced. Searches before and after the
+exceptions were not compared on an idle machine.
