@@ -1,40 +1,40 @@
 # Fill, final database, extraction and the routed picture
 source $::env(FLOW_DIR)/common.tcl
 
-read_db $build/8_route.odb
 
+# Marker repair
 # The tile's route left 3 spacing markers on M3 between signal wires and the
-# rails after 24 passes (run r18). With FINAL_MARKER_REPAIR, every signal net at
-# a marker loses its wires, and the router runs again over its own guides in
-# this session, since a second route in the session of the first stuck at
-# 4,410 markers at the top (run r19). It is off: in r21 that route stopped in
-# its first pass on a pin without an access point (DRT-1231) on a net that the
-# repair had not touched, and it needs the top ECO's retry in sessions of
-# their own. The top's markers go to its routed ECO.
+# rails after 24 passes (run r18), and 1 in r24. With FINAL_MARKER_REPAIR, every
+# signal net at a marker loses its wires and the router runs again over its
+# own guides, in sessions of their own: a second route in the session of the
+# first stuck at 4,410 markers at the top (run r19), and in r21 the repair's
+# route stopped in its first pass on a pin without an access point (DRT-1231)
+# on a net that the repair had not touched. That net then loses its wires too
+# and a new session routes again, as in the top's ECO. The top's markers go to
+# its routed ECO.
 lassign [marker_nets $build/8_route.drc.rpt] markers names
-set block [ord::get_db_block]
-set repaired {}
-foreach name $names {
-  set net [$block findNet $name]
-  if {$net eq "NULL"} {
-    flow_fail markers "no net $name from $build/8_route.drc.rpt"
+puts "final: $markers markers after the route, on [llength $names] nets"
+set routed $build/8_route.odb
+if {$::env(FINAL_MARKER_REPAIR) && $markers > 0} {
+  set ::env(REPAIR_INPUT) $build/8_route.odb
+  set ::env(REPAIR_NETS) $names
+  for {set attempt 1} {1} {incr attempt} {
+    puts "final: marker repair, route attempt $attempt"
+    flush stdout
+    if {![catch {exec openroad -no_init -no_splash -exit $::env(FLOW_DIR)/repair_route.tcl >@ stdout 2>@ stderr}]} {
+      break
+    }
+    if {$attempt >= 4 || ![file exists $build/9_repair_retry]} {
+      flow_fail markers "the repair's route failed (attempt $attempt)"
+    }
+    set ::env(REPAIR_INPUT) $build/9_repair.odb
+    set ::env(REPAIR_NETS) {}
   }
-  if {[$net getSigType] in {SIGNAL CLOCK} && [$net getWire] ne "NULL"} {
-    lappend repaired $net
-  }
-}
-puts "final: $markers markers after the route, on [llength $names] nets, [llength $repaired] of them signal nets"
-if {$::env(FINAL_MARKER_REPAIR) && [llength $repaired] > 0} {
-  foreach net $repaired {
-    puts "final: routing [$net getName] again"
-    odb::dbWire_destroy [$net getWire]
-  }
-  set_thread_count $::env(THREADS)
-  detailed_route -output_drc $build/9_final.drc.rpt \
-    -droute_end_iter $::env(DROUTE_END_ITERATION) -verbose 1
+  set routed $build/9_repair.odb
   lassign [marker_nets $build/9_final.drc.rpt] markers names
-  puts "final: $markers markers after routing the nets again"
+  puts "final: $markers markers after routing the marker nets again"
 }
+read_db $routed
 
 read_libraries {ss ff}
 
@@ -61,6 +61,36 @@ foreach corner {ss ff} {
   read_spef -corner $corner $build/9_final.spef
 }
 set_propagated_clock [all_clocks]
+
+# Threshold swaps on the extracted layout
+# The tile's register read-back lost 30 ps from global route to extraction in
+# r24 (+10.8 to -19.7 ps), so the final stage swaps LVT cells for their SLVT
+# twins on the extracted parasitics, to FINAL_VT_MARGIN ps of setup slack. A
+# twin has the same footprint and pins, so the wires stay as they are.
+if {[env_list FINAL_VT_MARGIN] ne ""} {
+  set_cell_policy
+  set block [ord::get_db_block]
+  set before {}
+  foreach inst [$block getInsts] {
+    dict set before [$inst getName] [[$inst getMaster] getName]
+  }
+  repair_timing -setup -sequence vt_swap -setup_margin $::env(FINAL_VT_MARGIN) -repair_tns 100 \
+    -max_utilization $::env(MAX_UTILIZATION)
+  set swaps [open $build/9_final.swaps w]
+  set count 0
+  foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    if {[dict get $before [$inst getName]] ne $master} {
+      puts $swaps [list [$inst getName] $master]
+      incr count
+    }
+  }
+  close $swaps
+  puts "final: $count threshold swaps on the extracted layout"
+  if {$count > 0} {
+    exec openroad -no_init -no_splash -exit $::env(FLOW_DIR)/apply_swaps.tcl >@ stdout 2>@ stderr
+  }
+}
 report_clock_skew -digits 1
 report_stage 9_final
 

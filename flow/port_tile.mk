@@ -121,7 +121,11 @@ ROUTE_SETTINGS := ROUTE_SLEW_MARGIN SCAN_ENABLE_TREE SCAN_ENABLE_SLEW_LIMIT ROUT
 
 # Final
 export FINAL_IMAGE_RESOLUTION := 0.1
-# The final stage's marker repair (flow/final.tcl), off until it retries in
-# sessions of its own after DRT-1231 (run r21)
-export FINAL_MARKER_REPAIR := 0
-FINAL_SETTINGS := FILL_CELLS FINAL_IMAGE_RESOLUTION DROUTE_END_ITERATION FINAL_MARKER_REPAIR
+# The final stage routes the nets at the route's markers again, in sessions of
+# their own that retry after DRT-1231 (runs r21 and r24)
+export FINAL_MARKER_REPAIR := 1
+# Setup margin (ps) of the final stage's threshold swaps on the extracted
+# layout: the read-back lost 30 ps from global route to extraction in r24
+export FINAL_VT_MARGIN := 10
+FINAL_SETTINGS := FILL_CELLS FINAL_IMAGE_RESOLUTION DROUTE_END_ITERATION FINAL_MARKER_REPAIR FINAL_VT_MARGIN \
+                  MAX_UTILIZATION
