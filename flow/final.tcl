@@ -44,6 +44,23 @@ global_connect
 check_placement -verbose
 check_supplies $::env(POWER_NETS) $::env(GROUND_NETS)
 
+# Scan enable tree's net names
+# A SPEF reader takes a node name net:index as a pin of the instance of that
+# name, and the timer dropped the parasitics of the enable tree's nets, which
+# share their buffers' names (1,001 warnings in r24), so they are renamed
+if {[env_list SCAN_ENABLE_TREE] ne ""} {
+  set block [ord::get_db_block]
+  set renamed 0
+  foreach net [$block getNets] {
+    set name [$net getName]
+    if {[string match $::env(SCAN_ENABLE)_tree_* $name] && [$block findInst $name] ne "NULL"} {
+      $net rename ${name}_net
+      incr renamed
+    }
+  }
+  puts "final: $renamed enable tree nets renamed apart from their buffers"
+}
+
 # Extraction drops the router's patches, so the database and DEF are written first
 write_db $build/9_final.odb
 write_def $build/9_final.def
@@ -64,32 +81,13 @@ set_propagated_clock [all_clocks]
 
 # Threshold swaps on the extracted layout
 # The tile's register read-back lost 30 ps from global route to extraction in
-# r24 (+10.8 to -19.7 ps), so the final stage swaps LVT cells for their SLVT
-# twins on the extracted parasitics, to FINAL_VT_MARGIN ps of setup slack. A
-# twin has the same footprint and pins, so the wires stay as they are.
+# r24 (+10.8 to -19.7 ps), so LVT cells are swapped for their SLVT twins on
+# the extracted parasitics, to FINAL_VT_MARGIN ps of setup slack. That session
+# writes the database again and gives the stage's report and picture.
 if {[env_list FINAL_VT_MARGIN] ne ""} {
-  set_cell_policy
-  set block [ord::get_db_block]
-  set before {}
-  foreach inst [$block getInsts] {
-    dict set before [$inst getName] [[$inst getMaster] getName]
-  }
-  repair_timing -setup -sequence vt_swap -setup_margin $::env(FINAL_VT_MARGIN) -repair_tns 100 \
-    -max_utilization $::env(MAX_UTILIZATION)
-  set swaps [open $build/9_final.swaps w]
-  set count 0
-  foreach inst [$block getInsts] {
-    set master [[$inst getMaster] getName]
-    if {[dict get $before [$inst getName]] ne $master} {
-      puts $swaps [list [$inst getName] $master]
-      incr count
-    }
-  }
-  close $swaps
-  puts "final: $count threshold swaps on the extracted layout"
-  if {$count > 0} {
-    exec openroad -no_init -no_splash -exit $::env(FLOW_DIR)/apply_swaps.tcl >@ stdout 2>@ stderr
-  }
+  flush stdout
+  exec openroad -no_init -no_splash -exit $::env(FLOW_DIR)/vt_repair.tcl >@ stdout 2>@ stderr
+  exit
 }
 report_clock_skew -digits 1
 report_stage 9_final

@@ -127,5 +127,5 @@ export FINAL_MARKER_REPAIR := 1
 # Setup margin (ps) of the final stage's threshold swaps on the extracted
 # layout: the read-back lost 30 ps from global route to extraction in r24
 export FINAL_VT_MARGIN := 10
-FINAL_SETTINGS := FILL_CELLS FINAL_IMAGE_RESOLUTION DROUTE_END_ITERATION FINAL_MARKER_REPAIR FINAL_VT_MARGIN \
+FINAL_SETTINGS := FILL_CELLS FINAL_IMAGE_RESOLUTION DROUTE_END_ITERATION FINAL_MARKER_REPAIR FINAL_VT_MARGIN SCAN_ENABLE_TREE \
                   MAX_UTILIZATION
