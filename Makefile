@@ -155,10 +155,12 @@ $(EXTRA_LEFS) $(EXTRA_LIBS_SS) $(EXTRA_LIBS_FF) $(TILE_INSERTION_SS) $(TILE_INSE
 	$(TILE_MAKE) views
 $(TILE_FINAL_VIEWS) &: FORCE
 	$(TILE_MAKE) views VIEW_STAGE=9_final VIEW_DIR=$(TILE_FINAL_VIEW_DIR)
-$(B)/10_eco.odb: export EXTRA_LIBS_SS := $(TILE_FINAL_VIEW_DIR)/port_tile_ss.lib
-$(B)/10_eco.odb: export EXTRA_LIBS_FF := $(TILE_FINAL_VIEW_DIR)/port_tile_ff.lib
-$(B)/10_eco.odb: export TILE_INSERTION_SS := $(TILE_FINAL_VIEW_DIR)/port_tile_ss.insertion
-$(B)/10_eco.odb: export TILE_INSERTION_FF := $(TILE_FINAL_VIEW_DIR)/port_tile_ff.insertion
+# The ECO's own settings are private, since a target's variables otherwise
+# pass to its prerequisites and change the stamps of every earlier stage
+$(B)/10_eco.odb: private export EXTRA_LIBS_SS := $(TILE_FINAL_VIEW_DIR)/port_tile_ss.lib
+$(B)/10_eco.odb: private export EXTRA_LIBS_FF := $(TILE_FINAL_VIEW_DIR)/port_tile_ff.lib
+$(B)/10_eco.odb: private export TILE_INSERTION_SS := $(TILE_FINAL_VIEW_DIR)/port_tile_ss.insertion
+$(B)/10_eco.odb: private export TILE_INSERTION_FF := $(TILE_FINAL_VIEW_DIR)/port_tile_ff.insertion
 $(EXTRA_GDS): FORCE
 	$(TILE_MAKE) gds
 endif
