@@ -1,4 +1,4 @@
-# Threshold swaps on the extracted layout, in a session of its own
+# Threshold swaps on the extracted layout, chosen in a session of their own
 source $::env(FLOW_DIR)/common.tcl
 
 read_db $build/9_final.odb
@@ -12,20 +12,27 @@ foreach corner {ss ff} {
 set_propagated_clock [all_clocks]
 
 # A swap outside an incremental global route crashed in the router's
-# callbacks (r24). A twin has the same footprint and pins, so the detailed
-# wires stay as they are.
+# callbacks, and inside one the router took up the wires of the swapped
+# cells' nets (215 nets for 63 swaps, r24). So this session only chooses the
+# swaps, and the final stage writes them into the DEF.
+set block [ord::get_db_block]
+set before {}
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [[$inst getMaster] getName]
+}
 set_layers
 global_route -start_incremental
 repair_timing -setup -sequence vt_swap -setup_margin $::env(FINAL_VT_MARGIN) -repair_tns 100 \
   -max_utilization $::env(MAX_UTILIZATION)
-global_route -end_incremental
-write_db $build/9_final.odb
-write_def $build/9_final.def
-write_verilog $build/9_final.v
 
-report_clock_skew -digits 1
-report_stage 9_final
-
-save_image -resolution $::env(FINAL_IMAGE_RESOLUTION) \
-  -display_option {Nets/Power false} -display_option {Nets/Ground false} \
-  $build/9_final.png
+set swaps [open $build/9_final.swaps w]
+set count 0
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if {[dict get $before [$inst getName]] ne $master} {
+    puts $swaps [list [$inst getName] $master]
+    incr count
+  }
+}
+close $swaps
+puts "final: $count threshold swaps chosen"
