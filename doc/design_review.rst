@@ -257,6 +257,21 @@ and added here.
        design* explains the timing.
      - tile bench ``tracker`` and the tracker rounds of top bench ``headers``
        (back-to-back frames of one flow at one beat per cycle)
+   * - R25
+     - The merger's head order is registered a cycle ahead from each buffer's two
+       candidates after its load, and the pops pick one result per pair. A record that
+       enters an empty buffer in the cycle another port pops, or that arrives while its
+       port pops twice in a row, must still be ranked from its first cycle in the
+       buffer, or a tie can go to the higher port (R19 again).
+     - medium
+     - The candidates are slots 0 and 1 as they stand after the cycle's load and before
+       the pop, so a record loaded in a cycle is compared in the next one. The head
+       against next-head compares stay in the loop cycle. The order rules of *Ports and
+       registers* are unchanged and the latency stays 14 cycles.
+     - top bench ``ties``, ``sequencer`` and ``saturate`` on the new merger; a lockstep
+       comparison with the earlier merger was run once and is not kept. Second-winner
+       trials at HOLD 0 and 1, and stamps exactly 2^39 apart on ports popping in
+       consecutive cycles, are not run.
 
 Recomputed without a fault: the tile outline (about 39 x 195 um at 57%), the pin counts
 on both tile edges and on the die's edges, two events a cycle for eight ports of minimum

@@ -453,6 +453,13 @@ of 720) and 99.65% of branches (285 of 286). The only miss is the router's timeo
   would hold without the fault, or during the tile reset, when the write data is forced
   to 0. The request fields have no meaning without ``cfg_req_valid`` (Ports and
   registers, Tile ports), so the fault costs only clock power.
+* With the merger's registered head order (commit d92b69e), the CI run of commit c387921
+  catches 27 of 30 (90%) and all 20 of the control draw. The third survivor is
+  ``head_valid[7]`` held at 1 in ``head_valid[i] & head_ready[i]``, which feeds the first
+  winner's select. ``head_ready`` rises only for a valid head that has waited HOLD cycles
+  in its buffer, so the term is redundant and no run can see the fault. Sign-off did not
+  prove it equivalent, and the redundant term is left in the RTL as it was before the
+  change.
 
 Not covered
 ~~~~~~~~~~~

@@ -1,19 +1,4 @@
 name,figure,value
-port_tile,bench_cycles,10922
-port_tile,bench_tile_event_latency_cycles,6
-port_tile,bench_tile_events_per_cycle,0.25
-port_tile,cell_area_um2,4864.78
-port_tile,core_area_um2,7474
-port_tile,die_area_um2,7769.68
-port_tile,excepted_endpoints,0
-port_tile,exceptions,2
-port_tile,hold_slack_ns,0.003009
-port_tile,period_ns,0.941
-port_tile,power_mw,8.46159
-port_tile,setup_slack_ns,0.002694
-port_tile,synth_cells,26521
-port_tile,timed_endpoints,24288
-port_tile,wire_length_um,263770
 amphibole_trig,bench_saturated_events_per_cycle,2
 amphibole_trig,bench_trigger_latency_cycles,14
 amphibole_trig,bench_workload_from_ns,3154
@@ -30,3 +15,18 @@ amphibole_trig,setup_slack_ns,-0.109475
 amphibole_trig,synth_cells,38157
 amphibole_trig,timed_endpoints,33612
 amphibole_trig,wire_length_um,329196
+port_tile,bench_cycles,10922
+port_tile,bench_tile_event_latency_cycles,6
+port_tile,bench_tile_events_per_cycle,0.25
+port_tile,cell_area_um2,4870.7
+port_tile,core_area_um2,7474
+port_tile,die_area_um2,7769.68
+port_tile,excepted_endpoints,0
+port_tile,exceptions,2
+port_tile,hold_slack_ns,0.004557
+port_tile,period_ns,0.941
+port_tile,power_mw,8.46611
+port_tile,setup_slack_ns,0.006186
+port_tile,synth_cells,26521
+port_tile,timed_endpoints,24288
+port_tile,wire_length_um,264296

@@ -263,3 +263,36 @@ run's inputs match.
      - 0 markers
      - 41,829 cells
      - `r22 top channels <r22_amphibole_trig_channels.rst>`_
+   * - r23
+     - amphibole_trig
+     - r22's databases, study sessions for commit 6fed4d3
+     - no stage (hold endpoints of r22 sorted by cause)
+     - n.a.
+     - n.a.
+     - -1.3 (FF, r22's final stage)
+     - n.a.
+     - n.a.
+     - n.a.
+     - `r23 top hold <r23_amphibole_trig_hold.rst>`_
+   * - r24
+     - port_tile
+     - 123a1fb (route), c387921 and later (final stage)
+     - GDS, views and sign-off
+     - +10.8 (extracted, after 63 threshold swaps; -19.7 before)
+     - 0
+     - +1.1 (FF)
+     - 0
+     - 1 marker after 25 passes, 0 after the final stage's repair
+     - 4,870.7 (31,148 cells)
+     - `r24 port tile pin access <r24_port_tile_pin_access.rst>`_
+   * - r25
+     - amphibole_trig
+     - 470e8e7, on the r24 tile's tree-stage views
+     - routed ECO (first route session)
+     - +23.6 (extracted, after the ECO; -74.1 before it)
+     - 0
+     - +3.7 (FF)
+     - 0
+     - 0 markers after 8 passes
+     - 5,934.6 (44,840 cells)
+     - `r25 top merger <r25_amphibole_trig_merger.rst>`_
