@@ -148,7 +148,29 @@ The two slew misses are inputs of large repeaters that the route stage put on lo
 nets (BUFx12f ``wire10299``, BUFx12 ``wire10307``), each fed by a BUFx2 repeater
 (``wire11177``, ``wire11159``) over a long wire. The ECO's slew repair left them. The
 ``clocks`` check shares sign-off's audit session, which takes about two hours a mode
-(``runs/audit_times.rst``), and was stopped. LVS_IR
+(``runs/audit_times.rst``), and was stopped. A second run, ``--only lvs,ir``, on the
+top's GDS with the tile's merged in, passed LVS and IR drop (their pending rows went, since nothing
+failed under them)::
+
+   FAIL  lvs          7 of 8 items passed, 354 s
+           fail pending/*: nothing fails under the pending row amphibole_trig:lvs: remove the row
+
+   FAIL  ir           3 of 4 items passed, 925 s
+           fail pending/*: nothing fails under the pending row amphibole_trig:ir: remove the row
+   drop/VDD 1.1903 % (at most 1.8), 8.33 mV at clkbuf_4_6__f_clk_core_regs (239.706, 58.05)
+   drop/VSS 0.58043 % (at most 1.8), 4.06 mV at clkbuf_4_6__f_clk_core_regs (239.706, 57.78)
+
+Own checks
+----------
+
+On this ECO's netlist and the tile's netlist of r24, from commit 776e905::
+
+   check_upf: 0 failed  (784 tile outputs each reach one AND2x2_ASAP7_75t_L in PD_TOP enabled by clamp_n)
+   fourstate-reset: PASS (137 s) 600 clk_core cycles checked, 20 responses checked, 0 unknown, 0 errors
+   fourstate-tile-x: PASS (53 s) 1800 clk_core cycles checked, 84 responses checked, 0 unknown, 0 errors
+   power-netlist PASS: 85 power steps in order, 10 trigger output cycles, 4311 clk_core cycles
+
+The scan, flat timing, port skew, IR sum and hand-off checks did not run here.
 
 
 Not reached
