@@ -165,7 +165,7 @@ FINAL_SETTINGS := FILL_CELLS FINAL_IMAGE_RESOLUTION FINAL_MARKER_REPAIR
 FINAL_STAGE := $(TOP_FINAL_STAGE)
 ECO_SCRIPT := amphibole_trig/eco.tcl
 # The ECO's detailed route runs in sessions of its own
-ECO_FILES := $(FLOW_DIR)/amphibole_trig/eco_route.tcl $(FLOW_DIR)/amphibole_trig/channels.tcl
+ECO_FILES := $(FLOW_DIR)/amphibole_trig/eco_route.tcl $(FLOW_DIR)/amphibole_trig/channels.tcl $(FLOW_DIR)/amphibole_trig/repeaters.tcl
 # The hold repair keeps room for the setup repair after it, whose threshold
 # swaps took 4.4 ps of hold in r22 (15.0 to 10.6 ps). What the route seemed to
 # take on top of that (r19: -5.0 ps at FF from a 5 ps margin, r22: +0.6 from
@@ -178,6 +178,10 @@ export ECO_HOLD_MARGIN := 5
 # pins up to 350 ps against 320 (r10), so the ECO repairs slew on the
 # extracted parasitics with a margin of 20%.
 export ECO_SLEW_MARGIN := 20
+# The slew limit at SS (ps) of the kit's Liberty and of sign-off's
+# electrical check, against which the ECO sizes up the drivers of the nets
+# that it makes (flow/amphibole_trig/repeaters.tcl)
+export ECO_SLEW_LIMIT := 320
 # Setup on the merger's loop read -34.7 ps on the extracted top against
 # -7.1 ps at global route (r11). Sizing is repaired with a margin (ps) for
 # the new pin shapes' wiring, which took 11.0 ps from the estimate in r16 and
@@ -199,7 +203,7 @@ TILE_FINAL_VIEWS := $(TILE_FINAL_VIEW_DIR)/port_tile_ss.insertion $(TILE_FINAL_V
                     $(TILE_FINAL_VIEW_DIR)/port_tile_ss.lib $(TILE_FINAL_VIEW_DIR)/port_tile_ff.lib
 export ECO_COLUMN_BUFFERS := BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L \
                              BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L
-ECO_SETTINGS := ECO_HOLD_MARGIN ECO_SLEW_MARGIN ECO_SETUP_MARGIN ECO_SETUP_ITERATIONS \
+ECO_SETTINGS := ECO_HOLD_MARGIN ECO_SLEW_MARGIN ECO_SLEW_LIMIT ECO_SETUP_MARGIN ECO_SETUP_ITERATIONS \
                 ECO_COLUMN_BUFFERS SETUP_MARGIN MAX_UTILIZATION ECO_DROUTE_END_ITERATION FILL_CELLS \
                 CHANNEL_BLOCKED_LAYERS CHANNEL_GUIDE_LIMIT ROUTE_LAYER_ADJUSTMENT SIGNAL_LAYERS \
                 FINAL_IMAGE_RESOLUTION

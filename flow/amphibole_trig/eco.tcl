@@ -3,6 +3,7 @@
 source $::env(FLOW_DIR)/common.tcl
 source $::env(FLOW_DIR)/amphibole_trig/columns.tcl
 source $::env(FLOW_DIR)/amphibole_trig/channels.tcl
+source $::env(FLOW_DIR)/amphibole_trig/repeaters.tcl
 
 read_db $build/9_final.odb
 read_libraries {ss ff}
@@ -224,14 +225,30 @@ dict for {inst master} $masters {
     lappend unchanged $inst
   }
 }
-foreach inst $unchanged {
-  $inst setPlacementStatus LOCKED
-}
-detailed_placement
-foreach inst $unchanged {
-  if {[$inst getPlacementStatus] eq "LOCKED"} {
-    $inst setPlacementStatus PLACED
+proc legalize_changed {unchanged} {
+  foreach inst $unchanged {
+    $inst setPlacementStatus LOCKED
   }
+  detailed_placement
+  foreach inst $unchanged {
+    if {[$inst getPlacementStatus] eq "LOCKED"} {
+      $inst setPlacementStatus PLACED
+    }
+  }
+}
+legalize_changed $unchanged
+
+# The repair reads the extracted wires of the old nets, but a net that it
+# makes has none until it is routed, and legalization can move a new cell far
+# from where the repair put it. In r25 two BUFx2 repeaters of the slew repair
+# ended 200 um from their loads (144 um as the repair placed them), their
+# nets extracted at 49 and 36 fF, and sign-off read 565 and 367 ps of slew at
+# SS against 320. Once legalized, the nets that new and resized cells drive
+# are estimated from their placement, and a driver whose slowest load misses
+# the limit less the ECO's margin is sized up (flow/amphibole_trig/repeaters.tcl).
+set changed [changed_drivers $masters]
+if {[size_up_drivers $changed $::env(ECO_SLEW_LIMIT) $::env(ECO_SLEW_MARGIN) $::env(ECO_COLUMN_BUFFERS)] > 0} {
+  legalize_changed $unchanged
 }
 
 # Signal nets whose global route runs over a tile stack on a reserved layer,

@@ -63,6 +63,9 @@ foreach side {left right} {
 }
 report_clock_skew -digits 1
 report_stage 10_eco
+# Slew and capacitance misses on the extracted layout, for the run record
+# (sign-off's electrical check judges them)
+report_check_types -max_slew -max_capacitance -violators -digits 1
 
 save_image -resolution $::env(FINAL_IMAGE_RESOLUTION) \
   -display_option {Nets/Power false} -display_option {Nets/Ground false} \
