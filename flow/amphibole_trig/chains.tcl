@@ -255,7 +255,14 @@ proc order_chains_by_tree {chains first_stage_patterns jump_limit jump_buffer} {
 }
 
 # The input pins on a chain's last QN net that lead to its scan output port,
-# directly, through a buffer or through the RTL's gate
+# directly, through a buffer or through the RTL's gate. A buffer's input is
+# taken only where every load of the buffer leads to the port; where the
+# buffer also drives logic, the pin behind it that leads to the port is taken
+# instead, so that the logic stays on the flop that it reads. In r25 the
+# chain of port 4's in_bitmap[11] ended through a placement buffer that also
+# drove an OAI21 of slot_bitmap[47] and [65]; the buffer's input moved to the
+# new last flop, port 5's slot_age[15], with the OAI21 behind it, and
+# sign-off's equivalence check found the two registers' next states changed.
 proc scan_output_loads {chain net} {
   set port [[ord::get_db_block] findBTerm "scan_out\[$chain\]"]
   if {$port eq "NULL"} {
@@ -267,31 +274,155 @@ proc scan_output_loads {chain net} {
     if {![$iterm isInputSignal]} {
       continue
     }
-    set inst [$iterm getInst]
-    set pending [list $inst]
-    for {set depth 0} {$depth < 8 && [llength $pending]} {incr depth} {
-      set pending [lassign $pending current]
-      foreach out [$current getITerms] {
-        if {![$out isOutputSignal] || [$out getNet] eq "NULL"} {
-          continue
-        }
-        if {[$out getNet] eq $port_net} {
-          lappend found $iterm
-          set pending {}
-          break
-        }
-        if {[regexp {^(BUF|AND|HB)} [[$current getMaster] getName]]} {
-          foreach load [[$out getNet] getITerms] {
-            if {[$load isInputSignal]} {
-              lappend pending [$load getInst]
-            }
-          }
-        }
-      }
+    set pin [port_path_pin $iterm $port_net 0]
+    if {$pin ne ""} {
+      lappend found $pin
     }
   }
   if {[llength $found] == 0} {
     flow_fail chains "the last flop of chain $chain does not reach scan_out\[$chain\]"
   }
   return $found
+}
+
+# The pin to move for a load that leads to the scan output's net: the load
+# itself where all that its cell drives leads there, else the pin further on
+# that does; "" where the load does not lead there within 8 cells
+proc port_path_pin {iterm port_net depth} {
+  if {$depth >= 8} {
+    return ""
+  }
+  set inst [$iterm getInst]
+  set through [regexp {^(BUF|AND|HB)} [[$inst getMaster] getName]]
+  foreach out [$inst getITerms] {
+    if {![$out isOutputSignal] || [$out getNet] eq "NULL"} {
+      continue
+    }
+    set out_net [$out getNet]
+    if {$out_net eq $port_net} {
+      return $iterm
+    }
+    if {!$through} {
+      continue
+    }
+    set leading {}
+    set others [llength [$out_net getBTerms]]
+    foreach load [$out_net getITerms] {
+      if {![$load isInputSignal]} {
+        continue
+      }
+      set pin [port_path_pin $load $port_net [expr {$depth + 1}]]
+      if {$pin ne ""} {
+        lappend leading $pin
+      } else {
+        incr others
+      }
+    }
+    if {[llength $leading] == 0} {
+      continue
+    }
+    if {$others == 0} {
+      return $iterm
+    }
+    return [lindex $leading 0]
+  }
+  return ""
+}
+
+# Each input pin's source through buffers (the driving cell's pin, or a
+# port), for the pins that the chains must leave alone: every input but SI,
+# SE and clocks, of every cell but buffers and the cells that lead to a scan
+# output port (the RTL's gates and their buffers)
+proc functional_sources {} {
+  set block [ord::get_db_block]
+  set scan_out_cells [dict create]
+  foreach bterm [$block getBTerms] {
+    if {![string match {scan_out*} [$bterm getName]] || [$bterm getNet] eq "NULL"} {
+      continue
+    }
+    set pending [list [list [$bterm getNet] 0]]
+    while {[llength $pending]} {
+      set pending [lassign $pending entry]
+      lassign $entry net depth
+      foreach iterm [$net getITerms] {
+        if {![$iterm isOutputSignal]} {
+          continue
+        }
+        set inst [$iterm getInst]
+        if {$depth < 8 && [regexp {^(BUF|AND|HB)} [[$inst getMaster] getName]]} {
+          dict set scan_out_cells $inst 1
+          foreach input [$inst getITerms] {
+            if {[$input isInputSignal] && [$input getNet] ne "NULL"} {
+              lappend pending [list [$input getNet] [expr {$depth + 1}]]
+            }
+          }
+        }
+      }
+    }
+  }
+  set sources [dict create]
+  foreach inst [$block getInsts] {
+    if {[regexp {^(BUF|HB|TAP|FILL|DECAP)} [[$inst getMaster] getName]] || [dict exists $scan_out_cells $inst]} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set name [[$iterm getMTerm] getName]
+      set net [$iterm getNet]
+      if {$name in {SI SE CLK} || ($net ne "NULL" && [$net getSigType] eq "CLOCK")} {
+        continue
+      }
+      dict set sources "[$inst getName]/$name" [buffered_source $net]
+    }
+  }
+  return $sources
+}
+
+proc buffered_source {net} {
+  for {set depth 0} {$depth < 64} {incr depth} {
+    if {$net eq "NULL"} {
+      return "open"
+    }
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+        break
+      }
+    }
+    if {$driver eq ""} {
+      set bterms [$net getBTerms]
+      if {[llength $bterms]} {
+        return "port [[lindex $bterms 0] getName]"
+      }
+      return "undriven [$net getName]"
+    }
+    set inst [$driver getInst]
+    if {![regexp {^(BUF|HB)} [[$inst getMaster] getName]]} {
+      return "[$inst getName]/[[$driver getMTerm] getName]"
+    }
+    set net [[$inst findITerm A] getNet]
+  }
+  return "a loop of buffers"
+}
+
+# Fails where a pin of the logic reads another source than it did before
+proc check_functional_sources {before} {
+  set after [functional_sources]
+  set changed 0
+  dict for {pin source} $before {
+    if {![dict exists $after $pin]} {
+      flow_fail chains "$pin is gone since the chains were ordered"
+    }
+    if {[dict get $after $pin] ne $source} {
+      puts "chains: $pin read $source and now reads [dict get $after $pin]"
+      incr changed
+    }
+  }
+  if {$changed} {
+    flow_fail chains "$changed pins of the logic changed their source when the chains were ordered"
+  }
+  puts "chains: the [dict size $before] logic pins read the same sources as before"
 }

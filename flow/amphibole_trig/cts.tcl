@@ -313,7 +313,11 @@ set chains {}
 foreach {domain index} $::env(SCAN_CHAIN_MAP) {
   lappend chains $index
 }
+# Only scan connections change: every other pin of the logic must read the
+# same source through buffers after the order as before it
+set logic_sources [functional_sources]
 order_chains_by_tree $chains $::env(SCAN_SYNC_FIRST_STAGES) $::env(CHAIN_JUMP_LIMIT) $::env(CHAIN_JUMP_BUFFER)
+check_functional_sources $logic_sources
 estimate_parasitics -placement
 report_clock_skew -digits 1
 report_clock_latency -digits 1
