@@ -47,6 +47,26 @@ proc driven_slew {inst} {
   return $worst
 }
 
+# Whether a cell drives a clock net or a clock pin (the column clocks' and the
+# tree's buffers keep the sizes that their balance chose)
+proc drives_clock {inst} {
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} {
+      continue
+    }
+    set net [$iterm getNet]
+    if {[$net getSigType] eq "CLOCK"} {
+      return 1
+    }
+    foreach load [$net getITerms] {
+      if {[$load isInputSignal] && [[$load getMTerm] getSigType] eq "CLOCK"} {
+        return 1
+      }
+    }
+  }
+  return 0
+}
+
 # The next larger buffer of the ladder (names with the _L flavour) in the
 # cell's own threshold flavour, or "" at the top of the ladder
 proc next_buffer {master ladder} {
@@ -74,7 +94,7 @@ proc size_up_drivers {insts limit margin ladder} {
   set swaps 0
   set left {}
   foreach inst $insts {
-    if {[regexp {^BUFx} [[$inst getMaster] getName]]} {
+    if {[regexp {^BUFx} [[$inst getMaster] getName]] && ![drives_clock $inst]} {
       lappend left $inst
     }
   }
