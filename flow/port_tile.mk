@@ -96,9 +96,14 @@ CTS_SETTINGS := CTS_WIRE_LAYER CTS_ROOT_BUFFER CTS_BUFFERS CTS_CLUSTER_SIZE CTS_
                 SETUP_MARGIN TNS_END_PERCENT MAX_UTILIZATION
 
 # Routing
-# The platform's 0.25 left 26 overflowed gcells, most of them on M4 along the
-# strip, with M5 and M6 at 40% use
-export ROUTE_LAYER_ADJUSTMENT := 0.15
+# Global-route capacity taken off each layer. A flat 0.15 (the platform's 0.25
+# had left 26 overflowed gcells on M4) filled M2 to 60% and M3 to 52% with
+# M5 at 13% (r24), and the detailed router, which needs M2 and M3 for pin
+# access, took 2 h 25 min over 25 passes. With more taken off the low layers
+# the same tree-stage database used M2 at 68% of 0.55 and M5 at 24%, and its
+# detailed route went from 20,250 markers to 8 in 7 passes and 32 minutes
+# (runs/r27_port_tile_layers.rst).
+export ROUTE_LAYER_ADJUSTMENTS := M2 0.45 M3 0.35 M4 0.25 M5 0.15 M6 0.15
 export ROUTE_MIN_SETUP_SLACK := -25
 export ROUTE_SETUP_MARGIN := 10
 # The scan enable, whose slew the margin of 25% below the limit was set for
@@ -109,6 +114,12 @@ export ROUTE_SLEW_MARGIN := 0
 export SCAN_ENABLE_SLEW_LIMIT := 240
 # Hold misses of a few ps after global route are left to the routed ECO
 export ROUTE_MIN_HOLD_SLACK := -10
+# The route stage's hold margin at FF (ps). With 10, as in the tree stage,
+# r24's repair at global route reached +7.8 ps, the final stage's extraction
+# read +1.1 and sign-off +4.6, against the plan's 10 ps kept for flat timing,
+# which reads hold inside a tile 4 to 6 ps worse than the tile alone. The
+# route stage therefore repairs to 16 ps.
+export ROUTE_HOLD_MARGIN := 16
 # Runs r7 and r8 stopped after three passes at about 45,000 markers, which did not
 # fall. Since the read chain and the beat copies (run r13) the router converges,
 # but slowly: in r21 its passes took 3 to 9 minutes each up to the tenth (596
@@ -116,7 +127,7 @@ export ROUTE_MIN_HOLD_SLACK := -10
 # 25 passes. A route stopped after the tenth pass and a final stage that routes
 # the marker nets again (FINAL_MARKER_REPAIR) stopped on DRT-1231 in r21.
 export DROUTE_END_ITERATION := 24
-ROUTE_SETTINGS := ROUTE_SLEW_MARGIN SCAN_ENABLE_TREE SCAN_ENABLE_SLEW_LIMIT ROUTE_LAYER_ADJUSTMENT ROUTE_MIN_SETUP_SLACK ROUTE_SETUP_MARGIN ROUTE_MIN_HOLD_SLACK DROUTE_END_ITERATION \
+ROUTE_SETTINGS := ROUTE_SLEW_MARGIN SCAN_ENABLE_TREE SCAN_ENABLE_SLEW_LIMIT ROUTE_LAYER_ADJUSTMENTS ROUTE_MIN_SETUP_SLACK ROUTE_SETUP_MARGIN ROUTE_MIN_HOLD_SLACK ROUTE_HOLD_MARGIN DROUTE_END_ITERATION \
                   HOLD_MARGIN TNS_END_PERCENT MAX_UTILIZATION
 
 # Final

@@ -21,7 +21,9 @@ foreach net [[ord::get_db_block] getNets] {
 # Global route
 # The router stops here on any overflow (GRT-0116), with the congested
 # gcells in the report file.
-set_global_routing_layer_adjustment $::env(SIGNAL_LAYERS) $::env(ROUTE_LAYER_ADJUSTMENT)
+foreach {layer adjustment} $::env(ROUTE_LAYER_ADJUSTMENTS) {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
 global_route -congestion_iterations 100 -congestion_report_file $build/8_route.congestion.rpt -verbose
 estimate_parasitics -global_routing
 report_stage 8_grt
@@ -49,7 +51,7 @@ repair_design -slew_margin $::env(ROUTE_SLEW_MARGIN)
 repair_timing -setup -setup_margin $::env(ROUTE_SETUP_MARGIN) -repair_tns $::env(TNS_END_PERCENT) \
   -max_utilization $::env(MAX_UTILIZATION)
 set_dont_use $::env(SLVT_CELLS)
-repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -setup_margin $::env(ROUTE_SETUP_MARGIN) \
+repair_timing -hold -hold_margin $::env(ROUTE_HOLD_MARGIN) -setup_margin $::env(ROUTE_SETUP_MARGIN) \
   -max_utilization $::env(MAX_UTILIZATION)
 unset_dont_use $::env(SLVT_CELLS)
 set_cell_policy
@@ -64,7 +66,7 @@ global_route -start_incremental
 repair_timing -setup -setup_margin $::env(ROUTE_SETUP_MARGIN) -repair_tns $::env(TNS_END_PERCENT) \
   -max_utilization $::env(MAX_UTILIZATION)
 set_dont_use $::env(SLVT_CELLS)
-repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -setup_margin $::env(ROUTE_SETUP_MARGIN) \
+repair_timing -hold -hold_margin $::env(ROUTE_HOLD_MARGIN) -setup_margin $::env(ROUTE_SETUP_MARGIN) \
   -max_utilization $::env(MAX_UTILIZATION)
 unset_dont_use $::env(SLVT_CELLS)
 set_cell_policy
