@@ -118,6 +118,52 @@ proc centre_clock_gates {} {
   puts "centre_clock_gates: $moved clock gates moved to the centre of their registers"
   detailed_placement
 }
+# Tile clock gates
+# Each tile's clock pin is driven by the RTL's gate for that tile, an ICGx1.
+# In r25's flat timing its edge at the tile's clock pin was 231 to 239 ps at
+# SS, the tile's first buffer then took 73 to 83 ps, and the tile's registers
+# saw the clock about 34 ps later than the tile view's insertion (taken with
+# an ideal edge) said: the in-frame flags, balanced to the view, read 60 to
+# 67 ps before the mean of the port registers (make port-skew). The gates are
+# sized up before they are placed and the tree is built. On r26's scan
+# database the tile registers' arrival at this stage fell from 531.3 to
+# 474.7 ps (pins plus the view's 286.1), with two delay buffers fewer in front
+# of the register tree.
+proc size_tile_gates {master_name} {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster $master_name]
+  if {$master eq "NULL"} {
+    flow_fail cts "no master $master_name for the tile clock gates"
+  }
+  set sized 0
+  foreach inst [$block getInsts] {
+    if {![string match "ICG*" [[$inst getMaster] getName]]} {
+      continue
+    }
+    set gclk [$inst findITerm GCLK]
+    if {$gclk eq "NULL" || [$gclk getNet] eq "NULL"} {
+      continue
+    }
+    foreach load [[$gclk getNet] getITerms] {
+      if {[[[$load getInst] getMaster] getName] eq $::env(TILE_MASTER)} {
+        $inst swapMaster $master
+        incr sized
+        break
+      }
+    }
+  }
+  set tiles 0
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq $::env(TILE_MASTER)} {
+      incr tiles
+    }
+  }
+  if {$sized != $tiles} {
+    flow_fail cts "$sized tile clock gates found for $tiles tiles"
+  }
+  puts "tile gates: $sized clock gates of the tiles are now $master_name"
+}
+size_tile_gates $::env(TILE_GATE_CELL)
 centre_clock_gates
 estimate_parasitics -placement
 
