@@ -35,6 +35,8 @@ export SPINE_WIDTH := 51.84
 # cells at 70%, under the placement density.
 export CLUSTER_SIDE_BAND := 9.72
 export CLUSTER_UTILIZATION := 0.70
+# The region is left out since r26 (flow/amphibole_trig/floorplan.tcl)
+export MERGE_CLUSTER := 0
 export CLOCK_PORT := clk_core
 export SCAN_ENABLE := scan_en
 export PIN_LAYER_H := M4
@@ -47,7 +49,7 @@ export MACRO_HALO_Y := 1.08
 export SIGNAL_LAYERS := M2-M7
 export CLOCK_LAYERS := M4-M7
 FLOORPLAN_SETTINGS := TILE_MASTER CORE_UTILIZATION CORE_MARGIN_X CORE_MARGIN_Y BUFFER_COLUMN TILE_CHANNEL EDGE_BAND \
-                      SPINE_WIDTH CLUSTER_SIDE_BAND CLUSTER_UTILIZATION CLOCK_PORT SCAN_ENABLE PIN_LAYER_H PIN_LAYER_V PIN_LAYERS_BOTTOM PIN_MIN_TRACKS \
+                      SPINE_WIDTH MERGE_CLUSTER CLUSTER_SIDE_BAND CLUSTER_UTILIZATION CLOCK_PORT SCAN_ENABLE PIN_LAYER_H PIN_LAYER_V PIN_LAYERS_BOTTOM PIN_MIN_TRACKS \
                       TAP_DISTANCE MACRO_HALO_X MACRO_HALO_Y
 
 # Power grid
@@ -72,8 +74,9 @@ export PORT_BUFFER_CELL := BUFx2_ASAP7_75t_L
 # The top's movable cells come to 6,052 um2 at global placement and 6,487 um2
 # after its timing-driven growth, 73% of the spine's 8,846 um2 of rows. At
 # 0.65 the placer pushed some 900 cells into the outer buffer columns, 200 um
-# from their logic.
-export PLACE_DENSITY := 0.74
+# from their logic. That was with the merger's region, which is left out since
+# r26; without it, r25 placed at 0.65 and its routed ECO met timing.
+export PLACE_DENSITY := 0.65
 # The tiles cover most of the core and block M1 to M7, and the routability
 # estimate then reads nearly every gcell as overflowed and inflates cells
 # until the placer diverges, so the top places for timing only.

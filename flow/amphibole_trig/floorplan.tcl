@@ -134,64 +134,70 @@ place_pins -hor_layers $::env(PIN_LAYER_H) -ver_layers $::env(PIN_LAYERS_BOTTOM)
 # and every gate in front of them back to the nearest register, go into one
 # region in the middle of the spine. Bands along the spine's edges stay outside
 # it for the rest of the event buffers at the tiles.
-set cluster {}
-set queue {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[string match u_merge.* $name] || [string match u_sequencer.* $name] || [string match first_* $name]
-      || [string match second_* $name] || [string match head_* $name] || [string match next_* $name]} {
-    dict set cluster $inst 1
-    lappend queue $inst
-  }
-}
-if {[llength $queue] == 0} {
-  error "no merger or sequencer registers found"
-}
-while {[llength $queue] > 0} {
-  set inst [lindex $queue end]
-  set queue [lrange $queue 0 end-1]
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {![$iterm isInputSignal] || $net eq "NULL"} {
-      continue
-    }
-    foreach driver [$net getITerms] {
-      set source [$driver getInst]
-      if {![$driver isOutputSignal] || [dict exists $cluster $source]} {
-        continue
-      }
-      set master [$source getMaster]
-      if {[$master isBlock] || [$master isSequential]} {
-        continue
-      }
-      dict set cluster $source 1
-      lappend queue $source
+# r26 placed with this region and routed the loop 8.8 ps worse than r25 without
+# it (-82.9 against -74.1 ps at the final stage), and its routed ECO reached
+# only -58.3 ps where r25 reached +26.3, so the region is built only where
+# MERGE_CLUSTER is 1 (runs/r26_amphibole_trig_signoff.rst).
+if {$::env(MERGE_CLUSTER)} {
+  set cluster {}
+  set queue {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[string match u_merge.* $name] || [string match u_sequencer.* $name] || [string match first_* $name]
+        || [string match second_* $name] || [string match head_* $name] || [string match next_* $name]} {
+      dict set cluster $inst 1
+      lappend queue $inst
     }
   }
-}
-
-set cluster_area 0.0
-foreach inst [dict keys $cluster] {
-  set master [$inst getMaster]
-  set scan_master [scan_twin $master]
-  if {$scan_master ne ""} {
-    set master $scan_master
+  if {[llength $queue] == 0} {
+    error "no merger or sequencer registers found"
   }
-  set cluster_area [expr {$cluster_area + [microns [$master getWidth]] * [microns [$master getHeight]]}]
-}
+  while {[llength $queue] > 0} {
+    set inst [lindex $queue end]
+    set queue [lrange $queue 0 end-1]
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {![$iterm isInputSignal] || $net eq "NULL"} {
+        continue
+      }
+      foreach driver [$net getITerms] {
+        set source [$driver getInst]
+        if {![$driver isOutputSignal] || [dict exists $cluster $source]} {
+          continue
+        }
+        set master [$source getMaster]
+        if {[$master isBlock] || [$master isSequential]} {
+          continue
+        }
+        dict set cluster $source 1
+        lappend queue $source
+      }
+    }
+  }
 
-set cluster_width [expr {$spine - 2 * $::env(CLUSTER_SIDE_BAND)}]
-set cluster_height [expr {min($core_height, $cluster_area / $::env(CLUSTER_UTILIZATION) / $cluster_width)}]
-set cluster_x [expr {$spine_x + $::env(CLUSTER_SIDE_BAND)}]
-set cluster_y [expr {$margin_y + ($core_height - $cluster_height) / 2.0}]
-# Global placement takes a region as a fence only through a group
-set region [odb::dbRegion_create $block merge_cluster]
-odb::dbBox_create $region [expr {round($cluster_x * $dbu)}] [expr {round($cluster_y * $dbu)}] \
-  [expr {round(($cluster_x + $cluster_width) * $dbu)}] [expr {round(($cluster_y + $cluster_height) * $dbu)}]
-set group [odb::dbGroup_create $region merge_cluster]
-foreach inst [dict keys $cluster] {
-  $region addInst $inst
-  $group addInst $inst
+  set cluster_area 0.0
+  foreach inst [dict keys $cluster] {
+    set master [$inst getMaster]
+    set scan_master [scan_twin $master]
+    if {$scan_master ne ""} {
+      set master $scan_master
+    }
+    set cluster_area [expr {$cluster_area + [microns [$master getWidth]] * [microns [$master getHeight]]}]
+  }
+
+  set cluster_width [expr {$spine - 2 * $::env(CLUSTER_SIDE_BAND)}]
+  set cluster_height [expr {min($core_height, $cluster_area / $::env(CLUSTER_UTILIZATION) / $cluster_width)}]
+  set cluster_x [expr {$spine_x + $::env(CLUSTER_SIDE_BAND)}]
+  set cluster_y [expr {$margin_y + ($core_height - $cluster_height) / 2.0}]
+  # Global placement takes a region as a fence only through a group
+  set region [odb::dbRegion_create $block merge_cluster]
+  odb::dbBox_create $region [expr {round($cluster_x * $dbu)}] [expr {round($cluster_y * $dbu)}] \
+    [expr {round(($cluster_x + $cluster_width) * $dbu)}] [expr {round(($cluster_y + $cluster_height) * $dbu)}]
+  set group [odb::dbGroup_create $region merge_cluster]
+  foreach inst [dict keys $cluster] {
+    $region addInst $inst
+    $group addInst $inst
+  }
+  puts [format "merge cluster: %d cells, %.1f um2, region %.2f x %.2f um at (%.2f, %.2f)" \
+    [dict size $cluster] $cluster_area $cluster_width $cluster_height $cluster_x $cluster_y]
 }
-puts [format "merge cluster: %d cells, %.1f um2, region %.2f x %.2f um at (%.2f, %.2f)" \
-  [dict size $cluster] $cluster_area $cluster_width $cluster_height $cluster_x $cluster_y]
