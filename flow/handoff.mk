@@ -10,6 +10,10 @@ RUN_NAME ?=
 HANDOFF_COMMIT = $(shell git rev-parse --short HEAD 2>/dev/null)$(if $(shell git status --porcelain --untracked-files=no 2>/dev/null),+changes)
 
 H := $(HANDOFF_DIR)
+# The routed tile's views, from the same databases as its GDS, netlist and
+# SPEF. The tree stage's views, which the top's stages read up to its final
+# stage, had been taken here until r26.
+HANDOFF_TILE_VIEWS ?= $(TILE_FINAL_VIEW_DIR)
 HANDOFF_TILE := $(TILE_BUILD_DIR)/$(TILE_FINAL_STAGE)
 HANDOFF_TOP := $(TOP_BUILD_DIR)/$(TOP_FINAL_STAGE)
 HANDOFF_CORNERS := ss tt ff
@@ -23,8 +27,8 @@ HANDOFF_OPENROAD = $(OPENROAD) -no_init -no_splash -exit
 HANDOFF_COPIES := gds/amphibole_trig.gds=$(HANDOFF_TOP).gds gds/port_tile.gds=$(HANDOFF_TILE).gds \
                   netlist/amphibole_trig.v=$(HANDOFF_TOP).v netlist/port_tile.v=$(HANDOFF_TILE).v \
                   spef/amphibole_trig.spef=$(HANDOFF_TOP).spef spef/port_tile.spef=$(HANDOFF_TILE).spef \
-                  lef/port_tile.lef=$(TILE_VIEW_DIR)/port_tile.lef \
-                  $(foreach corner,$(HANDOFF_CORNERS),lib/port_tile_$(corner).lib=$(TILE_VIEW_DIR)/port_tile_$(corner).lib) \
+                  lef/port_tile.lef=$(HANDOFF_TILE_VIEWS)/port_tile.lef \
+                  $(foreach corner,$(HANDOFF_CORNERS),lib/port_tile_$(corner).lib=$(HANDOFF_TILE_VIEWS)/port_tile_$(corner).lib) \
                   upf/amphibole_trig.upf=upf/amphibole_trig.upf upf/port_tile.upf=upf/port_tile.upf
 
 # Files written here, each with its main sources
@@ -89,27 +93,27 @@ $(H)/lef/amphibole_trig.lef: $(HANDOFF_TOP).odb $(FLOW_DIR)/views.tcl | $(HANDOF
 	  (tail -20 $(HANDOFF_WORK)/amphibole_trig_lef.log; exit 1)
 
 $(H)/lib/amphibole_trig_%.lib: $(HANDOFF_TOP).odb $(HANDOFF_TOP).spef constraints/amphibole_trig/view.sdc \
-    $(TILE_VIEW_DIR)/port_tile_%.lib flow/handoff/liberty.tcl $(LIBS_SS) $(LIBS_TT) $(LIBS_FF) | $(HANDOFF_WORK)
+    $(HANDOFF_TILE_VIEWS)/port_tile_%.lib flow/handoff/liberty.tcl $(LIBS_SS) $(LIBS_TT) $(LIBS_FF) | $(HANDOFF_WORK)
 	@mkdir -p $(@D)
 	HANDOFF_CORNER=$* HANDOFF_DB=$(HANDOFF_TOP).odb HANDOFF_SPEF=$(HANDOFF_TOP).spef HANDOFF_SDC=constraints/amphibole_trig/view.sdc \
-	HANDOFF_LIB=$@ HANDOFF_AS_READ=$(HANDOFF_WORK)/view_$*.sdc EXTRA_LIBS_SS=$(TILE_VIEW_DIR)/port_tile_ss.lib EXTRA_LIBS_TT=$(TILE_VIEW_DIR)/port_tile_tt.lib \
-	EXTRA_LIBS_FF=$(TILE_VIEW_DIR)/port_tile_ff.lib $(HANDOFF_OPENROAD) flow/handoff/liberty.tcl \
+	HANDOFF_LIB=$@ HANDOFF_AS_READ=$(HANDOFF_WORK)/view_$*.sdc EXTRA_LIBS_SS=$(HANDOFF_TILE_VIEWS)/port_tile_ss.lib EXTRA_LIBS_TT=$(HANDOFF_TILE_VIEWS)/port_tile_tt.lib \
+	EXTRA_LIBS_FF=$(HANDOFF_TILE_VIEWS)/port_tile_ff.lib $(HANDOFF_OPENROAD) flow/handoff/liberty.tcl \
 	  > $(HANDOFF_WORK)/amphibole_trig_$*.log 2>&1 || (tail -20 $(HANDOFF_WORK)/amphibole_trig_$*.log; exit 1)
 
 # constraints by mode
 # Each mode's file is made self-contained on the routed top, then read alone
 # in a second session, which must give the same constraints as the source.
 $(H)/sdc/amphibole_trig_%.sdc: constraints/amphibole_trig/%.sdc $(wildcard constraints/amphibole_trig/*.sdc) \
-    $(HANDOFF_TOP).odb $(HANDOFF_TOP).spef $(TILE_VIEW_DIR)/port_tile_ss.lib flow/handoff/sdc.tcl flow/handoff/sdc_check.tcl \
+    $(HANDOFF_TOP).odb $(HANDOFF_TOP).spef $(HANDOFF_TILE_VIEWS)/port_tile_ss.lib flow/handoff/sdc.tcl flow/handoff/sdc_check.tcl \
     $(LIBS_SS) | $(HANDOFF_WORK)
 	@mkdir -p $(@D)
 	HANDOFF_SDC=$< HANDOFF_DB=$(HANDOFF_TOP).odb HANDOFF_SPEF=$(HANDOFF_TOP).spef HANDOFF_OUT=$@ \
 	HANDOFF_AS_READ=$(HANDOFF_WORK)/$*.read.sdc HANDOFF_AS_CHECKED=$(HANDOFF_WORK)/$*.checked.sdc \
-	EXTRA_LIBS_SS=$(TILE_VIEW_DIR)/port_tile_ss.lib $(HANDOFF_OPENROAD) flow/handoff/sdc.tcl \
+	EXTRA_LIBS_SS=$(HANDOFF_TILE_VIEWS)/port_tile_ss.lib $(HANDOFF_OPENROAD) flow/handoff/sdc.tcl \
 	  > $(HANDOFF_WORK)/sdc_$*.log 2>&1 || (tail -20 $(HANDOFF_WORK)/sdc_$*.log; exit 1)
 	HANDOFF_DB=$(HANDOFF_TOP).odb HANDOFF_OUT=$@ \
 	HANDOFF_AS_READ=$(HANDOFF_WORK)/$*.read.sdc HANDOFF_AS_CHECKED=$(HANDOFF_WORK)/$*.checked.sdc \
-	EXTRA_LIBS_SS=$(TILE_VIEW_DIR)/port_tile_ss.lib $(HANDOFF_OPENROAD) flow/handoff/sdc_check.tcl \
+	EXTRA_LIBS_SS=$(HANDOFF_TILE_VIEWS)/port_tile_ss.lib $(HANDOFF_OPENROAD) flow/handoff/sdc_check.tcl \
 	  > $(HANDOFF_WORK)/sdc_check_$*.log 2>&1 || (tail -20 $(HANDOFF_WORK)/sdc_check_$*.log; rm -f $@; exit 1)
 	@tail -1 $(HANDOFF_WORK)/sdc_check_$*.log
 
@@ -140,5 +144,5 @@ handoff-check: $(H)/manifest.txt
 handoff-cases: $(H)/manifest.txt $(LIBS_SS) | $(HANDOFF_WORK)
 	HANDOFF_CASES_DIR=$(HANDOFF_WORK)/cases HANDOFF_DIR=$(H) HANDOFF_WORK=$(HANDOFF_WORK) \
 	HANDOFF_TOP_DB=$(HANDOFF_TOP).odb HANDOFF_TOP_SPEF=$(HANDOFF_TOP).spef HANDOFF_TILE_DB=$(HANDOFF_TILE).odb \
-	HANDOFF_TILE_SPEF=$(HANDOFF_TILE).spef TILE_VIEW_DIR=$(TILE_VIEW_DIR) LIBS_SS='$(LIBS_SS)' \
+	HANDOFF_TILE_SPEF=$(HANDOFF_TILE).spef TILE_VIEW_DIR=$(HANDOFF_TILE_VIEWS) LIBS_SS='$(LIBS_SS)' \
 	PYTHON_EXE=$(PYTHON_EXE) OPENROAD=$(OPENROAD) STA=$(STA) BUMP_GRID='$(BUMP_GRID)' sh tests/cases/handoff/run.sh
