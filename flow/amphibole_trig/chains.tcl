@@ -113,7 +113,9 @@ proc buffer_long_jumps {order limit master_name} {
     set buffer [odb::dbInst_create $block $master [string map {\\ {} [ _ ] _} $name]]
     $buffer setLocation {*}[$previous getLocation]
     $buffer setPlacementStatus PLACED
-    set net [odb::dbNet_create $block [$buffer getName]]
+    # The net takes a name of its own: named like its buffer, it lost its
+    # parasitics in SPEF readers and stopped sign-off's netlist reader (r26)
+    set net [odb::dbNet_create $block [string map {chain_jump_ chain_jump_net_} [$buffer getName]]]
     [$buffer findITerm A] connect [[$previous findITerm QN] getNet]
     [$buffer findITerm Y] connect $net
     [$inst findITerm SI] disconnect

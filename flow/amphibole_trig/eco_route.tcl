@@ -46,6 +46,20 @@ global_connect
 check_placement -verbose
 check_supplies $::env(POWER_NETS) $::env(GROUND_NETS)
 
+# A net named like an instance stops sign-off's netlist reader (a signal and
+# a cell of one name), and a SPEF reader takes its nodes for the instance's
+# pins, so that its parasitics are lost: r26's chain jump buffers had 48 such
+# nets. Each is renamed apart.
+set renamed 0
+foreach net [$block getNets] {
+  set name [$net getName]
+  if {[$block findInst $name] ne "NULL"} {
+    $net rename ${name}_net
+    incr renamed
+  }
+}
+puts "eco: $renamed nets named like an instance renamed"
+
 write_db $build/10_eco.odb
 write_def $build/10_eco.def
 write_verilog $build/10_eco.v
