@@ -373,11 +373,11 @@ faces the spine. Ports 0 to 3 are the left stack and 4 to 7 the right, each numb
 the top. A column of top rows along each outer die edge holds the MAC port buffers and
 the in-frame flags, and the spine holds everything else. Clamps, tile clock gates and the
 event input registers sit at each tile's inner edge, and the merger and sequencer in the
-middle of the spine. Global placement keeps the merger, the sequencer and the buffers'
-head and next-head registers, with every gate in front of these registers, in a region
-there, between two bands of 9.72 um along the tiles for the rest of
-the buffers. The region is lifted once global placement has run, so later stages see no
-fence.
+middle of the spine. The flow can keep the merger, the sequencer and the buffers' head
+and next-head registers, with every gate in front of these registers, in a region there
+for global placement, between two bands of 9.72 um along the tiles for the rest of the
+buffers (``MERGE_CLUSTER``). Run r26 routed the loop 8.8 ps worse with it than r25
+without it, and its ECO could not recover the loop, so the region is left out.
 
 Tiles in a stack touch only at their long edges, where no signal pins are, so the
 channels between them need only a few rows. The spine's width comes from the top's

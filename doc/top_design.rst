@@ -466,6 +466,12 @@ bands beside it keep the rest of each buffer at its tile. A first fence without 
 registers read -97.0 ps before the timing repair, worse than no fence (-39.5 ps), most
 likely because it pulled the compares away from the head registers that feed them.
 
+Routed, the region did not pay (run r26): the loop read -16.5 ps after the tree stage
+(+10.5 ps without the region, r25), -82.9 ps after the final stage (-74.1 ps), and the
+routed ECO's repair stopped at -58.3 ps where r25's reached +26.3, -83.0 ps once its nets
+were routed again. The flow leaves the region out (``MERGE_CLUSTER`` = 0) and places at
+0.65 again, as r25 did; the figures of the table below are of placement only.
+
 The table compares the placed top before and after the change, both read with the
 tile's global-route views, at SS with the flow's derate and uncertainty. The repair
 stops at zero slack on the worst path, so the line before the repair shows the

@@ -181,3 +181,15 @@ hand-off views and the own checks of ``make signoff`` did not run on these datab
 The ECO ran as the stage's script in a session of its own (the tree stage's database
 had been removed by a stopped make, see the ECO's private settings in the Makefile),
 with the same settings that ``make`` gives it.
+
+Later finding: a wrong connection
+---------------------------------
+
+A whole sign-off of these databases, run after this record was written
+(``runs/r26_amphibole_trig_signoff.rst``), failed ``equiv`` and ``rtl``: the next states
+of port 4's ``slot_bitmap[47]`` and ``slot_bitmap[65]`` differ from the synthesized
+netlist and the RTL. The tree stage's chain order had moved a placement buffer that
+drove both the scan output's gate and an OAI21 of those registers to the chain's new
+last flop. The ``slack``, ``routing``, ``parasitics``, ``lvs`` and ``ir`` passes above
+are therefore of a netlist that is not the design, and the flat timing, port skew and
+own checks named here ran on it too.
