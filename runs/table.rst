@@ -296,3 +296,36 @@ run's inputs match.
      - 0 markers after 8 passes
      - 5,934.6 (44,840 cells)
      - `r25 top merger <r25_amphibole_trig_merger.rst>`_
+   * - r26
+     - amphibole_trig
+     - e52e7ff, tree-stage views of r24; ECO and sign-off on r27's routed tile
+     - routed ECO, hand-off and a whole sign-off
+     - -83.0 (extracted, after the ECO; -82.9 before it)
+     - -6.27
+     - +5.1 (FF)
+     - 0
+     - 0 markers after 10 passes
+     - 5,951.7 (44,871 cells)
+     - `r26 top sign-off <r26_amphibole_trig_signoff.rst>`_
+   * - r27
+     - port_tile
+     - b9d1c18, from r24's tree stage
+     - GDS, views and sign-off
+     - +10.9 (extracted, after 2 threshold swaps)
+     - 0
+     - +8.0 (FF)
+     - 0
+     - 0 markers after 12 passes
+     - 5,037.1 (33,431 cells)
+     - `r27 tile layers <r27_port_tile_layers.rst>`_
+   * - r28
+     - amphibole_trig
+     - db7e3da, tree-stage views of r24; ECO on r27's routed tile
+     - routed ECO (first route session)
+     - +19.2 (extracted, after the ECO; -21.5 before it)
+     - 0
+     - +5.0 (FF)
+     - 0
+     - 0 markers after 9 passes
+     - 5,927.8 (44,724 cells)
+     - `r28 top without the region <r28_amphibole_trig_no_region.rst>`_
