@@ -273,60 +273,78 @@ $(TOP_BUILD_DIR)/bumps.toml: $(TOP_BUILD_DIR)/3_pdn.odb $(FLOW_DIR)/bumps.tcl
 -include tb/fourstate.mk tb/scan.mk tb/power.mk scripts/reports.mk scripts/flat.mk
 include flow/handoff.mk
 
-SIGNOFF_JOBS ?= 6
 ROUTED_NETLISTS := TOP_NETLIST=$(TOP_BUILD_DIR)/$(TOP_FINAL_STAGE).v TILE_NETLIST=$(TILE_BUILD_DIR)/9_final.v
-OWN_CHECKS := upf-check bumps fourstate-reset fourstate-tile-x fourstate-cases scan-tile scan-top scan-cases \
-              power-netlist power-cases ir-sum slvt-share utilization reports-cases flat-timing port-skew flat-cases \
-              handoff-check handoff-cases
-.PHONY: signoff signoff-tile signoff-top upf-check $(OWN_CHECKS:%=own-%)
+# The own checks fall in three groups: the tile's alone, run once the tile is
+# routed; those on both routed netlists and the hand-off views, run beside the
+# top's sign-off; and those that read sign-off's reports, run after it.
+OWN_TILE_CHECKS := scan-tile
+OWN_NETLIST_CHECKS := upf-check bumps fourstate-reset fourstate-tile-x fourstate-cases scan-top scan-cases \
+              power-netlist power-cases flat-timing port-skew flat-cases handoff-check handoff-cases
+OWN_REPORT_CHECKS := ir-sum slvt-share utilization reports-cases
+OWN_CHECKS := $(OWN_TILE_CHECKS) $(OWN_NETLIST_CHECKS) $(OWN_REPORT_CHECKS)
+# own-CHECK is a pattern, so it is not phony (make would skip the pattern)
+.PHONY: signoff signoff-tile signoff-top upf-check
 
 # The tile goes through its tree stage first, and the top is then built to its
-# final stage on those views while the tile routes. The tile's sign-off runs
-# beside the top's routed ECO and GDS. Thread counts are pinned, since the
-# router's result depends on them.
+# final stage on those views while the tile routes and is signed off. The
+# top's routed ECO and GDS follow, then the hand-off views, and the top's
+# sign-off runs beside the own checks on the routed netlists. Thread and job
+# counts are pinned, since the router's result depends on them; they keep
+# the machine's 15 cores busy without oversubscribing them.
 TILE_THREADS ?= 8
 TOP_THREADS ?= 6
-SIGNOFF_STEP = @echo "$(1) $$(date +%s)" >> build/signoff/times.txt
+SIGNOFF_JOBS ?= 6
+TILE_SIGNOFF_JOBS ?= 6
+TOP_SIGNOFF_JOBS ?= 9
+OWN_JOBS ?= 4
+FLAT_SIGNOFF_JOBS ?= 2
+# Each step's line in build/signoff/times.txt: name, start and end (epoch seconds)
+SIGNOFF_TIMED = s=$$(date +%s); $(2); rc=$$?; echo "$(1) $$s $$(date +%s)" >> build/signoff/times.txt; exit $$rc
 
 signoff:
 	@mkdir -p build/signoff
 	@rm -f build/signoff/own.txt build/signoff/times.txt
-	$(call SIGNOFF_STEP,start)
-	$(MAKE) tile-early THREADS=$(TILE_THREADS)
-	$(call SIGNOFF_STEP,tile-early)
-	$(MAKE) -j2 signoff-tile-build signoff-top-build
-	$(call SIGNOFF_STEP,levels-final)
-	-$(MAKE) -j2 signoff-tile-handoff signoff-top-eco
-	$(call SIGNOFF_STEP,tile-signoff-top-eco)
+	@echo "start $$(date +%s) $$(date +%s)" >> build/signoff/times.txt
+	@$(call SIGNOFF_TIMED,tile-early,$(MAKE) tile-early THREADS=$(TILE_THREADS))
+	$(MAKE) -j2 signoff-tile-side signoff-top-build
+	-@$(call SIGNOFF_TIMED,top-eco-gds,$(MAKE) signoff-top-eco)
 # The hand-off views come before the top's sign-off, since sign-off compares
 # the committed pin order and bump map with them
-	@if $(MAKE) handoff > build/signoff/handoff.log 2>&1; then echo "pass  handoff" >> build/signoff/own.txt; \
+	@($(call SIGNOFF_TIMED,handoff,$(MAKE) handoff > build/signoff/handoff.log 2>&1)); \
+	if [ $$? -eq 0 ]; then echo "pass  handoff" >> build/signoff/own.txt; \
 	else echo "FAIL  handoff (build/signoff/handoff.log)" >> build/signoff/own.txt; fi
-	$(call SIGNOFF_STEP,handoff)
-	-$(MAKE) signoff-top
-	$(call SIGNOFF_STEP,top-signoff)
-	@for check in $(OWN_CHECKS); do \
-	  if $(MAKE) $$check $(ROUTED_NETLISTS) > build/signoff/$$check.log 2>&1; then echo "pass  $$check" >> build/signoff/own.txt; \
-	  else echo "FAIL  $$check (build/signoff/$$check.log)" >> build/signoff/own.txt; fi; \
-	done
-	$(call SIGNOFF_STEP,own-checks)
+	-$(MAKE) -j2 signoff-top-side signoff-own-netlists
+	-@$(call SIGNOFF_TIMED,own-reports,$(MAKE) $(OWN_REPORT_CHECKS:%=own-%))
 	@echo "signoff: tile  $$(tail -n 1 build/signoff/port_tile.log)"
 	@echo "signoff: top   $$(tail -n 1 build/signoff/amphibole_trig.log)"
-	@cat build/signoff/own.txt
+	@sort -k2 build/signoff/own.txt
 	@sh scripts/build_times.sh
 	@! grep -q "^FAIL" build/signoff/own.txt && grep -q "SIGNOFF \(PASS\|OPEN\)" build/signoff/port_tile.log && \
 	  grep -q "SIGNOFF \(PASS\|OPEN\)" build/signoff/amphibole_trig.log
 
-.PHONY: tile-early signoff-tile-build signoff-top-build signoff-top-eco signoff-tile-handoff
-signoff-tile-build:
-	$(MAKE) tile THREADS=$(TILE_THREADS)
-signoff-tile-handoff:
+.PHONY: tile-early signoff-tile-side signoff-top-build signoff-top-eco signoff-top-side signoff-own-netlists
+# The tile to GDS and its routed views, its pin order for the hand-off, its
+# sign-off and its own checks, beside the top's build
+signoff-tile-side:
+	@$(call SIGNOFF_TIMED,tile-route-final,$(MAKE) tile THREADS=$(TILE_THREADS))
 	$(MAKE) $(H)/pins/port_tile.pins
-	$(MAKE) signoff-tile
+	-@$(call SIGNOFF_TIMED,tile-signoff,$(MAKE) signoff-tile SIGNOFF_JOBS=$(TILE_SIGNOFF_JOBS))
+	-@$(call SIGNOFF_TIMED,own-tile,$(MAKE) $(OWN_TILE_CHECKS:%=own-%))
 signoff-top-build:
-	$(MAKE) LEVEL=amphibole_trig BUILD_DIR=$(TOP_BUILD_DIR) final 'TILE_MAKE=:' THREADS=$(TOP_THREADS)
+	@$(call SIGNOFF_TIMED,top-to-final,$(MAKE) LEVEL=amphibole_trig BUILD_DIR=$(TOP_BUILD_DIR) final 'TILE_MAKE=:' THREADS=$(TOP_THREADS))
 signoff-top-eco:
 	$(MAKE) LEVEL=amphibole_trig BUILD_DIR=$(TOP_BUILD_DIR) gds 'TILE_MAKE=:' THREADS=$(TOP_THREADS)
+signoff-top-side:
+	-@$(call SIGNOFF_TIMED,top-signoff,$(MAKE) signoff-top SIGNOFF_JOBS=$(TOP_SIGNOFF_JOBS))
+signoff-own-netlists:
+	-@$(call SIGNOFF_TIMED,own-netlists,$(MAKE) -j$(OWN_JOBS) $(OWN_NETLIST_CHECKS:%=own-%))
+
+# One own check on the routed netlists, its log kept and its verdict added to
+# build/signoff/own.txt. Checks that share a build folder run in turn.
+own-%:
+	@if $(MAKE) $* $(ROUTED_NETLISTS) FLAT_JOBS=$(FLAT_SIGNOFF_JOBS) > build/signoff/$*.log 2>&1; \
+	then echo "pass  $*" >> build/signoff/own.txt; else echo "FAIL  $* (build/signoff/$*.log)" >> build/signoff/own.txt; fi
+own-port-skew own-flat-cases: own-flat-timing
 
 signoff-tile:
 	@mkdir -p build/signoff

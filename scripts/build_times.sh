@@ -1,6 +1,8 @@
 #!/bin/sh
 # Wall time of each step of `make signoff` and of each flow stage, from
-# build/signoff/times.txt and the stages' logs (GNU time's elapsed line)
+# build/signoff/times.txt (name, start, end in epoch seconds; steps on the
+# two sides of a parallel part overlap) and the stages' logs (GNU time's
+# elapsed line)
 set -eu
 
 times=${1:-build/signoff/times.txt}
@@ -9,10 +11,12 @@ if [ ! -s "$times" ]; then
     exit 1
 fi
 
-echo "step                       minutes"
-awk 'NR == 1 { last = $2; next }
-     { printf "%-26s %7.1f\n", $1, ($2 - last) / 60; last = $2 }
-     END { if (NR < 2) exit 1 }' "$times"
+echo "step                 from (min)  minutes"
+awk 'NF != 3 { print "build_times: unparsed line " NR ": " $0 > "/dev/stderr"; bad = 1; exit 1 }
+     NR == 1 { first = $2 }
+     { printf "%-20s %11.1f %8.1f\n", $1, ($2 - first) / 60, ($3 - $2) / 60; if ($3 > last) last = $3 }
+     END { if (bad) exit 1; if (NR < 2) { print "build_times: no step after start" > "/dev/stderr"; exit 1 }
+           printf "%-20s %11s %8.1f\n", "whole run", "", (last - first) / 60 }' "$times"
 
 # Elapsed times print as h:mm:ss or m:ss.ss
 echo
