@@ -298,6 +298,9 @@ TILE_SIGNOFF_JOBS ?= 6
 TOP_SIGNOFF_JOBS ?= 9
 OWN_JOBS ?= 4
 FLAT_SIGNOFF_JOBS ?= 2
+# Flags of both levels' sign-off runs: --record after a change that moves the
+# figures (then commit runs/signoff.csv), --release for a release
+SIGNOFF_FLAGS ?=
 # Each step's line in build/signoff/times.txt: name, start and end (epoch seconds)
 SIGNOFF_TIMED = s=$$(date +%s); $(2); rc=$$?; echo "$(1) $$s $$(date +%s)" >> build/signoff/times.txt; exit $$rc
 
@@ -348,10 +351,10 @@ own-port-skew own-flat-cases: own-flat-timing
 
 signoff-tile:
 	@mkdir -p build/signoff
-	signoff run signoff/port_tile.toml -j $(SIGNOFF_JOBS) --out build/signoff/port_tile 2>&1 | tee build/signoff/port_tile.log
+	signoff run signoff/port_tile.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out build/signoff/port_tile 2>&1 | tee build/signoff/port_tile.log
 signoff-top:
 	@mkdir -p build/signoff
-	signoff run signoff/amphibole_trig.toml -j $(SIGNOFF_JOBS) --out build/signoff/amphibole_trig 2>&1 | \
+	signoff run signoff/amphibole_trig.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out build/signoff/amphibole_trig 2>&1 | \
 	  tee build/signoff/amphibole_trig.log
 
 top-gds: tile
