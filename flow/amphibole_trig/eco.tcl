@@ -72,7 +72,7 @@ proc worst_offset {arrivals targets} {
   return $worst
 }
 
-proc choose_column_clocks {targets masters} {
+proc choose_column_clocks {targets masters driver_masters} {
   set block [ord::get_db_block]
   set choices {}
   foreach side {left right} {
@@ -90,15 +90,26 @@ proc choose_column_clocks {targets masters} {
     set tap_net [[$driver findITerm A] getNet]
     set tap_arrivals [clock_arrivals [[net_driver $tap_net] getName]/Y]
 
-    # Column path from the present tap, for each buffer size
+    # Column path from the present tap, for each size of the edge driver and
+    # of the column buffer. With the edge driver at BUFx24 alone, the latest
+    # tap and the smallest buffer put the flags 15.5 ps before their target
+    # at SS (r28), and 30.3 ps before the port registers' mean in flat timing
+    # (make port-skew, against 30); a smaller edge driver slows the column
+    # wire and fills the gap between the trunk's taps.
     set original [$buffer getMaster]
+    set original_driver [$driver getMaster]
     set paths {}
-    foreach name $masters {
-      $buffer swapMaster [[ord::get_db] findMaster $name]
-      set flops [mean_arrivals $flop_pins]
-      dict set paths $name [dict map {corner time} $flops {expr {$time - [dict get $tap_arrivals $corner]}}]
+    foreach driver_name $driver_masters {
+      $driver swapMaster [[ord::get_db] findMaster $driver_name]
+      foreach name $masters {
+        $buffer swapMaster [[ord::get_db] findMaster $name]
+        set flops [mean_arrivals $flop_pins]
+        dict set paths [list $driver_name $name] \
+          [dict map {corner time} $flops {expr {$time - [dict get $tap_arrivals $corner]}}]
+      }
     }
     $buffer swapMaster $original
+    $driver swapMaster $original_driver
 
     set leaf [nearest_leaf {*}[center $driver]]
     if {$leaf eq ""} {
@@ -131,7 +142,11 @@ proc choose_column_clocks {targets masters} {
 # and before any other repair
 proc apply_column_clocks {choices targets} {
   dict for {side choice} $choices {
-    lassign $choice driver buffer tap_net net name offset arrivals
+    lassign $choice driver buffer tap_net net masters offset arrivals
+    lassign $masters driver_name name
+    if {$driver_name ne [[$driver getMaster] getName]} {
+      $driver swapMaster [[ord::get_db] findMaster $driver_name]
+    }
     if {$name ne [[$buffer getMaster] getName]} {
       $buffer swapMaster [[ord::get_db] findMaster $name]
     }
@@ -139,8 +154,8 @@ proc apply_column_clocks {choices targets} {
       [$driver findITerm A] disconnect
       [$driver findITerm A] connect $net
     }
-    puts [format "column clocks: %s column tapped at %s (was %s) with %s, flags expected at %s ps against %s" \
-      $side [$net getName] [$tap_net getName] $name \
+    puts [format "column clocks: %s column tapped at %s (was %s) with %s driving %s, flags expected at %s ps against %s" \
+      $side [$net getName] [$tap_net getName] $driver_name $name \
       [join [dict values [dict map {corner time} $arrivals {format "%s %.1f" $corner $time}]] ", "] \
       [join [dict values [dict map {corner time} $targets {format "%s %.1f" $corner $time}]] ", "]]
   }
@@ -150,7 +165,7 @@ proc apply_column_clocks {choices targets} {
 # last, since their new taps leave the timing of the tree below them without
 # parasitics. The tile's views give the insertion to its MAC registers.
 set targets [tile_register_arrivals]
-set choices [choose_column_clocks $targets $::env(ECO_COLUMN_BUFFERS)]
+set choices [choose_column_clocks $targets $::env(ECO_COLUMN_BUFFERS) $::env(ECO_COLUMN_DRIVERS)]
 
 # A later column clock costs hold on the paths into the flags (r16: -11.0 ps
 # at FF after the balance). Until the new tap is made, the flags' clock pins
