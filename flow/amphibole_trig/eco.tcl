@@ -96,6 +96,12 @@ proc choose_column_clocks {targets masters driver_masters} {
     # at SS (r28), and 30.3 ps before the port registers' mean in flat timing
     # (make port-skew, against 30); a smaller edge driver slows the column
     # wire and fills the gap between the trunk's taps.
+    # A pair is taken only if the slew at the registers' clock pins and at
+    # the column buffer's input stays within its bound at SS: at r26's
+    # sign-off the flags' clock pins read 49.3 ps at TT (limit 60) where the
+    # ECO's BUFx2 drove four of them, and without the placement region the
+    # right column also clocks four of port 5's slot_age registers, which put
+    # a BUFx2 at 87 ps at SS on r28's final stage (67 ps with four loads).
     set original [$buffer getMaster]
     set original_driver [$driver getMaster]
     set paths {}
@@ -104,12 +110,23 @@ proc choose_column_clocks {targets masters driver_masters} {
       foreach name $masters {
         $buffer swapMaster [[ord::get_db] findMaster $name]
         set flops [mean_arrivals $flop_pins]
+        set flop_slew 0.0
+        foreach pin $flop_pins {
+          set flop_slew [expr {max($flop_slew, [get_property [get_pins $pin] slew_max])}]
+        }
+        set wire_slew [get_property [get_pins [$buffer getName]/A] slew_max]
+        if {$flop_slew > $::env(ECO_COLUMN_CLOCK_SLEW) || $wire_slew > $::env(ECO_COLUMN_WIRE_SLEW)} {
+          continue
+        }
         dict set paths [list $driver_name $name] \
           [dict map {corner time} $flops {expr {$time - [dict get $tap_arrivals $corner]}}]
       }
     }
     $buffer swapMaster $original
     $driver swapMaster $original_driver
+    if {[dict size $paths] == 0} {
+      flow_fail columns "no size of the $side column's driver and buffer keeps the clock slew within its bounds"
+    }
 
     set leaf [nearest_leaf {*}[center $driver]]
     if {$leaf eq ""} {
