@@ -297,7 +297,7 @@ SIGNOFF_JOBS ?= 6
 TILE_SIGNOFF_JOBS ?= 6
 TOP_SIGNOFF_JOBS ?= 9
 OWN_JOBS ?= 4
-FLAT_SIGNOFF_JOBS ?= 2
+FLAT_SIGNOFF_JOBS ?= 1
 # Flags of both levels' sign-off runs: --record after a change that moves the
 # figures (then commit runs/signoff.csv), --release for a release
 SIGNOFF_FLAGS ?=
@@ -343,9 +343,12 @@ signoff-own-netlists:
 	-@$(call SIGNOFF_TIMED,own-netlists,$(MAKE) -j$(OWN_JOBS) $(OWN_NETLIST_CHECKS:%=own-%))
 
 # One own check on the routed netlists, its log kept and its verdict added to
-# build/signoff/own.txt. Checks that share a build folder run in turn.
+# build/signoff/own.txt. Checks that share a build folder run in turn. Beside
+# the top's sign-off (about 25 GB) the checks are the first that the kernel
+# ends if memory runs out (a flat timing session takes about 5.5 GB).
 own-%:
-	@if $(MAKE) $* $(ROUTED_NETLISTS) FLAT_JOBS=$(FLAT_SIGNOFF_JOBS) > build/signoff/$*.log 2>&1; \
+	@echo 500 > /proc/self/oom_score_adj 2>/dev/null || true; \
+	if $(MAKE) $* $(ROUTED_NETLISTS) FLAT_JOBS=$(FLAT_SIGNOFF_JOBS) > build/signoff/$*.log 2>&1; \
 	then echo "pass  $*" >> build/signoff/own.txt; else echo "FAIL  $* (build/signoff/$*.log)" >> build/signoff/own.txt; fi
 own-port-skew own-flat-cases: own-flat-timing
 
