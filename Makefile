@@ -26,6 +26,16 @@ TOP_FINAL_STAGE := 10_eco
 FINAL_STAGE ?= 9_final
 
 include $(FLOW_DIR)/config.mk
+# A parent make of the other level exports that level's settings, which must
+# not reach this level's stages: under make signoff, whose own make reads the
+# tile's settings, the top's scan stage built the tile's scan enable tree and
+# its final stage made the tile's threshold swaps (run r29). Settings that a
+# level file exports and that came from the environment are dropped before
+# the level's own file is read; those given on the command line stay.
+# VIEW_STAGE and VIEW_DIR, which this file exports with defaults, go too.
+LEVEL_EXPORTS := $(sort VIEW_STAGE VIEW_DIR \
+  $(shell sed -n 's/^export \([A-Z_0-9]*\) *[:?+]*=.*/\1/p' $(FLOW_DIR)/port_tile.mk $(FLOW_DIR)/amphibole_trig.mk))
+$(foreach name,$(LEVEL_EXPORTS),$(if $(filter environment,$(origin $(name))),$(eval undefine $(name))))
 include $(FLOW_DIR)/$(LEVEL).mk
 
 # A parent make exports its own BUILD_DIR, which must not leak into another level
@@ -366,3 +376,12 @@ top-gds: tile
 # Power intent against the top's routed netlist
 upf-check: $(TOP_BUILD_DIR)/$(TOP_FINAL_STAGE).v
 	python3 scripts/check_upf.py --upf upf/amphibole_trig.upf --netlist $< --tile-upf upf/port_tile.upf
+
+# The environment that the top's stage scripts get under a make of the tile's
+# level, as under make signoff (scripts/check_level_env.sh)
+.PHONY: level-env-parent level-env-child
+level-env-parent:
+	@$(MAKE) -s --no-print-directory LEVEL=amphibole_trig BUILD_DIR=$(TOP_BUILD_DIR) DESIGN_JSON=design.json \
+	  SDC_DIR=constraints/amphibole_trig $(LEVEL_ENV_ARGS) level-env-child
+level-env-child:
+	@env

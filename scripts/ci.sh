@@ -57,8 +57,12 @@ if [ -f build/port_tile/4_gpl.odb ]; then
         openroad -exit -no_init -no_splash -threads 2 scripts/check_floorplan.tcl
     step floorplan_cases env CHECK_SCAN=swapped THREADS=2 bash scripts/check_floorplan_cases.sh port_tile build/port_tile/4_gpl.odb
 fi
+
+# No tile setting reaches the top's stages under a make of the tile's level,
+# and the check fails on its bad case
+step level_env sh -c "sh scripts/check_level_env.sh && sh scripts/check_level_env.sh --cases"
 wait
-for name in tile_early top_early top_upf upf_cases tile_floorplan floorplan_cases; do
+for name in tile_early top_early top_upf upf_cases tile_floorplan floorplan_cases level_env; do
     verdict "$name"
 done
 
