@@ -329,3 +329,25 @@ run's inputs match.
      - 0 markers after 9 passes
      - 5,927.8 (44,724 cells)
      - `r28 top without the region <r28_amphibole_trig_no_region.rst>`_
+   * - r29
+     - port_tile
+     - 2b9e728
+     - GDS, sign-off (``make signoff`` from an empty folder)
+     - +10.9 (sign-off)
+     - 0
+     - +8.5 (sign-off)
+     - 0
+     - 0 markers
+     - 5,037.1 (33,431 cells)
+     - `r29 make signoff <r29_make_signoff.rst>`_
+   * - r29
+     - amphibole_trig
+     - 2b9e728 (the tile's settings leaked in)
+     - routed ECO, stopped in its route session
+     - +10.6 (final, extracted); +20.4 (ECO before its route)
+     - 0
+     - +3.1 (FF)
+     - 0
+     - 7 markers after the ECO's route
+     - 5,932.3 (44,670 cells)
+     - `r29 make signoff <r29_make_signoff.rst>`_
