@@ -129,3 +129,5 @@ stage the search took a BUFx3 edge driver with a BUFx24 column buffer on the lef
 BUFx2 with a BUFx16f on the right: 1.1 and 3.4 ps from the target, 24 to 31 ps of slew at
 the registers' clock pins and 137 and 151 ps on the column wires. r29's ECO made the same
 choice.
+
+The tile's layout is r27's (``img/port_tile_route_r27.png``), which r29 reproduced.
