@@ -77,6 +77,12 @@ end-of-line keep-outs on M4) and stopped in the supply check::
    FILLER_631_8456/VDD is unconnected
    Error: eco_route.tcl, 47 flow check supplies failed
 
+Four of the 7 markers lie at (205.8, 1.4) um on M4 between ``net1623``, the root net
+of the leaked ``scan_en`` tree, and ``net1625``, an input buffer's net at the die's
+lower edge; the other three are M2 shorts of placement and input buffers' nets. They
+were not analysed further, since the database they lie in is not what the flow builds;
+r28's ECO route converged to 0 markers.
+
 Cause. ``make signoff`` runs in a make of the tile's level, which reads
 ``flow/port_tile.mk`` and exports its settings into the environment of every make that
 it starts, the top's included. Nineteen settings that only the tile's file sets reached
