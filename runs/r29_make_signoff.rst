@@ -79,7 +79,8 @@ end-of-line keep-outs on M4) and stopped in the supply check::
 
 Four of the 7 markers lie at (205.8, 1.4) um on M4 between ``net1623``, the root net
 of the leaked ``scan_en`` tree, and ``net1625``, an input buffer's net at the die's
-lower edge; the other three are M2 shorts of placement and input buffers' nets. They
+lower edge; the other three are M2 shorts of two nets that the ECO made against
+placement buffers' nets and chain 35's scan input. They
 were not analysed further, since the database they lie in is not what the flow builds;
 r28's ECO route converged to 0 markers.
 
