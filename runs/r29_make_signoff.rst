@@ -138,3 +138,60 @@ the registers' clock pins and 137 and 151 ps on the column wires. r29's ECO made
 choice.
 
 The tile's layout is r27's (``img/port_tile_route_r27.png``), which r29 reproduced.
+
+r30: r29's top again, with the fix
+----------------------------------
+
+r30 built the top again from synthesis in r29's checkout on commit c84a2c5, with r29's
+tile, by the two steps that ``make signoff`` runs for it (``make signoff-top-build``,
+then ``make signoff-top-eco``), 6 threads. Placement, tree and final stage came out
+identical to r28's (43,658 cells and +1.6 ps after placement, 44,349 cells and -13.1 ps
+after the tree, -21.5 ps and -121.9 ps of TNS after the final stage, +3.4 ps of hold):
+the chain jump nets' new names changed nothing, and the top's stages again read only
+its own settings. Its scan stage built no enable tree, and its final stage made no
+threshold swaps. The top reached its final stage 99.4 min after it started, beside the ECO below and a landing check.
+
+Since r30 equals r28 up to its final stage, the ECO of commit 8de891c ran ahead of it on
+r28's ``9_final.odb`` in a folder of its own (6 threads; its picture alone failed, for want
+of a display). Its column clocks, repairs and route::
+
+   column clocks: left column tapped at clknet_0_clk_core_regs (was delaynet_10_clk_core) with BUFx3_ASAP7_75t_L driving BUFx24_ASAP7_75t_L, flags expected at ss 478.7, ff 286.8 ps against ss 479.8, ff 286.0
+   column clocks: right column tapped at clknet_0_clk_core_regs (was delaynet_10_clk_core) with BUFx2_ASAP7_75t_L driving BUFx16f_ASAP7_75t_L, flags expected at ss 480.7, ff 282.6 ps against ss 479.8, ff 286.0
+   [INFO RSZ-0038] Inserted 13 buffers in 19 nets.
+   [INFO RSZ-0032] Inserted 90 hold buffers.
+   [INFO RSZ-0051] Resized 348 instances: 30 up, 0 up match, 0 down, 318 VT
+   eco: 304 nets touched
+
+The route session converged in 9 passes (6,295 markers, then 694, 417, 40, 18, 16, 15,
+15, 0), and the extracted ECO read::
+
+   column clocks: left flags at ss 472.5 ff 282.6 ps
+   column clocks: right flags at ss 477.1 ff 279.0 ps
+   corner ss: worst setup slack 18.1, worst hold slack 11.5
+   corner ff: worst setup slack 264.7, worst hold slack 5.0
+
+   Pin                                   Limit   Slew  Slack
+   u_frame_6.in_frame$_SDFFCE_PN0P_/SI   320.0  334.7  -14.7 (VIOLATED)
+
+The flags now sit 13.6 and 17.5 ps later at SS than in r28 (458.9 and 459.6 ps), with
+44,756 cells (4.1% SLVT). One slew miss remains, which r28 had too at 445.2 ps, with a
+second one at 438.0 ps on ``wire10299/A``: the scan input of the right column's flag of
+port 6 is one net of 205 um from a BUFx24 at the spine's edge (x 250.9 um) across the
+right stack to the column (x 455.5 um), and its slew is the wire's. The chain order puts
+one hop into each column and one out of it across a stack; such a net needs a repeater
+in the channel between two tiles, as the route stage gives the other nets across the
+channels, and none was placed on it. Sign-off's ``electrical`` would fail on it. This is
+open.
+
+Flat timing and the port skew on this ECO's netlist and parasitics with r27's tile (the
+same as r29's), ``make flat-timing`` and ``make port-skew``, three sessions at a time::
+
+   flat timing: PASS
+   Skew over all port registers 37.9 ps, worst offset from the mean +21.4 ps (u_tile_7/u_rx_input.copy_data[260]$_DFF_P_)
+   port register skew: PASS
+
+At SS the flags now stand 476.0 to 485.2 ps against the port registers' mean of 492.5
+ps (at most 16.5 ps before it; r28: 30.3), and at FF at most 6.8 ps before it. The worst flat
+paths: setup +8.1 ps at SS in ``func`` from ``mac5_tvalid`` into tile 5's clock gate
+enable, hold +5.7 ps at FF in ``scan_shift`` from tile 6's event stamp into the top's
+buffer.
