@@ -402,9 +402,10 @@ Hand-off views
 ``make handoff`` writes the views for chip integration into ``build/handoff/``, from the
 tile's final stage (``9_final``) and its views and from the top's routed ECO (``10_eco``)
 and its GDS. Its rules depend on those files by make's usual rules, so after ``make
-signoff`` it rebuilds nothing of the flow. ``make signoff`` itself runs it after the GDS
-and before the sign-off runs, because sign-off compares the committed pin order and bump
-map with the ones just written. Without the top's routed files it stops at once, since
+signoff`` it rebuilds nothing of the flow. ``make signoff`` itself runs it after the top's
+GDS and before the top's sign-off, and writes the tile's pin order before the tile's
+sign-off, because sign-off compares the committed pin order and bump map with the ones
+just written. Without the top's routed files it stops at once, since
 they have no rule in its make.
 
 ================  ======================================  ======================================
