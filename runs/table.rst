@@ -351,3 +351,14 @@ run's inputs match.
      - 7 markers after the ECO's route
      - 5,932.3 (44,670 cells)
      - `r29 make signoff <r29_make_signoff.rst>`_
+   * - r30
+     - amphibole_trig
+     - c84a2c5, on r29's tile; ECO of 8de891c run ahead on r28's equal final stage
+     - routed ECO
+     - +18.1 (extracted, after the ECO; -21.5 before it)
+     - 0
+     - +5.0 (FF)
+     - 0
+     - 0 markers after 9 passes of the ECO's route
+     - 5,930.0 (44,756 cells)
+     - `r29 make signoff <r29_make_signoff.rst>`_
