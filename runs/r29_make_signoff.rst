@@ -151,9 +151,12 @@ the chain jump nets' new names changed nothing, and the top's stages again read 
 its own settings. Its scan stage built no enable tree, and its final stage made no
 threshold swaps. The top reached its final stage 99.4 min after it started, beside the ECO below and a landing check.
 
-Since r30 equals r28 up to its final stage, the ECO of commit 8de891c ran ahead of it on
-r28's ``9_final.odb`` in a folder of its own (6 threads; its picture alone failed, for want
-of a display). Its column clocks, repairs and route::
+Since r30 equals r28 up to its final stage, the ECO of commit 8de891c also ran ahead of
+it on r28's ``9_final.odb`` in a folder of its own (6 threads; its picture alone failed,
+for want of a display), for flat timing below. r30's own ECO and GDS then took 59.4 min
+and gave the same result in every line below, pass by pass; its route session renamed
+no net (``eco: 0 nets named like an instance renamed``), since the tree stage now names
+the chain jump nets apart. Its column clocks, repairs and route::
 
    column clocks: left column tapped at clknet_0_clk_core_regs (was delaynet_10_clk_core) with BUFx3_ASAP7_75t_L driving BUFx24_ASAP7_75t_L, flags expected at ss 478.7, ff 286.8 ps against ss 479.8, ff 286.0
    column clocks: right column tapped at clknet_0_clk_core_regs (was delaynet_10_clk_core) with BUFx2_ASAP7_75t_L driving BUFx16f_ASAP7_75t_L, flags expected at ss 480.7, ff 282.6 ps against ss 479.8, ff 286.0
@@ -195,3 +198,8 @@ ps (at most 16.5 ps before it; r28: 30.3), and at FF at most 6.8 ps before it. T
 paths: setup +8.1 ps at SS in ``func`` from ``mac5_tvalid`` into tile 5's clock gate
 enable, hold +5.7 ps at FF in ``scan_shift`` from tile 6's event stamp into the top's
 buffer.
+
+.. image:: img/amphibole_trig_route_r30.png
+
+The routed top of r30 after its ECO. The net across the channel between tiles 5 and 6
+runs to the right column.

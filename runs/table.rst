@@ -353,8 +353,8 @@ run's inputs match.
      - `r29 make signoff <r29_make_signoff.rst>`_
    * - r30
      - amphibole_trig
-     - c84a2c5, on r29's tile; ECO of 8de891c run ahead on r28's equal final stage
-     - routed ECO
+     - c84a2c5, on r29's tile
+     - routed ECO, GDS
      - +18.1 (extracted, after the ECO; -21.5 before it)
      - 0
      - +5.0 (FF)
