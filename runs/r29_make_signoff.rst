@@ -201,5 +201,4 @@ buffer.
 
 .. image:: img/amphibole_trig_route_r30.png
 
-The routed top of r30 after its ECO. The net across the channel between tiles 5 and 6
-runs to the right column.
+The routed top of r30 after its ECO.
