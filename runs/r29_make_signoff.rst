@@ -3,8 +3,8 @@ r29: make signoff from an empty build folder
 
 r29 is the first run of ``make signoff`` as one run, from a clean clone and an empty
 build folder on this machine, with ``SIGNOFF_FLAGS=--record``. It started on commit
-2b9e728 at 08:28 and ran alone on the machine but for the studies and the landing
-check named below. Its own make reads the tile's settings (``LEVEL`` defaults to
+2b9e728 at 08:28 and ran alone on the machine but for the studies named below and
+two runs of ``make ci`` from clean clones. Its own make reads the tile's settings (``LEVEL`` defaults to
 ``port_tile``).
 
 Before it started, ``make signoff`` was rebuilt for time (commit 2c3eedf): the tile's
@@ -149,7 +149,7 @@ identical to r28's (43,658 cells and +1.6 ps after placement, 44,349 cells and -
 after the tree, -21.5 ps and -121.9 ps of TNS after the final stage, +3.4 ps of hold):
 the chain jump nets' new names changed nothing, and the top's stages again read only
 its own settings. Its scan stage built no enable tree, and its final stage made no
-threshold swaps. The top reached its final stage 99.4 min after it started, beside the ECO below and a landing check.
+threshold swaps. The top reached its final stage 99.4 min after it started, beside the ECO below and a run of ``make ci``.
 
 Since r30 equals r28 up to its final stage, the ECO of commit 8de891c also ran ahead of
 it on r28's ``9_final.odb`` in a folder of its own (6 threads; its picture alone failed,
