@@ -170,7 +170,7 @@ FINAL_SETTINGS := FILL_CELLS FINAL_IMAGE_RESOLUTION FINAL_MARKER_REPAIR
 FINAL_STAGE := $(TOP_FINAL_STAGE)
 ECO_SCRIPT := amphibole_trig/eco.tcl
 # The ECO's detailed route runs in sessions of its own
-ECO_FILES := $(FLOW_DIR)/amphibole_trig/eco_route.tcl $(FLOW_DIR)/amphibole_trig/channels.tcl $(FLOW_DIR)/amphibole_trig/repeaters.tcl
+ECO_FILES := $(FLOW_DIR)/amphibole_trig/eco_route.tcl $(FLOW_DIR)/amphibole_trig/channels.tcl $(FLOW_DIR)/amphibole_trig/channel_rule.tcl $(FLOW_DIR)/amphibole_trig/repeaters.tcl
 # The hold repair keeps room for the setup repair after it, whose threshold
 # swaps took 4.4 ps of hold in r22 (15.0 to 10.6 ps). What the route seemed to
 # take on top of that (r19: -5.0 ps at FF from a 5 ps margin, r22: +0.6 from
@@ -216,8 +216,12 @@ export ECO_COLUMN_DRIVERS := BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4f_ASAP7_75
 # on the column wire at the column buffer's input
 export ECO_COLUMN_CLOCK_SLEW := 70
 export ECO_COLUMN_WIRE_SLEW := 200
+# The rule of the signal nets across a tile stack, on the channel's layers
+# (flow/amphibole_trig/channels.tcl)
+export CHANNEL_NDR_LAYERS := M4:M7
+export CHANNEL_NDR_SPACING := 3
 ECO_SETTINGS := ECO_HOLD_MARGIN ECO_SLEW_MARGIN ECO_SLEW_LIMIT ECO_SETUP_MARGIN ECO_SETUP_ITERATIONS \
                 ECO_COLUMN_BUFFERS ECO_COLUMN_DRIVERS ECO_COLUMN_CLOCK_SLEW ECO_COLUMN_WIRE_SLEW SETUP_MARGIN MAX_UTILIZATION ECO_DROUTE_END_ITERATION FILL_CELLS \
-                CHANNEL_BLOCKED_LAYERS CHANNEL_GUIDE_LIMIT ROUTE_LAYER_ADJUSTMENT SIGNAL_LAYERS \
+                CHANNEL_BLOCKED_LAYERS CHANNEL_GUIDE_LIMIT CHANNEL_NDR_LAYERS CHANNEL_NDR_SPACING ROUTE_LAYER_ADJUSTMENT SIGNAL_LAYERS \
                 FINAL_IMAGE_RESOLUTION
 EXTRA_GDS := $(TILE_BUILD_DIR)/9_final.gds

@@ -3,6 +3,7 @@
 source $::env(FLOW_DIR)/common.tcl
 source $::env(FLOW_DIR)/amphibole_trig/columns.tcl
 source $::env(FLOW_DIR)/amphibole_trig/channels.tcl
+source $::env(FLOW_DIR)/amphibole_trig/channel_rule.tcl
 source $::env(FLOW_DIR)/amphibole_trig/repeaters.tcl
 
 read_db $build/9_final.odb
@@ -212,7 +213,10 @@ dict for {side choice} $choices {
   set with_clock [hold_slack $data]
   set_clock_uncertainty -hold 0 [get_pins [lindex $flop_pins 0]]
   set clock_uncertainty [expr {[hold_slack $data] - $with_clock}]
-  set_clock_uncertainty -hold [expr {$clock_uncertainty + $shift}] [get_pins $flop_pins]
+  # Each pin is found by its own name: a list of names given to get_pins at
+  # once lost the escapes of bracketed names, and the four slot_age registers
+  # of the right column were not found (r30)
+  set_clock_uncertainty -hold [expr {$clock_uncertainty + $shift}] [lmap pin $flop_pins {get_pins $pin}]
   lappend shifted {*}$flop_pins
   puts [format "column clocks: %s flags shift by up to %.1f ps, held as hold uncertainty (%.1f ps from the clock)" \
     $side $shift $clock_uncertainty]
@@ -227,7 +231,7 @@ move_tile_output_buffers
 unset_dont_use $::env(SLVT_CELLS)
 set_cell_policy
 if {[llength $shifted]} {
-  unset_clock_uncertainty -hold [get_pins $shifted]
+  unset_clock_uncertainty -hold [lmap pin $shifted {get_pins $pin}]
 }
 
 # Setup
@@ -289,6 +293,12 @@ if {[size_up_drivers $changed $::env(ECO_SLEW_LIMIT) $::env(ECO_SLEW_MARGIN) $::
 # incremental global route take the net up again (9 nets of r22's first
 # global route kept their M2 guides)
 set stacks [tile_stacks]
+
+# Nets across the stacks get the channel rule (flow/amphibole_trig/channels.tcl)
+# and are routed again with it
+set spaced [space_channel_nets $stacks]
+puts "channels: [llength $spaced] nets across the tile stacks take the channel rule ([join [lmap net $spaced {$net getName}] { }])"
+
 set channel_nets 0
 foreach net [$block getNets] {
   if {[$net getSigType] eq "SIGNAL"} {
@@ -309,7 +319,7 @@ set after [net_signatures]
 set touched 0
 foreach net [$block getNets] {
   set name [$net getName]
-  if {[dict exists $before $name] && [dict get $before $name] eq [dict get $after $name]} {
+  if {[dict exists $before $name] && [dict get $before $name] eq [dict get $after $name] && $net ni $spaced} {
     continue
   }
   if {[$net getWire] ne "NULL"} {
@@ -318,6 +328,13 @@ foreach net [$block getNets] {
   incr touched
 }
 puts "eco: $touched nets touched"
+# A net whose pins stay as they were is routed again by the incremental
+# global route only once a pin of it has been connected anew
+foreach net $spaced {
+  set iterm [lindex [$net getITerms] 0]
+  $iterm disconnect
+  $iterm connect $net
+}
 global_route -end_incremental -congestion_report_file $build/10_eco.congestion.rpt
 
 # The router runs in sessions of its own on the database with the new global
