@@ -45,7 +45,10 @@ flat-timing:
 	$(MAKE) -f $(FLAT_MK) -j $(FLAT_JOBS) flat-runs
 	tclsh scripts/flat_check.tcl timing $(FLAT_DIR) $(FLAT_RUNS)
 
-port-skew:
+# Both targets make the func runs. Named together under a parallel make they
+# wrote the same summary at once, and flat-timing read one cut short (r31's
+# make flat-cases, beside other checks at -j 4), so port-skew waits for it.
+port-skew: | $(filter flat-timing,$(MAKECMDGOALS))
 	$(MAKE) -f $(FLAT_MK) -j $(FLAT_JOBS) flat-runs FLAT_MODES=func
 	FLAT_BALANCE_PS=$(FLAT_BALANCE_PS) tclsh scripts/flat_check.tcl skew $(FLAT_DIR) $(addprefix func_,$(FLAT_CORNERS))
 
