@@ -409,7 +409,11 @@ The channels between tiles hold no rows, so a net between a buffer column and th
 crosses a stack with no repeater, about 200 um. On M2 (46 ohm/um) such a net read 547 ps
 of slew at sign-off (run r19), so the route stage and the routed ECO give M2 no
 global-route capacity over the stacks, and these nets take M4 (20 ohm/um) or M6 (12 ohm/um)
-(``CHANNEL_BLOCKED_LAYERS``, run r22).
+(``CHANNEL_BLOCKED_LAYERS``, run r22). Laid side by side at the minimum spacing, their
+coupling then dominated: one flag's scan input read 40.8 fF, 31.8 fF of it from two
+neighbours, and 334.7 ps of slew at sign-off (run r30). The routed ECO gives every net
+across a stack three times the minimum spacing on M4 to M7 and routes it again
+(``CHANNEL_NDR_SPACING``, ``CHANNEL_NDR_LAYERS``, run r31: 205.7 ps).
 
 Pins
 ~~~~

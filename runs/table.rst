@@ -362,3 +362,26 @@ run's inputs match.
      - 0 markers after 9 passes of the ECO's route
      - 5,930.0 (44,756 cells)
      - `r29 make signoff <r29_make_signoff.rst>`_
+   * - r30 sign-off
+     - amphibole_trig
+     - 3ee5aa1 (flow of c84a2c5), r30's databases
+     - sign-off (``--record``), SIGNOFF FAIL on ``levels`` (the tile's run was not in
+       place) and the open ``electrical`` row
+     - +18.1 (sign-off)
+     - 0
+     - +7.0 (FF, sign-off)
+     - 0
+     - ``drc`` passes
+     - 5,930.0 (44,756 cells)
+     - `r31 channel rule <r31_amphibole_trig_channel_rule.rst>`_
+   * - r31
+     - amphibole_trig
+     - c585878, on r30's final stage and r29's tile
+     - routed ECO with the channel rule, GDS, sign-off (``--record``, then ``--release``)
+     - +16.0 (sign-off)
+     - 0
+     - +6.8 (FF, sign-off)
+     - 0
+     - 0 markers after 8 passes of the ECO's route; ``drc`` passes
+     - 5,933.3 (44,801 cells)
+     - `r31 channel rule <r31_amphibole_trig_channel_rule.rst>`_
