@@ -1,5 +1,5 @@
 r31: the top's sign-off, and a spacing rule for the nets across the stacks
-=========================================================================
+==========================================================================
 
 r30 (``r29_make_signoff.rst``) built the top from synthesis to its routed ECO and GDS on
 r29's tile, and left one slew miss on the flow's extraction. This record holds the
