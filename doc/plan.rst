@@ -385,6 +385,17 @@ cells. About 1,600 of the first estimate's 18,000 are port buffers in the outer 
 and the rest, about 2,600 um2, need about 4,600 um2 at 57%, or about 29 um over the
 stack's height.
 
+The spine's width, 51.84 um, is what 57% of the top's cells gave at RTL freeze (run
+r5), and it is kept so that the die keeps its outline (the specification's goal on
+die_area_um2). The registered head order of the merger, added after RTL freeze, took
+the top's netlist to 5,688.1 um2 of cells, which start at 64.3% of the 8,846.0 um2 of
+spine rows (r30's floorplan database, read by ``make utilization``). The top has
+routed and met timing from that start (r30, r31), so the plan takes 64% as the top's
+start: ``make utilization`` holds the top to 64% and the tile to the requirements'
+57%, each within 2 points. The top's ``CORE_UTILIZATION`` setting of 0.57 sizes
+nothing since the spine was frozen; the floorplan check of CI holds it, with five
+points of drift, to the cells over all the top's rows, buffer columns included (58.5%).
+
 ==========================================  ==============  ==============
 Part                                        Width (um)      Height (um)
 ==========================================  ==============  ==============

@@ -20,6 +20,11 @@ REPORT_STAGE ?= 9_final
 TOP_REPORT_STAGE ?= $(if $(filter 9_final,$(REPORT_STAGE)),10_eco,$(REPORT_STAGE))
 
 REPORTS_OPENROAD = $(OPENROAD) -python -no_init -no_splash -threads 1
+# The tile starts at the requirements' 57% (the script's default). The top's spine
+# was sized at 57% at RTL freeze and kept with the die outline since; the
+# registered head order after it brought the top's start to 64.3% (run r30),
+# which the plan takes as the top's start (floorplan section).
+TOP_START_PCT ?= 64
 REPORTS_STAGES = $(PLACED_STAGE) $(filter-out $(PLACED_STAGE),$(REPORT_STAGE))
 
 .PHONY: reports ir-sum slvt-share utilization reports-cases
@@ -41,6 +46,7 @@ slvt-share: | $(REPORTS_DIR)
 utilization: | $(REPORTS_DIR)
 	@$(REPORTS_OPENROAD) scripts/utilization.py \
 	  --start $(TILE_BUILD_DIR)/$(START_STAGE).odb --start $(TOP_BUILD_DIR)/$(START_STAGE).odb \
+	  --level-target amphibole_trig=$(TOP_START_PCT) \
 	  $(foreach stage,$(REPORTS_STAGES),$(TILE_BUILD_DIR)/$(stage).odb \
 	    $(TOP_BUILD_DIR)/$(if $(filter $(REPORT_STAGE),$(stage)),$(TOP_REPORT_STAGE),$(stage)).odb) \
 	  > $(REPORTS_DIR)/utilization.txt 2>&1; status=$$?; cat $(REPORTS_DIR)/utilization.txt; exit $$status

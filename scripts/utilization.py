@@ -7,9 +7,11 @@ import sys
 
 import odb
 
-# The floorplan sizes the tile's core and the top's spine for the netlist at 57%, and
-# then rounds up to whole row pairs and sites. That lowers the start by up to 1.6
-# points at the tile and about 1 at the top, so we allow 2 points either way.
+# The floorplan sizes the tile's core for the netlist at 57%, and then rounds up to
+# whole row pairs and sites. That lowers the start by up to 1.6 points, so we allow
+# 2 points either way. A level whose rows were sized otherwise is given its own
+# start with --level-target (the top's spine, frozen with the die outline: see the
+# plan's floorplan section).
 START_PCT = 57.0
 START_TOLERANCE = 2.0
 
@@ -96,6 +98,8 @@ def main():
     parser.add_argument("databases", nargs="*", help="later databases of the same levels")
     parser.add_argument("--target", type=float, default=START_PCT, help="starting utilization, percent")
     parser.add_argument("--tolerance", type=float, default=START_TOLERANCE, help="points either way")
+    parser.add_argument("--level-target", action="append", default=[], metavar="LEVEL=PCT",
+                        help="starting utilization of one level, percent, in place of --target")
     args = parser.parse_args()
 
     try:
@@ -108,6 +112,15 @@ def main():
         if strays:
             raise Failure(f"no start database is given for the level of {', '.join(strays)}")
         sized = {found["level"]: sized_rows(found) for found in starts}
+        targets = {}
+        for item in args.level_target:
+            level, _, value = item.partition("=")
+            try:
+                targets[level] = float(value)
+            except ValueError:
+                raise Failure(f"--level-target {item} is not LEVEL=PCT") from None
+            if level not in levels:
+                raise Failure(f"--level-target names {level}, for which no start database is given")
     except Failure as error:
         print(f"FAIL utilization: {error}")
         return 1
@@ -126,24 +139,26 @@ def main():
     # Start rule
     print()
     print(f"start: netlist cells (taps left out) over the rows sized for them, {args.target:g}% "
-          f"+- {args.tolerance:g} points")
+          f"+- {args.tolerance:g} points" +
+          "".join(f", {level} {pct:g}%" for level, pct in sorted(targets.items())))
     row = "{:<16} {:<12} {:<6} {:>10} {:>10} {:>8}  {}"
     print(row.format("level", "stage", "rows", "cell um2", "rows um2", "start %", "result"))
     missed, starting = [], []
     for found in starts:
         where, rows = sized[found["level"]]
         start = 100.0 * found["logic"] / rows
-        good = abs(start - args.target) <= args.tolerance
-        starting.append(f"{found['level']} {start:.1f}%")
+        target = targets.get(found["level"], args.target)
+        good = abs(start - target) <= args.tolerance
+        starting.append(f"{found['level']} {start:.1f}% of {target:g}%")
         if not good:
-            missed.append(f"{found['level']} starts at {start:.1f}%")
+            missed.append(f"{found['level']} starts at {start:.1f}%, not {target:g}% +- {args.tolerance:g} points")
         print(row.format(found["level"], found["stage"], where, f"{found['logic']:.1f}", f"{rows:.1f}",
                          f"{start:.1f}", "ok" if good else "off"))
 
     if missed:
-        print(f"FAIL utilization: {', '.join(missed)}, not {args.target:g}% +- {args.tolerance:g} points")
+        print(f"FAIL utilization: {', '.join(missed)}")
         return 1
-    print(f"PASS utilization: start within {args.target:g}% +- {args.tolerance:g} points ({', '.join(starting)})")
+    print(f"PASS utilization: start within {args.tolerance:g} points of its target ({', '.join(starting)})")
     return 0
 
 

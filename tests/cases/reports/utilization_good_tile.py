@@ -1,4 +1,4 @@
-# expect: PASS utilization: start within 57% +- 2 points
+# expect: PASS utilization: start within 2 points of its target (port_tile 57.0% of 57%)
 # Netlist cells for 57% of a 10.8 x 5.4 um core, with taps beside them.
 from small_block import SmallBlock, output
 
