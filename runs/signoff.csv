@@ -11,7 +11,7 @@ amphibole_trig,exceptions,12
 amphibole_trig,hold_slack_ns,0.006825
 amphibole_trig,max_delays_ns,10.941
 amphibole_trig,period_ns,0.941
-amphibole_trig,power_mw,12.2959
+amphibole_trig,power_mw,81.2488
 amphibole_trig,setup_slack_ns,0.016044
 amphibole_trig,synth_cells,43320
 amphibole_trig,timed_endpoints,33740
