@@ -385,3 +385,26 @@ run's inputs match.
      - 0 markers after 8 passes of the ECO's route; ``drc`` passes
      - 5,933.3 (44,801 cells)
      - `r31 channel rule <r31_amphibole_trig_channel_rule.rst>`_
+   * - r32
+     - port_tile
+     - 36aec2e, from an empty build folder
+     - ``make signoff --release``: GDS, sign-off SIGNOFF PASS (29 checks), equal to r29
+     - +10.9 (sign-off)
+     - 0
+     - +8.5 (FF, sign-off)
+     - 0
+     - 0 markers; ``drc`` passes
+     - 5,037.1
+     - `r32 make signoff --release <r32_make_signoff_release.rst>`_
+   * - r32
+     - amphibole_trig
+     - 36aec2e (checkout at f8d582c for sign-off), from an empty build folder
+     - ``make signoff --release``: routed ECO, GDS, hand-off, sign-off SIGNOFF PASS (31
+       checks), all own checks pass, 315.9 min in all
+     - +22.4 (sign-off; -18.1 before the ECO)
+     - 0
+     - +6.0 (FF, sign-off)
+     - 0
+     - 0 markers after 7 passes of the ECO's route; ``drc`` passes
+     - 5,926.9 (44,721 cells)
+     - `r32 make signoff --release <r32_make_signoff_release.rst>`_
