@@ -45,15 +45,15 @@ block, and everything else is the top.
        clamps (``iso_clamp``), tile clock gates, event buffers (``event_buffer``),
        merger (``event_merge``), sequencer (``trigger_seq``), trigger output
        (``trigger_out``), power controller (``power_ctrl``)
-     - 40,000 (18,000 in the requirements)
+     - 44,000 (18,000 in the requirements)
 
-That is about 8 x 27,000 + 40,000 = 256,000 placed cells, against the requirements'
-estimate of about 235,000. The top's figure was corrected at RTL freeze, as explained in
-`Size of the top`_. VSS is common to both domains. The two rails are at the same voltage,
-so there are no level shifters. The clamps are ordinary AND gates on
-VDD, one on every tile output, so a clamped tile shows 0 on every output. The tile
-therefore reports its state as ``cfg_configured`` (active high, reset to 0), and a
-clamped or powered-off tile reads as unconfigured.
+That is about 8 x 27,000 + 44,000 = 260,000 placed cells, against the requirements'
+estimate of about 235,000. The top's figure was corrected at RTL freeze and again after
+the merger's registered head order, as explained in `Size of the top`_. VSS is common
+to both domains. The two rails are at the same voltage, so there are no level shifters.
+The clamps are ordinary AND gates on VDD, one on every tile output, so a clamped tile
+shows 0 on every output. The tile therefore reports its state as ``cfg_configured``
+(active high, reset to 0), and a clamped or powered-off tile reads as unconfigured.
 
 The payload pattern matcher is about half of a tile and sets its length. The flow
 tracker is the unit with the most hazards, because minimum frames bring a new lookup
@@ -621,41 +621,62 @@ Size of the top
 
 The top has no size parameter. The requirements estimated it at about 18,000 cells, and
 with every unit at full size it came out at more than twice that: 38,165 cells after
-synthesis and 39,984 after placement in run r11. Its planned size is therefore about
-40,000 own cells, and the whole design about 8 x 27,000 + 40,000 = 256,000 cells against
-the requirements' 235,000. With the tile as placed in run r21 (26,978 cells) the total is
-about 255,800. Nothing is padded or cut to meet either estimate.
+synthesis and 39,984 after placement in run r11, so the plan took about 40,000 at RTL
+freeze. The merger's registered head order, added after the freeze, brought the top to
+43,320 cells after synthesis, 43,658 after placement and 44,721 after the routed ECO
+(run r32). Its planned size is therefore about 44,000 own cells, and the whole design
+about 8 x 27,000 + 44,000 = 260,000 cells against the requirements' 235,000. With the
+tile and the top as placed in run r32 (26,978 and 43,658 cells) the total is about
+259,500. Nothing is padded or cut to meet either estimate.
 
-The split by unit below is the synthesis unit report of run r22 (``1_synth.units.txt``),
-a second mapping that keeps the hierarchy. Its units add up to 40,358 cells, a little
-more than the flat synthesis of the same run (38,425), because each unit is optimized on
-its own. For example, the four clamps on each tile's ``ev_flow`` stay in the unit report,
-while the flat synthesis removes them since nothing reads them.
+The table splits run r32's top by unit in three ways. The unit report
+(``1_synth.units.rpt``) is a second mapping that keeps the hierarchy, so each unit is
+optimized on its own. The flat netlists, after synthesis (``1_synth.v``) and after the
+routed ECO (``10_eco.v``), keep unit names only on registers, so there a logic cell is
+counted with the unit whose registers or output ports it feeds, and a cell that feeds
+registers of two or more units is counted in a row of its own. For example, the register
+read multiplexer of ``top_regs`` feeds the router's response registers, so the flat
+columns count it with the router. The routed column leaves out the tiles and the
+physical cells (140,617 fill cells and 4,426 tap and row-end cells), as the flow's
+reports do, and gives the cells that the later stages add in rows of their own.
 
-=============================================================  ========
-Unit                                                           Cells
-=============================================================  ========
-event buffers (``event_buffer``)                               12,833
-merger (``event_merge``)                                       12,388
-sequencer (``trigger_seq``)                                    6,516
-top registers (``top_regs``)                                   3,486
-request and response FIFOs (``cdc_fifo``, two)                 2,720
-configuration router (``cfg_router``)                          822
-clamps (``iso_clamp``, eight)                                  816
-management interface (``mgmt_if``)                             344
-trigger output (``trigger_out``)                               157
-power controller (``power_ctrl``)                              157
-in-frame flags, reset synchronizers, tile clock gates, and     119
-the scan output gates at the top level
-**total**                                                      **40,358**
-=============================================================  ========
+=============================================================  ==========  ==========  ==========
+Unit                                                           Alone       Flat        Routed
+=============================================================  ==========  ==========  ==========
+event buffers (``event_buffer``)                               13,812      10,993      10,176
+merger (``event_merge``)                                       21,483      10,104      8,801
+logic feeding both the event buffers and the merger                        8,384       6,047
+sequencer (``trigger_seq``)                                    6,482       6,312       5,751
+top registers (``top_regs``)                                   3,486       1,765       1,593
+request and response FIFOs (``cdc_fifo``, two)                 2,720       1,509       1,399
+configuration router (``cfg_router``)                          822         1,633       1,431
+clamps (``iso_clamp``, eight)                                  816         785         785
+management interface (``mgmt_if``)                             344         575         519
+trigger output (``trigger_out``)                               157         255         242
+power controller (``power_ctrl``)                              157         136         133
+in-frame flags, synchronizers, tile clock gates, scan output   119         111         108
+gates and other logic at the top level
+logic feeding registers of any other two or more units                     756         440
+tie cells                                                                  2           13
+clock tree buffers                                                                     284
+timing and slew repair buffers and gate clones                                         4,510
+hold buffers                                                                           684
+port buffers and scan chain buffers                                                    1,805
+**total**                                                      **50,398**  **43,320**  **44,721**
+=============================================================  ==========  ==========  ==========
 
-The event buffers and the merger are nearly two thirds of the top. The merger needs the 56 head
-to next-head compares of the second-winner rule on top of the 28 head pairs, and the
-buffers' slot multiplexers are split in two levels so that the pop is the only late
-select. Every flop maps to a DFFHQNx1, whose only output is inverted and which has no
-enable, so the registers bring inverters and, where they have an enable, hold
-multiplexers.
+The unit report adds up to more than the flat synthesis, mostly in the merger: each of
+its 168 compares (``stamp_order``, 112 for the next cycle's head order and 56 from
+heads to next-heads within the cycle) is mapped alone there, at 120 cells, 42 of them
+inverters. Global placement takes out the synthesis buffers (5,888 BUFx2), so the
+logic rows shrink from the flat synthesis to the route, and the repair stages add the
+buffers counted below them.
+
+The event buffers and the merger, with the logic that feeds both, are about two thirds
+of the top's logic (29,481 of 43,320 cells after synthesis). The buffers' slot
+multiplexers are split in two levels so that the pop is the only late select. Every flop
+maps to a DFFHQNx1, whose only output is inverted and which has no enable, so the
+registers bring inverters and, where they have an enable, hold multiplexers.
 Synchronizers are counted with the unit that contains them.
 
 RTL freeze
@@ -663,7 +684,8 @@ RTL freeze
 
 The RTL of both levels is frozen at ``PATTERNS`` = 8 with the outlines above: a tile of
 197.10 x 39.42 um and a die of 459.216 x 172.800 um. The top's planned size is corrected
-at the freeze from 18,000 to about 40,000 own cells (`Size of the top`_). The floorplans
+at the freeze from 18,000 to about 40,000 own cells, and to about 44,000 after the
+merger's registered head order (`Size of the top`_). The floorplans
 take these outlines from ``TILE_OUTLINE`` and ``SPINE_WIDTH`` since then, so later changes fill the same strip and
 spine. The last change before the freeze
 moved the tile's register read-back onto the registered request address (run r4 and
