@@ -8,8 +8,8 @@ the same, into an empty build folder. Both levels ended with SIGNOFF PASS (the t
 signoff/pending was empty. The commits after f8d582c up to 2b3d0eb change only the run
 records and the README.
 
-This record follows the runs from r22 to r32 that led there. Each run has its own record
-under its name, and runs r29 to r31 share theirs with the next run.
+This record follows the runs from r22 to r32 that led there. Each run has a record of its
+own under its name, except r30, which the records of r29 and r31 cover.
 
 The tile
 --------
