@@ -102,6 +102,39 @@ proc check_supplies {power_nets ground_nets} {
   puts "flow check supplies: $pins supply pins connected"
 }
 
+# The block must hold exactly the level's global connection rules (net,
+# instance pattern, pin pattern, -power or -ground), since a cell that an ECO
+# adds gets its supplies only through them. A block read from DEF or Verilog
+# has none.
+proc check_supply_rules {expected} {
+  set block [ord::get_db_block]
+  set present {}
+  foreach rule [$block getGlobalConnects] {
+    set net [$rule getNet]
+    set kind [string map {POWER -power GROUND -ground} [$net getSigType]]
+    lappend present [list [$net getName] [$rule getInstPattern] [$rule getPinPattern] $kind]
+  }
+  set expected [lmap rule $expected {list {*}$rule}]
+  if {[llength $present] == 0} {
+    flow_fail supply_rules "[$block getName] has no global connection rules, the level makes [llength $expected]"
+  }
+  set faults {}
+  foreach rule $expected {
+    if {$rule ni $present} {
+      lappend faults "missing: $rule"
+    }
+  }
+  foreach rule $present {
+    if {$rule ni $expected} {
+      lappend faults "not the level's: $rule"
+    }
+  }
+  if {[llength $faults]} {
+    flow_fail supply_rules "[$block getName] differs from the level's [llength $expected] global connection rules:\n[join $faults \n]"
+  }
+  puts "flow check supply rules: the level's [llength $expected] global connection rules present"
+}
+
 # The count of markers in a detailed route's report, and the nets that they name.
 # A line that is none of the report's three kinds stops the stage.
 proc marker_nets {report} {

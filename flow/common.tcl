@@ -3,6 +3,7 @@
 set_thread_count $::env(THREADS)
 set build $::env(BUILD_DIR)
 source $::env(FLOW_DIR)/checks.tcl
+source $::env(FLOW_DIR)/$::env(LEVEL)/supplies.tcl
 
 proc env_list {name} {
   if {[info exists ::env($name)]} {

@@ -1,10 +1,6 @@
 # Tile grid on VDD_PORT and VSS: rails on M1 and M2, M5 straps across the
 # strip and M6 straps along it, and M7 straps across it as the tile's pins
 
-add_global_connection -net VDD_PORT -pin_pattern {^VDD$} -power
-add_global_connection -net VSS -pin_pattern {^VSS$} -ground
-global_connect
-
 set_voltage_domain -name Core -power VDD_PORT -ground VSS
 define_pdn_grid -name tile -voltage_domains Core -pins M7
 
