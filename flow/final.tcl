@@ -43,6 +43,7 @@ filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement -verbose
 check_supplies $::env(POWER_NETS) $::env(GROUND_NETS)
+check_supply_rules [supply_rules]
 
 # Scan enable tree's net names
 # A SPEF reader takes a node name net:index as a pin of the instance of that
@@ -83,42 +84,14 @@ set_propagated_clock [all_clocks]
 # The tile's register read-back lost 30 ps from global route to extraction in
 # r24 (+10.8 to -19.7 ps), so LVT cells are swapped for their SLVT twins on
 # the extracted parasitics, to FINAL_VT_MARGIN ps of setup slack. A twin has
-# the same footprint and pins, so the swaps are written into the DEF's
-# components and the wires stay as they are. The database is then read back
-# from that DEF in a session that also gives the stage's report and picture.
+# the same footprint and pins, so the wires stay as they are. The swaps are
+# chosen in one session and made in another on the database written above,
+# which keeps the router's patches and the supply rules. Until r32 they were
+# written into the DEF's components and the database read back from it, which
+# left the tile's final database without global connection rules (run r34).
 if {[env_list FINAL_VT_MARGIN] ne ""} {
   flush stdout
   exec openroad -no_init -no_splash -exit $::env(FLOW_DIR)/vt_repair.tcl >@ stdout 2>@ stderr
-  set swaps {}
-  set file [open $build/9_final.swaps]
-  while {[gets $file line] >= 0} {
-    dict set swaps [lindex $line 0] [lindex $line 1]
-  }
-  close $file
-
-  set file [open $build/9_final.def]
-  set lines [split [read $file] \n]
-  close $file
-  set applied 0
-  set out [open $build/9_final.def w]
-  set components 0
-  foreach line $lines {
-    if {[regexp {^COMPONENTS } $line]} {
-      set components 1
-    } elseif {[regexp {^END COMPONENTS} $line]} {
-      set components 0
-    } elseif {$components && [regexp {^(\s*-\s+)(\S+)(\s+)(\S+)(.*)$} $line -> lead name gap master rest]
-              && [dict exists $swaps $name]} {
-      set line "$lead$name$gap[dict get $swaps $name]$rest"
-      incr applied
-    }
-    puts $out $line
-  }
-  close $out
-  if {$applied != [dict size $swaps]} {
-    flow_fail final "$applied of [dict size $swaps] threshold swaps found in $build/9_final.def"
-  }
-  puts "final: $applied threshold swaps written into $build/9_final.def"
   exec openroad -no_init -no_splash -exit $::env(FLOW_DIR)/vt_apply.tcl >@ stdout 2>@ stderr
   exit
 }

@@ -14,7 +14,7 @@ set_propagated_clock [all_clocks]
 # A swap outside an incremental global route crashed in the router's
 # callbacks, and inside one the router took up the wires of the swapped
 # cells' nets (215 nets for 63 swaps, r24). So this session only chooses the
-# swaps, and the final stage writes them into the DEF.
+# swaps, and flow/vt_apply.tcl makes them in a session without the router.
 set block [ord::get_db_block]
 set before {}
 foreach inst [$block getInsts] {
