@@ -190,6 +190,7 @@ estimate_parasitics -placement
 
 check_constrained
 check_supplies $::env(POWER_NETS) $::env(GROUND_NETS)
+check_supply_rules [supply_rules]
 report_clock_skew -digits 1
 report_stage 7_cts
 write_db $build/7_cts.odb

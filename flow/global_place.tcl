@@ -29,5 +29,6 @@ estimate_parasitics -placement
 check_constrained
 check_macros
 check_supplies $::env(POWER_NETS) $::env(GROUND_NETS)
+check_supply_rules [supply_rules]
 report_stage 4_gpl
 write_db $build/4_gpl.odb

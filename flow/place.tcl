@@ -26,5 +26,6 @@ global_connect
 estimate_parasitics -placement
 
 check_supplies $::env(POWER_NETS) $::env(GROUND_NETS)
+check_supply_rules [supply_rules]
 report_stage 5_place
 write_db $build/5_place.odb

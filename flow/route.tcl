@@ -96,4 +96,5 @@ detailed_route -output_drc $build/8_route.drc.rpt \
 check_antennas -report_file $build/8_route.antenna.rpt
 global_connect
 check_supplies $::env(POWER_NETS) $::env(GROUND_NETS)
+check_supply_rules [supply_rules]
 write_db $build/8_route.odb

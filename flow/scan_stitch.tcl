@@ -251,5 +251,6 @@ estimate_parasitics -placement
 
 check_constrained
 check_supplies $::env(POWER_NETS) $::env(GROUND_NETS)
+check_supply_rules [supply_rules]
 report_stage 6_scan
 write_db $build/6_scan.odb

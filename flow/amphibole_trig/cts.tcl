@@ -408,4 +408,5 @@ check_constrained
 check_supplies $::env(POWER_NETS) $::env(GROUND_NETS)
 report_clock_skew -digits 1
 report_stage 7_cts
+check_supply_rules [supply_rules]
 write_db $build/7_cts.odb

@@ -342,6 +342,7 @@ global_route -end_incremental -congestion_report_file $build/10_eco.congestion.r
 # net that the repair did not touch (runs r15, r19). That net then loses its
 # wires and a new session routes again: a second route in the same session
 # started from 9,912 markers and stayed at 4,410 for 15 passes (run r19).
+check_supply_rules [supply_rules]
 write_db $build/10_eco_grt.odb
 for {set attempt 1} {1} {incr attempt} {
   puts "eco: route attempt $attempt"

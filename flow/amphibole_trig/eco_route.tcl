@@ -45,6 +45,7 @@ filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement -verbose
 check_supplies $::env(POWER_NETS) $::env(GROUND_NETS)
+check_supply_rules [supply_rules]
 
 # A net named like an instance stops sign-off's netlist reader (a signal and
 # a cell of one name), and a SPEF reader takes its nodes for the instance's
