@@ -147,10 +147,25 @@ the rules now come from the shared definition. The DEFs written from the new dat
 are byte-identical to those written from r32's, and the rules come in the same order. The tile's global placement, placement and scan
 stages were rerun after them, and ``6_scan.rpt`` is identical to r32's.
 
+The top's routed ECO ran again on a copy of r32's final stage, with r32's tile views
+(``make LEVEL=amphibole_trig ... eco THREADS=4`` with ``-o`` on those inputs, 104.6 min
+against r32's 70.3 min at 8 threads). It touched the same 357 nets, its router went
+from the same 4,521 markers to none, and its DEF, netlist and ``10_eco.rpt`` are
+identical to r32's, its SPEF too but for the date (setup +22.4 ps at SS, hold +3.8 ps
+at FF). Both of its sessions passed the rules check, the route session the supply
+pins too::
+
+   flow check supply rules: the level's 18 global connection rules present
+   eco: route attempt 1
+   ...
+   flow check supplies: 379544 supply pins connected
+   flow check supply rules: the level's 18 global connection rules present
+
 Not run
 -------
 
 The tile's tree and route stages and the top's stages from global placement to its
-final stage were not rerun with the new check line. The picture ``9_final.png``
+final stage were not rerun with the new check line, so that line has run only in the
+stages above. The picture ``9_final.png``
 differs from r32's in its bytes and was not compared further. GDS, views and sign-off
 were not run on r34's database.
