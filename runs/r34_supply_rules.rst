@@ -142,11 +142,11 @@ as follows at 4 threads against r32's 8.
    * - Global connection rules
      - 2 (r32: none)
 
-The power grid stages of both levels were rerun on copies of r32's floorplans, since
-the rules now come from the shared definition. The DEFs written from the new databases
-are byte-identical to those written from r32's, and the rules come in the same order. The tile's global placement, placement, scan and
-tree stages were rerun after them, and ``6_scan.rpt`` and ``7_cts.rpt`` are identical to
-r32's.
+The power grid stages of both levels were rerun on copies of r32's floorplans, since the
+rules now come from the shared definition. The DEFs written from the new databases are
+byte-identical to those written from r32's, and the rules come in the same order. The
+tile's global placement, placement, scan and tree stages were rerun after them, and
+``6_scan.rpt`` and ``7_cts.rpt`` are identical to r32's.
 
 The top's routed ECO ran again on a copy of r32's final stage, with r32's tile views
 (``make LEVEL=amphibole_trig ... eco THREADS=4`` with ``-o`` on those inputs, 104.6 min
@@ -166,6 +166,6 @@ Not run
 -------
 
 The tile's route stage and the top's stages from global placement to its final stage
-were not rerun with the new check line, so that line has run only in the stages above. The picture ``9_final.png``
-differs from r32's in its bytes and was not compared further. GDS, views and sign-off
-were not run on r34's database.
+were not rerun with the new check line, so that line has run only in the stages above.
+The picture ``9_final.png`` differs from r32's in its bytes and was not compared
+further. GDS, views and sign-off were not run on r34's database.
