@@ -67,6 +67,36 @@ clock_tree_synthesis -root_buf $::env(CTS_ROOT_BUFFER) -buf_list $::env(CTS_BUFF
 set_propagated_clock [all_clocks]
 repair_clock_nets
 
+# Clock pin buffer
+# The tree's root buffer sits in the middle of the strip, 86 um of wire from
+# the clock pin. Behind that wire's resistance the top's clock gate sees 8 of
+# its 20 fF, but the Liberty view puts all 20 fF on the pin, so the view had
+# the tile's clock 6 ps late at FF and the top read hold at the tile outputs
+# about 8 ps better than flat timing did (r32). A buffer at the pin leaves
+# the top only a short net to drive, which the view models as it is.
+set block [ord::get_db_block]
+set clock_port [$block findBTerm $::env(CLOCK_PORT)]
+set port_net [$clock_port getNet]
+set pin_buffer [odb::dbInst_create $block [[ord::get_db] findMaster $::env(CTS_ROOT_BUFFER)] \
+  clkbuf_pin_$::env(CLOCK_PORT)]
+set tree_net [odb::dbNet_create $block clkbuf_pin_$::env(CLOCK_PORT)_net]
+$tree_net setSigType CLOCK
+foreach iterm [$port_net getITerms] {
+  $iterm disconnect
+  $iterm connect $tree_net
+}
+[$pin_buffer findITerm A] connect $port_net
+[$pin_buffer findITerm Y] connect $tree_net
+set pin_box [lindex [[lindex [$clock_port getBPins] 0] getBoxes] 0]
+set core [$block getCoreArea]
+set master [$pin_buffer getMaster]
+set x [expr {min(max(([$pin_box xMin] + [$pin_box xMax]) / 2, [$core xMin]), [$core xMax] - [$master getWidth])}]
+set y [expr {min(max(([$pin_box yMin] + [$pin_box yMax]) / 2, [$core yMin]), [$core yMax] - [$master getHeight])}]
+$pin_buffer setLocation $x $y
+$pin_buffer setPlacementStatus PLACED
+puts [format "clock pin buffer %s at (%.2f, %.2f)" [$pin_buffer getName] [microns $x] [microns $y]]
+detailed_placement
+
 estimate_parasitics -placement
 
 # The builder clusters sinks only on nets of more than about 200, and on a
