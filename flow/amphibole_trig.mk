@@ -80,7 +80,12 @@ export PLACE_DENSITY := 0.65
 # The tiles cover most of the core and block M1 to M7, and the routability
 # estimate then reads nearly every gcell as overflowed and inflates cells
 # until the placer diverges, so the top places for timing only.
-export GPL_MODES := -timing_driven
+# Placement stops at 16% overflow. Below that the placer spreads the spine's
+# cells into the buffer columns: with the pin-buffered tile's views it went
+# on to 9.9%, HPWL rose from 319,000 to 425,000 um and the merger's loop read
+# -703 ps. r30 to r32 had stopped there too, only by the placer's divergence
+# check, which took them back to 15.8% (HPWL 317,000 um, -51 ps).
+export GPL_MODES := -timing_driven -overflow 0.16
 export CELL_PAD := 0
 export SETUP_MARGIN := 0
 # Setup repair after the top's tree had not finished its first pass after 17
