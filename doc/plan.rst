@@ -150,9 +150,27 @@ At SS an LVT gate with its wire takes about 34 ps on average (typical cells run 
 to 66 ps), so a stage holds about 22 LVT levels. The RTL is pipelined to that count.
 SLVT cannot rescue a deeper stage, since a 30-level path misses even in SLVT.
 
-Hold is checked at FF with 8 ps of uncertainty. The tile keeps 10 ps of extra hold
-margin at FF, because flat timing across the hierarchy reads hold inside a block a few
-ps worse than the block alone.
+Hold is checked at FF with 8 ps of uncertainty. The tile repairs hold with a margin of
+10 ps after its clock tree and 16 ps at global route, and signs off with what routing
+leaves (+8.5 ps in run r32). Its worst hold paths start at its inputs, where the
+tile alone assumes the minimum input delay of 0 ps. Flat timing reads the same paths
+from the top's registers with more than 14 ps. Inside the tile, flat timing reads hold
+within 0.5 ps of the tile alone (r32: ``flow_count[2]`` at +10.1 ps flat and +9.6 ps
+alone), so the plan keeps no extra hold margin in the tile. The plan's earlier 10 ps at
+sign-off assumed a loss inside the block that r32 did not show.
+
+The loss was at the tile boundary. The top reads hold from the tile's fast view, and in
+r32 that view put the tile's outputs 4 to 9 ps later than flat timing did, so flat hold
+at FF was +1.6 ps where the top alone read +6.0 ps. There were two causes. The tile's
+clock pin drove 86 um of wire to the tree's root, and the top's clock gate saw 8 of its
+20 fF behind that wire's resistance, while the view lumps all 20 fF on the pin. Also,
+``write_timing_model`` takes every clock-to-output arc from the late path, on which
+every cell pin has its largest capacitance, and at FF the early path is 5 to 8 ps
+shorter. The tile therefore buffers its clock at the pin, and its fast view carries the
+early clock-to-output of each output, measured in the view's own session. On r32's top
+with a rebuilt tile, the view then reads the 472 boundary paths 0.2 to 1.9 ps below
+flat timing (runs/r35_tile_boundary_hold.rst). The top's hold repair works on that
+view, and flat timing must read at least +5 ps of hold at FF in every mode.
 
 Tile boundary
 -------------

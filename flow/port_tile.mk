@@ -90,7 +90,6 @@ export CTS_CLUSTER_DIAMETER := 20
 # Slew at SS above which a leaf is split, about 42 ps at TT against the
 # specification's 60 ps
 export CTS_LEAF_SLEW := 45
-# The tile keeps 10 ps of hold at FF for flat timing at the top
 export HOLD_MARGIN := 10
 CTS_SETTINGS := CTS_WIRE_LAYER CTS_ROOT_BUFFER CTS_BUFFERS CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER CTS_LEAF_SLEW HOLD_MARGIN \
                 SETUP_MARGIN TNS_END_PERCENT MAX_UTILIZATION
@@ -116,9 +115,7 @@ export SCAN_ENABLE_SLEW_LIMIT := 240
 export ROUTE_MIN_HOLD_SLACK := -10
 # The route stage's hold margin at FF (ps). With 10, as in the tree stage,
 # r24's repair at global route reached +7.8 ps, the final stage's extraction
-# read +1.1 and sign-off +4.6, against the plan's 10 ps kept for flat timing,
-# which reads hold inside a tile 4 to 6 ps worse than the tile alone. The
-# route stage therefore repairs to 16 ps.
+# read +1.1 and sign-off +4.6, so the route stage repairs to 16 ps.
 export ROUTE_HOLD_MARGIN := 16
 # Runs r7 and r8 stopped after three passes at about 45,000 markers, which did not
 # fall. Since the read chain and the beat copies (run r13) the router converges,

@@ -27,6 +27,9 @@ FLAT_PATHS ?= 10
 # every port register must see clk_core within that of the mean arrival over
 # all port registers, to which the budgets are referred.
 FLAT_BALANCE_PS ?= 30
+# Hold across the tile boundary must read at least this much (ps), since the
+# top's hold repair works on the tile's views (plan, Stage budget)
+FLAT_HOLD_FLOOR_PS ?= 5
 # Development only: 1 runs without parasitics
 FLAT_NO_SPEF ?= 0
 
@@ -43,7 +46,7 @@ FLAT_SPEFS := $(if $(filter 1,$(FLAT_NO_SPEF)),,$(FLAT_TOP_SPEF) $(FLAT_TILE_SPE
 
 flat-timing:
 	$(MAKE) -f $(FLAT_MK) -j $(FLAT_JOBS) flat-runs
-	tclsh scripts/flat_check.tcl timing $(FLAT_DIR) $(FLAT_RUNS)
+	FLAT_HOLD_FLOOR_PS=$(FLAT_HOLD_FLOOR_PS) tclsh scripts/flat_check.tcl timing $(FLAT_DIR) $(FLAT_RUNS)
 
 # Both targets make the func runs. Named together under a parallel make they
 # wrote the same summary at once, and flat-timing read one cut short (r31's
@@ -102,4 +105,4 @@ $(FLAT_DIR)/dev/amphibole_trig.v: $(FLAT_TOP_DB) scripts/flat_netlist.tcl
 
 # Bad inputs, each of which must fail
 flat-cases: $(FLAT_LIBS_SS) $(FLAT_LIBS_FF)
-	FLAT_BALANCE_PS=$(FLAT_BALANCE_PS) bash scripts/flat_cases.sh
+	FLAT_BALANCE_PS=$(FLAT_BALANCE_PS) FLAT_HOLD_FLOOR_PS=$(FLAT_HOLD_FLOOR_PS) bash scripts/flat_cases.sh

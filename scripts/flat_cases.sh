@@ -94,7 +94,8 @@ for case_file in "${case_files[@]}"; do
   # A report case judges edited copies of the good case's reports, a make case runs the targets.
   if [ -n "$report" ]; then
     read -r task runs <<< "$report"
-    FLAT_BALANCE_PS=${FLAT_BALANCE_PS:?} tclsh scripts/flat_check.tcl "$task" "$case_work" $runs > "$case_work/run.log" 2>&1
+    FLAT_BALANCE_PS=${FLAT_BALANCE_PS:?} FLAT_HOLD_FLOOR_PS=${FLAT_HOLD_FLOOR_PS:?} \
+      tclsh scripts/flat_check.tcl "$task" "$case_work" $runs > "$case_work/run.log" 2>&1
   else
     "${make_flat[@]}" flat-timing port-skew FLAT_DIR="$case_work" "${vars[@]}" > "$case_work/run.log" 2>&1
   fi

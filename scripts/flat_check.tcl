@@ -109,6 +109,11 @@ if {$task ni {timing skew} || ![llength $runs]} {
 }
 
 if {$task eq "timing"} {
+  if {![info exists ::env(FLAT_HOLD_FLOOR_PS)] || ![string is double -strict $::env(FLAT_HOLD_FLOOR_PS)]} {
+    puts "flat_check: FLAT_HOLD_FLOOR_PS is not set to a number"
+    exit 2
+  }
+  set hold_floor $::env(FLAT_HOLD_FLOOR_PS)
   set forms [list \
     mode {(\S+)} \
     corner {(\S+)} \
@@ -153,6 +158,8 @@ if {$task eq "timing"} {
       lappend row $wns $tns $violations
       if {$wns < 0} {
         finding "$run: $check slack $wns ps, TNS $tns ps over $violations endpoints"
+      } elseif {$check eq "hold" && $wns < $hold_floor} {
+        finding "$run: hold slack $wns ps, under the floor of $hold_floor ps"
       }
     }
     lappend table $row
