@@ -217,6 +217,16 @@ sim-top:
 ci:
 	sh scripts/ci.sh
 
+# Two build folders compared stage by stage, for instance two clean builds
+# of one commit, which must give the same databases. COMPARE_FLAGS may
+# choose levels and a last stage (--level amphibole_trig --last 7_cts).
+.PHONY: compare-builds compare-cases
+compare-builds:
+	@test -n "$(BUILD_A)" && test -n "$(BUILD_B)" || (echo "compare-builds: give BUILD_A and BUILD_B"; exit 1)
+	python3 scripts/compare_builds.py $(BUILD_A) $(BUILD_B) $(COMPARE_FLAGS)
+compare-cases:
+	bash scripts/compare_cases.sh
+
 # Back end: scan chains, clock tree, routing, fill and GDS
 .PHONY: scan cts route final eco gds backend
 scan: $(B)/6_scan.odb

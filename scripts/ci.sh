@@ -61,8 +61,11 @@ fi
 # No tile setting reaches the top's stages under a make of the tile's level,
 # and the check fails on its bad case
 step level_env sh -c "sh scripts/check_level_env.sh && sh scripts/check_level_env.sh --cases"
+
+# The build comparison on its small good and bad cases
+step compare_cases bash scripts/compare_cases.sh
 wait
-for name in tile_early top_early top_upf upf_cases tile_floorplan floorplan_cases level_env; do
+for name in tile_early top_early top_upf upf_cases tile_floorplan floorplan_cases level_env compare_cases; do
     verdict "$name"
 done
 
