@@ -232,9 +232,13 @@ proc order_chains_by_tree {chains first_stage_patterns jump_limit jump_buffer} {
   }
   puts [format "chains: %.0f um of chain wire before, %.0f um after (Manhattan between cell centres)" $before $after]
 
-  # Buffers that repair put on the old QN to SI nets and that now drive nothing
+  # Buffers that repair put on the old QN to SI nets and that now drive nothing,
+  # removed in name order. Sorted as object handles, which spell pointers, they
+  # were removed in an order that changed between runs, and the buffers and nets
+  # that repair made later took the freed database ids in another order (r33).
   set removed 0
-  set buffers [lsort -unique $::chain_buffers]
+  set block [ord::get_db_block]
+  set buffers [lmap name [lsort -unique [lmap inst $::chain_buffers {$inst getName}]] {$block findInst $name}]
   for {set changed 1} {$changed} {} {
     set changed 0
     set kept {}
