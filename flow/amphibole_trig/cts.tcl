@@ -414,12 +414,14 @@ set block [ord::get_db_block]
 set channel [open $build/7_cts.mirrored]
 set flipped 0
 foreach line [split [string trim [read $channel]] \n] {
-  lassign $line name orient
+  lassign $line name orient x y
   set inst [$block findInst $name]
   if {$inst eq "NULL"} {
     flow_fail mirroring "no cell $name to flip"
   }
+  # A new orientation alone moves the cell's origin by its width
   $inst setOrient $orient
+  $inst setLocation $x $y
   incr flipped
 }
 close $channel

@@ -13,7 +13,7 @@ optimize_mirroring
 set channel [open $build/7_cts.mirrored w]
 foreach inst [$block getInsts] {
   if {[$inst getOrient] ne [dict get $before [$inst getName]]} {
-    puts $channel [list [$inst getName] [$inst getOrient]]
+    puts $channel [list [$inst getName] [$inst getOrient] {*}[$inst getLocation]]
   }
 }
 close $channel
