@@ -408,3 +408,14 @@ run's inputs match.
      - 0 markers after 7 passes of the ECO's route; ``drc`` passes
      - 5,926.9 (44,721 cells)
      - `r32 make signoff --release <r32_make_signoff_release.rst>`_
+   * - r33
+     - amphibole_trig
+     - 656fcf0, on r32's scan stage
+     - clock tree, twice side by side: byte-equal ``7_cts.odb``
+     - -13.1
+     - -0.05
+     - +4.9
+     - not run
+     - not run
+     - 5,895.5 (44,349 cells)
+     - `r33 repeatable tree <r33_repeatable_tree.rst>`_
