@@ -228,6 +228,17 @@ compare-builds:
 compare-cases:
 	bash scripts/compare_cases.sh
 
+# Both levels to GDS with their views, in the order and at the thread counts
+# of make signoff but without sign-off, as the second build to compare
+.PHONY: levels levels-tile
+levels:
+	@mkdir -p build/signoff
+	$(MAKE) tile-early THREADS=$(TILE_THREADS)
+	$(MAKE) -j2 levels-tile signoff-top-build
+	$(MAKE) signoff-top-eco
+levels-tile:
+	$(MAKE) tile THREADS=$(TILE_THREADS)
+
 # Back end: scan chains, clock tree, routing, fill and GDS
 .PHONY: scan cts route final eco gds backend
 scan: $(B)/6_scan.odb
