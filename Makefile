@@ -104,7 +104,7 @@ $(B)/lib/%.lib: $(NLDM_DIR)/%.lib | $(B)/lib
 # Every SDC of the level counts, since the flow's SDC sources the others, and
 # so does the level's power intent, from which every stage checks its supply rules
 SDC_INPUTS := $(sort $(wildcard $(SDC_DIR)/*.sdc)) /opt/signoff/sdc.tcl
-STAGE_FILES := $(FLOW_DIR)/common.tcl $(FLOW_DIR)/checks.tcl $(FLOW_DIR)/$(LEVEL)/supplies.tcl $(UPF_FILE) $(FLOW_DIR)/fanout_tree.tcl $(SDC_INPUTS) $(EXTRA_LEFS) $(EXTRA_LIBS_SS) $(EXTRA_LIBS_FF) \
+STAGE_FILES := $(FLOW_DIR)/common.tcl $(FLOW_DIR)/checks.tcl $(FLOW_DIR)/mirror.tcl $(FLOW_DIR)/$(LEVEL)/supplies.tcl $(UPF_FILE) $(FLOW_DIR)/fanout_tree.tcl $(SDC_INPUTS) $(EXTRA_LEFS) $(EXTRA_LIBS_SS) $(EXTRA_LIBS_FF) \
                $(LEVEL_STAGE_FILES)
 STAGE_WORDS = '$(TOOL_VERSIONS)' $(foreach v,$(COMMON_SETTINGS) $(1),'$(v)=$($(v))')
 COMMON_SETTINGS := TOP LEVEL TECH_LEF CELL_LEFS KIT_LIBS_SS KIT_LIBS_FF PLACE_DONT_USE SLVT_CELLS OCV_DERATE \

@@ -126,7 +126,7 @@ export HOLD_MARGIN := 5
 export PRE_TREE_SETUP_MARGIN := 100
 export PRE_TREE_TNS_END_PERCENT := 5
 CTS_SCRIPT := amphibole_trig/cts.tcl
-CTS_FILES = $(FLOW_DIR)/amphibole_trig/chains.tcl $(FLOW_DIR)/amphibole_trig/cts_mirror.tcl $(TILE_INSERTION_SS) $(TILE_INSERTION_FF)
+CTS_FILES = $(FLOW_DIR)/amphibole_trig/chains.tcl $(TILE_INSERTION_SS) $(TILE_INSERTION_FF)
 # A clamp farther than this (um) from its tile pin moves onto the pin
 export CLAMP_DISTANCE := 10
 export CTS_BALANCE_TOLERANCE := 15

@@ -191,3 +191,34 @@ proc report_stage {stage} {
     tee -file $report -append -quiet $command
   }
 }
+
+# optimize_mirroring, run in the session that built a placement, flipped a
+# buffer in some runs and not in others from byte-equal placements (r33 at
+# the top, r35 in the tile), while every session that read the placement
+# from its file flipped the same cells. It therefore runs in a session of its
+# own on the legalized database, and the cells that it flips there are
+# flipped here, at the location that it gave them, since a new orientation
+# alone moves a cell's origin by its width.
+proc optimize_mirroring_apart {stage} {
+  set ::env(MIRROR_INPUT) $::env(BUILD_DIR)/${stage}_legal.odb
+  set ::env(MIRROR_OUTPUT) $::env(BUILD_DIR)/${stage}.mirrored
+  write_db $::env(MIRROR_INPUT)
+  if {[catch {exec openroad -no_init -no_splash -exit $::env(FLOW_DIR)/mirror.tcl >@ stdout 2>@ stderr}]} {
+    flow_fail mirroring "the mirroring session failed"
+  }
+  set block [ord::get_db_block]
+  set channel [open $::env(MIRROR_OUTPUT)]
+  set flipped 0
+  foreach line [split [string trim [read $channel]] \n] {
+    lassign $line name orient x y
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+      flow_fail mirroring "no cell $name to flip"
+    }
+    $inst setOrient $orient
+    $inst setLocation $x $y
+    incr flipped
+  }
+  close $channel
+  puts "mirroring: $flipped cells flipped as the mirroring session chose"
+}

@@ -213,7 +213,7 @@ unset_dont_use $::env(SLVT_CELLS)
 set_cell_policy
 
 detailed_placement
-optimize_mirroring
+optimize_mirroring_apart 7_cts
 check_placement -verbose
 global_connect
 estimate_parasitics -placement

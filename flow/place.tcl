@@ -20,7 +20,7 @@ repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -repair_tns $::env(TNS_E
   -max_utilization $::env(MAX_UTILIZATION)
 
 detailed_placement
-optimize_mirroring
+optimize_mirroring_apart 5_place
 check_placement -verbose
 global_connect
 estimate_parasitics -placement

@@ -401,31 +401,7 @@ place_clamps_at_tile_pins $::env(CLAMP_DISTANCE)
 detailed_placement
 
 # Mirroring
-# optimize_mirroring runs in a session of its own on the legalized database,
-# and the cells that it flips there are flipped here. Run in this session,
-# after the tree and repair, it flipped delaybuf_5_clk_core in some runs and
-# not in others from byte-equal placements (r33), while eight sessions that
-# read the same placement from its file all flipped the same cells.
-write_db $build/7_cts_legal.odb
-if {[catch {exec openroad -no_init -no_splash -exit $::env(FLOW_DIR)/amphibole_trig/cts_mirror.tcl >@ stdout 2>@ stderr}]} {
-  flow_fail mirroring "the mirroring session failed"
-}
-set block [ord::get_db_block]
-set channel [open $build/7_cts.mirrored]
-set flipped 0
-foreach line [split [string trim [read $channel]] \n] {
-  lassign $line name orient x y
-  set inst [$block findInst $name]
-  if {$inst eq "NULL"} {
-    flow_fail mirroring "no cell $name to flip"
-  }
-  # A new orientation alone moves the cell's origin by its width
-  $inst setOrient $orient
-  $inst setLocation $x $y
-  incr flipped
-}
-close $channel
-puts "mirroring: $flipped cells flipped as the mirroring session chose"
+optimize_mirroring_apart 7_cts
 check_placement -verbose
 global_connect
 estimate_parasitics -placement

@@ -1,7 +1,7 @@
-# Mirroring of the top's legalized tree stage, for flow/amphibole_trig/cts.tcl
+# Mirroring of a legalized database, for optimize_mirroring_apart (flow/common.tcl)
 source $::env(FLOW_DIR)/common.tcl
 
-read_db $build/7_cts_legal.odb
+read_db $::env(MIRROR_INPUT)
 set block [ord::get_db_block]
 set before [dict create]
 foreach inst [$block getInsts] {
@@ -10,7 +10,7 @@ foreach inst [$block getInsts] {
 
 optimize_mirroring
 
-set channel [open $build/7_cts.mirrored w]
+set channel [open $::env(MIRROR_OUTPUT) w]
 foreach inst [$block getInsts] {
   if {[$inst getOrient] ne [dict get $before [$inst getName]]} {
     puts $channel [list [$inst getName] [$inst getOrient] {*}[$inst getLocation]]
