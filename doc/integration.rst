@@ -440,8 +440,12 @@ and source, under the run's name (``make handoff RUN_NAME=<run>``, else "not nam
 the commit that it was built from, marked ``+changes`` where tracked files differed from
 it. ``contents.txt`` is the same list without those figures.
 
-The tile's Liberty views are the ones that the top's flow and sign-off read. The top's
-are written the same way, on the extracted parasitics with the clock tree propagated, and
+The tile's Liberty views are the ones that the top's flow and sign-off read. Its fast
+view carries the early clock-to-output of each output, 5 to 8 ps under the late path
+that ``write_timing_model`` writes (runs/r35_tile_boundary_hold.rst), since the top
+reads hold from it. The top's own fast view keeps the late arcs, because some of its
+outputs change through paths from several startpoints, and a level that reads hold at
+the top's outputs from it must allow for that. The top's views are written the same way, on the extracted parasitics with the clock tree propagated, and
 each corner in a session of its own, because with several corners loaded every view
 takes the slow corner's clock-to-output. Both levels' views come from constraints without
 a driving cell on the inputs (``constraints/port_tile/view.sdc`` and

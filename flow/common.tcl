@@ -222,3 +222,78 @@ proc optimize_mirroring_apart {stage} {
   close $channel
   puts "mirroring: $flipped cells flipped as the mirroring session chose"
 }
+
+# Early clock-to-output in a fast Liberty view
+# write_timing_model takes every output's arc from the late path, on which
+# each cell pin has its largest capacitance. At FF a tile output's early path
+# is 5 to 8 ps shorter (r35), and a level above that read hold from the view
+# read the outputs that much late. The view's clock-to-output tables move by
+# each output's early-late difference, measured without derate, which the
+# session keeps afterwards. This holds where one register drives an output,
+# as at every tile output. An output that changes through paths from several
+# startpoints (the top's mgmt_req_tready: -59 ps) would take the early path
+# of another arc, so a difference beyond 50 ps stops the view.
+proc early_clock_to_output {file} {
+  foreach kind {-cell_delay -net_delay} {
+    set_timing_derate -early $kind 1.0
+    set_timing_derate -late $kind 1.0
+  }
+  set shifts [dict create]
+  foreach port [all_outputs] {
+    set pin [sta::get_port_pin $port]
+    foreach edge {rise fall} {
+      set late [get_property $pin arrival_max_$edge]
+      set early [get_property $pin arrival_min_$edge]
+      if {[string is double -strict $late] && [string is double -strict $early] && abs($late) < 1e6 && abs($early) < 1e6} {
+        dict set shifts [get_full_name $port] $edge [expr {$early - $late}]
+      }
+    }
+  }
+
+  set in [open $file]
+  set lines [split [read $in] \n]
+  close $in
+  set pin ""
+  set arc 0
+  set table ""
+  set moved {}
+  set result {}
+  foreach line $lines {
+    if {[regexp {^\s*pin\("([^"]+)"\)} $line -> pin]} {
+      set arc 0
+    } elseif {[regexp {^\s*timing\(\)} $line]} {
+      set arc 0
+      set table ""
+    } elseif {[regexp {timing_type : rising_edge;} $line]} {
+      set arc 1
+    } elseif {[regexp {^\s*(\w+)\([^)]*\)\s*\{} $line -> group]} {
+      set table $group
+    }
+    if {$arc && $table in {cell_rise cell_fall} && [regexp {^(\s*values\(")([^"]+)("\);.*)$} $line -> head numbers tail]} {
+      set edge [string range $table 5 end]
+      if {![dict exists $shifts $pin $edge]} {
+        puts "Error: no early and late arrival at output $pin ($edge) for the fast view"
+        exit 1
+      }
+      set shift [dict get $shifts $pin $edge]
+      if {$shift > 0.0 || $shift < -50.0} {
+        puts [format "Error: early-late difference %.2f ps at output %s (%s) is out of range" $shift $pin $edge]
+        exit 1
+      }
+      set values [lmap value [split $numbers ,] {format %.5f [expr {[string trim $value] + $shift}]}]
+      set line "$head[join $values {,}]$tail"
+      lappend moved $shift
+    }
+    lappend result $line
+  }
+  set out [open $file w]
+  puts -nonewline $out [join $result \n]
+  close $out
+  if {[llength $moved] == 0} {
+    puts "Error: no clock-to-output arc found in $file"
+    exit 1
+  }
+  set moved [lsort -real $moved]
+  puts [format "fast view: %d clock-to-output tables moved by %.2f to %.2f ps" [llength $moved] \
+    [lindex $moved 0] [lindex $moved end]]
+}

@@ -71,74 +71,7 @@ if {$tree && [info exists ::env(VIEW_INSERTION_PORTS)]} {
   puts [format "insertion to the %d registers behind %s: %.1f ps" [llength $times] $::env(VIEW_INSERTION_PORTS) $insertion]
 }
 
-# Early clock-to-output in the fast view
-# write_timing_model takes every output's arc from the late path, on which
-# each cell pin has its largest capacitance. At FF the early path of a tile
-# output is about 8 ps shorter, and the top, which reads hold from this view,
-# read the tile's outputs that much late. The fast view's arcs therefore move
-# by each output's early-late difference, measured without derate.
+# The fast view serves hold, so it gets the early clock-to-output
 if {$corner eq "ff"} {
-  foreach kind {-cell_delay -net_delay} {
-    set_timing_derate -early $kind 1.0
-    set_timing_derate -late $kind 1.0
-  }
-  set shifts [dict create]
-  foreach port [all_outputs] {
-    set pin [sta::get_port_pin $port]
-    foreach edge {rise fall} {
-      set late [get_property $pin arrival_max_$edge]
-      set early [get_property $pin arrival_min_$edge]
-      if {[string is double -strict $late] && [string is double -strict $early] && abs($late) < 1e6 && abs($early) < 1e6} {
-        dict set shifts [get_full_name $port] $edge [expr {$early - $late}]
-      }
-    }
-  }
-
-  set file $views/$::env(TOP)_$corner.lib
-  set in [open $file]
-  set lines [split [read $in] \n]
-  close $in
-  set pin ""
-  set arc 0
-  set table ""
-  set moved {}
-  set result {}
-  foreach line $lines {
-    if {[regexp {^\s*pin\("([^"]+)"\)} $line -> pin]} {
-      set arc 0
-    } elseif {[regexp {^\s*timing\(\)} $line]} {
-      set arc 0
-      set table ""
-    } elseif {[regexp {timing_type : rising_edge;} $line]} {
-      set arc 1
-    } elseif {[regexp {^\s*(\w+)\([^)]*\)\s*\{} $line -> group]} {
-      set table $group
-    }
-    if {$arc && $table in {cell_rise cell_fall} && [regexp {^(\s*values\(")([^"]+)("\);.*)$} $line -> head numbers tail]} {
-      set edge [string range $table 5 end]
-      if {![dict exists $shifts $pin $edge]} {
-        puts "Error: no early and late arrival at output $pin ($edge) for the fast view"
-        exit 1
-      }
-      set shift [dict get $shifts $pin $edge]
-      if {$shift > 0.0 || $shift < -50.0} {
-        puts [format "Error: early-late difference %.2f ps at output %s (%s) is out of range" $shift $pin $edge]
-        exit 1
-      }
-      set values [lmap value [split $numbers ,] {format %.5f [expr {[string trim $value] + $shift}]}]
-      set line "$head[join $values {,}]$tail"
-      lappend moved $shift
-    }
-    lappend result $line
-  }
-  set out [open $file w]
-  puts -nonewline $out [join $result \n]
-  close $out
-  if {[llength $moved] == 0} {
-    puts "Error: no clock-to-output arc found in $file"
-    exit 1
-  }
-  set moved [lsort -real $moved]
-  puts [format "fast view: %d clock-to-output tables moved by %.2f to %.2f ps" [llength $moved] \
-    [lindex $moved 0] [lindex $moved end]]
+  early_clock_to_output $views/$::env(TOP)_$corner.lib
 }

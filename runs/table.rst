@@ -419,3 +419,49 @@ run's inputs match.
      - not run
      - 5,895.5 (44,349 cells)
      - `r33 repeatable tree <r33_repeatable_tree.rst>`_
+   * - r34
+     - port_tile
+     - 0ea56c3, on r32's route stage
+     - final stage again, threshold swaps on the database: DEF and report equal to r32's,
+       both global connection rules kept
+     - +10.9
+     - 0
+     - +8.0
+     - not run
+     - 0 markers
+     - 5,037.1
+     - `r34 supply rules <r34_supply_rules.rst>`_
+   * - r34
+     - amphibole_trig
+     - f3157c6, on r32's final stage
+     - routed ECO again with the supply checks: DEF, netlist and report equal to r32's
+     - +22.4
+     - 0
+     - +3.8
+     - not run
+     - 0 markers
+     - 5,926.9 (44,721 cells)
+     - `r34 supply rules <r34_supply_rules.rst>`_
+   * - r35
+     - port_tile
+     - c100945 and 68b6b2a, on r32's scan stage
+     - clock pin buffer: tree, route, final stage and views, early fast view
+     - +9.8
+     - 0
+     - +6.8
+     - not run
+     - 0 markers
+     - 5,036.6 (33,422 cells)
+     - `r35 tile boundary hold <r35_tile_boundary_hold.rst>`_
+   * - r35
+     - amphibole_trig
+     - ef68723, on r35's tile tree-stage views
+     - global placement stopped at 16% overflow, then placement; later stages ended
+       out of memory in the route stage
+     - +2.2
+     - 0
+     - -49.1 (ideal clocks)
+     - not run
+     - not run
+     - 5,791.9 (43,737 cells)
+     - `r35 tile boundary hold <r35_tile_boundary_hold.rst>`_
