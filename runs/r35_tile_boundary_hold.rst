@@ -124,6 +124,33 @@ scan and tree stages from r32's global placement then gave byte-equal databases,
 tree stage equal to the ``pin`` build's, and two runs of the top's placement and scan
 stages from r32's global placement gave databases equal to each other and to r32's.
 
+The top's tree stage on the new tile
+------------------------------------
+
+The top's tree stage ran once more on that placement with the flow of 9265d13 (mirroring apart)
+and the new tile's tree-stage views, fast view early (204 tables, -5.34 to -8.38 ps).
+The top balanced its spine to the tile's larger insertion, one of eleven delay buffers
+fewer::
+
+   tile balance: spine registers 486.4 ps, tile registers 483.1 ps (pins plus 317.4)
+
+==========================  ==============  ==============  ==============
+top, tree stage             r32             late view       early view
+==========================  ==============  ==============  ==============
+setup at SS (ps)            -13.1           -33.6           -33.8
+TNS at SS (ps)              -50.8           -130.5          -131.3
+hold at FF (ps)             +4.9            +5.0            +4.6
+cells                       44,349          44,274          44,558
+==========================  ==============  ==============  ==============
+
+With the early view the tree stage's hold repair placed 465 hold buffers, 342 of them
+driving the boundary registers (``u_buffers.gen_port*.in_*``) directly, against 181 and
+123 with the late view and 335 and 265 in r32, since it now sees those paths as flat
+timing does. The worst setup paths are the
+merger's loop into ``slot_age`` (``next_time[142]`` to port 5's ``slot_age[13]``, 22
+levels), which the route stage and the routed ECO repair; r32 went from -13.1 ps here to
+-18.1 ps before its ECO and +22.4 ps after it.
+
 Not run
 -------
 

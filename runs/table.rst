@@ -465,3 +465,14 @@ run's inputs match.
      - not run
      - 5,791.9 (43,737 cells)
      - `r35 tile boundary hold <r35_tile_boundary_hold.rst>`_
+   * - r35
+     - amphibole_trig
+     - 9265d13's flow, on r35's placement and tile tree-stage views
+     - clock tree with the early fast view
+     - -33.8
+     - -0.13
+     - +4.6 (FF)
+     - not run
+     - not run
+     - 5,916.4 (44,558 cells)
+     - `r35 tile boundary hold <r35_tile_boundary_hold.rst>`_
