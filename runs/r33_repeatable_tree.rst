@@ -195,15 +195,32 @@ the SPEF and GDS differ only in the dates of their writing, which the check mask
 tile's tree stage (``flow/cts.tcl``) also runs ``optimize_mirroring`` in the session
 that built its tree; it came out equal in these two builds, but it was left as it is.
 
+Route and final stages
+----------------------
+
+The route and final stages then ran in both folders from their equal tree stages, side
+by side at 6 threads (route 1 h 44 min each beside a CI run, 19.6 GB each), with
+``make LEVEL=amphibole_trig route`` and ``final``::
+
+   $ python3 scripts/compare_builds.py rep/g/build rep/h/build --level amphibole_trig --last 9_final
+   amphibole_trig  7_cts        equal
+   amphibole_trig  8_grt        equal
+   amphibole_trig  8_route      equal
+   amphibole_trig  9_final      equal but for the dates in 9_final.spef
+   compare_builds: 10 equal, 0 differ, 0 missing
+
+Both final stages read -18.5 ps of setup at SS and +3.2 ps of hold at FF before the
+routed ECO (r32: -18.1 and +2.3).
+
 Not run
 -------
 
-* The route stage (about 70 min at 6 threads) was not run on the fixed tree stage, so
-  whether ``8_route`` repeats is open. Its global and detailed routes run on 6 threads.
+* The routed ECO (about 70 min) was not run twice from these final stages.
 * No run of the tree stage at another thread count was made. The eight mirroring
   sessions ran at one and two threads and the fixed stage at 6.
 * No full build has run with the fix. Its tree stage will differ from r32's (19,594
   cells mirrored against 19,596), and so will every top stage after it.
-* The tile's tree stage keeps ``optimize_mirroring`` in its own session, and
-  ``flow/place.tcl`` does the same at both levels after placement. Both came out equal
-  in these builds.
+* The tile's tree stage and ``flow/place.tcl`` at both levels kept ``optimize_mirroring``
+  in the session that built the placement. Both came out equal in these builds, but
+  the tile's tree stage with a clock pin buffer did not in r35, and all three now run
+  it apart.

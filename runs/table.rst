@@ -476,3 +476,15 @@ run's inputs match.
      - not run
      - 5,916.4 (44,558 cells)
      - `r35 tile boundary hold <r35_tile_boundary_hold.rst>`_
+   * - r33
+     - amphibole_trig
+     - 656fcf0, on r33's equal tree stages
+     - route and final stages, twice side by side: byte-equal databases, SPEF equal but
+       for its date
+     - -18.5
+     - -0.18
+     - +3.2 (FF)
+     - 0
+     - 0 markers
+     - 5,920.6 (44,666 cells)
+     - `r33 repeatable tree <r33_repeatable_tree.rst>`_
