@@ -175,7 +175,8 @@ FINAL_SETTINGS := FILL_CELLS FINAL_IMAGE_RESOLUTION FINAL_MARKER_REPAIR
 FINAL_STAGE := $(TOP_FINAL_STAGE)
 ECO_SCRIPT := amphibole_trig/eco.tcl
 # The ECO's detailed route runs in sessions of its own
-ECO_FILES := $(FLOW_DIR)/amphibole_trig/eco_route.tcl $(FLOW_DIR)/amphibole_trig/channels.tcl $(FLOW_DIR)/amphibole_trig/channel_rule.tcl $(FLOW_DIR)/amphibole_trig/repeaters.tcl
+ECO_FILES := $(FLOW_DIR)/amphibole_trig/eco_route.tcl $(FLOW_DIR)/amphibole_trig/channels.tcl $(FLOW_DIR)/amphibole_trig/channel_rule.tcl $(FLOW_DIR)/amphibole_trig/repeaters.tcl \
+             $(FLOW_DIR)/vt_repair.tcl $(FLOW_DIR)/vt_apply.tcl
 # The hold repair keeps room for the setup repair after it, whose threshold
 # swaps took 4.4 ps of hold in r22 (15.0 to 10.6 ps). What the route seemed to
 # take on top of that (r19: -5.0 ps at FF from a 5 ps margin, r22: +0.6 from
@@ -198,6 +199,13 @@ export ECO_SLEW_LIMIT := 320
 # 22.6 ps in r19.
 export ECO_SETUP_MARGIN := 25
 export ECO_SETUP_ITERATIONS := 100
+# The ECO's route then took 19.0 ps from the repair's estimate on the channel
+# path into port 5's slot ages (r36: +15.0 ps before the route, -4.0 ps on the
+# extracted layout), since the repair's new buffers and resized cells are
+# estimated before they are routed. As in the tile's final stage, LVT cells
+# are then swapped for their SLVT twins on the extracted parasitics, to this
+# setup slack (ps); a twin keeps the footprint and pins, so no wire changes.
+export ECO_VT_MARGIN := 10
 # The ECO's router starts from the markers of the touched nets' new wires
 # (4,207 in r16, 11,616 in r15 after 1,700 touched nets) and three passes
 # left 5,240 in r15, so it runs until it converges
@@ -225,7 +233,7 @@ export ECO_COLUMN_WIRE_SLEW := 200
 # (flow/amphibole_trig/channels.tcl)
 export CHANNEL_NDR_LAYERS := M4:M7
 export CHANNEL_NDR_SPACING := 3
-ECO_SETTINGS := ECO_HOLD_MARGIN ECO_SLEW_MARGIN ECO_SLEW_LIMIT ECO_SETUP_MARGIN ECO_SETUP_ITERATIONS \
+ECO_SETTINGS := ECO_HOLD_MARGIN ECO_SLEW_MARGIN ECO_SLEW_LIMIT ECO_SETUP_MARGIN ECO_SETUP_ITERATIONS ECO_VT_MARGIN \
                 ECO_COLUMN_BUFFERS ECO_COLUMN_DRIVERS ECO_COLUMN_CLOCK_SLEW ECO_COLUMN_WIRE_SLEW SETUP_MARGIN MAX_UTILIZATION ECO_DROUTE_END_ITERATION FILL_CELLS \
                 CHANNEL_BLOCKED_LAYERS CHANNEL_GUIDE_LIMIT CHANNEL_NDR_LAYERS CHANNEL_NDR_SPACING ROUTE_LAYER_ADJUSTMENT SIGNAL_LAYERS \
                 FINAL_IMAGE_RESOLUTION

@@ -90,6 +90,8 @@ set_propagated_clock [all_clocks]
 # written into the DEF's components and the database read back from it, which
 # left the tile's final database without global connection rules (run r34).
 if {[env_list FINAL_VT_MARGIN] ne ""} {
+  set ::env(VT_STAGE) 9_final
+  set ::env(VT_MARGIN) $::env(FINAL_VT_MARGIN)
   flush stdout
   exec openroad -no_init -no_splash -exit $::env(FLOW_DIR)/vt_repair.tcl >@ stdout 2>@ stderr
   exec openroad -no_init -no_splash -exit $::env(FLOW_DIR)/vt_apply.tcl >@ stdout 2>@ stderr

@@ -1,13 +1,21 @@
-# Threshold swaps on the extracted layout, chosen in a session of their own
+# Threshold swaps on the extracted layout, chosen in a session of their own.
+# VT_STAGE names the routed stage (9_final, or the top's 10_eco), whose
+# database and SPEF are read, and VT_MARGIN the setup slack (ps) to reach.
 source $::env(FLOW_DIR)/common.tcl
 
-read_db $build/9_final.odb
+foreach name {VT_STAGE VT_MARGIN} {
+  if {[env_list $name] eq ""} {
+    flow_fail threshold_swaps "$name is not set"
+  }
+}
+set stage $::env(VT_STAGE)
+read_db $build/$stage.odb
 read_libraries {ss ff}
 set ::clock_tree_built 1
 read_constraints
 set_cell_policy
 foreach corner {ss ff} {
-  read_spef -corner $corner $build/9_final.spef
+  read_spef -corner $corner $build/$stage.spef
 }
 set_propagated_clock [all_clocks]
 
@@ -22,10 +30,10 @@ foreach inst [$block getInsts] {
 }
 set_layers
 global_route -start_incremental
-repair_timing -setup -sequence vt_swap -setup_margin $::env(FINAL_VT_MARGIN) -repair_tns 100 \
+repair_timing -setup -sequence vt_swap -setup_margin $::env(VT_MARGIN) -repair_tns 100 \
   -max_utilization $::env(MAX_UTILIZATION)
 
-set swaps [open $build/9_final.swaps w]
+set swaps [open $build/$stage.swaps w]
 set count 0
 foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
@@ -35,4 +43,4 @@ foreach inst [$block getInsts] {
   }
 }
 close $swaps
-puts "final: $count threshold swaps chosen"
+puts "$stage: $count threshold swaps chosen"

@@ -355,3 +355,13 @@ for {set attempt 1} {1} {incr attempt} {
   }
   file delete $build/10_eco_retry
 }
+
+# Threshold swaps on the extracted layout (flow/vt_repair.tcl), made on the
+# routed database by flow/vt_apply.tcl, which writes the stage's report again
+if {[env_list ECO_VT_MARGIN] ne ""} {
+  set ::env(VT_STAGE) 10_eco
+  set ::env(VT_MARGIN) $::env(ECO_VT_MARGIN)
+  flush stdout
+  exec openroad -no_init -no_splash -exit $::env(FLOW_DIR)/vt_repair.tcl >@ stdout 2>@ stderr
+  exec openroad -no_init -no_splash -exit $::env(FLOW_DIR)/vt_apply.tcl >@ stdout 2>@ stderr
+}
