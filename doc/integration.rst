@@ -450,7 +450,12 @@ each corner in a session of its own, because with several corners loaded every v
 takes the slow corner's clock-to-output. Both levels' views come from constraints without
 a driving cell on the inputs (``constraints/port_tile/view.sdc`` and
 ``constraints/amphibole_trig/view.sdc``), since ``write_timing_model`` would count the
-driver into every input arc. They keep ``scan_en`` and ``scan_mode`` free, so the scan
+driver into every input arc. Each input's setup and hold is therefore one value, taken at an
+ideal input transition: a slower edge at the pin lengthens the path inside the block
+beyond what the view gives. In run r36 the view read the path from the tile's ``rst_n``
+to a clock gate's enable 67.5 ps better than flat timing, at 249.5 ps of slew on the
+pin. A level that uses these views must keep the slew at their inputs low, or time those
+paths flat (``make flat-timing``). They keep ``scan_en`` and ``scan_mode`` free, so the scan
 arcs stay in the view, and their clocks are at the functional periods. A top view fails
 where its constraints, as read, set a driving cell or where a loaded net has no
 parasitics. In development, ``trig_valid`` came out of

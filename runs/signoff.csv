@@ -15,7 +15,7 @@ amphibole_trig,power_mw,81.2488
 amphibole_trig,setup_slack_ns,0.016044
 amphibole_trig,synth_cells,43320
 amphibole_trig,timed_endpoints,33740
-amphibole_trig,wire_length_um,388309
+amphibole_trig,wire_length_um,403525
 port_tile,bench_cycles,10922
 port_tile,bench_tile_event_latency_cycles,6
 port_tile,bench_tile_events_per_cycle,0.25

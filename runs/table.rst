@@ -488,3 +488,37 @@ run's inputs match.
      - 0 markers
      - 5,920.6 (44,666 cells)
      - `r33 repeatable tree <r33_repeatable_tree.rst>`_
+   * - r36
+     - port_tile
+     - 8d16ef1, clean clone, empty folder (make signoff --release)
+     - sign-off: SIGNOFF PASS with --release; a second build equal at every stage
+     - +9.8
+     - 0
+     - +8.9
+     - 0
+     - 0 markers
+     - 5,036.6 (33,422 cells)
+     - `r36 make signoff release <r36_make_signoff_release.rst>`_
+   * - r36
+     - amphibole_trig
+     - 8d16ef1, clean clone, empty folder (make signoff --release)
+     - sign-off: SIGNOFF FAIL on setup (-4.0 ps, 3 endpoints) and record; flat-timing
+       fails (setup -15.6 ps, hold +6.6 ps); a second build equal at every stage
+     - -4.0
+     - -0.01
+     - +6.6
+     - 0
+     - 0 markers
+     - 5,952.3 (44,991 cells)
+     - `r36 make signoff release <r36_make_signoff_release.rst>`_
+   * - r36
+     - amphibole_trig
+     - 1ec6593's threshold swaps, on r36's routed ECO
+     - 12 threshold swaps on the extracted layout; sign-off's slack check only
+     - +10.1
+     - 0
+     - +6.6
+     - not run
+     - not run
+     - 5,952.3 (44,991 cells)
+     - `r36 make signoff release <r36_make_signoff_release.rst>`_
