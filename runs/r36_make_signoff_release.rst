@@ -190,6 +190,22 @@ The study did not write a new GDS or run the other checks on it. A missing stage
 margin stops vt_repair.tcl (seen once: ``FLOW CHECK FAILED: threshold_swaps: VT_STAGE
 is not set``). The next release run is the first build with the step.
 
+The step through make: on a copy of build A's folders, in a clean clone of 2be0fd3 (the
+flow of 1ec6593), ``make signoff-top-eco`` (64.6 min, exit status 0) ran the top's
+final stage again (equal to build A's; its script had changed) and then the ECO with the
+step, and wrote the GDS. The ECO's log::
+
+   10_eco: 12 threshold swaps chosen
+   10_eco: 12 threshold swaps made
+   corner ss: worst setup slack 10.1, worst hold slack 22.0
+   corner ff: worst setup slack 267.8, worst hold slack 5.1
+
+Its swap list and ``10_eco.def`` are equal byte for byte to those of the sessions
+above. In another copy, ``make tile THREADS=8`` ran the tile's final stage and views
+again with the changed scripts (3.7 min): equal to build A's at every stage
+(``compare_builds``: 13 equal, 0 differ). Sign-off was not run on this ECO.
+
+
 The second build
 ----------------
 
