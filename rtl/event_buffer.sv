@@ -2,8 +2,8 @@
 // slots that shift towards the head. Slot 0 is the head and slot 1 the next-head. The
 // merger also compares the first two slots as they will be after this cycle's load,
 // before the pop, so a pop only shifts registers. Each record counts the cycles it has
-// waited, and a record that finds four records in the buffer after this cycle's pop is
-// dropped and counted.
+// waited. A record that arrives at four full slots spends its first cycle in a waiting
+// register and is dropped and counted only if the head does not leave in that cycle.
 module event_buffer
   import trig_pkg::*;
 (
@@ -49,6 +49,9 @@ module event_buffer
     logic [3:0][39:0]        slot_time;
     logic [3:0][EV_BITS-1:0] slot_bitmap;
     logic [3:0][3:0]         slot_age;
+    logic                    wait_valid;
+    logic [39:0]             wait_time;
+    logic [EV_BITS-1:0]      wait_bitmap;
 
     // input register
     // A stopped tile may hold ev_valid high, so only outputs from a cycle in which
@@ -65,7 +68,9 @@ module event_buffer
     // slots after the load, before the pop
     // The new record is placed behind the records held now, in a fifth position when
     // all four are full. A pop then moves everything one slot down, so the pop from the
-    // merger is the only late select on the slot registers.
+    // merger is the only late select on the slot registers. The waiting register holds a
+    // record in the cycle it enters, so the fifth position is the waiting record when
+    // there is one.
     logic [4:0]              load;
     logic [4:0]              loaded_valid;
     logic [4:0][39:0]        loaded_time;
@@ -81,10 +86,10 @@ module event_buffer
       assign loaded_age[k] = load[k] ? 4'd0 : aged(slot_age[k]);
     end
 
-    assign loaded_valid[4] = load[4];
-    assign loaded_time[4] = in_time;
-    assign loaded_bitmap[4] = in_bitmap;
-    assign loaded_age[4] = 4'd0;
+    assign loaded_valid[4] = wait_valid | load[4];
+    assign loaded_time[4] = wait_valid ? wait_time : in_time;
+    assign loaded_bitmap[4] = wait_valid ? wait_bitmap : in_bitmap;
+    assign loaded_age[4] = wait_valid ? 4'd1 : 4'd0;
 
     always_ff @(posedge clk) begin
       if (reset)
@@ -107,13 +112,32 @@ module event_buffer
       end
     end
 
+    // waiting record
+    // A record loaded into the fifth position enters the buffer in the next cycle, and
+    // only that cycle's pop decides whether it is kept. Without a pop it is dropped and
+    // the next arrival takes its place. A waiting record is always younger than the four
+    // slots, so its age is 0 and it moves into slot 3 with age 1.
+    always_ff @(posedge clk) begin
+      if (reset)
+        wait_valid <= 1'b0;
+      else
+        wait_valid <= load[4] && (wait_valid || !pop[p]);
+    end
+
+    always_ff @(posedge clk) begin
+      if (load[4]) begin
+        wait_time <= in_time;
+        wait_bitmap <= in_bitmap;
+      end
+    end
+
     // drops
     // The drop depends on this cycle's pop, which comes late out of the merger's rank,
     // so the drop is registered and counted one cycle later.
     logic drop;
     logic drop_q;
 
-    assign drop = load[4] && !pop[p];
+    assign drop = wait_valid && !pop[p];
 
     always_ff @(posedge clk) begin
       if (reset)

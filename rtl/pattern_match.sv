@@ -106,9 +106,23 @@ module pattern_match
     assign beat_hit_transport[p] = |(window_hit_q[p] & from_transport);
   end
 
+  // A pattern whose enable bit is 0 loses its sticky hits and takes no new ones, so a
+  // rewrite under the enable rule leaves no hit from old or mixed words. The gate also
+  // opens for a disabled pattern that still holds a hit, because the MAC can pause
+  // inside a frame and the beats alone would not clock the clear.
+  logic [PATTERNS-1:0] sticky_any;
+  logic                sticky_clear;
+  logic [PATTERNS-1:0] beat_new;
+  logic [PATTERNS-1:0] beat_keep_old;
+
+  assign sticky_any = sticky_ethernet | sticky_ipv4 | sticky_transport;
+  assign sticky_clear = |(sticky_any & ~pattern_enable);
+  assign beat_new = pattern_enable & {PATTERNS{window_valid}};
+  assign beat_keep_old = pattern_enable & {PATTERNS{~(window_valid & window_first)}};
+
   clock_gate u_sticky_gate (
     .clk        (clk),
-    .enable     (window_valid | ~rst_n),
+    .enable     (window_valid | sticky_clear | ~rst_n),
     .test_enable(test_enable),
     .gated_clk  (sticky_clk)
   );
@@ -116,9 +130,9 @@ module pattern_match
   // After the last beat of a frame the sticky sets hold its result until the next beat
   // arrives, so for at least the one cycle in which stage 3 reads them.
   always_ff @(posedge sticky_clk) begin
-    sticky_ethernet <= beat_hit_ethernet | (sticky_ethernet & {PATTERNS{~window_first}});
-    sticky_ipv4 <= beat_hit_ipv4 | (sticky_ipv4 & {PATTERNS{~window_first}});
-    sticky_transport <= beat_hit_transport | (sticky_transport & {PATTERNS{~window_first}});
+    sticky_ethernet <= (beat_hit_ethernet & beat_new) | (sticky_ethernet & beat_keep_old);
+    sticky_ipv4 <= (beat_hit_ipv4 & beat_new) | (sticky_ipv4 & beat_keep_old);
+    sticky_transport <= (beat_hit_transport & beat_new) | (sticky_transport & beat_keep_old);
   end
 
   // stage 3 selection by frame class
