@@ -214,8 +214,8 @@ A reset of ``clk_core`` alone does the following.
 * The top's registers return to their reset values, the event buffers, the merger, the
   sequencer and the trigger outputs are cleared, and the drop counters are cleared.
 * The request path is closed before anything behind it is reset. The core reset is
-  synchronized into ``clk_mgmt``, where it drops ``mgmt_req_tready`` at the next edge
-  and resets the write side of the request FIFO and the read side of the response FIFO.
+  synchronized into ``clk_mgmt``, where it closes ``mgmt_req_tready`` after the second
+  ``clk_mgmt`` edge that follows the fall of ``rst_core_n``, and resets the write side of the request FIFO and the read side of the response FIFO.
   That state is synchronized back into ``clk_core``, and only then are the read side of
   the request FIFO, the write side of the response FIFO and the router's outstanding
   request reset. A request accepted before ``mgmt_req_tready`` fell is in flight when
@@ -223,8 +223,9 @@ A reset of ``clk_core`` alone does the following.
 * A response already presented on ``mgmt_rsp_*`` (``tvalid`` high) stays presented
   until it is accepted. Only ``rst_mgmt_n`` withdraws it.
 
-A reset of ``clk_mgmt`` alone drops ``mgmt_req_tready`` and ``mgmt_rsp_tvalid`` at once,
-resets both sides of both FIFOs and the router's outstanding request (through a
+A reset of ``clk_mgmt`` alone closes ``mgmt_req_tready`` after the second ``clk_mgmt``
+edge that follows the fall of ``rst_mgmt_n`` and drops ``mgmt_rsp_tvalid`` after the third.
+It resets both sides of both FIFOs and the router's outstanding request (through a
 synchronized copy in ``clk_core``), and leaves the tiles, the top's registers, the
 event path and the power controller running. A request in flight gets no response.
 
@@ -266,7 +267,7 @@ Integration requirements on the timestamps. All eight MACs stamp from one timeba
 a counter of 40 bits or more that advances by 0 or 1 per ``clk_core`` cycle (a 1 ns
 count advances at most once per 941 ps cycle). A frame whose last beat reaches the tile
 pins in cycle c must carry a timestamp later than that of every frame whose last beat
-reached any tile pin in cycle c - HOLD or earlier, with HOLD as programmed (default 2).
+reached any tile pin in cycle c - HOLD - 1 or earlier, with HOLD as programmed (default 2).
 A 1 ns timebase advances at least once in any two cycles, so with HOLD at 2 the MACs'
 stamping points and their paths to the tile pins may differ by at most one cycle. Under
 these requirements events leave the merger in timestamp order with ties to the lowest
@@ -321,7 +322,7 @@ Payload. The payload starts after the TCP or UDP header, after the IPv4 header f
 other IPv4 frames, and after the last EtherType for frames that are not IPv4. It runs
 to the last kept byte of the frame, so Ethernet padding counts as payload. The TCP
 payload length used by the flow tracker is IPv4 total length minus the IPv4 and TCP
-header lengths.
+header lengths, modulo 2^32.
 
 Key conditions
 --------------
@@ -340,6 +341,12 @@ Pattern k hits a frame when it is enabled and, at some byte offset i of the fram
 bytes i to i+3 are all payload and all kept and ``(byte ^ value) & mask`` is 0 for each
 of the four. The four bytes may lie in two beats. A pattern can hit only frames with at
 least four payload bytes.
+
+The enable bit also acts inside a frame. While it is 0, the frame in progress loses every
+hit on the pattern. Once it is set again, the frame hits on the pattern only with windows
+whose last byte reaches the tile pins in the cycle of the request strobe that sets the bit
+or later, and those windows are compared with the value and mask in force then. A rewrite
+under the enable rule (Tile registers) therefore gives no hit from old or mixed words.
 
 Flow tracker
 ------------
@@ -535,7 +542,7 @@ until ``mgmt_rsp_tready`` is seen high.
      - 0
    * - 40
      - ``UNCONFIGURED``
-     - for a tile target, that tile's bit of ``STATUS.UNCONFIGURED`` when the response is formed; 0 for the top
+     - for a tile target, that tile's bit of ``STATUS.UNCONFIGURED`` when the response is formed (for a write of ``CTRL``, formed from the written ``ENABLE``); 0 for the top and for targets 9 to 15
    * - 39:32
      - ``ADDR``
      - as in the request
@@ -580,7 +587,7 @@ Top registers
      - ``SEQ_TIMEOUT``
      - RW
      - 0xFFFFFFFF
-     - clk_core cycles without a step advance after which the sequencer returns to step 0
+     - clk_core cycles without a step advance after which the sequencer returns to step 0. An event evaluated up to ``SEQ_TIMEOUT`` cycles after the last advance still sees the step, and 0 acts as 1
    * - 0x08 + p
      - ``DROPS``
      - RW
@@ -605,7 +612,7 @@ Top registers
 Power controller states in ``STATUS`` bits 11:9: 0 off, 1 waiting for rail good, 2
 clocking the tiles in reset, 3 releasing, 4 running, 5 stopping. ``SEQ_TIMEOUT`` is a
 32-bit count of cycles, so it always stays below half the wrap period of a 1 ns 40-bit
-timebase (about 9 minutes).
+timebase (about 9 minutes). Bits not listed read as 0 and ignore writes.
 
 Event path
 ----------
@@ -613,7 +620,8 @@ Event path
 Buffers. Each port has a buffer of 4 records. A record enters it in the cycle after the
 tile's ``ev_valid`` is captured at the tile's inner edge. A record that finds the
 buffer full is dropped and counted in ``DROPS``. A buffer loads only while its tile's
-clock runs, because a stopped tile may hold ``ev_valid`` high.
+clock runs, because a stopped tile may hold ``ev_valid`` high. An event is kept when the
+tile sets ``ev_valid`` on a clock edge before the edge at which the clamps close.
 
 Merge. Records leave the buffers in timestamp order, up to two per cycle. Timestamps are
 compared modulo 2^40: a is older than b when bit 39 of ``(a - b) mod 2^40`` is set, and
@@ -642,7 +650,8 @@ current step.
 * A completed sequence sets ``trig_valid`` with that event's timestamp and returns to
   step 0.
 * ``SEQ_TIMEOUT`` cycles at a step above 0 without a step advance return the sequencer
-  to step 0.
+  to step 0. An event evaluated up to ``SEQ_TIMEOUT`` cycles after the last advance still
+  sees the step, and 0 acts as 1.
 
 ``trig_vector`` bit k is set in the output cycle for each event that matched step k in
 that cycle, so two bits can be set when two events advance the sequence in one cycle.
@@ -654,7 +663,7 @@ Writing ``SEQ_CTRL.ENABLE`` to 0 returns the sequencer to step 0 and discards me
 events until it is set again. Step registers may be rewritten while the sequencer is
 enabled. A write takes effect for events evaluated from the second cycle after it, and
 the sequencer's state is not changed by it, so software normally clears ``ENABLE``
-first.
+first. A step must not be disabled while ``ENABLE`` is 1.
 
 Latency. From the ``clk_core`` edge that samples a frame's last beat at the tile pins to
 the edge that sets ``trig_valid`` for it, at most 16 cycles when the event meets no
@@ -664,7 +673,9 @@ Power sequence
 --------------
 
 ``pwr_off_req`` and ``pwr_rail_good`` are synchronized into ``clk_core`` by two flops
-each. The power controller starts in its off state after a core reset.
+each. The power controller starts in its off state after a core reset. The input
+synchronizers keep sampling during a core reset, so the controller acts on both inputs
+from the first edge after its reset is released.
 
 .. list-table::
    :header-rows: 1
@@ -747,11 +758,11 @@ Requests that meet
    * - Case
      - Outcome
    * - Management write of a ``COUNT`` register in the cycle a frame increments it
-     - the write wins; that frame's increment is lost, and its bitmap bit uses the count before the write
+     - the write wins; that frame's increment is lost, and its bitmap bit compares the count before the write plus one (saturating) with the threshold
    * - Read of a ``COUNT`` register while frames count
      - the value in the cycle after the request strobe, in which the tile executes the request (a write executes in the same cycle)
    * - Write of a condition's or pattern's value, mask or enable while frames are parsed
-     - takes effect from the next frame end evaluated at least 2 cycles after the write; a frame in progress may see old and new words mixed, which the enable rule avoids
+     - a condition's words and enable, and a pattern's enable, take effect from the next frame end evaluated at least 2 cycles after the write. A pattern's value and mask apply to the windows compared after the write, so a frame in progress can see old and new words mixed, unless the enable rule is kept (Payload patterns)
    * - Request to a tile during stopping, off, waiting, clocking or releasing
      - status 2, not forwarded
    * - Request outstanding at a tile when ``pwr_off_req`` rises

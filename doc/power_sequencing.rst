@@ -224,7 +224,8 @@ Reset and scan
 
 The controller's reset state is off, with the tile clocks stopped, the clamps on and the
 tile resets asserted. ``pwr_off_ack`` is low during a reset of ``clk_core`` and follows the
-synchronized request after it. With the request low, the tiles come up by the power-up
+synchronized request after it. The input synchronizers keep sampling during a core reset,
+so the controller acts on both inputs from the first edge after its reset is released. With the request low, the tiles come up by the power-up
 path above. A reset of ``clk_core`` alone therefore takes running tiles through off and
 leaves them unconfigured, but never opens the clamps onto an unpowered tile.
 
@@ -258,7 +259,8 @@ tile's conditions, patterns and thresholds with their enable bits last, and sets
 ``CTRL.ENABLE``. The top's own registers are on VDD and keep their values, and so does the
 sequencer's state, so software that wants a clean start clears and sets
 ``SEQ_CTRL.ENABLE``. Events of frames still inside a tile when its clock stops are lost,
-and frames that arrive while the tiles are off give no events.
+and frames that arrive while the tiles are off give no events. An event is kept when the
+tile sets ``ev_valid`` on a clock edge before the edge at which the clamps close.
 
 For example, a read of tile 2's ``CTRL`` during the off state gets status 2 with bit 40 set
 and read data 0, and the same read after power-up gets status 0, bit 40 set and data 0.

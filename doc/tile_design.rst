@@ -141,6 +141,14 @@ per pattern, one for each payload start, and stage 3 picks the set that matches 
 class. A sticky set restarts on a frame's first beat. After the last beat it holds the frame's
 result until the next beat arrives, which is at least the one cycle in which stage 3 reads it.
 
+A pattern whose enable bit is 0 clears its three sticky bits and takes no new hits, so a
+rewrite of its words under the enable rule leaves nothing from the old or mixed words. The
+sticky registers are clocked only with beats, and a MAC may pause inside a frame, so their
+clock gate also opens while a disabled pattern still holds a hit. The enable register changes
+in the cycle after the write executes, and the sticky sets take a beat two cycles after the
+pins sample it, so after the bit is set again the frame hits only with windows that end in a
+beat sampled in the cycle of the request strobe or later.
+
 Flow tracker
 ------------
 

@@ -139,11 +139,16 @@ The merger's pop arrives late in the cycle, so the buffer prepares everything el
 first. The new record is placed behind the records held now, in a fifth position when
 all four slots are full, and every record's age is incremented (saturating at 15). The
 pop then selects, for every slot, either that arrangement or the same one shifted down
-by one. A record that is in the fifth position and sees no pop is dropped, so a record
-finds the buffer full only if four records are left after this cycle's departure.
-Because the drop depends on the late pop, it is registered, and ``DROPS`` counts it one
-cycle later. ``DROPS`` saturates at 0xFFFFFFFF, and a write to it wins over a drop
-counted in the same cycle.
+by one.
+
+A record that comes out of the input register while the four slots are full enters the
+buffer in a waiting register, with age 0. In that cycle it is the fifth position. If
+the head leaves, it moves into slot 3 with age 1, and otherwise it is dropped and the
+next arrival, if any, takes the waiting register. So a record finds the buffer full
+only if four records are left after the departures of its entry cycle, the cycle in
+which the head it has to wait for may leave. Because the drop depends on the late pop,
+it is registered, and ``DROPS`` counts it one cycle later. ``DROPS`` saturates at
+0xFFFFFFFF, and a write to it wins over a drop counted in the same cycle.
 
 A record is ready when its age is at least ``HOLD``. The compare reads the live
 ``HOLD`` register, so a new value applies to every waiting record from the next cycle.
