@@ -455,14 +455,37 @@ ideal input transition: a slower edge at the pin lengthens the path inside the b
 beyond what the view gives. In run r36 the view read the path from the tile's ``rst_n``
 to a clock gate's enable 67.5 ps better than flat timing, at 249.5 ps of slew on the
 pin. A level that uses these views must keep the slew at their inputs low, or time those
-paths flat (``make flat-timing``). They keep ``scan_en`` and ``scan_mode`` free, so the scan
-arcs stay in the view, and their clocks are at the functional periods. A top view fails
-where its constraints, as read, set a driving cell or where a loaded net has no
+paths flat (``make flat-timing``). The views' clocks are at the functional periods. A top
+view fails where its constraints, as read, set a driving cell or where a loaded net has no
 parasitics. In development, ``trig_valid`` came out of
 ``clk_core`` after 621 ps at SS, 460 ps at TT and 369 ps at FF into the table's least load
 (1.44 fF), the tree's insertion included. ``write_timing_model`` lists the supply pins
 (``VDD``, ``VDD_PORT``, ``VSS``) as plain inputs without ``pg_pin`` groups, in the tile's
 views as well, so a tool that needs those groups must add them.
+
+The top's view constraints set no exception on ``scan_en``, ``scan_mode`` and the scan
+outputs, because ``write_timing_model`` leaves out every arc that a false path covers. Each
+top view carries these scan arcs, for every bit b from 0 to 35:
+
+=================  ======================  ==================================================
+Pin                Arc                     Related pin
+=================  ======================  ==================================================
+``scan_en``        setup and hold          the clocks of the scan flops that it reaches
+``scan_in[b]``     setup and hold          the clock of chain b (``clk_mgmt`` for bit 35,
+                                           otherwise ``clk_core``)
+``scan_out[b]``    clock to output         the clock of chain b
+``scan_out[b]``    combinational           ``scan_mode``
+=================  ======================  ==================================================
+
+The block's sign-off holds ``scan_en`` and ``scan_mode`` constant in every mode, so the
+change of ``scan_en`` between shift and capture is timed only by the chip, on these arcs.
+The chip's own constraints must hold both pins at 0 in its functional modes
+(``set_case_analysis``), because the view carries no exception that would. Otherwise the
+chip's functional timing includes the scan paths at the functional clock periods.
+
+``flow/handoff/scan_arcs.tcl`` reads each top view as soon as it is written. It fails the
+hand-off and deletes the view when one of these arcs is missing, when the view has a scan
+bit beyond bit 35, or when the file cannot be read.
 
 ASAP7 has one set of extraction rules (``rcx_patterns.rules``), and the flow extracts
 once per level and reads that SPEF at every corner, as sign-off does. The hand-off
@@ -495,10 +518,12 @@ and a pin without a shape on a small placed design, a stale and a short pin orde
 missing built copy, feed points off the bump grid, two nets under one bump, bump counts
 that disagree or are missing, an unreadable feed point file, a Liberty file without its
 corner and an empty view in the manifest, a joined netlist without the tile's module or
-with it renamed, a self-contained SDC with a changed MAC budget or with the sign-off library
-still sourced, a file sourced through a variable, a tile SPEF without the clock net, and view
-constraints with a driving cell. The last five read the databases and views of the last
-``make handoff``, and fail where there are none.
+with it renamed, the small scan design's view written under the scan setup exceptions,
+checked for one scan bit fewer than it has, and cut short, a self-contained SDC with a
+changed MAC budget or with the sign-off library still sourced, a file sourced through a
+variable, a tile SPEF without the clock net, and view constraints with a driving cell.
+The last five read the databases and views of the last ``make handoff``, and fail where
+there are none.
 
 What was built
 ~~~~~~~~~~~~~~

@@ -92,13 +92,18 @@ $(H)/lef/amphibole_trig.lef: $(HANDOFF_TOP).odb $(FLOW_DIR)/views.tcl | $(HANDOF
 	  $(HANDOFF_OPENROAD) $(FLOW_DIR)/views.tcl > $(HANDOFF_WORK)/amphibole_trig_lef.log 2>&1 || \
 	  (tail -20 $(HANDOFF_WORK)/amphibole_trig_lef.log; exit 1)
 
+# The view must carry the scan arcs of every chain (scan_in and scan_out bits)
+HANDOFF_SCAN_WIDTH := 36
 $(H)/lib/amphibole_trig_%.lib: $(HANDOFF_TOP).odb $(HANDOFF_TOP).spef constraints/amphibole_trig/view.sdc \
-    $(HANDOFF_TILE_VIEWS)/port_tile_%.lib flow/handoff/liberty.tcl $(LIBS_SS) $(LIBS_TT) $(LIBS_FF) | $(HANDOFF_WORK)
+    $(HANDOFF_TILE_VIEWS)/port_tile_%.lib flow/handoff/liberty.tcl flow/handoff/scan_arcs.tcl $(LIBS_SS) $(LIBS_TT) $(LIBS_FF) | $(HANDOFF_WORK)
 	@mkdir -p $(@D)
 	HANDOFF_CORNER=$* HANDOFF_DB=$(HANDOFF_TOP).odb HANDOFF_SPEF=$(HANDOFF_TOP).spef HANDOFF_SDC=constraints/amphibole_trig/view.sdc \
 	HANDOFF_LIB=$@ HANDOFF_AS_READ=$(HANDOFF_WORK)/view_$*.sdc EXTRA_LIBS_SS=$(HANDOFF_TILE_VIEWS)/port_tile_ss.lib EXTRA_LIBS_TT=$(HANDOFF_TILE_VIEWS)/port_tile_tt.lib \
 	EXTRA_LIBS_FF=$(HANDOFF_TILE_VIEWS)/port_tile_ff.lib $(HANDOFF_OPENROAD) flow/handoff/liberty.tcl \
 	  > $(HANDOFF_WORK)/amphibole_trig_$*.log 2>&1 || (tail -20 $(HANDOFF_WORK)/amphibole_trig_$*.log; exit 1)
+	HANDOFF_LIB=$@ HANDOFF_SCAN_WIDTH=$(HANDOFF_SCAN_WIDTH) $(STA) -no_init -no_splash -threads 1 -exit flow/handoff/scan_arcs.tcl \
+	  > $(HANDOFF_WORK)/scan_arcs_$*.log 2>&1 || (tail -20 $(HANDOFF_WORK)/scan_arcs_$*.log; rm -f $@; exit 1)
+	@tail -1 $(HANDOFF_WORK)/scan_arcs_$*.log
 
 # constraints by mode
 # Each mode's file is made self-contained on the routed top, then read alone

@@ -1,5 +1,5 @@
 #!/bin/sh
-# Pin order, bump map, manifest and the committed copies' comparison on every case here, each against its expect line
+# Pin order, bump map, manifest, scan arcs and the committed copies' comparison on every case here, each against its expect line
 set -u
 
 cases=tests/cases/handoff
@@ -107,6 +107,28 @@ for case_file in "$cases"/flat_link_*.sed; do
         HANDOFF_PHYSICAL_CELLS="$TAP_CELL $FILL_CELLS" $sta flow/handoff/flat_link.tcl > "$out/$name.log" 2>&1
     judge "$name" "$(expectation "$case_file")" $? "$out/$name.log"
 done
+
+# scan arcs of a small view under the case's constraints
+for case_file in "$cases"/scan_arcs_*.sdc; do
+    name=$(basename "$case_file" .sdc)
+    if ! CASE=$case_file CASE_LIB=$out/$name.lib $openroad tests/cases/handoff/scan_arcs_view.tcl > "$out/$name.build.log" 2>&1; then
+        echo "FAIL $name: the case's view was not written (see $out/$name.build.log)"
+        failed=$((failed + 1))
+        continue
+    fi
+    HANDOFF_LIB=$out/$name.lib HANDOFF_SCAN_WIDTH=2 $sta flow/handoff/scan_arcs.tcl > "$out/$name.log" 2>&1
+    judge "$name" "$(expectation "$case_file")" $? "$out/$name.log"
+done
+if [ -f "$out/scan_arcs_good.lib" ]; then
+    HANDOFF_LIB=$out/scan_arcs_good.lib HANDOFF_SCAN_WIDTH=1 $sta flow/handoff/scan_arcs.tcl > "$out/scan_arcs_width.log" 2>&1
+    judge scan_arcs_width "beyond the 1 scan bits" $? "$out/scan_arcs_width.log"
+    head -n 150 "$out/scan_arcs_good.lib" > "$out/scan_arcs_cut.lib"
+    HANDOFF_LIB=$out/scan_arcs_cut.lib HANDOFF_SCAN_WIDTH=2 $sta flow/handoff/scan_arcs.tcl > "$out/scan_arcs_cut.log" 2>&1
+    judge scan_arcs_cut "syntax error" $? "$out/scan_arcs_cut.log"
+else
+    echo "FAIL scan_arcs_width, scan_arcs_cut: no view of scan_arcs_good to edit"
+    failed=$((failed + 1))
+fi
 
 # The remaining cases edit the views of the last make handoff, and fail where there are none
 views_missing=""
