@@ -149,7 +149,7 @@ views: $(VIEWS)
 VIEW_INPUTS := $(B)/$(VIEW_STAGE).odb $(if $(filter 9_final,$(VIEW_STAGE)),$(B)/9_final.spef)
 $(VIEW_DIR)/views.hash: $(VIEW_INPUTS) FORCE | $(VIEW_DIR)
 	@$(FLOW_DIR)/stamp.sh $@ $(VIEW_INPUTS) $(FLOW_DIR)/views.tcl $(VIEW_SDC) $(STAGE_FILES) -- \
-	  $(call STAGE_WORDS,VIEW_SDC VIEW_STAGE VIEW_INSERTION_PORTS)
+	  $(call STAGE_WORDS,VIEW_SDC VIEW_STAGE VIEW_INSERTION_PORTS VIEW_INPUT_TRANSITION)
 $(VIEW_DIR)/$(TOP).lef: $(VIEW_DIR)/views.hash
 	VIEW_CORNER=lef $(OPENROAD) -no_init -no_splash -exit $(FLOW_DIR)/views.tcl > $(VIEW_DIR)/lef.log 2>&1 || \
 	  (tail -30 $(VIEW_DIR)/lef.log; exit 1)

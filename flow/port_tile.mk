@@ -7,6 +7,9 @@ export SDC_FILES := $(SDC_DIR)/flow.sdc
 export VIEW_SDC := $(SDC_DIR)/view.sdc
 # The views give the clock insertion to the registers behind these inputs
 export VIEW_INSERTION_PORTS := mac_tdata*
+# Input transition of the setup views, and the limit that they set at the
+# data inputs for the top (ps at SS)
+export VIEW_INPUT_TRANSITION := 150
 export EXTRA_LEFS :=
 export EXTRA_LIBS_SS :=
 export EXTRA_LIBS_FF :=

@@ -24,6 +24,26 @@ if {$tree} {
   set ::clock_tree_built 1
 }
 read_sdc_checked $::env(VIEW_SDC)
+
+# input transition of the setup views
+# Each data input's setup is one value, taken at the transition set here and
+# not at an ideal edge: a 250 ps edge on the tile's rst_n lengthened its path
+# to a clock gate by 67.5 ps over an ideal one (r36). The same value goes into
+# these views as each data input's max_transition, so the level above repairs
+# its nets to the pins within it. The fast view serves hold, and an ideal edge
+# is its early case.
+set limited_inputs {}
+if {$corner in {ss tt}} {
+  set supplies [concat $::env(POWER_NETS) $::env(GROUND_NETS)]
+  set ports {}
+  foreach port [all_inputs -no_clocks] {
+    if {[get_full_name $port] ni $supplies} {
+      lappend ports $port
+      lappend limited_inputs [get_full_name $port]
+    }
+  }
+  set_input_transition $::env(VIEW_INPUT_TRANSITION) $ports
+}
 source $::env(PLATFORM_DIR)/setRC.tcl
 set_layers
 if {$stage eq "9_final"} {
@@ -38,6 +58,35 @@ if {$tree} {
   set_propagated_clock [all_clocks]
 }
 write_timing_model -library_name $::env(TOP)_$corner -cell_name $::env(TOP) $views/$::env(TOP)_$corner.lib
+
+if {[llength $limited_inputs] > 0} {
+  set view $views/$::env(TOP)_$corner.lib
+  set in [open $view]
+  set lines [split [read $in] \n]
+  close $in
+  set pin ""
+  set result {}
+  set limited {}
+  foreach line $lines {
+    if {[regexp {^\s*bus\(} $line]} {
+      set pin ""
+    }
+    regexp {^\s*pin\("([^"]+)"\)} $line -> pin
+    lappend result $line
+    if {[regexp {^(\s*)direction : input;} $line -> indent] && $pin in $limited_inputs} {
+      lappend result "${indent}max_transition : $::env(VIEW_INPUT_TRANSITION);"
+      lappend limited $pin
+    }
+  }
+  if {[llength $limited] != [llength $limited_inputs]} {
+    puts "Error: [llength $limited] of [llength $limited_inputs] data inputs found in $view for their max_transition"
+    exit 1
+  }
+  set out [open $view w]
+  puts -nonewline $out [join $result \n]
+  close $out
+  puts "[llength $limited] data inputs limited to $::env(VIEW_INPUT_TRANSITION) ps in the $corner view"
+}
 
 # The clock insertion from the block's clock pin to the registers that
 # capture its port inputs, as the mean of their clock pins' arrivals (ps). The
