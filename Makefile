@@ -310,12 +310,12 @@ ROUTED_NETLISTS := TOP_NETLIST=$(TOP_BUILD_DIR)/$(TOP_FINAL_STAGE).v TILE_NETLIS
 # routed; those on both routed netlists and the hand-off views, run beside the
 # top's sign-off; and those that read sign-off's reports, run after it.
 OWN_TILE_CHECKS := scan-tile
-OWN_NETLIST_CHECKS := upf-check bumps fourstate-reset fourstate-tile-x fourstate-cases scan-top scan-cases \
-              power-netlist power-cases flat-timing port-skew flat-cases handoff-check handoff-cases
+OWN_NETLIST_CHECKS := upf-check bumps floorplan-top floorplan-top-cases fourstate-reset fourstate-tile-x fourstate-cases \
+              scan-top scan-cases power-netlist power-cases flat-timing port-skew flat-cases handoff-check handoff-cases
 OWN_REPORT_CHECKS := ir-sum slvt-share utilization reports-cases
 OWN_CHECKS := $(OWN_TILE_CHECKS) $(OWN_NETLIST_CHECKS) $(OWN_REPORT_CHECKS)
 # own-CHECK is a pattern, so it is not phony (make would skip the pattern)
-.PHONY: signoff signoff-tile signoff-top upf-check
+.PHONY: signoff signoff-tile signoff-top upf-check floorplan-top floorplan-top-cases
 
 # The tile goes through its tree stage first, and the top is then built to its
 # final stage on those views while the tile routes and is signed off. The
@@ -407,3 +407,13 @@ level-env-parent:
 	  SDC_DIR=constraints/amphibole_trig $(LEVEL_ENV_ARGS) level-env-child
 level-env-child:
 	@env
+
+# Floorplan and scan targets on the top's placement once its chains are
+# stitched, and the check's bad cases on that database. CI places no top, so it
+# runs the same check on the tile alone.
+FLOORPLAN_TOP_DB ?= $(TOP_BUILD_DIR)/6_scan.odb
+floorplan-top:
+	CHECK_LEVEL=amphibole_trig CHECK_DB=$(FLOORPLAN_TOP_DB) $(OPENROAD) -exit -no_init -no_splash -threads 2 \
+	  scripts/check_floorplan.tcl
+floorplan-top-cases:
+	THREADS=2 bash scripts/check_floorplan_cases.sh amphibole_trig $(FLOORPLAN_TOP_DB)

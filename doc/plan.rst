@@ -407,12 +407,14 @@ The spine's width, 51.84 um, is what 57% of the top's cells gave at RTL freeze (
 r5), and it is kept so that the die keeps its outline (the specification's goal on
 die_area_um2). The registered head order of the merger, added after RTL freeze, took
 the top's netlist to 5,688.1 um2 of cells, which start at 64.3% of the 8,846.0 um2 of
-spine rows (r30's floorplan database, read by ``make utilization``). The top has
-routed and met timing from that start (r30, r31), so the plan takes 64% as the top's
-start: ``make utilization`` holds the top to 64% and the tile to the requirements'
+spine rows (r30's floorplan database, read by ``make utilization``). The event
+buffers' waiting register then added one record of storage per port, about 480 flops,
+and the top's cells start at 67.4% of the same rows (5,964.4 um2, r37). The top has
+routed and met timing from that start (r37), so the plan takes 67% as the top's
+start: ``make utilization`` holds the top to 67% and the tile to the requirements'
 57%, each within 2 points. The top's ``CORE_UTILIZATION`` setting of 0.57 sizes
-nothing since the spine was frozen; the floorplan check of CI holds it, with five
-points of drift, to the cells over all the top's rows, buffer columns included (58.5%).
+nothing since the spine was frozen, and no check reads it. The setting that sizes the
+top is ``SPINE_WIDTH``.
 
 ==========================================  ==============  ==============
 Part                                        Width (um)      Height (um)
@@ -458,6 +460,55 @@ bottom, at the spine                   ``mgmt_*``, ``pwr_*``, clocks, resets, ``
 A MAC port has 194 pins over a tile's 39 um, one in every four M4 tracks. The bottom edge
 carries about 215 pins over the spine's 31 um, on M5 and M7. A tile's inner edge has 151
 pins at PATTERNS = 8.
+
+Floorplan checks
+~~~~~~~~~~~~~~~~
+
+The floorplan check (``scripts/check_floorplan.tcl``) holds a level's placed database
+and its flow settings to the targets of this section and of `Scan`_. CI places only
+the tile, so every landing checks the tile's global placement (``4_gpl``), where its
+chains are not yet stitched. The top is checked in ``make signoff`` by ``make
+floorplan-top``, on its placement after scan stitching (``6_scan``), which is the first
+database that holds its 36 chains. ``make floorplan-top-cases`` runs the top's bad
+cases on the same database, and each must fail. Both verdicts are listed with the
+other own checks.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 38 46
+
+   * - Item
+     - Tile, in CI
+     - Top, in ``make signoff``
+   * - utilization
+     - every cell but fill over all rows, 57% within 5 points, with
+       ``CORE_UTILIZATION`` at 0.57
+     - logic cells in the spine over the spine's rows, 67% within 5 points, with
+       ``SPINE_WIDTH`` and the spine's rows at 51.84 um
+   * - shape
+     - die and core 5:1 within 5%, long side horizontal
+     -
+   * - tiles and channels
+     -
+     - eight tiles, fixed, the left stack R0 and the right MY, no overlap, and every
+       gap in a stack, buffer column, halo and blockage at most 10 um
+   * - pins
+     - ``mac_*`` on the outer edge, the rest on the inner one
+     - ``mac<p>_*`` on the outer edge beside ``u_tile_<p>``, ``trig_*`` on the top
+       edge and the rest on the bottom edge, both over the spine
+   * - layers
+     - pins and layer settings up to M6
+     - pins and layer settings up to M7
+   * - scan
+     - every flop an SDFH
+     - every flop an SDFH, chain 4t + c through chain c of ``u_tile_t`` and no flop
+       of the top, chains 32 to 35 through the top's own flops on their clocks
+
+The five points allow for what placement does to the netlist. Global placement takes
+out the synthesis buffers and adds the port buffers, and the placement's repair adds
+buffers and sizes cells up. The start itself is held more tightly by ``make
+utilization``. A chain is followed through buffers, inverters, hold cells and clamp
+gates, and the scan enable of every flop must come from ``scan_en``.
 
 Power grid and IR drop
 ----------------------

@@ -91,37 +91,77 @@ foreach inst [$block getInsts] {
     }
 }
 
+# stacks and spine
+set middle [expr {([$die xMin] + [$die xMax]) / 2}]
+set stacks {left {} right {}}
+foreach inst $macros {
+    set box [$inst getBBox]
+    dict lappend stacks [expr {([$box xMin] + [$box xMax]) / 2 < $middle ? "left" : "right"}] $inst
+}
+set spine_left ""
+set spine_right ""
+if {[llength [dict get $stacks left]] && [llength [dict get $stacks right]]} {
+    set spine_left [tcl::mathfunc::max {*}[lmap inst [dict get $stacks left] {[$inst getBBox] xMax}]]
+    set spine_right [tcl::mathfunc::min {*}[lmap inst [dict get $stacks right] {[$inst getBBox] xMin}]]
+}
+
 # utilization
 # Measured over the rows, since the channels between tiles carry no rows at the top.
+# The top's spine is measured alone and without its taps, as make utilization
+# measures its start, because its width is frozen and the buffer columns hold only
+# port buffers.
+set measured [expr {[dict exists $targets utilization_rows] ? [dict get $targets utilization_rows] : "core"}]
 set free_area 0.0
+set spine_rows {}
 foreach row [$block getRows] {
     set box [$row getBBox]
+    if {$measured eq "spine"} {
+        if {$spine_left eq "" || [$box xMin] < $spine_left || [$box xMax] > $spine_right} continue
+        lappend spine_rows $box
+    }
     set free_area [expr {$free_area + double([$box dx]) * [$box dy]}]
 }
+if {$measured eq "spine"} {
+    set cell_area 0.0
+    foreach inst [$block getInsts] {
+        set master [$inst getMaster]
+        if {[$master getType] ni {CORE CORE_TIEHIGH CORE_TIELOW}} continue
+        set box [$inst getBBox]
+        if {$spine_left eq "" || [$box xMin] < $spine_left || [$box xMax] > $spine_right} continue
+        set cell_area [expr {$cell_area + double([$master getWidth]) * [$master getHeight]}]
+    }
+}
 if {$free_area <= 0} {
-    fail utilization "the database has no rows"
+    fail utilization "the database has no rows in its $measured"
     set free_area 1.0
 }
 set utilization [expr {$cell_area / $free_area}]
 set start [dict get $targets utilization]
-if {$start eq "flow"} {
-    if {![dict exists $flow_settings CORE_UTILIZATION]} {
-        fail utilization "$settings_file sets no CORE_UTILIZATION to hold the placement to"
-        set start ""
-    } else {
-        set start [dict get $flow_settings CORE_UTILIZATION]
+if {[dict exists $targets sizing]} {
+    lassign [dict get $targets sizing] sizing_name sizing_value
+} else {
+    set sizing_name CORE_UTILIZATION
+    set sizing_value $start
+}
+if {![dict exists $flow_settings $sizing_name]} {
+    fail utilization "$settings_file sets no $sizing_name (the target is $sizing_value)"
+} elseif {![string is double -strict [dict get $flow_settings $sizing_name]]
+          || abs([dict get $flow_settings $sizing_name] - $sizing_value) > 1e-6} {
+    fail utilization "$settings_file sets $sizing_name to [dict get $flow_settings $sizing_name], the target is $sizing_value"
+}
+if {$measured eq "spine" && [llength $spine_rows]} {
+    set row_left [tcl::mathfunc::min {*}[lmap box $spine_rows {$box xMin}]]
+    set row_right [tcl::mathfunc::max {*}[lmap box $spine_rows {$box xMax}]]
+    set spine_width [expr {double($row_right - $row_left) / $dbu}]
+    if {abs($spine_width - $sizing_value) > 1e-3} {
+        fail utilization [format "the spine's rows are %.3f um wide, the target is %s um" $spine_width $sizing_value]
     }
-} elseif {![dict exists $flow_settings CORE_UTILIZATION]} {
-    fail utilization "$settings_file sets no CORE_UTILIZATION (the target is $start)"
-} elseif {abs([dict get $flow_settings CORE_UTILIZATION] - $start) > 1e-6} {
-    fail utilization "$settings_file starts at CORE_UTILIZATION [dict get $flow_settings CORE_UTILIZATION], the target is $start"
 }
-if {$start ne ""} {
-    set tolerance [dict get $targets utilization_tolerance]
-    set text [format "%.1f%% of the row area, start %.1f%% +- %.1f points" \
-        [expr {100 * $utilization}] [expr {100 * $start}] [expr {100 * $tolerance}]]
-    if {abs($utilization - $start) > $tolerance} { fail utilization $text } else { pass utilization $text }
-}
+set tolerance [dict get $targets utilization_tolerance]
+set text [format "%.1f%% of the %s rows (%.1f of %.1f um2), start %.1f%% +- %.1f points" \
+    [expr {100 * $utilization}] $measured [expr {$cell_area / $dbu / $dbu}] [expr {$free_area / $dbu / $dbu}] \
+    [expr {100 * $start}] [expr {100 * $tolerance}]]
+if {abs($utilization - $start) > $tolerance} { fail utilization $text } else { pass utilization $text }
 
 # strip shape
 if {[dict exists $targets aspect]} {
@@ -142,13 +182,10 @@ set tiles [dict get $targets tiles]
 if {[llength $macros] != $tiles} {
     fail macros "[llength $macros] macros placed, the floorplan has $tiles"
 }
-set middle [expr {([$die xMin] + [$die xMax]) / 2}]
-set stacks {left {} right {}}
 foreach inst $macros {
     set name [$inst getName]
     set box [$inst getBBox]
     set side [expr {([$box xMin] + [$box xMax]) / 2 < $middle ? "left" : "right"}]
-    dict lappend stacks $side $inst
     set orient [dict get $targets ${side}_orient]
     if {![$inst isFixed]} {
         fail macros "$name is [$inst getPlacementStatus], not FIXED"
@@ -222,8 +259,10 @@ proc pin_sides {bterm} {
     global die top_level
     set sides {}
     set high {}
+    set centres {}
     foreach bpin [$bterm getBPins] {
         foreach box [$bpin getBoxes] {
+            lappend centres [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
             if {[$box xMin] <= [$die xMin]} { lappend sides left }
             if {[$box xMax] >= [$die xMax]} { lappend sides right }
             if {[$box yMin] <= [$die yMin]} { lappend sides bottom }
@@ -232,7 +271,7 @@ proc pin_sides {bterm} {
             if {[$layer getRoutingLevel] > $top_level} { lappend high [$layer getName] }
         }
     }
-    list [lsort -unique $sides] [lsort -unique $high]
+    list [lsort -unique $sides] [lsort -unique $high] $centres
 }
 set misplaced {}
 set high_pins {}
@@ -241,7 +280,7 @@ foreach bterm [$block getBTerms] {
     if {[$bterm getSigType] in {POWER GROUND}} continue
     incr signal_pins
     set name [$bterm getName]
-    lassign [pin_sides $bterm] sides high
+    lassign [pin_sides $bterm] sides high centres
     if {[llength $high]} { lappend high_pins "$name on $high" }
     set expected [dict get $targets default_side]
     foreach {pattern side} [dict get $targets pin_sides] {
@@ -256,15 +295,30 @@ foreach bterm [$block getBTerms] {
         }
         set box [$tile getBBox]
         set expected [expr {([$box xMin] + [$box xMax]) / 2 < $middle ? "left" : "right"}]
+        foreach centre $centres {
+            lassign $centre x y
+            if {$y < [$box yMin] || $y > [$box yMax]} {
+                lappend misplaced "$name at y = [um $y] um, not beside u_tile_$port"
+                break
+            }
+        }
     }
     if {$sides ne [list $expected]} {
         lappend misplaced "$name on [expr {[llength $sides] ? $sides : {no edge}}], not $expected"
+    } elseif {$expected in {top bottom} && $spine_left ne ""} {
+        foreach centre $centres {
+            lassign $centre x y
+            if {$x < $spine_left || $x > $spine_right} {
+                lappend misplaced "$name at x = [um $x] um, not over the spine"
+                break
+            }
+        }
     }
 }
 if {[llength $misplaced]} {
-    fail pins "[llength $misplaced] of $signal_pins pins off their side: [brief $misplaced]"
+    fail pins "[llength $misplaced] of $signal_pins pins out of place: [brief $misplaced]"
 } else {
-    pass pins "$signal_pins pins on their sides"
+    pass pins "$signal_pins pins on their sides[expr {$spine_left ne "" ? ", beside their tiles or over the spine" : ""}]"
 }
 set layer_failures $failures
 if {[llength $high_pins]} {
@@ -273,7 +327,7 @@ if {[llength $high_pins]} {
 
 # routing layers in the flow settings
 set found 0
-foreach name {SIGNAL_LAYERS CLOCK_LAYERS MAX_ROUTING_LAYER PIN_LAYER_H PIN_LAYER_V} {
+foreach name {SIGNAL_LAYERS CLOCK_LAYERS MAX_ROUTING_LAYER PIN_LAYER_H PIN_LAYER_V PIN_LAYERS_BOTTOM} {
     if {![dict exists $flow_settings $name]} continue
     incr found
     foreach layer_name [regexp -all -inline {M\d+} [dict get $flow_settings $name]] {
@@ -390,6 +444,7 @@ if {$scan_state eq "swapped"} {
         set net [$start getNet]
         set length 0
         set clocks {}
+        set crossed {}
         set ending ""
         while {$ending eq ""} {
             set next [chain_next $net]
@@ -410,6 +465,7 @@ if {$scan_state eq "swapped"} {
                         set ending "stops at [[$object getInst] getName]/$pin"
                     } else {
                         lappend clocks [root_port [[$object getInst] findITerm clk_core]]
+                        lappend crossed [[$object getInst] getName]/$pin
                         set net [$exit getNet]
                     }
                 }
@@ -432,13 +488,26 @@ if {$scan_state eq "swapped"} {
         } elseif {$clocks ne [list $expected_clock]} {
             fail scan "chain $chain is clocked by [expr {[llength $clocks] ? $clocks : {nothing}}], not $expected_clock alone"
         }
+        if {$ending eq "done" && [dict exists $targets chain_blocks]} {
+            set expected_block [lindex [dict get $targets chain_blocks] $chain]
+            set route [expr {[llength $crossed] ? [join $crossed ", "] : "no block"}]
+            if {$expected_block eq "" && ([llength $crossed] || $length == 0)} {
+                fail scan "chain $chain runs through $route with $length flops, not through flops of its own level alone"
+            } elseif {$expected_block ne "" && ([llength $crossed] != 1 || [lindex $crossed 0] ne $expected_block || $length)} {
+                fail scan "chain $chain runs through $route with $length flops, not through $expected_block alone"
+            }
+        }
     }
     set stray [expr {[llength $flops] - [dict size $on_chain] - [dict size $unstitched]}]
     if {$stray > 0} {
         fail scan "$stray stitched flops are on none of the [llength $chain_clocks] chains"
     }
     if {$failures == $chain_failures} {
-        pass scan "[llength $chain_clocks] chains hold [dict size $on_chain] flops"
+        set through ""
+        if {[dict exists $targets chain_blocks]} {
+            set through ", [llength [lsearch -all -not -exact [dict get $targets chain_blocks] {}]] of them through one block chain each"
+        }
+        pass scan "[llength $chain_clocks] chains hold [dict size $on_chain] flops$through"
     }
 }
 

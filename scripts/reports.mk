@@ -22,9 +22,10 @@ TOP_REPORT_STAGE ?= $(if $(filter 9_final,$(REPORT_STAGE)),10_eco,$(REPORT_STAGE
 REPORTS_OPENROAD = $(OPENROAD) -python -no_init -no_splash -threads 1
 # The tile starts at the requirements' 57% (the script's default). The top's spine
 # was sized at 57% at RTL freeze and kept with the die outline since; the
-# registered head order after it brought the top's start to 64.3% (run r30),
-# which the plan takes as the top's start (floorplan section).
-TOP_START_PCT ?= 64
+# registered head order brought the top's start to 64.3% (run r30) and the event
+# buffers' waiting register to 67.4% (r37), which the plan takes as the top's
+# start (floorplan section).
+TOP_START_PCT ?= 67
 REPORTS_STAGES = $(PLACED_STAGE) $(filter-out $(PLACED_STAGE),$(REPORT_STAGE))
 
 .PHONY: reports ir-sum slvt-share utilization reports-cases
