@@ -71,12 +71,14 @@ PDN_SETTINGS := TOP_M5_PITCH TOP_M6_PITCH TOP_M7_PITCH TOP_M8_PITCH TOP_M9_PITCH
 
 # Placement
 export PORT_BUFFER_CELL := BUFx2_ASAP7_75t_L
-# The top's movable cells come to 6,052 um2 at global placement and 6,487 um2
-# after its timing-driven growth, 73% of the spine's 8,846 um2 of rows. At
-# 0.65 the placer pushed some 900 cells into the outer buffer columns, 200 um
-# from their logic. That was with the merger's region, which is left out since
-# r26; without it, r25 placed at 0.65 and its routed ECO met timing.
-export PLACE_DENSITY := 0.65
+# The target density times the spine's 8,846 um2 of rows must cover the top's
+# movable cells, or the placer spreads them into the outer buffer columns, far
+# from their logic. With the event buffers' waiting registers the cells come to
+# 6,384 um2 at global placement and 7,015 um2 after its timing-driven growth.
+# At 0.65 the placer reached 16% overflow only after that spreading (HPWL
+# 455,000 um, -411.6 ps after placement, r37), and at 0.75 it stopped at
+# 289,000 um with +6.2 ps after placement.
+export PLACE_DENSITY := 0.75
 # The tiles cover most of the core and block M1 to M7, and the routability
 # estimate then reads nearly every gcell as overflowed and inflates cells
 # until the placer diverges, so the top places for timing only.
