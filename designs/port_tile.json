@@ -46,7 +46,8 @@
       "+test=counters",
       "+test=config",
       "+test=reset",
-      "+test=random +seed=1"
+      "+test=random +seed=1",
+      "+test=pattern_rewrite"
     ]
   },
   "spec": "doc/interface.rst",

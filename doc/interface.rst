@@ -619,9 +619,11 @@ Event path
 
 Buffers. Each port has a buffer of 4 records. A record enters it in the cycle after the
 tile's ``ev_valid`` is captured at the tile's inner edge. A record that finds the
-buffer full is dropped and counted in ``DROPS``. A buffer loads only while its tile's
-clock runs, because a stopped tile may hold ``ev_valid`` high. An event is kept when the
-tile sets ``ev_valid`` on a clock edge before the edge at which the clamps close.
+buffer full is dropped and counted in ``DROPS``. The buffer is full for it only if it
+still holds 4 records after the departures of the record's entry cycle. A buffer loads
+only while its tile's clock runs, because a stopped tile may hold ``ev_valid`` high. An
+event is kept when the tile sets ``ev_valid`` on a clock edge before the edge at which
+the clamps close.
 
 Merge. Records leave the buffers in timestamp order, up to two per cycle. Timestamps are
 compared modulo 2^40: a is older than b when bit 39 of ``(a - b) mod 2^40`` is set, and
@@ -762,7 +764,7 @@ Requests that meet
    * - Read of a ``COUNT`` register while frames count
      - the value in the cycle after the request strobe, in which the tile executes the request (a write executes in the same cycle)
    * - Write of a condition's or pattern's value, mask or enable while frames are parsed
-     - a condition's words and enable, and a pattern's enable, take effect from the next frame end evaluated at least 2 cycles after the write. A pattern's value and mask apply to the windows compared after the write, so a frame in progress can see old and new words mixed, unless the enable rule is kept (Payload patterns)
+     - a condition's words and enable take effect from the next frame end evaluated at least 2 cycles after the write. A pattern's value and mask apply to the windows compared after the write, and its enable bit as given under Payload patterns, so a frame in progress can see old and new words mixed unless the enable rule is kept
    * - Request to a tile during stopping, off, waiting, clocking or releasing
      - status 2, not forwarded
    * - Request outstanding at a tile when ``pwr_off_req`` rises

@@ -191,6 +191,7 @@ module amphibole_tb;
   longint   window_last = -1;
   longint   window_bits = 0;
   longint   vector_bits_seen = 0;
+  logic [39:0] trigger_stamps [$];
 
   // Power handshake
   bit          power_request = 1'b0;
@@ -416,6 +417,7 @@ module amphibole_tb;
     if (got.valid) begin
       triggers_seen++;
       last_trigger_edge = s;
+      trigger_stamps.push_back(got.timestamp);
     end
     vector_bits_seen += $countones(got.vector);
     if (s >= window_first && s <= window_last)
@@ -2532,6 +2534,78 @@ module amphibole_tb;
     finish_run();
   endtask
 
+  // Full buffers
+
+  // A burst of one-beat frames on port p, one per cycle. With HOLD at h the head leaves h
+  // cycles after it entered, so the record that arrives in that cycle is kept and every
+  // other record that finds four in the buffer is dropped.
+  task automatic full_buffer_burst(input int p, input int hold, input int frames, input int kept);
+    longint t;
+    longint seen;
+    logic [31:0] drops;
+    logic [39:0] step;
+
+    write_reg(TARGET_TOP, TOP_HOLD, 32'(hold));
+    write_reg(TARGET_TOP, 8'(TOP_DROPS + p), 32'h0);
+    settle_mgmt();
+    seen = triggers_seen;
+    trigger_stamps.delete();
+
+    t = core_edge + 30;
+    for (int i = 0; i < frames; i++)
+      send_at(p, truncate(raw_frame(ETHERTYPE_ARP, random_bytes(2)), 14 + $urandom_range(2)), t + i);
+    wait_mac_idle();
+    read_reg(TARGET_TOP, 8'(TOP_DROPS + p), drops);
+
+    if (triggers_seen - seen != kept)
+      fail($sformatf("port %0d, HOLD %0d, %0d frames: %0d triggers, expected %0d", p, hold, frames,
+                     triggers_seen - seen, kept));
+    if (drops != 32'(frames - kept))
+      fail($sformatf("port %0d, HOLD %0d, %0d frames: DROPS %0d, expected %0d", p, hold, frames, drops,
+                     frames - kept));
+    for (int i = 1; i < trigger_stamps.size(); i++) begin
+      step = trigger_stamps[i] - trigger_stamps[i - 1];
+      if (step[39])
+        fail($sformatf("port %0d: trigger timestamp %h after %h", p, trigger_stamps[i], trigger_stamps[i - 1]));
+    end
+    $display("[%0t] port %0d, HOLD %0d, %0d frames: %0d triggers, DROPS %0d", $realtime, p, hold, frames,
+             triggers_seen - seen, drops);
+  endtask
+
+  task automatic test_full_buffer();
+    int ports [3] = '{0, 7, 3};
+    bring_up();
+    settle_mgmt();
+
+    // Condition 0 takes every frame
+    for (int p = 0; p < PORTS; p++) begin
+      write_reg(4'(p), ADDR_CTRL, 32'h0);
+      write_reg(4'(p), ADDR_PAT_ENABLE, 32'h0);
+      for (int w = 0; w < 4; w++)
+        cond_word(p, 0, w, 32'h0, 32'h0);
+      write_reg(4'(p), ADDR_THRESHOLD_BASE, 32'h0);
+      write_reg(4'(p), ADDR_COND_ENABLE, 32'h0000_0001);
+    end
+    settle_mgmt();
+    single_step();
+
+    // Record 4 arrives as record 0 leaves, a cycle before it or long before it, and at
+    // HOLD 4 every later record arrives as the head leaves
+    foreach (ports[i]) begin
+      write_reg(4'(ports[i]), ADDR_CTRL, 32'h1);
+      settle_mgmt();
+      full_buffer_burst(ports[i], 4, 5, 5);
+      full_buffer_burst(ports[i], 5, 6, 5);
+      full_buffer_burst(ports[i], 9, 6, 4);
+      full_buffer_burst(ports[i], 4, 8, 8);
+      write_reg(4'(ports[i]), ADDR_CTRL, 32'h0);
+      settle_mgmt();
+    end
+    write_reg(TARGET_TOP, TOP_HOLD, 32'd2);
+    settle_mgmt();
+    finish_run();
+  endtask
+
   // Power sequence
 
   task automatic power_down();
@@ -2956,6 +3030,7 @@ module amphibole_tb;
       "ties": test_ties();
       "config": test_config();
       "power": test_power();
+      "full_buffer": test_full_buffer();
       "reset_core": test_reset(1'b1, 1'b0, 40);
       "reset_mgmt": test_reset(1'b0, 1'b1, 40);
       "reset_both": test_reset(1'b1, 1'b1, 40);

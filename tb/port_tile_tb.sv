@@ -71,6 +71,7 @@ package port_tile_bench_pkg;
     int gap_hits = 0;
     int retransmission_hits = 0;
     int alternative_frames = 0;
+    int event_bits_seen[EV_BITS];
 
     function void fail(input string message);
       errors++;
@@ -377,7 +378,14 @@ package port_tile_bench_pkg;
         fail("bench: count write while a frame is in the pipeline");
       if (bus.cfg_req_write) begin
         logic was_enabled = model.configured();
+        logic [PATTERNS-1:0] patterns_before = model.pat_enable;
         model.write(bus.cfg_req_addr, bus.cfg_req_wdata, error);
+        // Windows whose last byte came before the beat sampled with this request are lost
+        // to a pattern that this write turns on inside a frame
+        if (bus.cfg_req_addr == ADDR_PAT_ENABLE && in_frame)
+          for (int k = 0; k < PATTERNS; k++)
+            if (model.pat_enable[k] && !patterns_before[k])
+              model.pattern_from[k] = frame_bytes.size();
         response_rdata = '0;
         response_error = error;
         if (bus.cfg_req_addr == ADDR_CTRL) begin
@@ -421,6 +429,8 @@ package port_tile_bench_pkg;
       if (!in_frame) begin
         in_frame = 1'b1;
         frame_bytes.delete();
+        foreach (model.pattern_from[k])
+          model.pattern_from[k] = 0;
         frame_parsed = model.configured() || sweep_mode == SWEEP_NONE;
         if (sweep_mode != SWEEP_NONE && edge_count >= ctrl_change_edge && edge_count <= ctrl_change_edge + 3)
           fail("bench: frame starts within 3 cycles of a change of CTRL.ENABLE");
@@ -536,6 +546,9 @@ package port_tile_bench_pkg;
           fail("ev_valid during reset");
         return;
       end
+      if (bus.ev_valid)
+        for (int i = 0; i < EV_BITS; i++)
+          event_bits_seen[i] += int'(bus.ev_bitmap[i]);
 
       // With the latency known, an event is due exactly that many cycles after its last beat
       if (bus.ev_valid && have && event_latency == 0) begin
@@ -1681,6 +1694,103 @@ package port_tile_bench_pkg;
     endtask
 
     // ----------------------------------------------------------------------------------------
+    // Test: a pattern rewritten under the enable rule while a long frame streams
+
+    // A UDP frame whose 3,000 payload bytes repeat 0x40, 0x6E, 0xAA, 0xAA
+    function frame_t rewrite_frame(input int old_at = -1, input logic [31:0] old_value = '0,
+                                   input int new_at = -1, input logic [31:0] new_value = '0);
+      frame_t payload = new[3000];
+      byte unsigned cycle[4] = '{8'h40, 8'h6E, 8'hAA, 8'hAA};
+      foreach (payload[i])
+        payload[i] = cycle[i % 4];
+      if (old_at >= 0)
+        payload = with_pattern(payload, old_at, old_value);
+      if (new_at >= 0)
+        payload = with_pattern(payload, new_at, new_value);
+      return udp_frame(32'h0A00_0001, 32'h0A00_0002, 16'd1000, 16'd2000, payload);
+    endfunction
+
+    // The frame's first beats, then pause idle cycles, then the rest
+    function void queue_paused_frame(input frame_t bytes, input int beats, input int pause);
+      mac_slot_t slot;
+      for (int b = 0; b < beat_count(bytes); b++) begin
+        slot.valid = 1'b1;
+        slot.beat = frame_beat(bytes, b, random128());
+        slot.tuser = {random32(), random32()} & 48'hFFFF_FFFF_FFFF;
+        mac_queue.push_back(slot);
+        if (b + 1 == beats)
+          queue_idle(pause);
+      end
+    endfunction
+
+    // Pattern 0 takes the old words and the frame starts. After its first 8 beats the
+    // pattern is rewritten by the enable rule, each write answered before the next, and
+    // then the frame hits or misses as a whole.
+    task rewrite_case(input string name, input frame_t frame, input int pause, input logic [31:0] old_value,
+                      input logic [31:0] old_mask, input logic [31:0] new_value, input logic [31:0] new_mask,
+                      input bit hit);
+      logic [31:0] count;
+      int bits_before;
+      int beat_before;
+
+      set_pat_enable('0);
+      set_pattern(0, old_value, old_mask);
+      set_count(8, 32'h0);
+      set_pat_enable(PATTERNS'(1));
+      run(4);
+      bits_before = event_bits_seen[8];
+
+      if (pause > 0)
+        queue_paused_frame(frame, 8, pause);
+      else
+        queue_frame(frame);
+      run(10);
+      beat_before = last_beat_edge;
+
+      write_reg(ADDR_PAT_ENABLE, 32'h0);
+      write_reg(ADDR_PAT_BASE, new_value);
+      run(12);
+      write_reg(ADDR_PAT_BASE + 8'd1, new_mask);
+      write_reg(ADDR_PAT_ENABLE, 32'h1);
+      if (mac_queue.size() == 0 || !in_frame)
+        fail($sformatf("bench: %s: the frame ended before the rewrite did", name));
+      if (pause > 0 && last_beat_edge != beat_before)
+        fail($sformatf("bench: %s: beats arrived during the rewrite", name));
+
+      run_until_quiet();
+      read_reg(ADDR_COUNT_BASE + 8'd8, count);
+      if (count != 32'(hit))
+        fail($sformatf("%s: COUNT 0x88 is %0d, expected %0d", name, count, hit));
+      if (event_bits_seen[8] - bits_before != int'(hit))
+        fail($sformatf("%s: %0d events with bit 8, expected %0d", name, event_bits_seen[8] - bits_before, hit));
+      $display("%s: COUNT 0x88 %0d, events with bit 8 %0d", name, count, event_bits_seen[8] - bits_before);
+    endtask
+
+    task test_pattern_rewrite();
+      logic [31:0] old_value = 32'h5A5A_C3C3;
+      logic [31:0] new_value = 32'h4E35_6E40;
+
+      clean_configuration();
+
+      // Mixed words hit while the bit is 0 and the new words are nowhere
+      rewrite_case("mixed words", rewrite_frame(), 0, 32'h0000_42E5, 32'h0000_FFFF, new_value, 32'hFFFF_FFFF,
+                   1'b0);
+
+      // The old words hit at payload offset 8, the new words are nowhere
+      rewrite_case("old words", rewrite_frame(8, old_value), 0, old_value, 32'hFFFF_FFFF, new_value,
+                   32'hFFFF_FFFF, 1'b0);
+
+      // The new words follow the rewrite at payload offset 2400
+      rewrite_case("new words after", rewrite_frame(8, old_value, 2400, new_value), 0, old_value, 32'hFFFF_FFFF,
+                   new_value, 32'hFFFF_FFFF, 1'b1);
+
+      // The whole rewrite falls in a pause of the MAC, after the old words hit, so no beat
+      // clocks the pattern stage while the bit is 0
+      rewrite_case("rewrite in a pause", rewrite_frame(8, old_value), 60, old_value, 32'hFFFF_FFFF, new_value,
+                   32'hFFFF_FFFF, 1'b0);
+    endtask
+
+    // ----------------------------------------------------------------------------------------
     // Test: resets
 
     task test_reset();
@@ -2025,6 +2135,7 @@ package port_tile_bench_pkg;
         "reset": test_reset();
         "random": test_random();
         "workload": test_workload();
+        "pattern_rewrite": test_pattern_rewrite();
         default: fail($sformatf("no test %s", test_name));
       endcase
       run_until_quiet();

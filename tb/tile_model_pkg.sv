@@ -139,6 +139,11 @@ package tile_model_pkg;
     logic [31:0]       count[EV_BITS];
     logic [15:0]       threshold[EV_BITS];
 
+    // A pattern whose enable bit was 0 during the frame in progress hits only with windows
+    // that end at or after this byte of the frame. The testbench sets it when a write turns
+    // the bit on inside a frame and clears it when a frame starts.
+    int                pattern_from[PATTERNS];
+
     // Flow tracker
     logic              flow_valid[FLOWS];
     logic [31:0]       flow_hash_table[FLOWS];
@@ -165,6 +170,7 @@ package tile_model_pkg;
       for (int k = 0; k < PATTERNS; k++) begin
         pat_value[k] = '0;
         pat_mask[k] = '0;
+        pattern_from[k] = 0;
       end
       for (int i = 0; i < EV_BITS; i++) begin
         count[i] = '0;
@@ -260,7 +266,7 @@ package tile_model_pkg;
       if (!pat_enable[k])
         return 1'b0;
       for (int i = payload_start; i + 4 <= bytes.size(); i++) begin
-        logic match = 1'b1;
+        logic match = (i + 3 >= pattern_from[k]);
         for (int j = 0; j < 4; j++)
           if (((bytes[i + j] ^ pat_value[k][8 * j +: 8]) & pat_mask[k][8 * j +: 8]) != 0)
             match = 1'b0;

@@ -131,7 +131,6 @@ package top_model_pkg;
     longint             last_advance;
     longint             last_busy;
     longint             last_drop;
-    longint             drop_cycle[PORTS];
     longint             last_frame;
     longint             events;
     longint             merged;
@@ -188,7 +187,6 @@ package top_model_pkg;
       end
       foreach (drops[p]) begin
         drops[p] = '0;
-        drop_cycle[p] = -1;
         buffer[p].delete();
       end
       step = 0;
@@ -359,18 +357,13 @@ package top_model_pkg;
           hits[port][i] += longint'(tiles[port].last_hits[i]);
     endfunction
 
+    // A record that arrives at four records waits in a fifth place until this cycle's
+    // departures are known, and merge_step drops it there if the buffer is still full.
     function void push_event(input int port, input logic [EV_BITS-1:0] bitmap, input logic [39:0] timestamp,
                              input longint cycle);
       record_t record;
       events++;
       last_busy = cycle;
-      if (buffer[port].size() >= BUFFER_DEPTH) begin
-        if (drops[port] != 32'hFFFF_FFFF)
-          drops[port]++;
-        last_drop = cycle;
-        drop_cycle[port] = cycle;
-        return;
-      end
       record.bitmap = bitmap;
       record.timestamp = timestamp;
       record.port = port;
@@ -449,10 +442,14 @@ package top_model_pkg;
       end
       merged += leaving.size();
 
-      // A pop and a push on a full buffer in one cycle could be read either way
-      foreach (leaving[i])
-        if (drop_cycle[leaving[i].port] == cycle)
-          flag($sformatf("a record meets a full buffer on port %0d in the cycle its head leaves", leaving[i].port));
+      // drops at a full buffer
+      foreach (buffer[p])
+        if (buffer[p].size() > BUFFER_DEPTH) begin
+          void'(buffer[p].pop_back());
+          if (drops[p] != 32'hFFFF_FFFF)
+            drops[p]++;
+          last_drop = cycle;
+        end
 
       if (!seq_enable) begin
         step = 0;
