@@ -441,27 +441,31 @@ the commit that it was built from, marked ``+changes`` where tracked files diffe
 it. ``contents.txt`` is the same list without those figures.
 
 The tile's Liberty views are the ones that the top's flow and sign-off read. Its fast
-view carries the early clock-to-output of each output, 5 to 8 ps under the late path
-that ``write_timing_model`` writes (runs/r35_tile_boundary_hold.rst), since the top
-reads hold from it. The top's own fast view keeps the late arcs, because some of its
-outputs change through paths from several startpoints, and a level that reads hold at
-the top's outputs from it must allow for that. The top's views are written the same way, on the extracted parasitics with the clock tree propagated, and
-each corner in a session of its own, because with several corners loaded every view
-takes the slow corner's clock-to-output. Both levels' views come from constraints without
-a driving cell on the inputs (``constraints/port_tile/view.sdc`` and
-``constraints/amphibole_trig/view.sdc``), since ``write_timing_model`` would count the
-driver into every input arc. Each input's setup and hold is therefore one value, taken at an
-ideal input transition: a slower edge at the pin lengthens the path inside the block
-beyond what the view gives. In run r36 the view read the path from the tile's ``rst_n``
-to a clock gate's enable 67.5 ps better than flat timing, at 249.5 ps of slew on the
-pin. A level that uses these views must keep the slew at their inputs low, or time those
-paths flat (``make flat-timing``). The views' clocks are at the functional periods. A top
-view fails where its constraints, as read, set a driving cell or where a loaded net has no
-parasitics. In development, ``trig_valid`` came out of
-``clk_core`` after 621 ps at SS, 460 ps at TT and 369 ps at FF into the table's least load
-(1.44 fF), the tree's insertion included. ``write_timing_model`` lists the supply pins
-(``VDD``, ``VDD_PORT``, ``VSS``) as plain inputs without ``pg_pin`` groups, in the tile's
-views as well, so a tool that needs those groups must add them.
+view carries the early clock-to-output of each output, 5 to 8 ps under the late path that
+``write_timing_model`` writes (run r35), since the top reads hold from it. The top's own
+fast view keeps the late arcs, because some of its outputs change through paths from
+several startpoints, and a level that reads hold at the top's outputs from it must allow
+for that. The top's views are written the same way, on the extracted parasitics with the
+clock tree propagated, and each corner in a session of its own, because with several
+corners loaded every view takes the slow corner's clock-to-output. Both levels' views
+come from constraints without a driving cell on the inputs
+(``constraints/port_tile/view.sdc`` and ``constraints/amphibole_trig/view.sdc``), since
+``write_timing_model`` would count the driver into every input arc. Each input's setup
+and hold is therefore one value. The tile's SS and TT views take it at an input
+transition of 150 ps (``VIEW_INPUT_TRANSITION``) and give each data input a
+``max_transition`` of 150 ps, so the top's repair keeps its nets to the tile pins within
+the edge that the views assume. A slower edge at the pin lengthens the path inside the
+tile beyond the view: in run r36, with an ideal edge in the view, the path from the
+tile's ``rst_n`` to a clock gate's enable read 67.5 ps worse in flat timing at 249.5 ps
+of slew on the pin. The tile's FF view keeps the ideal edge, the early case for hold. The
+top's views are taken at an ideal input transition, so a level that uses them must keep
+the slew at their inputs low. The views' clocks are at the functional periods. A top view
+fails where its constraints, as read, set a driving cell or where a loaded net has no
+parasitics. In development, ``trig_valid`` came out of ``clk_core`` after 621 ps at SS,
+460 ps at TT and 369 ps at FF into the table's least load (1.44 fF), the tree's insertion
+included. ``write_timing_model`` lists the supply pins (``VDD``, ``VDD_PORT``, ``VSS``)
+as plain inputs without ``pg_pin`` groups, in the tile's views as well, so a tool that
+needs those groups must add them.
 
 The top's view constraints set no exception on ``scan_en``, ``scan_mode`` and the scan
 outputs, because ``write_timing_model`` leaves out every arc that a false path covers. Each

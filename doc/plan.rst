@@ -169,7 +169,7 @@ every cell pin has its largest capacitance, and at FF the early path is 5 to 8 p
 shorter. The tile therefore buffers its clock at the pin, and its fast view carries the
 early clock-to-output of each output, measured in the view's own session. On r32's top
 with a rebuilt tile, the view then reads the 472 boundary paths 0.2 to 1.9 ps below
-flat timing (runs/r35_tile_boundary_hold.rst). The top's hold repair works on that
+flat timing (run r35). The top's hold repair works on that
 view, and flat timing must read at least +5 ps of hold at FF in every mode.
 
 Tile boundary

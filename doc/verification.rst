@@ -272,6 +272,15 @@ follows a core reset before their first access.
      - The same with both resets, in random order up to 20 ns apart and released in
        random order up to 10 ns apart, each for at least its minimum.
      -
+   * - ``+test=full_buffer``
+     - Bursts of one-beat frames (14 to 16 bytes, non-IP) one per cycle into one port,
+       with condition 0 taking every frame and one step taking every port, on ports 0,
+       7 and 3. At ``HOLD`` 4 the fifth record arrives in the cycle in which the first
+       leaves and is kept (5 triggers, ``DROPS`` 0), and so is every record of a burst
+       of eight. At ``HOLD`` 5 with six frames the fifth is dropped and the sixth kept
+       (5 and 1), and at ``HOLD`` 9 no record leaves during the burst (4 and 2). Each
+       burst checks the trigger count, ``DROPS`` and the order of the trigger stamps.
+     -
 
 Running
 ~~~~~~~
@@ -688,6 +697,13 @@ run after 400,000 cycles.
        from a four-symbol alphabet, random thresholds, counts near saturation) against 150
        random frames of every kind, with random requests that cannot change the result, a
        round with ``CTRL.ENABLE`` at 0, and a reset in mid-traffic.
+   * - ``+test=pattern_rewrite``
+     - Pattern 0 is cleared, rewritten and set again under the enable rule inside a UDP
+       frame of 3,000 payload bytes (40 6E AA AA repeated), after its first 8 beats. The
+       frame must not hit when the payload matches only the new value under the old mask,
+       nor when it holds the old words before the rewrite, nor when the whole rewrite
+       falls in a 60-cycle MAC pause after the old words hit. It must hit when the new
+       words arrive after the set. ``COUNT`` 0x88 and the event's bit 8 are checked.
    * - ``+test=workload``
      - 2,500 back-to-back minimum TCP frames of 16 flows, with every key condition, pattern,
        gap and retransmission hitting (the run fails if one never hits). Prints
