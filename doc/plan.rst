@@ -823,3 +823,22 @@ Changes after the freeze:
        Flat synthesis gives 43,328 cells and 5,344 um2 (38,433 and 4,723 before).
        Latency stays at 14 cycles, and two events a cycle still leave at saturation.
        Placement figures are in *Top design*, Size and timing.
+   * - A record that arrives at four full slots waits its entry cycle in a waiting
+       register and is dropped only if the head does not leave in that cycle
+       (``event_buffer``)
+     - A record that arrived at a full buffer in the cycle its head left was dropped,
+       against *Ports and registers*, Requests that meet. The drop was decided while the
+       record was still in the input register, a cycle before the head could leave. The
+       top bench's ``full_buffer`` run fails on the RTL before the change.
+     - One record of storage per port (time, bitmap and valid). Synthesis gives 44,996
+       cells and 5,586.2 um2 (43,328 and 5,344.3 before). Latency and the merge's timing
+       are unchanged.
+   * - A pattern whose enable bit is 0 clears its sticky hits and takes no new ones, and
+       the sticky clock gate also opens while a disabled pattern holds a hit
+       (``pattern_match``)
+     - A pattern cleared, rewritten and set again under the enable rule inside one
+       frame kept the hits of the old and mixed words, since the enable was applied only
+       at the frame end. The tile bench's ``pattern_rewrite`` run fails on the RTL before
+       the change. *Ports and registers*, Payload patterns, states the rule that the
+       matcher now meets.
+     - Synthesis gives 26,452 cells and 3,911.5 um2 (26,521 and 3,919.5 before).
