@@ -43,7 +43,7 @@
     "data": [],
     "seconds": 40,
     "timescale": "1ns/1ps",
-    "plusargs": ["+test=workload", "+test=saturate", "+test=latency", "+test=patterns", "+test=headers", "+test=sequencer", "+test=ties", "+test=config", "+test=power", "+test=reset_core +seed=1", "+test=reset_mgmt +seed=2", "+test=reset_both +seed=3", "+test=full_buffer"]
+    "plusargs": ["+test=workload", "+test=saturate", "+test=latency", "+test=patterns", "+test=headers", "+test=sequencer", "+test=ties", "+test=config", "+test=power", "+test=reset_core +seed=1", "+test=reset_mgmt +seed=2", "+test=reset_both +seed=3"]
   },
   "spec": "doc/interface.rst",
   "model": "tb/top_model_pkg.sv",

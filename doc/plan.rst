@@ -829,7 +829,8 @@ Changes after the freeze:
      - A record that arrived at a full buffer in the cycle its head left was dropped,
        against *Ports and registers*, Requests that meet. The drop was decided while the
        record was still in the input register, a cycle before the head could leave. The
-       top bench's ``full_buffer`` run fails on the RTL before the change.
+       full buffer bursts of the top bench's ``config`` run fail on the RTL before the
+       change.
      - One record of storage per port (time, bitmap and valid). Synthesis gives 44,996
        cells and 5,586.2 um2 (43,328 and 5,344.3 before). Latency and the merge's timing
        are unchanged.

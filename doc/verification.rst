@@ -96,11 +96,11 @@ The implementation's SDC leaves the setup of the scan outputs untimed on this al
 The model refuses stimulus that it cannot judge, and the run then fails with a message
 that starts with ``bench:``. This covers a write that changes ``HOLD``, ``SEQ_CTRL``,
 ``SEQ_TIMEOUT`` or a step register while events are in flight, a read of ``COUNT`` or
-``DROPS`` while they can change, a frame that ends next to a power transition, an event
-that reaches the sequencer within 4 cycles of the quiet timeout, and a record that meets a
-full buffer in the cycle its head leaves. The workload, patterns and headers runs also fail
-if their stimulus left any intended condition without a hit on any tile, and the workload
-fails when a counter preloaded next to saturation was not hit twice more.
+``DROPS`` while they can change, a frame that ends next to a power transition, and an
+event that reaches the sequencer within 4 cycles of the quiet timeout. The workload,
+patterns and headers runs also fail if their stimulus left any intended condition without
+a hit on any tile, and the workload fails when a counter preloaded next to saturation was
+not hit twice more.
 
 A core reset clears the MAC in-frame flags, so the bench follows a frame that a core reset
 cuts. The first beat of such a frame after ``rst_core_n`` rises decides its fate. If the
@@ -235,6 +235,17 @@ follows a core reset before their first access.
        ``DROPS`` counting at a full buffer and cleared by a write, and a burst under
        75% response stalls.
      -
+   * - ``+test=config``, full buffer bursts at the end
+     - Bursts of one-beat frames (14 to 16 bytes, non-IP) one per cycle into one port,
+       with condition 0 taking every frame and one step taking every port, on ports 0,
+       7 and 3. At ``HOLD`` 4 the fifth record arrives in the cycle in which the first
+       leaves and is kept (5 triggers, ``DROPS`` 0), and so is every record of a burst
+       of eight. At ``HOLD`` 5 with six frames the fifth is dropped and the sixth kept
+       (5 and 1), and at ``HOLD`` 9 no record leaves during the burst (4 and 2). Each
+       burst checks the trigger count, ``DROPS`` and the order of the trigger stamps.
+       Every tile is switched off and set up again first, because the drops part leaves
+       ports 3 and 7 parsing with condition 7.
+     -
    * - ``+test=power``
      - Every register of every tile written with random data and read back, then read
        again at its reset value after the next power-up. Power-down with a tile read
@@ -271,15 +282,6 @@ follows a core reset before their first access.
    * - ``+test=reset_both +seed=3``
      - The same with both resets, in random order up to 20 ns apart and released in
        random order up to 10 ns apart, each for at least its minimum.
-     -
-   * - ``+test=full_buffer``
-     - Bursts of one-beat frames (14 to 16 bytes, non-IP) one per cycle into one port,
-       with condition 0 taking every frame and one step taking every port, on ports 0,
-       7 and 3. At ``HOLD`` 4 the fifth record arrives in the cycle in which the first
-       leaves and is kept (5 triggers, ``DROPS`` 0), and so is every record of a burst
-       of eight. At ``HOLD`` 5 with six frames the fifth is dropped and the sixth kept
-       (5 and 1), and at ``HOLD`` 9 no record leaves during the burst (4 and 2). Each
-       burst checks the trigger count, ``DROPS`` and the order of the trigger stamps.
      -
 
 Running
@@ -353,10 +355,10 @@ simulated time, or 150 us for the reset runs.
      - 264
    * - ``+test=config``
      - pass
-     - 18.0 us
-     - 1.4 s
-     - 8
-     - 2,602
+     - 21.0 us
+     - 2.1 s
+     - 74
+     - 2,747
    * - ``+test=power``
      - pass
      - 34.5 us
@@ -415,8 +417,11 @@ sign-off allows.
 
 The pattern-end rounds and the window trains were measured as runs of their own (0.7 s and
 1.6 s, 441 and 662 responses), and then folded into the ``patterns`` and ``sequencer``
-runs, since sign-off allows the top at most 12 bench runs. All runs take about 21.9 s
-together. The sign-off mutant check draws 30 mutants over
+runs, since sign-off allows the top at most 12 bench runs. The full buffer bursts went
+into ``config`` for the same reason. As a run of their own they took 3.3 us of simulated
+time, and they take ``config`` from 18.0 us to 21.0 us, well inside its 80 us watchdog. On
+the RTL before the waiting register, ``config`` now fails in the first burst with a missing
+trigger. All runs take about 21.9 s together. The sign-off mutant check draws 30 mutants over
 all modules of the top and 20 more as a control. Before the pattern-end rounds and
 the window trains were added it caught 25 of the 30 on the RTL of r13, and with them it
 catches 28 (93%). Each of the three that the new runs catch was also applied to a copy of
@@ -780,6 +785,12 @@ the build (about 15 s).
      - 208 ms
      - 736
      - 1,585
+   * - ``+test=pattern_rewrite``
+     - pass
+     - 1,474
+     - 29 ms
+     - 1
+     - 159
    * - ``+test=workload``
      - pass
      - 10,922
@@ -808,7 +819,7 @@ Not covered
 * ``CTRL.ENABLE`` cleared while a frame is in progress or in the pipeline, and value or mask
   words rewritten while a frame passes with the enable bit set. The specification lets the
   outcome of both depend on the cycle, and the bench only checks the order of outcomes in
-  the sweeps above.
+  the sweeps above. A rewrite under the enable rule is the ``pattern_rewrite`` run.
 * A request during ``rst_n``, or in flight when it starts. The top never sends one.
 * ``PATTERNS`` other than 8. The bench and the model take it from ``trig_pkg``, but only 8
   has been run.

@@ -2531,6 +2531,9 @@ module amphibole_tb;
         read_only(4'($urandom_range(7)), some_tile_address() & 8'h7F);
     settle_mgmt();
     stall_percent = 20;
+
+    // Full buffers
+    full_buffer_bursts();
     finish_run();
   endtask
 
@@ -2572,10 +2575,10 @@ module amphibole_tb;
              triggers_seen - seen, drops);
   endtask
 
-  task automatic test_full_buffer();
+  // Ports 3 and 7 are still parsing with condition 7 from the drops part of config, so every
+  // tile is switched off before condition 0 is written.
+  task automatic full_buffer_bursts();
     int ports [3] = '{0, 7, 3};
-    bring_up();
-    settle_mgmt();
 
     // Condition 0 takes every frame
     for (int p = 0; p < PORTS; p++) begin
@@ -2603,7 +2606,6 @@ module amphibole_tb;
     end
     write_reg(TARGET_TOP, TOP_HOLD, 32'd2);
     settle_mgmt();
-    finish_run();
   endtask
 
   // Power sequence
@@ -3030,7 +3032,6 @@ module amphibole_tb;
       "ties": test_ties();
       "config": test_config();
       "power": test_power();
-      "full_buffer": test_full_buffer();
       "reset_core": test_reset(1'b1, 1'b0, 40);
       "reset_mgmt": test_reset(1'b0, 1'b1, 40);
       "reset_both": test_reset(1'b1, 1'b1, 40);
