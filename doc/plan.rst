@@ -407,14 +407,14 @@ The spine's width, 51.84 um, is what 57% of the top's cells gave at RTL freeze (
 r5), and it is kept so that the die keeps its outline (the specification's goal on
 die_area_um2). The registered head order of the merger, added after RTL freeze, took
 the top's netlist to 5,688.1 um2 of cells, which start at 64.3% of the 8,846.0 um2 of
-spine rows (r30's floorplan database, read by ``make utilization``). The event
-buffers' waiting register then added one record of storage per port, about 480 flops,
-and the top's cells start at 67.4% of the same rows (5,964.4 um2, r37). The top has
-routed and met timing from that start (r37), so the plan takes 67% as the top's
-start: ``make utilization`` holds the top to 67% and the tile to the requirements'
-57%, each within 2 points. The top's ``CORE_UTILIZATION`` setting of 0.57 sizes
-nothing since the spine was frozen, and no check reads it. The setting that sizes the
-top is ``SPINE_WIDTH``.
+spine rows (r30's floorplan database, read by ``make utilization``). The event buffers'
+waiting register then added one record of storage per port, about 480 flops, and the
+top's cells start at 67.4% of the same rows (5,964.4 um2, r37). The top has routed and
+met timing on the flow's extraction from that start (r37), so the plan takes 67% as the
+top's start: ``make utilization`` holds the top to 67% and the tile to the
+requirements' 57%, each within 2 points. The top's ``CORE_UTILIZATION`` setting of 0.57
+sizes nothing since the spine was frozen, and no check reads it. The setting that sizes
+the top is ``SPINE_WIDTH``.
 
 ==========================================  ==============  ==============
 Part                                        Width (um)      Height (um)
