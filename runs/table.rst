@@ -522,3 +522,26 @@ run's inputs match.
      - not run
      - 5,952.3 (44,991 cells)
      - `r36 make signoff release <r36_make_signoff_release.rst>`_
+   * - r37
+     - port_tile
+     - 181c33a, clean clone, empty folder (make signoff --record)
+     - sign-off: SIGNOFF FAIL on electrical alone (4 pins over 320 ps on two routed
+       timestamp nets, worst 377.5 ps)
+     - +11.8
+     - 0
+     - +9.5
+     - 0
+     - 0 markers
+     - 5,072.0 (33,945 cells)
+     - `r37 make signoff of the mended RTL <r37_rtl_mends.rst>`_
+   * - r37
+     - amphibole_trig
+     - 181c33a, clean clone, empty folder (make signoff --record)
+     - routed ECO with 15 threshold swaps, on the flow's extraction; sign-off ended by the landing with design (13 bench runs) and electrical (one tile pin at 165.6 ps against 150) failed and slack passed
+     - +14.5
+     - 0
+     - +5.7
+     - 0
+     - 0 markers
+     - 6,164.1 (45,836 cells)
+     - `r37 make signoff of the mended RTL <r37_rtl_mends.rst>`_
