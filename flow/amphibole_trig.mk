@@ -178,19 +178,25 @@ FINAL_STAGE := $(TOP_FINAL_STAGE)
 ECO_SCRIPT := amphibole_trig/eco.tcl
 # The ECO's detailed route runs in sessions of its own
 ECO_FILES := $(FLOW_DIR)/amphibole_trig/eco_route.tcl $(FLOW_DIR)/amphibole_trig/channels.tcl $(FLOW_DIR)/amphibole_trig/channel_rule.tcl $(FLOW_DIR)/amphibole_trig/repeaters.tcl \
-             $(FLOW_DIR)/vt_repair.tcl $(FLOW_DIR)/vt_apply.tcl
+             $(FLOW_DIR)/vt_repair.tcl $(FLOW_DIR)/vt_apply.tcl $(FLOW_DIR)/extracted_repair.tcl
 # The hold repair keeps room for the setup repair after it, whose threshold
 # swaps took 4.4 ps of hold in r22 (15.0 to 10.6 ps). What the route seemed to
 # take on top of that (r19: -5.0 ps at FF from a 5 ps margin, r22: +0.6 from
 # 15) came from the left column's new tap below the tree's first split, which
 # the ECO made after its repair: 202 of the 207 endpoints under 15 ps in r22's
 # extracted ECO sit below that net, and the other 5 read 14.9 ps or more.
-# Taps now stay on the trunk, so 5 ps is enough.
-export ECO_HOLD_MARGIN := 5
+# Taps now stay on the trunk. With 5 ps the top signed off at +5.7 ps of hold
+# and the flat netlists read +4.3 ps against the 5 ps floor of flat timing
+# (r37), so the ECO repairs hold to 10 ps.
+export ECO_HOLD_MARGIN := 10
 # After the route stage's repair with a 10% margin, sign-off still read 12
 # pins up to 350 ps against 320 (r10), so the ECO repairs slew on the
 # extracted parasitics with a margin of 20%.
 export ECO_SLEW_MARGIN := 20
+# Repair rounds for slew on the extracted ECO, each routed again, after the
+# first route (flow/extracted_repair.tcl): in r37 a tile scan input read
+# 165.6 ps once routed against the tile view's 150 ps
+export ECO_EXTRACTED_ROUNDS := 2
 # The slew limit at SS (ps) of the kit's Liberty and of sign-off's
 # electrical check, against which the ECO sizes up the drivers of the nets
 # that it makes (flow/amphibole_trig/repeaters.tcl)
@@ -235,7 +241,7 @@ export ECO_COLUMN_WIRE_SLEW := 200
 # (flow/amphibole_trig/channels.tcl)
 export CHANNEL_NDR_LAYERS := M4:M7
 export CHANNEL_NDR_SPACING := 3
-ECO_SETTINGS := ECO_HOLD_MARGIN ECO_SLEW_MARGIN ECO_SLEW_LIMIT ECO_SETUP_MARGIN ECO_SETUP_ITERATIONS ECO_VT_MARGIN \
+ECO_SETTINGS := ECO_HOLD_MARGIN ECO_SLEW_MARGIN ECO_EXTRACTED_ROUNDS ECO_SLEW_LIMIT ECO_SETUP_MARGIN ECO_SETUP_ITERATIONS ECO_VT_MARGIN \
                 ECO_COLUMN_BUFFERS ECO_COLUMN_DRIVERS ECO_COLUMN_CLOCK_SLEW ECO_COLUMN_WIRE_SLEW SETUP_MARGIN MAX_UTILIZATION ECO_DROUTE_END_ITERATION FILL_CELLS \
                 CHANNEL_BLOCKED_LAYERS CHANNEL_GUIDE_LIMIT CHANNEL_NDR_LAYERS CHANNEL_NDR_SPACING ROUTE_LAYER_ADJUSTMENT SIGNAL_LAYERS \
                 FINAL_IMAGE_RESOLUTION

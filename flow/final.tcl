@@ -12,14 +12,15 @@ source $::env(FLOW_DIR)/common.tcl
 # on a net that the repair had not touched. That net then loses its wires too
 # and a new session routes again, as in the top's ECO. The top's markers go to
 # its routed ECO.
-lassign [marker_nets $build/8_route.drc.rpt] markers names
-puts "final: $markers markers after the route, on [llength $names] nets"
-set routed $build/8_route.odb
-if {$::env(FINAL_MARKER_REPAIR) && $markers > 0} {
-  set ::env(REPAIR_INPUT) $build/8_route.odb
+# Routes the nets without wires of a database, and the given nets after
+# taking their wires, in sessions that retry after DRT-1231; returns the
+# routed database, 9_repair.odb, whose markers are in 9_final.drc.rpt
+proc route_again {input names} {
+  global build
+  set ::env(REPAIR_INPUT) $input
   set ::env(REPAIR_NETS) $names
   for {set attempt 1} {1} {incr attempt} {
-    puts "final: marker repair, route attempt $attempt"
+    puts "final: route attempt $attempt"
     flush stdout
     if {![catch {exec openroad -no_init -no_splash -exit $::env(FLOW_DIR)/repair_route.tcl >@ stdout 2>@ stderr}]} {
       break
@@ -30,9 +31,55 @@ if {$::env(FINAL_MARKER_REPAIR) && $markers > 0} {
     set ::env(REPAIR_INPUT) $build/9_repair.odb
     set ::env(REPAIR_NETS) {}
   }
-  set routed $build/9_repair.odb
+  return $build/9_repair.odb
+}
+
+lassign [marker_nets $build/8_route.drc.rpt] markers names
+puts "final: $markers markers after the route, on [llength $names] nets"
+set routed $build/8_route.odb
+if {$::env(FINAL_MARKER_REPAIR) && $markers > 0} {
+  puts "final: marker repair"
+  set routed [route_again $build/8_route.odb $names]
   lassign [marker_nets $build/9_final.drc.rpt] markers names
   puts "final: $markers markers after routing the marker nets again"
+}
+
+# Repair on the extracted layout (flow/extracted_repair.tcl): slew misses, and
+# hold under FINAL_HOLD_MARGIN at FF, are repaired on the routed database's
+# extracted parasitics and the touched nets routed again, for at most
+# FINAL_EXTRACTED_ROUNDS rounds. In r37 the route stage's estimate read two
+# timestamp QN nets at 194.8 and 135.0 ps, which read 377.5 and 325.1 ps
+# once extracted (limit 320), and the tile's hold of +9.5 ps at sign-off read
+# 4 to 6 ps less inside the top's flat timing.
+set rounds [expr {[env_list FINAL_EXTRACTED_ROUNDS] eq "" ? 0 : $::env(FINAL_EXTRACTED_ROUNDS)}]
+for {set round 1} {$round <= $rounds} {incr round} {
+  set ::env(EXTRACTED_REPAIR_INPUT) $routed
+  set ::env(EXTRACTED_REPAIR_SPEF) ""
+  set ::env(EXTRACTED_REPAIR_OUTPUT) $build/9_extracted_$round.odb
+  set ::env(EXTRACTED_REPAIR_RESULT) $build/9_extracted_$round.result
+  set ::env(EXTRACTED_REPAIR_SLEW_MARGIN) $::env(FINAL_SLEW_MARGIN)
+  set ::env(EXTRACTED_REPAIR_HOLD_MARGIN) [env_list FINAL_HOLD_MARGIN]
+  puts "final: repair round $round on the extracted layout"
+  flush stdout
+  exec openroad -no_init -no_splash -exit $::env(FLOW_DIR)/extracted_repair.tcl >@ stdout 2>@ stderr
+  set result [open $build/9_extracted_$round.result]
+  set outcome [string trim [read $result]]
+  close $result
+  puts "final: repair round $round: $outcome"
+  if {$outcome eq "clean"} {
+    break
+  }
+  if {![regexp {^changed \d+$} $outcome]} {
+    flow_fail extracted_repair "unparsed result of round $round: $outcome"
+  }
+  set routed [route_again $build/9_extracted_$round.odb {}]
+  lassign [marker_nets $build/9_final.drc.rpt] markers names
+  puts "final: $markers markers after the round's route"
+  if {$markers > 0} {
+    set routed [route_again $routed $names]
+    lassign [marker_nets $build/9_final.drc.rpt] markers names
+    puts "final: $markers markers after routing the marker nets again"
+  }
 }
 read_db $routed
 

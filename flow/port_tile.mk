@@ -138,5 +138,16 @@ export FINAL_MARKER_REPAIR := 1
 # Setup margin (ps) of the final stage's threshold swaps on the extracted
 # layout: the read-back lost 30 ps from global route to extraction in r24
 export FINAL_VT_MARGIN := 10
+# Repair rounds on the extracted layout before the fill (flow/extracted_repair.tcl).
+# In r37 global route estimated two timestamp QN nets at 194.8 and 135.0 ps,
+# which read 377.5 and 325.1 ps at SS once extracted (limit 320): slew is
+# repaired to FINAL_SLEW_MARGIN percent below the limit on the extracted
+# parasitics. The tile's hold of +9.5 ps at sign-off stood 4 to 6 ps lower
+# inside the top's flat timing, against its 5 ps floor (r37: +4.3 ps), so
+# hold is repaired to FINAL_HOLD_MARGIN ps at FF in the same rounds.
+export FINAL_EXTRACTED_ROUNDS := 2
+export FINAL_SLEW_MARGIN := 10
+export FINAL_HOLD_MARGIN := 12
 FINAL_SETTINGS := FILL_CELLS FINAL_IMAGE_RESOLUTION DROUTE_END_ITERATION FINAL_MARKER_REPAIR FINAL_VT_MARGIN SCAN_ENABLE_TREE \
+                  FINAL_EXTRACTED_ROUNDS FINAL_SLEW_MARGIN FINAL_HOLD_MARGIN ROUTE_LAYER_ADJUSTMENTS SETUP_MARGIN \
                   MAX_UTILIZATION

@@ -344,16 +344,49 @@ global_route -end_incremental -congestion_report_file $build/10_eco.congestion.r
 # started from 9,912 markers and stayed at 4,410 for 15 passes (run r19).
 check_supply_rules [supply_rules]
 write_db $build/10_eco_grt.odb
-for {set attempt 1} {1} {incr attempt} {
-  puts "eco: route attempt $attempt"
+proc eco_route {} {
+  global build
+  for {set attempt 1} {1} {incr attempt} {
+    puts "eco: route attempt $attempt"
+    flush stdout
+    if {![catch {exec openroad -no_init -no_splash -exit $::env(FLOW_DIR)/amphibole_trig/eco_route.tcl >@ stdout 2>@ stderr}]} {
+      break
+    }
+    if {$attempt >= 4 || ![file exists $build/10_eco_retry]} {
+      error "eco: the route failed (attempt $attempt)"
+    }
+    file delete $build/10_eco_retry
+  }
+}
+eco_route
+
+# Slew on the extracted ECO (flow/extracted_repair.tcl), for at most
+# ECO_EXTRACTED_ROUNDS rounds, each routed again by the same sessions. The
+# repair above reads new nets from their placement, and in r37 a tile scan
+# input that it left within the margin read 165.6 ps once routed, against
+# the 150 ps max_transition of the tile's view.
+for {set round 1} {$round <= $::env(ECO_EXTRACTED_ROUNDS)} {incr round} {
+  set ::env(EXTRACTED_REPAIR_INPUT) $build/10_eco.odb
+  set ::env(EXTRACTED_REPAIR_SPEF) $build/10_eco.spef
+  set ::env(EXTRACTED_REPAIR_OUTPUT) $build/10_eco_grt.odb
+  set ::env(EXTRACTED_REPAIR_RESULT) $build/10_eco_extracted_$round.result
+  set ::env(EXTRACTED_REPAIR_SLEW_MARGIN) $::env(ECO_SLEW_MARGIN)
+  set ::env(EXTRACTED_REPAIR_HOLD_MARGIN) ""
+  set ::env(EXTRACTED_REPAIR_SOURCES) $::env(FLOW_DIR)/amphibole_trig/channels.tcl
+  puts "eco: repair round $round on the extracted layout"
   flush stdout
-  if {![catch {exec openroad -no_init -no_splash -exit $::env(FLOW_DIR)/amphibole_trig/eco_route.tcl >@ stdout 2>@ stderr}]} {
+  exec openroad -no_init -no_splash -exit $::env(FLOW_DIR)/extracted_repair.tcl >@ stdout 2>@ stderr
+  set result [open $build/10_eco_extracted_$round.result]
+  set outcome [string trim [read $result]]
+  close $result
+  puts "eco: repair round $round: $outcome"
+  if {$outcome eq "clean"} {
     break
   }
-  if {$attempt >= 4 || ![file exists $build/10_eco_retry]} {
-    error "eco: the route failed (attempt $attempt)"
+  if {![regexp {^changed \d+$} $outcome]} {
+    error "eco: unparsed result of repair round $round: $outcome"
   }
-  file delete $build/10_eco_retry
+  eco_route
 }
 
 # Threshold swaps on the extracted layout (flow/vt_repair.tcl), made on the
