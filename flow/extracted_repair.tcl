@@ -15,8 +15,7 @@
 # Why: the route stage repairs slew on global-route parasitics, and nets that
 # the detailed router lengthened read far slower once extracted. In r37 two
 # QN nets of the tile's timestamp registers read 377.5 and 325.1 ps at SS
-# against 320, where global route had estimated 194.8 and 135.0 ps, and a
-# tile scan input of the top read 165.6 ps against the tile view's 150.
+# against 320, where global route had estimated 194.8 and 135.0 ps.
 source $::env(FLOW_DIR)/common.tcl
 foreach file [env_list EXTRACTED_REPAIR_SOURCES] {
   source $file

@@ -49,8 +49,7 @@ if {$::env(FINAL_MARKER_REPAIR) && $markers > 0} {
 # extracted parasitics and the touched nets routed again, for at most
 # FINAL_EXTRACTED_ROUNDS rounds. In r37 the route stage's estimate read two
 # timestamp QN nets at 194.8 and 135.0 ps, which read 377.5 and 325.1 ps
-# once extracted (limit 320), and the tile's hold of +9.5 ps at sign-off read
-# 4 to 6 ps less inside the top's flat timing.
+# once extracted (limit 320).
 set rounds [expr {[env_list FINAL_EXTRACTED_ROUNDS] eq "" ? 0 : $::env(FINAL_EXTRACTED_ROUNDS)}]
 for {set round 1} {$round <= $rounds} {incr round} {
   set ::env(EXTRACTED_REPAIR_INPUT) $routed

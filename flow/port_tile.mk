@@ -142,9 +142,9 @@ export FINAL_VT_MARGIN := 10
 # In r37 global route estimated two timestamp QN nets at 194.8 and 135.0 ps,
 # which read 377.5 and 325.1 ps at SS once extracted (limit 320): slew is
 # repaired to FINAL_SLEW_MARGIN percent below the limit on the extracted
-# parasitics. The tile's hold of +9.5 ps at sign-off stood 4 to 6 ps lower
-# inside the top's flat timing, against its 5 ps floor (r37: +4.3 ps), so
-# hold is repaired to FINAL_HOLD_MARGIN ps at FF in the same rounds.
+# parasitics. Flat hold at FF read +4.3 ps in r37 against its 5 ps floor, on
+# a path that was not read, while the tile alone signed off at +9.5 ps, so
+# the same rounds also repair the tile's hold to FINAL_HOLD_MARGIN ps.
 export FINAL_EXTRACTED_ROUNDS := 2
 export FINAL_SLEW_MARGIN := 10
 export FINAL_HOLD_MARGIN := 12
