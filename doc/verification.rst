@@ -558,9 +558,11 @@ class sets the inputs an eighth of a period after the rising edge of ``clk_core`
 module copies them to the tile's pins an eighth later. The pins are plain module variables
 because, driven through the virtual interface, the tile's gated request registers missed
 requests in Verilator. Idle cycles and unkept bytes carry random data, or pattern bytes
-where a run wants them. ``mac_in_frame`` is driven as the top drives it, from the port's own
-history of valid beats, through resets as well. Requests go one at a time, the next one at
-the earliest in the cycle after the response. ``scan_en`` and ``scan_in`` are 0.
+where a run wants them. In the resets whose outputs ``reset`` compares, the idle MAC and
+request inputs hold one fixed set of junk instead. ``mac_in_frame`` is driven as the top
+drives it, from the port's own history of valid beats, through resets as well. Requests go
+one at a time, the next one at the earliest in the cycle after the response. ``scan_en``
+and ``scan_in`` are 0.
 
 At each rising edge the bench takes what the tile samples. It collects the kept bytes of
 each frame, applies the skip after a reset from ``mac_in_frame``, and calls the model on the
@@ -582,10 +584,27 @@ the outputs.
      - the model's ``CTRL.ENABLE``, from the third cycle after a write of ``CTRL``
    * - ``ev_valid``, ``cfg_rsp_valid``, ``cfg_configured``
      - low during a reset, from its second edge on
+   * - ``ev_bitmap``, ``ev_timestamp``, ``ev_flow``, ``cfg_rsp_rdata``
+     - unchanged from the cycle before, unless its strobe is high or the last edge sampled
+       ``rst_n`` low
+   * - every output
+     - in ``reset``, two cycles after each reset cut into the event pipeline, equal to the
+       reading after the first of these resets
 
 The latency of 6 is the figure of Port tile design, one below the limit of 7 in the
-specification. Outputs are judged only once a reset has acted. The record and the response
-data between strobes are not checked, since the specification does not define them.
+specification. Outputs are judged only once a reset has acted. Between strobes the
+specification gives the record and the response data no meaning, but it says that they
+hold, so the bench checks that they do not change. An edge that samples ``rst_n`` low may
+load them, so their values during a reset are not judged.
+
+A reset of the tile's minimum length clears its whole pipeline, because every clock gate
+opens for the reset (Ports and registers, Clocks and resets). What the outputs show after
+it may therefore depend on the inputs during the reset, but never on the traffic before
+it. The ``reset`` run cuts nine resets into the event pipeline, one at each cycle from the
+last beat of a frame to 8 cycles after it, and holds the same idle junk on the inputs
+during each. Every output two cycles after each of these resets must read as after the
+first one. For example, ``ev_timestamp`` must not show the stamp of the frame that the
+reset cut.
 
 Where the specification leaves open the exact cycle in which a request meets a frame, the
 bench accepts either outcome and checks their order. A ``COUNT`` read during traffic may
@@ -694,9 +713,9 @@ run after 400,000 cycles.
      - Resets in mid-frame with the frame ending during the reset and with the MAC pausing
        and going on afterwards (skipped), a frame that starts during a reset, a beat and a
        request in the first cycle after a reset, the first frame on a quiet port after a
-       reset, a reset at every cycle of the event pipeline, events in consecutive cycles from
-       one-beat frames of 1 to 16 bytes, two resets in a row with traffic, and the tracker
-       empty afterwards.
+       reset, a reset at every cycle of the event pipeline with every output compared after
+       it, events in consecutive cycles from one-beat frames of 1 to 16 bytes, two resets
+       in a row with traffic, and the tracker empty afterwards.
    * - ``+test=random +seed=N``
      - Eight rounds of a random configuration (keys from 12 flows, random masks, patterns
        from a four-symbol alphabet, random thresholds, counts near saturation) against 150
@@ -775,8 +794,8 @@ the build (about 15 s).
      - 2,589
    * - ``+test=reset``
      - pass
-     - 3,110
-     - 40 ms
+     - 3,128
+     - 56 ms
      - 86
      - 569
    * - ``+test=random +seed=1``
@@ -807,13 +826,48 @@ bitmap bit from the old count, as the specification requires. An enable write is
 1 cycle after the last beat, and a frame whose first beat is sampled with the ``CTRL``
 write is ignored.
 
+Mutants
+~~~~~~~
+
+Sign-off's mutant check of the tile caught 29 of 30 mutants and 19 of 20 in control logic
+on the bench without the reset comparison. Both survivors hold the enable of a clock gate
+open or shut.
+
+* Mutant 27 holds ``rst_n`` at 1 in the enable of the header extractor's record gate
+  (``u_record_gate``). The frame record then does not load during a reset, and after the
+  reset ``ev_timestamp`` keeps the stamp of the last frame before it until the next event.
+  Every frame end still loads a fresh record, so no event changes. The reset comparison
+  in ``reset`` catches it. Each of the 8 resets after the first fails on
+  ``ev_timestamp``, which shows the stamp of the frame that the reset cut.
+* Mutant 108 holds ``frame_end_compare`` at 1 in the enable of the event stage's count
+  gate (``u_count_gate``), which then loads in every cycle. The output registers read
+  that stage only on the edge after ``frame_done``, which follows ``frame_end_compare``
+  by one cycle, and on edges that sample ``rst_n`` low. On the first they take the same
+  value either way, and from the second edge of a reset on the stage has been reloaded in
+  both. The mutant therefore shows only in the cycle after the first edge of a reset, in
+  ``ev_flow`` or ``ev_timestamp`` with ``ev_valid`` low. The specification gives them no
+  value there, the real tile's reading in that cycle also depends on the traffic before
+  the reset, and the top clamps the tile's outputs whenever it holds ``rst_n`` low. No
+  check taken from the specification can catch it, so it is left to survive.
+
+For mutant 108, a simulation of the tile beside a hand-mutated copy over all nine runs
+differed in 5 cycles, all of them the cycle after the first edge of a reset. A SymbiYosys
+proof (``abc pdr``) of the event stage beside its mutant, with the frame-done pipeline of
+the counters and every other input free, showed the outputs equal in every other cycle
+once a first reset of 8 edges has passed, with every reset at least 8 edges long. Neither
+harness is kept in the repository.
+
+With the reset comparison the check catches all 30 and 19 of 20, and mutant 108 is the
+only survivor.
+
 Not covered
 ~~~~~~~~~~~
 
 * Scan: ``scan_en`` and ``scan_in`` stay at 0 and ``scan_out`` is not looked at.
 * Unknown values. Verilator is a two-state simulator, and the four-state runs are separate
   scripts.
-* The record fields and response data between strobes.
+* The record fields and response data during a reset, which the specification leaves
+  open.
 * A TCP data offset below 5, an IPv4 total length shorter than its headers, and streams that
   break the rules (a ``tkeep`` with holes, or all zero).
 * ``CTRL.ENABLE`` cleared while a frame is in progress or in the pipeline, and value or mask

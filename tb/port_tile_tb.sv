@@ -150,6 +150,11 @@ package port_tile_bench_pkg;
     logic [127:0] idle_filler = '0;
     bit          idle_filler_set = 1'b0;
 
+    // Junk held on the idle inputs while a run compares the outputs that resets leave
+    bit          idle_fixed = 1'b0;
+    mac_slot_t   fixed_mac;
+    request_t    fixed_request;
+
     // The bench sets the inputs an eighth of a period after the rising edge, and the module
     // copies them to the tile's pins an eighth of a period later.
     task step();
@@ -186,6 +191,12 @@ package port_tile_bench_pkg;
         bus.mac_tlast = slot.beat.tlast;
         bus.mac_tuser = slot.tuser;
         mac_open = !slot.beat.tlast;
+      end else if (idle_fixed) begin
+        bus.mac_tvalid = 1'b0;
+        bus.mac_tdata = fixed_mac.beat.tdata;
+        bus.mac_tkeep = fixed_mac.beat.tkeep;
+        bus.mac_tlast = fixed_mac.beat.tlast;
+        bus.mac_tuser = fixed_mac.tuser;
       end else begin
         // Idle cycles carry junk to show that the tile ignores it
         bus.mac_tvalid = 1'b0;
@@ -221,6 +232,11 @@ package port_tile_bench_pkg;
         next_request_edge = edge_count + 1 + REQUEST_SPACING;
         check_next_read = request.check;
         requests_driven++;
+      end else if (idle_fixed) begin
+        bus.cfg_req_valid = 1'b0;
+        bus.cfg_req_write = fixed_request.write;
+        bus.cfg_req_addr = fixed_request.addr;
+        bus.cfg_req_wdata = fixed_request.data;
       end else begin
         bus.cfg_req_valid = 1'b0;
         bus.cfg_req_write = random32() & 1'b1;
@@ -521,6 +537,8 @@ package port_tile_bench_pkg;
     task output_monitor();
       forever begin
         @(negedge bus.clk_core);
+        if (reset_seen)
+          check_hold();
         // The outputs are judged from the second edge of a reset, since a clock gate may take
         // one cycle to pass it on
         if (reset_seen && reset_edges != 1) begin
@@ -589,6 +607,68 @@ package port_tile_bench_pkg;
         void'(expected_events.pop_front());
       end else if (bus.ev_valid) begin
         fail($sformatf("event when none is due: %s", event_text(seen)));
+      end
+    endfunction
+
+    // Between strobes the event outputs and the read data keep their values. Only an edge that
+    // samples rst_n low may load them without a strobe.
+    tile_event_t held_event;
+    logic [31:0] held_rdata;
+
+    function void check_hold();
+      tile_event_t seen;
+      seen.bitmap = bus.ev_bitmap;
+      seen.timestamp = bus.ev_timestamp;
+      seen.flow = bus.ev_flow;
+      if (!in_reset && !bus.ev_valid && seen != held_event)
+        fail($sformatf("event outputs changed without ev_valid: %s, held %s", event_text(seen),
+                       event_text(held_event)));
+      if (!in_reset && !bus.cfg_rsp_valid && bus.cfg_rsp_rdata != held_rdata)
+        fail($sformatf("cfg_rsp_rdata changed without cfg_rsp_valid: %h, held %h", bus.cfg_rsp_rdata,
+                       held_rdata));
+      held_event = seen;
+      held_rdata = bus.cfg_rsp_rdata;
+    endfunction
+
+    // A reset of the minimum length clears the whole tile pipeline, so the outputs that it
+    // leaves behind depend only on the inputs during the reset, and never on the traffic
+    // before it. Runs that compare them hold the same junk on the idle inputs in every reset.
+    typedef struct packed {
+      logic               ev_valid;
+      logic [EV_BITS-1:0] ev_bitmap;
+      logic [39:0]        ev_timestamp;
+      logic [3:0]         ev_flow;
+      logic               cfg_rsp_valid;
+      logic [31:0]        cfg_rsp_rdata;
+      logic               cfg_rsp_error;
+      logic               cfg_configured;
+    } tile_outputs_t;
+
+    tile_outputs_t first_reset_outputs;
+    bit          first_reset_seen = 1'b0;
+
+    function string outputs_text(input tile_outputs_t outputs);
+      return $sformatf("ev_valid %b bitmap %h timestamp %h flow %0d, rsp_valid %b rdata %h error %b, configured %b",
+                       outputs.ev_valid, outputs.ev_bitmap, outputs.ev_timestamp, outputs.ev_flow,
+                       outputs.cfg_rsp_valid, outputs.cfg_rsp_rdata, outputs.cfg_rsp_error, outputs.cfg_configured);
+    endfunction
+
+    function void check_reset_outputs(input string name);
+      tile_outputs_t outputs;
+      outputs.ev_valid = bus.ev_valid;
+      outputs.ev_bitmap = bus.ev_bitmap;
+      outputs.ev_timestamp = bus.ev_timestamp;
+      outputs.ev_flow = bus.ev_flow;
+      outputs.cfg_rsp_valid = bus.cfg_rsp_valid;
+      outputs.cfg_rsp_rdata = bus.cfg_rsp_rdata;
+      outputs.cfg_rsp_error = bus.cfg_rsp_error;
+      outputs.cfg_configured = bus.cfg_configured;
+      if (!first_reset_seen) begin
+        first_reset_outputs = outputs;
+        first_reset_seen = 1'b1;
+      end else if (outputs != first_reset_outputs) begin
+        fail($sformatf("%s: after the reset %s, after the first one %s", name, outputs_text(outputs),
+                       outputs_text(first_reset_outputs)));
       end
     endfunction
 
@@ -1896,13 +1976,27 @@ package port_tile_bench_pkg;
         run_until_quiet();
       end
 
-      // Reset with events in the pipeline, at every cycle after a frame's end
+      // Reset with events in the pipeline, at every cycle after a frame's end. Every output in
+      // the second cycle after the reset must read as after the first of these resets, whatever
+      // frame and events it cut.
+      fixed_mac.valid = 1'b0;
+      fixed_mac.beat.tdata = random128();
+      fixed_mac.beat.tkeep = random32() & 16'hFFFF;
+      fixed_mac.beat.tlast = 1'b1;
+      fixed_mac.tuser = {random32(), random32()} & 48'hFFFF_FFFF_FFFF;
+      fixed_request.write = 1'b1;
+      fixed_request.addr = random32() & 8'hFF;
+      fixed_request.data = random32();
       for (int delay = 0; delay <= LATENCY_LIMIT + 1; delay++) begin
         queue_frame(frame);
         queue_frame(local_frame(16));
         run(beat_count(frame) + 1 + delay);
         reset_cycles_left = RESET_CYCLES + delay;
+        idle_fixed = 1'b1;
         run_until_quiet();
+        run(2);
+        check_reset_outputs($sformatf("reset %0d cycles after a frame end", delay));
+        idle_fixed = 1'b0;
         set_condition(0, '0, '0);
         set_cond_enable(16'h0001);
         enable_tile(1'b1);
