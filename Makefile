@@ -258,7 +258,7 @@ ROUTE_SCRIPT ?= route.tcl
 $(B)/8_route.hash: $(B)/7_cts.odb FORCE
 	@$(FLOW_DIR)/stamp.sh $@ $< $(FLOW_DIR)/$(ROUTE_SCRIPT) $(ROUTE_FILES) $(STAGE_FILES) -- $(call STAGE_WORDS,$(ROUTE_SETTINGS))
 $(B)/9_final.hash: $(B)/8_route.odb FORCE
-	@$(FLOW_DIR)/stamp.sh $@ $< $(FLOW_DIR)/final.tcl $(FLOW_DIR)/repair_route.tcl $(FLOW_DIR)/extracted_repair.tcl $(FLOW_DIR)/vt_repair.tcl $(FLOW_DIR)/vt_apply.tcl $(STAGE_FILES) -- $(call STAGE_WORDS,$(FINAL_SETTINGS))
+	@$(FLOW_DIR)/stamp.sh $@ $< $(FLOW_DIR)/final.tcl $(FLOW_DIR)/repair_route.tcl $(FLOW_DIR)/extracted_repair.tcl $(FLOW_DIR)/extract.tcl $(FLOW_DIR)/vt_repair.tcl $(FLOW_DIR)/vt_apply.tcl $(STAGE_FILES) -- $(call STAGE_WORDS,$(FINAL_SETTINGS))
 $(B)/10_eco.hash: $(B)/9_final.odb $(TILE_FINAL_VIEWS) FORCE
 	@$(FLOW_DIR)/stamp.sh $@ $< $(B)/9_final.spef $(TILE_FINAL_VIEWS) $(FLOW_DIR)/$(ECO_SCRIPT) $(ECO_FILES) $(STAGE_FILES) -- $(call STAGE_WORDS,$(ECO_SETTINGS))
 

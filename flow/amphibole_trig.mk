@@ -178,7 +178,7 @@ FINAL_STAGE := $(TOP_FINAL_STAGE)
 ECO_SCRIPT := amphibole_trig/eco.tcl
 # The ECO's detailed route runs in sessions of its own
 ECO_FILES := $(FLOW_DIR)/amphibole_trig/eco_route.tcl $(FLOW_DIR)/amphibole_trig/channels.tcl $(FLOW_DIR)/amphibole_trig/channel_rule.tcl $(FLOW_DIR)/amphibole_trig/repeaters.tcl \
-             $(FLOW_DIR)/vt_repair.tcl $(FLOW_DIR)/vt_apply.tcl $(FLOW_DIR)/extracted_repair.tcl
+             $(FLOW_DIR)/vt_repair.tcl $(FLOW_DIR)/vt_apply.tcl $(FLOW_DIR)/extracted_repair.tcl $(FLOW_DIR)/extract.tcl
 # The hold repair keeps room for the setup repair after it, whose threshold
 # swaps took 4.4 ps of hold in r22 (15.0 to 10.6 ps). What the route seemed to
 # take on top of that (r19: -5.0 ps at FF from a 5 ps margin, r22: +0.6 from

@@ -27,19 +27,23 @@ foreach name {EXTRACTED_REPAIR_INPUT EXTRACTED_REPAIR_OUTPUT EXTRACTED_REPAIR_RE
 }
 file delete $::env(EXTRACTED_REPAIR_RESULT)
 
+# A database extracted in the session that wrote it lost the router's patches, and the
+# round's route then broke 82 nets (r38), so extraction runs apart
+set spef [env_list EXTRACTED_REPAIR_SPEF]
+if {$spef eq ""} {
+  set spef [file rootname $::env(EXTRACTED_REPAIR_OUTPUT)].spef
+  set ::env(EXTRACT_INPUT) $::env(EXTRACTED_REPAIR_INPUT)
+  set ::env(EXTRACT_SPEF) $spef
+  flush stdout
+  exec openroad -no_init -no_splash -exit $::env(FLOW_DIR)/extract.tcl >@ stdout 2>@ stderr
+}
+
 read_db $::env(EXTRACTED_REPAIR_INPUT)
 read_libraries {ss ff}
 set ::clock_tree_built 1
 read_constraints
 set_layers
 set_cell_policy
-set spef [env_list EXTRACTED_REPAIR_SPEF]
-if {$spef eq ""} {
-  define_process_corner -ext_model_index 0 X
-  extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
-  set spef [file rootname $::env(EXTRACTED_REPAIR_OUTPUT)].spef
-  write_spef $spef
-}
 foreach corner {ss ff} {
   read_spef -corner $corner $spef
 }
