@@ -19,15 +19,15 @@ amphibole_trig,wire_length_um,403525
 port_tile,bench_cycles,10922
 port_tile,bench_tile_event_latency_cycles,6
 port_tile,bench_tile_events_per_cycle,0.25
-port_tile,cell_area_um2,5072.03
+port_tile,cell_area_um2,5072.63
 port_tile,core_area_um2,7474
 port_tile,die_area_um2,7769.68
 port_tile,excepted_endpoints,0
 port_tile,exceptions,2
-port_tile,hold_slack_ns,0.009484
+port_tile,hold_slack_ns,0.012646
 port_tile,period_ns,0.941
-port_tile,power_mw,8.97537
-port_tile,setup_slack_ns,0.011778
+port_tile,power_mw,8.97452
+port_tile,setup_slack_ns,0.011756
 port_tile,synth_cells,26452
 port_tile,timed_endpoints,24286
-port_tile,wire_length_um,263742
+port_tile,wire_length_um,263636
