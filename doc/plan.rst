@@ -151,8 +151,11 @@ to 66 ps), so a stage holds about 22 LVT levels. The RTL is pipelined to that co
 SLVT cannot rescue a deeper stage, since a 30-level path misses even in SLVT.
 
 Hold is checked at FF with 8 ps of uncertainty. The tile repairs hold with a margin of
-10 ps after its clock tree and 16 ps at global route, and signs off with what routing
-leaves (+8.5 ps in run r32). Its worst hold paths start at its inputs, where the
+10 ps after its clock tree and 16 ps at global route. Its final stage then repairs slew,
+and hold to 12 ps, once more on the extracted layout and routes the touched nets again,
+because global route had read two long QN nets at half the slew that extraction found
+(r37: 194.8 ps against 377.5 ps). The top's routed ECO does the same for slew after its
+route. Its worst hold paths start at its inputs, where the
 tile alone assumes the minimum input delay of 0 ps. Flat timing reads the same paths
 from the top's registers with more than 14 ps. Inside the tile, flat timing reads hold
 within 0.5 ps of the tile alone (r32: ``flow_count[2]`` at +10.1 ps flat and +9.6 ps
@@ -170,7 +173,8 @@ shorter. The tile therefore buffers its clock at the pin, and its fast view carr
 early clock-to-output of each output, measured in the view's own session. On r32's top
 with a rebuilt tile, the view then reads the 472 boundary paths 0.2 to 1.9 ps below
 flat timing (run r35). The top's hold repair works on that
-view, and flat timing must read at least +5 ps of hold at FF in every mode.
+view, to 10 ps since flat timing read +4.3 ps after a repair to 5 ps (r37), and flat
+timing must read at least +5 ps of hold at FF in every mode.
 
 Tile boundary
 -------------
