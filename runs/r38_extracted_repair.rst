@@ -143,3 +143,55 @@ The router stopped on the same pin as in r37 (DRT-1231) and its second session r
 165.6 ps read 171.9 ps on this extraction, and the round's three buffers left no pin over
 its limit. With the hold margin at 10 ps the ECO ended at +8.6 ps of hold at FF (r37:
 +5.7 ps). 45,882 cells, 6,167.5 um2, 1,890 SLVT (4.1%).
+
+The top's sign-off (``-j 9``) started at 18:51 on commit ecb098b, whose only change
+since eeb8ee8 that sign-off reads is signoff/pending, now empty. At this landing, which
+ended it, 19 checks had reported and all passed::
+
+   PASS  lvs          7 of 7 items passed, 579 s
+   PASS  electrical   19 of 19 items passed, 1707 s
+   PASS  slack        45 of 45 items passed, 1708 s
+   PASS  equiv        6 of 6 items passed, 2395 s
+   PASS  bench        16 of 16 items passed, 3520 s
+   PASS  power        4 of 4 items passed, 3788 s
+
+lock, rebuilt, placement, size, design, structure, crossings, grid, macros, parasitics,
+corners, rtl and coverage also passed. drc had just started, and mutants, routing, ir,
+gatesim, exceptions, clocks, constrained, sdc and the rest had not reported, so the top
+has no verdict from r38.
+
+Own checks
+----------
+
+All 18 that ran pass: scan-tile, handoff (with the scan-arc check), bumps, upf-check,
+floorplan-top, floorplan-top-cases, fourstate-tile-x, fourstate-reset, fourstate-cases,
+scan-top, scan-cases, power-netlist, power-cases, flat-timing, port-skew, flat-cases,
+handoff-check and handoff-cases. Flat timing on the routed netlists of both levels::
+
+   func_ss      setup wns 10.8 tns 0.0 violations 0
+   func_ff      hold wns 7.1 tns 0.0 violations 0
+   path hold 7.1 clk_mgmt clk_mgmt mgmt_req_tdata[13] u_request_fifo.words[65]$_DFFE_PP_/D
+
+port_off reads the same. Flat hold at FF went from +4.3 ps (r37) to +7.1 ps, over the
+5 ps floor. The worst hold path now runs from a management input into the request FIFO.
+r37's worst path was not read, so which of the two margins moved it is not known. The
+report checks (``ir-sum``, ``slvt-share``, ``utilization``) run after the top's sign-off
+and did not run.
+
+Steps
+-----
+
+``scripts/build_times.sh`` counts from the last restart (16:13). Stage times from the
+logs: the tile's final stage with its two rounds 15.2 min (its route, 8_route, ran
+before the restart), the top's route stage 73.2 min, and its routed ECO 138.7 min with
+two route sessions after DRT-1231 and the round's route. The top's sign-off had run 64
+minutes at the landing.
+
+Not run or not finished
+-----------------------
+
+* The top's sign-off to its verdict: drc, mutants, routing, ir, gatesim and the rest.
+* The report checks ``ir-sum``, ``slvt-share`` and ``utilization``.
+* One ``make signoff`` from an empty folder with no restart. r38's stages were reused
+  across restarts by their content stamps.
+* A second build for comparison.

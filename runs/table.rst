@@ -545,3 +545,25 @@ run's inputs match.
      - 0 markers
      - 6,164.1 (45,836 cells)
      - `r37 make signoff of the mended RTL <r37_rtl_mends.rst>`_
+   * - r38
+     - port_tile
+     - eeb8ee8 (make signoff --record in one folder, restarted on later commits; sign-off again on 7a91a9a)
+     - sign-off: SIGNOFF PASS (28 checks)
+     - +11.8
+     - 0
+     - +12.6
+     - 0
+     - 0 markers
+     - 5,072.6 (33,953 cells)
+     - `r38 repair on the extracted layout <r38_extracted_repair.rst>`_
+   * - r38
+     - amphibole_trig
+     - eeb8ee8 (make signoff --record in one folder, restarted on later commits; sign-off on ecb098b)
+     - routed ECO with a repair round on the extracted layout and 6 threshold swaps; sign-off ended by the landing after 19 checks, all passed (electrical, slack, lvs, equiv, bench, power among them)
+     - +10.8
+     - 0
+     - +8.6
+     - 0
+     - 0 markers
+     - 6,167.5 (45,882 cells)
+     - `r38 repair on the extracted layout <r38_extracted_repair.rst>`_
