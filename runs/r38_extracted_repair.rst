@@ -146,7 +146,7 @@ its limit. With the hold margin at 10 ps the ECO ended at +8.6 ps of hold at FF 
 
 The top's sign-off (``-j 9``) started at 18:51 on commit ecb098b, whose only change
 since eeb8ee8 that sign-off reads is signoff/pending, now empty. At this landing, which
-ended it, 19 checks had reported and all passed::
+ended it after 72 minutes, 22 checks had reported and all passed::
 
    PASS  lvs          7 of 7 items passed, 579 s
    PASS  electrical   19 of 19 items passed, 1707 s
@@ -156,9 +156,9 @@ ended it, 19 checks had reported and all passed::
    PASS  power        4 of 4 items passed, 3788 s
 
 lock, rebuilt, placement, size, design, structure, crossings, grid, macros, parasitics,
-corners, rtl and coverage also passed. drc had just started, and mutants, routing, ir,
-gatesim, exceptions, clocks, constrained, sdc and the rest had not reported, so the top
-has no verdict from r38.
+corners, rtl, coverage, routing (6 of 6), ir (3 of 3) and gatesim (24 of 24) also
+passed. drc had started about 70 minutes in, and mutants, exceptions, clocks,
+constrained, sdc and the rest had not reported, so the top has no verdict from r38.
 
 Own checks
 ----------
@@ -184,13 +184,13 @@ Steps
 ``scripts/build_times.sh`` counts from the last restart (16:13). Stage times from the
 logs: the tile's final stage with its two rounds 15.2 min (its route, 8_route, ran
 before the restart), the top's route stage 73.2 min, and its routed ECO 138.7 min with
-two route sessions after DRT-1231 and the round's route. The top's sign-off had run 64
+two route sessions after DRT-1231 and the round's route. The top's sign-off had run 72
 minutes at the landing.
 
 Not run or not finished
 -----------------------
 
-* The top's sign-off to its verdict: drc, mutants, routing, ir, gatesim and the rest.
+* The top's sign-off to its verdict: drc, mutants and the rest.
 * The report checks ``ir-sum``, ``slvt-share`` and ``utilization``.
 * One ``make signoff`` from an empty folder with no restart. r38's stages were reused
   across restarts by their content stamps.

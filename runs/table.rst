@@ -559,7 +559,7 @@ run's inputs match.
    * - r38
      - amphibole_trig
      - eeb8ee8 (make signoff --record in one folder, restarted on later commits; sign-off on ecb098b)
-     - routed ECO with a repair round on the extracted layout and 6 threshold swaps; sign-off ended by the landing after 19 checks, all passed (electrical, slack, lvs, equiv, bench, power among them)
+     - routed ECO with a repair round on the extracted layout and 6 threshold swaps; sign-off ended by the landing after 22 checks, all passed (electrical, slack, lvs, equiv, routing, ir, gatesim, bench, power among them)
      - +10.8
      - 0
      - +8.6
