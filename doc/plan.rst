@@ -159,8 +159,9 @@ route. Its worst hold paths start at its inputs, where the
 tile alone assumes the minimum input delay of 0 ps. Flat timing reads the same paths
 from the top's registers with more than 14 ps. Inside the tile, flat timing reads hold
 within 0.5 ps of the tile alone (r32: ``flow_count[2]`` at +10.1 ps flat and +9.6 ps
-alone), so the plan keeps no extra hold margin in the tile. The plan's earlier 10 ps at
-sign-off assumed a loss inside the block that r32 did not show.
+alone), so the tile's sign-off asks for no hold slack above 0 ps, and the 10 to 16 ps
+above are only the flow's repair targets. The plan's earlier 10 ps at sign-off assumed a
+loss inside the block that r32 did not show.
 
 The loss was at the tile boundary. The top reads hold from the tile's fast view, and in
 r32 that view put the tile's outputs 4 to 9 ps later than flat timing did, so flat hold
