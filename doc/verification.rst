@@ -486,9 +486,9 @@ Not covered
   top, because a tile leaves reset unconfigured. The tile bench covers it.
 * Status 3 occurs only in the race with a fall of rail good, where it is accepted but not
   forced.
-* Saturation of ``DROPS``, the exact cycle in which a write of ``HOLD``, a step register,
-  ``COUNT`` or ``DROPS`` meets the traffic it changes, and a record that meets a full
-  buffer in the cycle its head leaves.
+* Saturation of ``DROPS``, and the exact cycle in which a write of ``HOLD``, a step
+  register, ``COUNT`` or ``DROPS`` meets the traffic it changes. (A record that meets a
+  full buffer in the cycle its head leaves is in the full buffer bursts of ``config``.)
 * The clamps of ``ev_bitmap``, ``ev_timestamp`` and ``ev_flow`` cannot fail visibly on
   their own. The buffers take those bits only in a cycle in which the clamped
   ``ev_valid`` is high, and ``ev_flow`` is not used in the top.
