@@ -567,3 +567,25 @@ run's inputs match.
      - 0 markers
      - 6,167.5 (45,882 cells)
      - `r38 repair on the extracted layout <r38_extracted_repair.rst>`_
+   * - r39
+     - port_tile
+     - 12a05bd (make signoff --record from an empty folder, build A; and make signoff --record in r38's folder, equal at all 25 stages)
+     - sign-off: SIGNOFF PASS (28 checks) in both
+     - +11.8
+     - 0
+     - +12.6
+     - 0
+     - 0 markers
+     - 5,072.6 (33,953 cells)
+     - `r39 make signoff from an empty folder, and sign-off of the layout <r39_make_signoff.rst>`_
+   * - r39
+     - amphibole_trig
+     - 12a05bd (as for the tile)
+     - sign-off in r38's folder: SIGNOFF PASS (30 checks), all 22 own checks pass; build A's routed ECO equals r38's
+     - +10.8
+     - 0
+     - +7.1
+     - 0
+     - 0 markers
+     - 6,167.5 (45,882 cells)
+     - `r39 make signoff from an empty folder, and sign-off of the layout <r39_make_signoff.rst>`_
