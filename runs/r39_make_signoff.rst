@@ -130,6 +130,10 @@ routed ECO gave, line for line, r38's log (setup at SS, hold at FF)::
    corner ss: worst setup slack 10.8, worst hold slack 24.8
    corner ff: worst setup slack 273.4, worst hold slack 8.6
 
+The router's first session, which stopped on DRT-1231, ran about half an hour (pin access
+3.3 min, then 11.9 and 11.7 min in the first two passes, from the log's ``DRT-0267``
+lines) before the second routed the design again.
+
 ``scripts/build_times.sh`` to the hand-off (minutes from the start)::
 
    step                 from (min)  minutes
@@ -141,4 +145,22 @@ routed ECO gave, line for line, r38's log (setup at SS, hold at FF)::
    top-eco-gds                106.7    108.7
    handoff                    215.4      4.2
 
-The top's sign-off and the own checks on the routed netlists started at 219.6 min.
+``make signoff`` of build A ended at 02:21:50 UTC with exit status 0, after 302.3 min
+(5 h 2 min; the plan allows 6.5 hours), the first 88 minutes and the top's ECO beside
+the sign-off in r38's folder::
+
+   signoff: tile  SIGNOFF PASS port_tile: 28 passed; not applicable: frozen, macros,
+     antenna, levels, faults, record
+   signoff: top   SIGNOFF PASS amphibole_trig: 30 passed; not applicable: frozen,
+     antenna, faults, record
+
+   step                 from (min)  minutes
+   own-netlists               219.6     29.6
+   top-signoff                219.6     82.3
+   own-reports                301.9      0.4
+   whole run                           302.3
+
+All 22 own checks pass, and the figures that ``--record`` wrote into its clone's
+``runs/signoff.csv`` equal, file for file, those of the sign-off in r38's folder. The
+top's sign-off ran its checks at ``-j 9`` (drc 3979 s, mutants 4007 s, sdc 4933 s) with
+the same verdicts and the same mutant survivors.

@@ -581,7 +581,7 @@ run's inputs match.
    * - r39
      - amphibole_trig
      - 12a05bd (as for the tile)
-     - sign-off in r38's folder: SIGNOFF PASS (30 checks), all 22 own checks pass; build A's routed ECO equals r38's
+     - SIGNOFF PASS (30 checks) in both, all 22 own checks pass in both; build A equals r38 at every stage
      - +10.8
      - 0
      - +7.1
